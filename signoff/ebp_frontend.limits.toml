@@ -1,0 +1,31 @@
+kind = "block"
+kit = "asap7"
+
+# twice the planned 18,000 cells
+cells = 36000
+
+[limits]
+# partition share of the 3% rail drop
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# macro power for IR analysis
+[power.macro_mw]
+fakeram_256x128 = 6.0
+fakeram7_256x32 = 2.5
+fakeregfile_64x64 = 3.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.937
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]

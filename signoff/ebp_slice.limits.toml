@@ -1,0 +1,30 @@
+kind = "block"
+kit = "asap7"
+
+# twice the planned 24,000 cells
+cells = 48000
+
+[limits]
+# partition share of the 3% rail drop
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# macro power for IR analysis
+[power.macro_mw]
+fakeregfile_128x64 = 3.0
+fakeram_256x64 = 4.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.937
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]

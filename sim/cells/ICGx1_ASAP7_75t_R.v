@@ -1,0 +1,19 @@
+module ICGx1_ASAP7_75t_R (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+
+  reg open;
+
+  // transparent while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      open = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open;
+
+endmodule
