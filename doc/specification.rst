@@ -1,0 +1,322 @@
+Specification
+=============
+
+Sharjah-EBP is the embedding-bag pooling engine of a recommendation inference accelerator.
+Table rows are product-quantized into sixteen 8-bit codes, and the engine returns, for every bag of weighted row indices, the weighted sum of the bag's reconstructed rows as 128 INT32 values.
+It is built in ASAP7 at 1.067 GHz as one top level with two hardened partitions, a front-end and a slice, and the slice layout is placed four times.
+The chip carries two engines.
+
+What is seen at the ports and registers, and the outcome wherever requests meet, is given in the chapter Interface.
+This chapter gives the structure, the pipeline, the floorplan, the clocking and the budgets, with the main sizes derived.
+
+Pooling by counting
+-------------------
+
+For each subspace, the weights of a bag's indices are added into one 32-bit count bin for each of the 256 codes.
+When the bag ends, each touched bin is multiplied by the eight values of its centroid and the products are summed.
+Because the result does not depend on the order of the indices, a cache miss may return after later hits, and misses retire out of order.
+
+The count update is a read-modify-write at one update a subspace a clock.
+Counting replaces 16 centroid lookups and 128 multiply-adds an index by 16 additions, and moves the multiplies to the drain, which visits at most 256 bins a subspace whatever the bag's length.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+     - planned cells
+     - macros
+   * - top
+     - ``ebp_top``
+     - AHB-Lite slave, register block, register crossing, reset control, broadcast station, bank release join, gather, port buffers
+     - 10,000
+     - none of its own
+   * - front-end
+     - ``ebp_frontend``
+     - index input, cache lookup, miss table, AXI4 read master, update merge, bag control, invalidation
+     - 18,000
+     - 4 ``fakeram_256x128`` (data), 4 ``fakeram7_256x32`` (tags), 1 ``fakeregfile_64x64`` (miss table)
+   * - slice, four times
+     - ``ebp_slice``
+     - four count pipelines with touched maps, drain, reconstruction lanes, codebooks, result buffer
+     - 24,000
+     - 8 ``fakeregfile_128x64`` (bins), 4 ``fakeram_256x64`` (codebooks)
+
+The engine is planned at 10,000 + 18,000 + 4 x 24,000 = 124,000 cells and 9 + 4 x 12 = 57 macros.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - count bank
+     - 128 words of 64 bits
+     - 256 bins of 32 bits, two bins a word, so one two-port ``fakeregfile_128x64`` a bank
+   * - count banks
+     - 8 a slice
+     - four subspaces, and two banks each that alternate between bags
+   * - codebook
+     - 256 words of 64 bits
+     - 256 centroids of eight INT8 values, one ``fakeram_256x64`` a subspace
+   * - cache
+     - 1,024 rows in 4 banks of 256 sets
+     - a row word is 16 codes of 8 bits (128 bits); bank ``row[1:0]``, set ``row[9:2]``, tag ``row[31:10]``
+   * - tag word
+     - valid bit and 22-bit tag
+     - held in a 32-bit ``fakeram7_256x32`` word
+   * - miss table
+     - 64 entries of 64 bits
+     - row, weight and bank of each outstanding miss; 64 entries cover a run of misses at one a clock for the 64-cycle memory latency
+   * - touched map
+     - 256 bits a bank
+     - in registers, so that bins never need clearing
+
+Reconstruction lanes
+~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` is the number of 32 by 8 bit multiply-accumulate lanes in each slice, set in the package ``ebp_pkg``.
+A bin needs eight products, so eight lanes drain one bin a clock and sixteen lanes drain two subspaces at once.
+Values between give no faster drain, so only 8 and 16 are used.
+
+A bag of ``n`` indices with uniform codes touches ``256 (1 - (1 - 1/256)^n)`` bins of a subspace on average, which is 251 for ``n`` = 1,024, or 1,005 for the slice's four subspaces.
+With eight lanes the drain of such a bag takes about 1,005 cycles, and with the pipeline and the last miss's latency (about 70 cycles) it exceeds the 1,024 cycles that the next bag takes, so eight lanes cannot hold one index a clock at 1,024.
+With sixteen lanes the drain takes about 503 cycles.
+``LANES`` is 16, chosen by the measured rate of back-to-back 1,024-index bags (see Verification) and by the cell counts at both values recorded under runs/.
+
+A lane recodes the centroid value in radix-4 Booth form into four partial products of the 32-bit count (each zero, plus or minus the count, or plus or minus twice the count), reduces them with a carry-save tree and adds the result into its 32-bit accumulator with one carry-propagate adder.
+The recoding follows "Implementing a Modified Booth Encoder in Verilog" (the recoding table of the modified Booth algorithm), and the reduction follows the Wallace tree section of the reference note on array, Wallace and Booth multiplier structures.
+All arithmetic wraps modulo 2^32.
+
+Pipeline
+--------
+
+The hit path from the index port to the count banks of every slice is six edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - level
+   * - E0
+     - index accepted into the input register
+     - front-end
+   * - E1
+     - tag and data banks sample the address
+     - front-end
+   * - E2
+     - tag compare; hit data and weight registered
+     - front-end
+   * - E3
+     - update register, shared with miss returns
+     - front-end
+   * - E4
+     - station register
+     - top
+   * - E5
+     - input register
+     - slice
+   * - E6
+     - count bank samples the read address
+     - slice
+
+The requirement allows seven edges, and the spare edge is held in reserve for the front-end.
+Every path between partitions is registered at both ends, with the station between them, so each partition crossing is one full cycle.
+
+Count pipeline
+~~~~~~~~~~~~~~
+
+Each slice has one count pipeline for each of its four subspaces.
+At E6 the bank of the update's bag samples the word of its code (``code[7:1]``) and the code's touched bit is set.
+Between E6 and E7 the half ``code[0]`` is selected, replaced by zero when the touched bit was clear, and the sign-extended weight is added, and the sum is registered at E7.
+At E8 the half is written back under the write mask.
+
+A read and a write of one word at one edge return the old word.
+An update one cycle behind another to the same bin therefore reads a word that lacks the sum still in the sum register, and one two cycles behind reads the word while the sum is being written.
+Both take the newer value: an update whose bank and code equal those of the sum register, or those of the word being written, uses that value in place of the bank's data.
+The code compare, the 32-bit add and the select form a one-cycle loop, which is the slice's limiting path (about 240 ps of SRAM read, 100 ps of select and 250 ps of adder at the slow corner), and it is placed beside its bank.
+
+The end bit of a bag travels down the count pipeline behind the bag's last update.
+The drain of that bank starts when the end bit leaves the write stage, so the drain never reads a bin before its last write.
+
+Drain
+~~~~~
+
+The drain visits the touched bins of each subspace in code order and clears each touched bit as it goes.
+For each bin it reads the count from the bank and the centroid from the codebook, and the lanes accumulate count times centroid.
+Each subspace's eight INT32 results are held in the result buffer until the top takes them.
+When the drain has read the last bin of the bag, the slice pulses ``bank_free`` for that bank.
+
+Bags and banks
+~~~~~~~~~~~~~~
+
+Bag ``N`` uses bank ``N mod 2`` and at most two bags are open.
+The front-end marks a bank busy at the first index of its bag.
+Each slice pulses ``bank_free`` once a bag, and the top latches the pulses of the four slices and pulses the front-end's ``bank_free`` once all four are in.
+The first index of bag ``N+2`` therefore waits exactly until every slice has drained bag ``N``.
+A level would not serve, because it can be read high before the bag's first update reaches the slices, and the slices finish their drains at different times.
+
+The front-end sends a bag's end bit once its last index has been sent, none of its reads is outstanding, and the end bit of the bag before it has been sent.
+Bags therefore end, drain and leave in the order they arrived.
+
+Misses
+~~~~~~
+
+A miss allocates an entry of the miss table, whose number is the AXI4 ``arid``, and issues one read of 16 bytes at ``table_base + 16 x row``.
+A later miss to the same row issues its own read.
+A return is looked up in the miss table by ``rid``, so returns are taken in any order.
+It is sent to the slices in the update slot that its miss left free, and written into the cache unless the lookup pipeline uses that bank in the same cycle.
+A read with an error response fills no line, updates no bin, frees its entry, sets the sticky error bit, and still counts toward the end of its bag.
+
+Throughput
+~~~~~~~~~~
+
+A hit uses the update slot of its own lookup.
+A miss leaves its slot free and its return takes a free slot later, so every index costs one update slot and misses cost no throughput while the miss table has room.
+At 90% hits and 64 cycles of memory latency about 6.4 reads are outstanding on average, well inside the 64 entries.
+The rate falls below one index a clock only at bag ends, where bag ``N+2`` waits for the drain of bag ``N``.
+With sixteen lanes a bag of 2,048 to 4,096 indices drains in well under its own length, so the requirement of 0.95 index a clock is held by the drain and by the update slots.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name = port)
+     - period
+     - domain
+   * - ``core_clk``
+     - 0.937 ns, the LPDDR5X-8533 controller clock at 1:8
+     - everything except the AHB slave
+   * - ``ahb_hclk``
+     - 2.5 ns, asynchronous to ``core_clk``
+     - AHB-Lite slave and its side of the register crossing
+   * - both, in mode ``shift``
+     - 10 ns
+     - scan shift
+
+The modes are ``func`` and ``shift``.
+Every register is a scan register and scan chains never mix clocks.
+Partitions have ``core_clk`` only.
+
+Only two kinds of signal cross between the clocks.
+Register transfers use a four-phase request and acknowledge handshake, each through a two-flop synchronizer, with the address, data and response held stable while they are sampled.
+The state of the core reset reaches the AHB side through a two-flop synchronizer.
+
+Clock gates are the kit's integrated clock gate with its test enable on ``scan_en``, behind a wrapper whose enable is forced on while its domain is in reset, so that gated registers take their reset.
+The ``core_clk`` tree of the top is tapped at the centre of the cross between the slices, equally far from every slice, and the slice's clock pin is at its inner corner.
+
+Resets
+------
+
+ASAP7 scan flip-flops have no asynchronous reset, so every register has a synchronous reset.
+Only the reset synchronizers are asynchronous, and ``test_mode`` holds their outputs inactive.
+
+``core_rst_n`` is synchronized in the top twice.
+An asynchronous-assert synchronizer closes the AXI4 port at once, as the memory side is reset with the core.
+A two-flop synchronizer of both edges drives a ``core_clk`` register that closes ``idx_ready`` and ``pool_valid``, so these change only at a clock edge and their paths to the ports are timed.
+A register pipeline of equal depth then gives ``core_srst_n`` to every partition, which registers it again, so all partitions enter reset after the ports close and leave it in the same cycle.
+``ahb_hresetn`` resets the AHB slave directly and never resets the core domain.
+The minimum length of each reset is given in the chapter Interface.
+
+Floorplan
+---------
+
+Signals run east to west only on M2, M4 and M6, which the partitions own, so every east-west top net runs in a channel.
+M7 is vertical and free above the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - size
+     - place
+   * - die
+     - 390 x 282 um
+     - 8 + 67.5 + 12 + 127 + 12 + 127 + 36 um wide, 8 + 127 + 12 + 127 + 8 um high
+   * - front-end
+     - 67.5 x 262 um (54% utilization)
+     - west, 8 um from the west and south edges
+   * - slices
+     - 127 x 127 um each (52%)
+     - 2 by 2 east of the front-end: R0 south-west, MY south-east, MX north-west, R180 north-east
+   * - channels
+     - 12 um
+     - between the front-end and the slices, and the cross between slices
+   * - east strip
+     - 36 um
+     - monitor keep-out of 35 x 35 um at its north end; gather and ``pool_*`` buffers below it
+   * - margins
+     - 8 um
+     - port buffers along the west, south and north edges
+
+Utilization is the area of synthesized cells and macros over the core area at the floorplan.
+The keep-out holds the chip's process and thermal monitor, and takes no cells and no shapes on M1 to M7.
+
+Macro pins are all on the macro's left edge on M4, and the macros obstruct M1 to M4 only, so pins escape on M5 and M6 over a neighbouring macro, and every column keeps a pin channel of about 4 um.
+
+Slice
+~~~~~
+
+In R0 the slice has all its signal pins on its north and east edges, inputs nearest the north-east corner, and its clock pin at that corner.
+The macros stand in four MY columns along the west edge, so their pins face east to the logic.
+Two columns hold a codebook, a codebook and a bin bank (42 + 42 + 33.6 = 117.6 um), and two hold three bin banks (3 x 33.6 = 100.8 um).
+The columns take about 50 um with their pin channels, which leaves about 61 by 127 um of logic beside the north-east corner.
+Placed mirrored at the top, all four slices face the cross, where the station and the gather's first stage sit.
+
+Front-end
+~~~~~~~~~
+
+Three data banks stand against the west edge (MY, facing east).
+An inner column holds the fourth data bank, the miss table and two tag banks (84 + 28 + 2 x 42 = 196 um, R0, facing west), and the other two tag banks stand against the east edge behind a pin channel.
+The logic fills the column of about 30 um between them.
+A single inner column of one data bank, four tag banks and the miss table would be 280 um, taller than the partition.
+The broadcast pins are at mid-height of the east edge and the AXI4 pins on the south edge.
+
+Power
+~~~~~
+
+Partitions route signals to M6 and have their supply pins on M6.
+The top routes to M7 and carries power on M7, M8 and M9 with bump feed points on M9.
+The static drop of 3% on each rail is shared as 2% for the top and 1% inside a partition, because the drops of the levels add.
+For IR analysis each ``fakeram_256x128`` is taken at 6 mW, ``fakeram_256x64`` at 4 mW, ``fakeram7_256x32`` at 2.5 mW and each two-port macro at 3 mW.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - setup
+     - SS, 0.63 V, 100 C, with 5% OCV and 30 ps uncertainty
+   * - hold
+     - SS and FF, with 5% OCV and 8 ps uncertainty
+   * - SRAM macros
+     - 10% derate, because their views are typical only
+   * - SLVT cells
+     - at most 28% of each level's cells
+   * - cache hit to every slice's count read
+     - at most 7 cycles, without contention
+   * - throughput
+     - at least 0.95 index a clock on bags of 2,048 to 4,096 indices, 90% hits, 64-cycle memory latency
+   * - partition routing
+     - M6, with supply pins on M6
+   * - top routing
+     - M7, power on M7 to M9
+   * - static IR drop
+     - 1% in a partition, 2% at the top
+
+The partitions' port budgets are set from the first flat timing with extracted parasitics and revised once, and one set closes in all four slice contexts.
+The slice farthest from the front-end, pushed out by the monitor corner, sets the input budget that all four slices accept.
+The budget sheet is the chapter Port budgets.
