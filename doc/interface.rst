@@ -203,7 +203,8 @@ Once ``idx_valid`` is high it stays high, with ``idx_data`` unchanged, until the
      - reserved, must be zero, ignored
 
 A bag holds at least one index and ends with the index whose bit 48 is set.
-``idx_ready`` is low while ``CTRL.run`` is clear, while the tags are being cleared, while a third bag would have to open (see Bags), and when the index pipeline is full.
+``idx_ready`` is low while ``CTRL.run`` is clear, while the tags are being cleared, and while the front-end's input buffer of four indices is full.
+The buffer fills when an index waits for a bank (see Bags), for a miss table entry, or for an update slot.
 
 Bags
 ----
@@ -475,6 +476,7 @@ Update broadcast
 In a cycle with ``upd_valid`` high, ``upd_codes`` holds the row word, ``upd_weight`` the weight and ``upd_bank`` the bag's bank.
 Slice ``k`` takes bits ``32k+31`` to ``32k`` of ``upd_codes``, which are the codes of subspaces ``4k`` to ``4k+3``.
 ``upd_end`` high says that the bag in bank ``upd_bank`` is complete.
+An end sent alone has ``upd_valid`` low, and in a cycle with neither bit set the other fields carry no meaning.
 It comes after the bag's last update, or with it, and never with an update of the other bank.
 The front-end sends it only when the bag's last index has been sent, none of its reads is outstanding, and the bag before it has ended.
 
