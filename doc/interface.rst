@@ -77,7 +77,8 @@ The top closes ``axi_arvalid`` and ``axi_rready`` as soon as ``core_rst_n`` fall
 ``idx_ready`` and ``pool_valid`` change only at a ``core_clk`` edge.
 Both edges of ``core_rst_n`` are synchronized for them, and they are low from the third ``core_clk`` edge after ``core_rst_n`` falls.
 The logic behind them enters reset two edges later, so the ports are closed first.
-An index accepted in the first two cycles after ``core_rst_n`` falls is discarded by the reset, and a pooled beat is not presented again.
+An index accepted at the first three edges after ``core_rst_n`` falls is discarded by the reset.
+``pool_valid`` can fall at the third edge without its beat being taken, so the rule that a raised ``pool_valid`` is held until taken does not hold across a core reset, and that beat is not presented again.
 After ``core_rst_n`` rises the partitions leave reset at one edge, and the ports reopen no earlier than that edge.
 
 After a core reset the cache tags are cleared, which takes 256 cycles, and ``idx_ready`` stays low until this has finished and the register ``CTRL.run`` is set.
@@ -93,7 +94,7 @@ AHB reset
 ``ahb_hresetn`` resets the AHB-Lite slave and never resets the core domain.
 The engine keeps running, and its configuration is kept.
 A transfer in flight across the crossing when ``ahb_hresetn`` is asserted may or may not take effect in the core domain.
-After the reset the slave accepts a transfer in the first cycle, and inserts wait states until the crossing has returned to rest.
+After the reset the slave accepts a transfer in the first cycle, and a transfer to a core-domain register gets at least seven wait states, until the crossing has returned to rest. A transfer to ``ID`` or ``SYS`` has none.
 
 Top-level ports
 ---------------
@@ -291,7 +292,7 @@ Every other register is in the core domain, and a transfer to it crosses to ``co
    * - 0x00C
      - ``STATUS``
      - RO, bit 2 W1C
-     - bit 0 ``idle``; bit 1 ``invalidating``; bit 2 ``axi_error`` (sticky)
+     - bit 0 ``idle`` (stopped and idle, see below); bit 1 ``invalidating``; bit 2 ``axi_error`` (sticky; a write with bit 2 clear has no effect)
      - 0 (``invalidating`` is 1 while the tags are cleared after reset)
    * - 0x010
      - ``BASE_LO``
@@ -337,6 +338,9 @@ Every other register is in the core domain, and a transfer to it crosses to ``co
 A transfer to an offset from 0x030 to 0xFFC, a write to ``ID``, ``SYS``, ``HITS``, ``MISSES`` or ``BAGS``, and any transfer to a core-domain register while ``SYS.core_ready`` is 0 get an ERROR response.
 
 The engine is *stopped and idle* when ``CTRL.run`` is clear, no bag is open, no read is outstanding, both banks have been drained by every slice, and no invalidation is running (``STATUS.idle`` = 1).
+A write of ``CTRL`` with both ``run`` and ``invalidate`` set is served while stopped and idle and does both.
+A core-domain write takes effect at the ``core_clk`` edge at which its acknowledge is raised.
+``ahb_hrdata`` reads 0 after an OKAY write and keeps its last value in an ERROR response.
 A write to ``BASE_LO``, ``BASE_HI``, ``CB_DATA_LO`` or ``CB_DATA_HI``, or a write of ``CTRL`` with ``invalidate`` set, is served only while the engine is stopped and idle and gets an ERROR response otherwise.
 A write to ``BASE_LO`` or ``BASE_HI`` also clears every cache line, so rows of the old table are never returned.
 While lines are cleared, ``STATUS.invalidating`` reads 1 and ``idx_ready`` is low, which takes 256 cycles of ``core_clk``.
