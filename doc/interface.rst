@@ -526,7 +526,11 @@ Slice ports
      - 1, 1, 4, 4
      - scan
 
-``res_valid`` and ``res_data`` follow the same rule as ``pool_valid``: once raised, held until taken.
+Because ``res_ready`` is registered at the slice's pin, it is a grant one cycle ahead.
+A beat is taken at an edge where ``res_valid`` is high and ``res_ready`` was high in the cycle before, and a grant that meets no valid beat lapses.
+Once raised, ``res_valid`` and ``res_data`` are held until the beat is taken.
+The top grants no more beats than are left in the slice's bag and than it has room for, counting the grant still in flight.
+A bag that touched no bin in a subspace returns a beat of zeros for it.
 A slice gives exactly one ``bank_free`` pulse for each bag, also when the bag touched no bin.
 
 Scan

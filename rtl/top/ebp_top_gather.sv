@@ -16,32 +16,54 @@ module ebp_top_gather (
   output logic              pool_last
 );
 
-  logic [3:0]   slice_select;
-  logic [3:0]   slice_select_next;
-  logic [1:0]   beat;
-  logic [255:0] selected_data;
-  logic         accept;
-  logic         advance;
-  logic         spare_valid;
-  logic         spare_valid_next;
-  logic [256:0] spare_data;
-  logic [256:0] in_data;
-  logic         centre_valid;
-  logic         centre_ready;
-  logic [256:0] centre_data;
-  logic         centre_clk;
+  localparam int DEPTH = 3;
 
-  // four beats from each slice in turn
-  assign accept = |(res_valid & res_ready);
-  assign slice_select_next = (accept && beat == 2'd3) ? {slice_select[2:0], slice_select[3]} : slice_select;
+  logic [3:0]            slice_select;
+  logic [3:0]            slice_select_next;
+  logic [2:0]            taken;
+  logic [2:0]            taken_next;
+  logic [2:0]            taken_wrapped;
+  logic                  res_ready_any;
+  logic                  granted;
+  logic                  grant_next;
+  logic [255:0]          selected_data;
+  logic                  accept;
+  logic [256:0]          in_data;
+  logic [1:0]            count;
+  logic [1:0]            count_next;
+  logic [1:0]            write_pointer;
+  logic [1:0]            read_pointer;
+  logic                  pop;
+  logic [DEPTH-1:0]      load;
+  logic [DEPTH-1:0]      entry_clk;
+  logic                  centre_valid;
+  logic                  centre_ready;
+  logic [256:0]          centre_data;
+
+  // grants
+  // res_ready is registered again inside the slice, so a grant given in one cycle
+  // takes the beat that is valid in the next, and a grant that meets no valid beat
+  // lapses. Grants are limited to the beats left in the slice's group and to the
+  // free entries, counting the grant still in flight.
+  assign res_ready_any = |res_ready;
+  assign accept = granted & |(res_valid & slice_select);
+  assign taken_next = taken + {2'd0, accept};
+  assign slice_select_next = (taken_next == 3'd4) ? {slice_select[2:0], slice_select[3]} : slice_select;
+  assign taken_wrapped = (taken_next == 3'd4) ? 3'd0 : taken_next;
+  assign grant_next = (taken_wrapped + {2'd0, res_ready_any} < 3'd4)
+                    & ({1'b0, count_next} + {2'd0, res_ready_any} < 3'd3);
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
       slice_select <= 4'b0001;
-      beat <= 2'd0;
+      taken <= 3'd0;
+      granted <= 1'b0;
+      res_ready <= 4'd0;
     end else begin
       slice_select <= slice_select_next;
-      beat <= beat + {1'b0, accept};
+      taken <= taken_wrapped;
+      granted <= res_ready_any;
+      res_ready <= slice_select_next & {4{grant_next}};
     end
   end
 
@@ -52,41 +74,52 @@ module ebp_top_gather (
     end
   end
 
-  assign in_data = {slice_select[3] & (beat == 2'd3), selected_data};
+  assign in_data = {slice_select[3] & (taken == 3'd3), selected_data};
 
-  // first stage at the centre of the slices, with a spare entry because
-  // res_ready is registered
-  assign advance = ~centre_valid | centre_ready;
-  assign spare_valid_next = ~advance & (spare_valid | accept);
+  // first stage at the centre of the slices
+  assign pop = centre_valid & centre_ready;
+  assign count_next = count + {1'b0, accept} - {1'b0, pop};
+  assign centre_valid = (count != 2'd0);
+  always_comb begin
+    case (read_pointer)
+      2'd0: centre_data = g_entry[0].word;
+      2'd1: centre_data = g_entry[1].word;
+      default: centre_data = g_entry[2].word;
+    endcase
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
-      centre_valid <= 1'b0;
-      spare_valid <= 1'b0;
-      res_ready <= 4'd0;
+      count <= 2'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
     end else begin
-      centre_valid <= ~advance | spare_valid | accept;
-      spare_valid <= spare_valid_next;
-      res_ready <= slice_select_next & {4{~spare_valid_next}};
+      count <= count_next;
+      if (accept) begin
+        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+      end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!spare_valid) begin
-      spare_data <= in_data;
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic [256:0] word;
+
+    assign load[index] = accept & (write_pointer == index);
+
+    ebp_clock_gate u_entry_gate (
+      .clk    (core_clk),
+      .enable (load[index]),
+      .srst_n (core_srst_n),
+      .scan_en(scan_en),
+      .gclk   (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index]) begin
+      word <= in_data;
     end
-  end
-
-  ebp_clock_gate u_centre_gate (
-    .clk    (core_clk),
-    .enable (advance),
-    .srst_n (core_srst_n),
-    .scan_en(scan_en),
-    .gclk   (centre_clk)
-  );
-
-  always_ff @(posedge centre_clk) begin
-    centre_data <= spare_valid ? spare_data : in_data;
   end
 
   // output stage at the east edge
