@@ -90,8 +90,12 @@ A bag of ``n`` indices with uniform codes touches ``256 (1 - (1 - 1/256)^n)`` bi
 With eight lanes the drain of such a bag takes about 1,005 cycles, and with the pipeline and the last miss's latency (about 70 cycles) it exceeds the 1,024 cycles that the next bag takes, so eight lanes cannot hold one index a clock at 1,024.
 With sixteen lanes the drain takes about 503 cycles.
 ``LANES`` is 16, chosen by the measured rate of back-to-back 1,024-index bags (see Verification) and by the cell counts at both values recorded under runs/.
+The first synthesis of the slice gave 24,737 cells at eight lanes and 31,636 at sixteen, so the planned size is corrected to 31,600 cells a slice and about 144,000 for the engine (3,800 at the top, 13,600 in the front-end).
+The locked limits, which allow twice the first plan's cells at each level, still hold.
 
-A lane recodes the centroid value in radix-4 Booth form into four partial products of the 32-bit count (each zero, plus or minus the count, or plus or minus twice the count), reduces them with a carry-save tree and adds the result into its 32-bit accumulator with one carry-propagate adder.
+A lane recodes the centroid value in radix-4 Booth form into four partial products of the 32-bit count (each zero, plus or minus the count, or plus or minus twice the count), and reduces them with the accumulator in a carry-save tree of three full-adder levels.
+The +1 that completes a negative partial product is placed in a free low bit of the next one.
+The final carry-propagate add is split at bit 16 to meet the clock: the carry out of the low half is held and added into the high half at the next accumulation, or into the result when the sum is read.
 The recoding follows "Implementing a Modified Booth Encoder in Verilog" (the recoding table of the modified Booth algorithm), and the reduction follows the Wallace tree section of the reference note on array, Wallace and Booth multiplier structures.
 All arithmetic wraps modulo 2^32.
 
@@ -154,6 +158,29 @@ The drain visits the touched bins of each subspace in code order and clears each
 For each bin it reads the count from the bank and the centroid from the codebook, and the lanes accumulate count times centroid.
 Each subspace's eight INT32 results are held in the result buffer until the top takes them.
 When the drain has read the last bin of the bag, the slice pulses ``bank_free`` for that bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - drain step
+   * - E8
+     - the end bit leaves the write stage and the drain of its bank starts, or waits behind the other bank's drain
+   * - E9, E10
+     - each subspace's search notes its touched groups of 16 bins and takes the first
+   * - D0
+     - the search registers the next touched bin
+   * - D1
+     - the bank and the codebook sample the bin, its touched bit is cleared, and after the bag's last bin ``bank_free`` is loaded
+   * - D2
+     - the count and the Booth digits are registered in the lanes
+   * - D3
+     - the accumulators
+   * - D4
+     - the result buffer, four entries of 256 bits
+
+A subspace with no touched bin costs one slot, and moving between subspaces costs none.
+A 1,024-index bag with 1,005 touched bins took 511 cycles from the end bit to ``bank_free`` with sixteen lanes and 1,011 with eight, in the slice's own synthesis-stage simulation.
 
 Bags and banks
 ~~~~~~~~~~~~~~
