@@ -180,7 +180,6 @@ When the drain has read the last bin of the bag, the slice pulses ``bank_free`` 
      - the result buffer, four entries of 256 bits
 
 A subspace with no touched bin costs one slot, and moving between subspaces costs none.
-A 1,024-index bag with 1,005 touched bins took 511 cycles from the end bit to ``bank_free`` with sixteen lanes and 1,011 with eight, in the slice's own synthesis-stage simulation.
 
 Bags and banks
 ~~~~~~~~~~~~~~
