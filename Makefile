@@ -1,0 +1,77 @@
+LEVELS = ebp_slice ebp_frontend ebp_top
+PARTITIONS = ebp_slice ebp_frontend
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+
+.PHONY: all synth bench model test signoff bench-steps flow-steps
+.PHONY: $(foreach level,$(LEVELS),bench-$(level) early-$(level) signoff-$(level) place-$(level) route-$(level))
+
+all: synth
+
+# synthesis and equivalence
+include tools/synth.mk
+
+# physical flow: floorplan, scan, placement, clock tree, routing and views
+-include tools/pnr.mk
+
+synth: $(addprefix synth-,$(LEVELS))
+
+# a level's hooks into the physical flow, its bench groups and its sign-off
+define level_targets
+pnr-$(1)-netlist: build/$(1)/synth/$(1).v
+
+place-$(1): pnr-$(1)-place
+
+route-$(1): pnr-$(1)-route
+
+bench-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml --only $$(BENCH_GROUPS) -j $$(SIGNOFF_CORES) --out build/signoff/$(1).bench
+
+signoff-$(1): route-$(1)
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+
+# bench groups of the sign-off, on the RTL; the partitions run where they stand in the top
+# mutants join the groups once every bench run passes
+BENCH_GROUPS ?= lock,design,bench
+
+bench: $(addprefix bench-,$(LEVELS))
+
+model:
+	bash model/murphi/run.sh
+
+# constraints and taps before routing: the slice on its placed layout, the others on their netlists
+early-ebp_slice: place-ebp_slice
+	$(SIGNOFF) run signoff/ebp_slice.toml --early $(call pnr_results,ebp_slice)/3_place.odb.def
+
+early-ebp_frontend: synth-ebp_frontend
+	$(SIGNOFF) run signoff/ebp_frontend.toml --early build/ebp_frontend/synth/ebp_frontend.v
+
+early-ebp_top: synth-ebp_top
+	$(SIGNOFF) run signoff/ebp_top.toml --early build/ebp_top/synth/ebp_top.v
+
+# the slice's placed netlist, scan included, against its RTL
+equiv-placed-ebp_slice: place-ebp_slice
+	$(MAKE) --no-print-directory equiv-ebp_slice EQUIV_NETLIST=$(call pnr_results,ebp_slice)/3_place.v
+
+# what CI runs, a step at a time
+BENCH_STEPS = $(addprefix bench-,$(LEVELS))
+FLOW_STEPS = place-ebp_slice equiv-placed-ebp_slice $(addprefix early-,$(LEVELS))
+
+bench-steps:
+	@echo $(BENCH_STEPS)
+
+flow-steps:
+	@echo $(FLOW_STEPS)
+
+# each step's log goes to build/ci, and the last line counts the steps that passed
+test:
+	@bash .ci/steps
+
+# whole sign-off, one level at a time, the partitions before the top
+signoff-ebp_top: $(addprefix signoff-,$(PARTITIONS))
+
+signoff: $(addprefix signoff-,$(LEVELS))
+
+.NOTPARALLEL: signoff signoff-ebp_top

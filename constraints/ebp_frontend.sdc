@@ -1,0 +1,72 @@
+# clock
+create_clock -name core_clk -period 937 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# drivers and loads
+# Every pin is reached from a repeater of the top in the channel, and feeds one repeater
+# input and a short stub, so the top's own port driver and 5 fF load serve here too.
+# The timing views are written with ::no_port_drivers set, because the clock port's
+# driver would otherwise be counted into every arc of the view.
+if {![info exists ::no_port_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SRAM views are typical only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_64x64}]
+
+# Budgets, round 1 (the chapter Port budgets). Every port is registered next to its pin.
+# A budget is the share of the 907 ps left after uncertainty that the top takes, counted
+# from the mean clock arrival. At the slow corner a register's clock to output is about
+# 100 ps, a port buffer 40 ps, setup with the scan mux 30 ps, and a repeated wire 1.1 ps/um.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# update broadcast: 170 um of channel to the station at the centre of the slices
+# (190 ps) and its setup; 500 ps leaves the top 280 ps and the front-end 267 ps of margin
+set broadcast [get_ports {upd_valid upd_bank upd_end upd_weight[*] upd_codes[*]}]
+set_output_delay {*}$core -max 500 $broadcast
+set_output_delay {*}$core -min 0 $broadcast
+
+# bank release from the join at the same centre: its register and 170 um of wire (290 ps)
+set_input_delay {*}$core -max 500 [get_ports {bank_free[*]}]
+set_input_delay {*}$core -min 0 [get_ports {bank_free[*]}]
+
+# configuration and status, to and from the register block within 200 um, and the reset
+# from the top's reset pipeline
+set control_inputs [get_ports {core_srst_n cfg_table_base[*] cfg_run cfg_invalidate cfg_error_clear}]
+set status [get_ports {sts_idle sts_invalidating sts_error sts_hits[*] sts_misses[*] sts_bags[*]}]
+set_input_delay {*}$core -max 500 $control_inputs
+set_input_delay {*}$core -min 0 $control_inputs
+set_output_delay {*}$core -max 500 $status
+set_output_delay {*}$core -min 0 $status
+
+# index stream: the top's 375 ps and 75 ps for its port buffer, port gate and 10 um of wire
+set idx_inputs [get_ports {idx_valid idx_data[*]}]
+set_input_delay {*}$core -max 450 $idx_inputs
+set_input_delay {*}$core -min 0 $idx_inputs
+set_output_delay {*}$core -max 450 [get_ports idx_ready]
+set_output_delay {*}$core -min 0 [get_ports idx_ready]
+
+# AXI4 read master: the top's 470 and 420 ps, and the same 75 ps at the south edge
+set axi_inputs [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast}]
+set axi_outputs [get_ports {axi_arvalid axi_araddr[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready}]
+set_input_delay {*}$core -max 550 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 500 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# scan, straight from the top's ports like the index stream
+set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -max 450 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,84 @@
+include = "signoff/ebp_top.limits.toml"
+design = "designs/ebp_top.json"
+
+[files]
+synth = "build/ebp_top/synth/ebp_top.v"
+def = "build/ebp_top/flow/results/asap7/ebp_top/base/6_final.odb.def"
+gds = "build/ebp_top/flow/results/asap7/ebp_top/base/6_final.gds"
+
+# hardened partitions, with a timing view of each corner from their own layouts
+[[macro]]
+name = "ebp_frontend"
+lef = "build/ebp_frontend/flow/results/asap7/ebp_frontend/base/ebp_frontend.lef"
+gds = "build/ebp_frontend/flow/results/asap7/ebp_frontend/base/6_final.gds"
+lib = { slow = "build/ebp_frontend/flow/results/asap7/ebp_frontend/base/ebp_frontend_slow.lib", typical = "build/ebp_frontend/flow/results/asap7/ebp_frontend/base/ebp_frontend_typical.lib", fast = "build/ebp_frontend/flow/results/asap7/ebp_frontend/base/ebp_frontend_fast.lib" }
+
+[[macro]]
+name = "ebp_slice"
+lef = "build/ebp_slice/flow/results/asap7/ebp_slice/base/ebp_slice.lef"
+gds = "build/ebp_slice/flow/results/asap7/ebp_slice/base/6_final.gds"
+lib = { slow = "build/ebp_slice/flow/results/asap7/ebp_slice/base/ebp_slice_slow.lib", typical = "build/ebp_slice/flow/results/asap7/ebp_slice/base/ebp_slice_typical.lib", fast = "build/ebp_slice/flow/results/asap7/ebp_slice/base/ebp_slice_fast.lib" }
+
+# memories inside the partitions
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+# the kit's fakeregfile models have other ports than their views
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ebp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ebp_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement, so the RTL ties scan_out low"
+
+# register crossing
+# The payload entry comes first, because the first entry whose names match takes a crossing.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_*", "u_regs.response_*"]
+reason = "payload of the handshake, loaded before the request rises and held until the acknowledge falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request*", "u_regs.acknowledge*", "u_regs.core_ready*"]
+reason = "four-phase request and acknowledge, and the core reset state, each through a two-flop synchronizer"
+
+# core reset
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset into the asynchronous-assert synchronizer and the two-flop synchronizer of both edges"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "in shift test_mode holds both synchronizer outputs inactive, so the reset reaches no shifting register"
+
+[power]
+workload = "test=workload"
