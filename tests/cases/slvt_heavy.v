@@ -1,0 +1,25 @@
+module slvt_heavy(clk, rst_n, enable, count);
+  input clk;
+  input rst_n;
+  input enable;
+  output [1:0] count;
+  wire _0_;
+  wire _1_;
+  wire _2_;
+  wire _3_;
+  wire _4_;
+  wire _5_;
+  wire [1:0] state;
+  XOR2xp5_ASAP7_75t_SL _6_ (.A(state[0]), .B(enable), .Y(_0_));
+  AND2x2_ASAP7_75t_SL _7_ (.A(state[0]), .B(enable), .Y(_1_));
+  XOR2xp5_ASAP7_75t_SL _8_ (.A(state[1]), .B(_1_), .Y(_2_));
+  AND2x2_ASAP7_75t_R _9_ (.A(_0_), .B(rst_n), .Y(_3_));
+  AND2x2_ASAP7_75t_R _10_ (.A(_2_), .B(rst_n), .Y(_4_));
+  DFFHQNx1_ASAP7_75t_R \state[0]$_DFF_P_  (.CLK(clk), .D(_3_), .QN(_5_));
+  DFFHQNx1_ASAP7_75t_L \state[1]$_DFF_P_  (.CLK(clk), .D(_4_), .QN(count[1]));
+  INVx1_ASAP7_75t_R _11_ (.A(_5_), .Y(state[0]));
+  INVx1_ASAP7_75t_R _12_ (.A(count[1]), .Y(state[1]));
+  BUFx2_ASAP7_75t_R _13_ (.A(state[0]), .Y(count[0]));
+  TAPCELL_ASAP7_75t_R TAP_1 ();
+  TAPCELL_ASAP7_75t_R TAP_2 ();
+endmodule
