@@ -1,0 +1,5 @@
+# simulator and timing commands of the project's own checks
+CHECK_SIM ?= poppy sim --threads 2 -f {files} --top {top} --seed {seed}
+CHECK_GATE_SIM ?= poppy sim -nospecify --threads 3 -f {files} --top {top} --seed {seed}
+CHECK_STA ?= laypnr -exit -no_init -threads 3 {script}
+export CHECK_SIM CHECK_GATE_SIM CHECK_STA
