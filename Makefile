@@ -14,6 +14,9 @@ include tools/synth.mk
 # physical flow: floorplan, scan, placement, clock tree, routing and views
 -include tools/pnr.mk
 
+# simulator and timer of the own checks
+include tools/checks.mk
+
 synth: $(addprefix synth-,$(LEVELS))
 
 # a level's hooks into the physical flow, its bench groups and its sign-off
@@ -57,7 +60,7 @@ equiv-placed-ebp_slice: place-ebp_slice
 
 # what CI runs, a step at a time
 BENCH_STEPS = $(addprefix bench-,$(LEVELS))
-FLOW_STEPS = place-ebp_slice equiv-placed-ebp_slice $(addprefix early-,$(LEVELS))
+FLOW_STEPS = place-ebp_slice equiv-placed-ebp_slice $(addprefix early-,$(LEVELS)) checks-rtl checks-test
 
 bench-steps:
 	@echo $(BENCH_STEPS)
@@ -69,9 +72,26 @@ flow-steps:
 test:
 	@bash .ci/steps
 
+# own checks: what the sign-off does not measure
+.PHONY: checks checks-rtl checks-test checks-layout checks-layout-test
+
+checks-rtl: synth
+	bash scripts/run_checks.sh rtl
+
+checks-test:
+	python3 -m unittest tests/test_checks.py
+
+checks-layout: $(addprefix route-,$(LEVELS))
+	bash scripts/run_checks.sh layout
+
+checks-layout-test: route-ebp_slice
+	python3 -m unittest tests/test_flat_check.py
+
+checks: checks-rtl checks-test checks-layout checks-layout-test
+
 # whole sign-off, one level at a time, the partitions before the top
 signoff-ebp_top: $(addprefix signoff-,$(PARTITIONS))
 
-signoff: $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(LEVELS)) checks
 
 .NOTPARALLEL: signoff signoff-ebp_top
