@@ -1,0 +1,29 @@
+# a partition's views from one stage: LEF once, Liberty for the one corner of this session
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage $::env(ABSTRACT_STAGE)
+set stem [dict get {place 3_place cts 4_cts route 5_route final 6_final} $stage]
+read_db $::env(RESULTS_DIR)/$stem.odb
+
+# the views come from constraints without port drivers, which would count into every arc
+set ::no_port_drivers 1
+set ::clock_tree_built [expr {$stage ne "place"}]
+read_sdc $::env(LEVEL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+if {$stage eq "final" && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+if {$stage ne "place"} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+set name $::env(DESIGN_NAME)_$stage
+write_timing_model -corner $::env(ABSTRACT_CORNER) -library_name ${name}_$::env(ABSTRACT_CORNER) \
+  $::env(RESULTS_DIR)/${name}_$::env(ABSTRACT_CORNER).lib
+if {$::env(ABSTRACT_CORNER) eq [lindex $::env(ALL_CORNERS) 0]} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+}

@@ -1,0 +1,45 @@
+export PLATFORM = asap7
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+macro_libs = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS += $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS += $(macro_libs)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export CORE_MARGIN = 1.08
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export MIN_ROUTING_LAYER = M2
+
+# clock tree and repair (margins in ps, the unit of the ASAP7 libraries)
+# The tree is built at the slow corner, where clock slews run about 1.4 times the typical ones that
+# the 60 ps limit at the register pins is read at; the first slice tree reached 119 ps there.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew 70
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# routing
+# Vias stay inside the SRAM pins on M4: the pins sit 24 nm from the ends of the macros' own M4 supply
+# straps, and any M4 wire into them breaks corner and end-of-line spacing.
+export VIA_IN_PIN_MIN_LAYER = M4
+export VIA_IN_PIN_MAX_LAYER = M4

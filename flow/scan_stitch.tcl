@@ -1,0 +1,250 @@
+source $::env(FLOW_DIR)/place_util.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# first places for the cells when the flow skipped its placement without ports
+set placed 0
+set movable 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+    incr movable
+    if {[$inst isPlaced]} {
+      incr placed
+    }
+  }
+}
+if {$placed < $movable / 2} {
+  global_placement -skip_io -density [place_density_with_lb_addon]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# port that clocks a pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return unknown
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return "unknown"
+    }
+  }
+  return unknown
+}
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $port"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $port]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# the port loses its tie cell and is driven from the net given
+proc drive_port {port net inverting} {
+  set block [ord::get_db_block]
+  set port_net [port_net $port]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      $iterm disconnect
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        set used 0
+        foreach other [$inst getITerms] {
+          if {[$other isSignal] && [$other getNet] ne "NULL"} {
+            set used 1
+          }
+        }
+        if {!$used} {
+          odb::dbInst_destroy $inst
+        }
+      }
+    }
+  }
+  set master [expr {$inverting ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "scan_end_[regsub -all {[^A-Za-z0-9]} $port _]"]
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $port_net
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# first stage of a synchronizer: its data comes from a flop of another clock
+proc first_stage {flop} {
+  set driver [driver_of [[$flop findITerm D] getNet]]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set source [$driver getInst]
+  if {[$source findITerm CLK] eq "NULL"} {
+    return 0
+  }
+  return [expr {[clock_root [$source findITerm CLK]] ne [clock_root [$flop findITerm CLK]]}]
+}
+
+# serpentine order over columns of the die
+proc by_location {flops {column 4.0}} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set index [expr {int($x / ($column * 1000.0))}]
+    set key [expr {$index % 2 ? -$y : $y}]
+    lappend keyed [list $index $key $flop]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc split_even {items count} {
+  set parts {}
+  set total [llength $items]
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * $total / $count}]
+    set last [expr {($part + 1) * $total / $count - 1}]
+    lappend parts [lrange $items $first $last]
+  }
+  return $parts
+}
+
+set ::chain_rows {}
+
+proc stitch {chain flops} {
+  if {[llength $flops] == 0} {
+    error "scan stitch: chain $chain has no flops"
+  }
+
+  # a synchronizer's first stage never ends a chain
+  set last [expr {[llength $flops] - 1}]
+  for {set index $last} {$index >= 0 && [first_stage [lindex $flops $index]]} {incr index -1} {}
+  if {$index < 0} {
+    error "scan stitch: chain $chain holds only synchronizer first stages"
+  }
+  if {$index != $last} {
+    set keep [lindex $flops $index]
+    set flops [lreplace $flops $index $index]
+    lappend flops $keep
+  }
+
+  set net [port_net "scan_in\[$chain\]"]
+  set inversions 0
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    incr inversions
+    lappend ::chain_rows [list $chain [$flop getName] $inversions]
+    set net [net_of [$flop findITerm QN] "[$flop getName]__qn"]
+  }
+
+  # SDFH stores and drives the inverse of SI, so an odd chain ends in an inverter
+  drive_port "scan_out\[$chain\]" $net [expr {$inversions % 2}]
+  puts "scan stitch: chain $chain, [llength $flops] flops"
+}
+
+# a partition's chain passes through the top unchanged
+proc pass_through {chain inst index} {
+  set block [ord::get_db_block]
+  set pin_in [$inst findITerm "scan_in\[$index\]"]
+  set pin_out [$inst findITerm "scan_out\[$index\]"]
+  set top_in [port_net "scan_in\[$chain\]"]
+  if {[$pin_in getNet] ne $top_in} {
+    $pin_in disconnect
+    $pin_in connect $top_in
+  }
+  set out_net [net_of $pin_out "[$inst getName]_scan_out_$index"]
+  if {[[$block findBTerm "scan_out\[$chain\]"] getNet] ne $out_net} {
+    drive_port "scan_out\[$chain\]" $out_net 0
+  }
+  puts "scan stitch: chain $chain through [$inst getName] chain $index"
+}
+
+set frontends [macros_of ebp_frontend]
+set slices [macros_of ebp_slice]
+set flops [scan_flops]
+foreach flop $flops {
+  dict lappend domains [clock_root [$flop findITerm CLK]] $flop
+}
+foreach {domain members} $domains {
+  puts "scan stitch: [llength $members] flops on $domain"
+}
+
+if {[llength $frontends] == 0} {
+  if {[dict keys $domains] ne "core_clk"} {
+    error "scan stitch: a partition has core_clk only, found [dict keys $domains]"
+  }
+  set chain 0
+  foreach part [split_even [by_location $flops] 4] {
+    stitch $chain $part
+    incr chain
+  }
+} else {
+  for {set index 0} {$index < 4} {incr index} {
+    pass_through $index [$block findInst [lindex $frontends 0]] $index
+  }
+  set chain 4
+  foreach slice $slices {
+    for {set index 0} {$index < 4} {incr index} {
+      pass_through $chain [$block findInst $slice] $index
+      incr chain
+    }
+  }
+  foreach part [split_even [by_location [dict get $domains core_clk]] 3] {
+    stitch $chain $part
+    incr chain
+  }
+  stitch $chain [by_location [dict get $domains ahb_hclk]]
+  if {[llength [dict keys $domains]] != 2} {
+    error "scan stitch: clocks other than core_clk and ahb_hclk: [dict keys $domains]"
+  }
+}
+
+set file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $file "chain\tflop\tinversions"
+foreach row $::chain_rows {
+  puts $file [join $row \t]
+}
+close $file
+
+global_connect

@@ -1,0 +1,18 @@
+run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,overflow_gcell_edges,router_violations,cell_area_um2,utilization_pct,record
+01,ebp_slice,stand-in,placed,0.032,0,,,,3014,51.6,slice-floorplan.rst
+02,ebp_slice,pre-release,placed,0.054,0,,35,,4613,51.9,slice-floorplan.rst
+03,ebp_frontend,pre-release,placed,,0,,3,,2581,53.7,frontend-floorplan.rst
+04,ebp_top,pre-release,placed,-0.398,-296.96,0.007,,,1047,,top-floorplan.rst
+05,ebp_slice,pre-release,routed,,,,35,1656,,51.9,slice-pin-access.rst
+06,ebp_slice,pre-release,routed,,,,,1685,,51.9,slice-pin-access.rst
+07,ebp_frontend,pre-release,routed,0.089,0,0.003,3,4,2598,53.7,frontend-floorplan.rst
+08,ebp_slice,pre-release,routed,0.019,0,0.009,30,4,4622,51.9,slice-pin-access.rst
+09,ebp_slice,released,routed,0.023,0,0.011,16,0,4621,51.9,slice-pin-access.rst
+10,ebp_frontend,released,routed,0.034,0,0.006,2,0,2584,53.7,frontend-floorplan.rst
+11,ebp_top,released,placed,-0.603,-605.15,0.006,,,1136,,top-floorplan.rst
+12,ebp_top,released,placed,-0.530,-516.96,0.008,,,1169,,top-floorplan.rst
+13,ebp_top,released,placed,-0.885,-413.59,0.008,,,1158,,top-floorplan.rst
+14,ebp_top,released,global route,,,,8076,,,,top-floorplan.rst
+15,ebp_slice,released,routed,,,,29,33,4620,51.9,slice-floorplan.rst
+16,ebp_slice,released,routed,0.024,0,0.004,2,0,4620,51.9,slice-floorplan.rst
+17,ebp_top,released,global route,-0.382,-231.33,0.007,1327,,,,top-floorplan.rst
