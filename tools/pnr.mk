@@ -1,0 +1,80 @@
+# place and route of the three levels with laypnr in the stock ORFS flow
+
+PNR_EXE ?= /usr/local/bin/laypnr
+PNR_THREADS ?= 4
+PNR_LEVELS = ebp_slice ebp_frontend ebp_top
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_HOME ?= /opt/orfs/flow
+ABSTRACT_STAGE ?= place
+PICTURE_STAGE ?= 3_place
+
+pnr_work = $(CURDIR)/build/$(1)/flow
+pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/base
+pnr_logs = $(call pnr_work,$(1))/logs/asap7/$(1)/base
+pnr_netlist = $(firstword $(wildcard build/$(1)/synth/$(1).v) build/$(1)/synth_tmp/$(1).v)
+pnr_abstract_lefs = $(if $(filter ebp_top,$(1)),$(foreach part,ebp_frontend ebp_slice,$(call pnr_results,$(part))/$(part)_$(ABSTRACT_STAGE).lef))
+pnr_sdc = $(firstword $(wildcard constraints/$(1).sdc) build/$(1)/synth_tmp/$(1).sdc)
+
+# the netlist and SDC go in as the results of synthesis, and -o keeps make from rebuilding them
+pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call pnr_work,$(1)) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' \
+  SDC_FILE=$(CURDIR)/$(call pnr_sdc,$(1)) \
+  -o $(call pnr_results,$(1))/1_2_yosys.v -o $(call pnr_results,$(1))/1_2_yosys.sdc
+
+.PHONY: $(foreach level,$(PNR_LEVELS),pnr-$(level)-netlist pnr-$(level)-place pnr-$(level)-abstract pnr-$(level)-route pnr-$(level)-picture pnr-$(level)-clean)
+.PHONY: pnr-ci pnr-test
+
+# what CI needs of the layout: the slice placed and checked, and the floorplan check seen to fail on a bad case
+pnr-ci: pnr-ebp_slice-place pnr-test
+
+pnr-test:
+	python3 -m unittest tests/test_check_floorplan.py
+
+define pnr_level
+# a new netlist or SDC starts the level afresh
+pnr-$(1)-netlist:
+	if ! cmp -s $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v || \
+	   ! cmp -s $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc; then \
+	  rm -rf $(call pnr_work,$(1)) && mkdir -p $(call pnr_results,$(1)) && \
+	  cp $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v && \
+	  cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc; \
+	fi
+
+pnr-$(1)-place: pnr-$(1)-netlist
+	$(call pnr_make,$(1)) place
+	rm -f $(call pnr_results,$(1))/2_floorplan.odb.def $(call pnr_results,$(1))/3_place.odb.*
+	$(call pnr_make,$(1)) 2_floorplan.odb.def 3_place.odb.def 3_place.odb.v
+	cp $(call pnr_results,$(1))/3_place.odb.v $(call pnr_results,$(1))/3_place.v
+	$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+	@! grep -H 'WARNING STA-[0-9]*\].* not found' $(call pnr_logs,$(1))/1_synth.log || \
+	  (echo "pnr: constraints that match nothing in $(1)" && false)
+	python3 scripts/check_floorplan.py --level $(1) --config flow/$(1)/config.mk \
+	  --floorplan $(call pnr_results,$(1))/2_floorplan.odb.def --def $(call pnr_results,$(1))/3_place.odb.def \
+	  $(foreach lef,$(call pnr_abstract_lefs,$(1)),--lef $(lef))
+
+# views of a partition, one corner a session
+pnr-$(1)-abstract: pnr-$(1)-place
+	for corner in slow fast; do \
+	  $(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+	    CORNERS=$$$$corner ABSTRACT_CORNER=$$$$corner ALL_CORNERS="slow fast" ABSTRACT_STAGE=$(ABSTRACT_STAGE) || exit 1; \
+	done
+
+pnr-$(1)-route: pnr-$(1)-place
+	$(call pnr_make,$(1)) cts route finish
+	rm -f $(call pnr_results,$(1))/4_cts.odb.def $(call pnr_results,$(1))/5_route.odb.def $(call pnr_results,$(1))/6_final.odb.*
+	$(call pnr_make,$(1)) 4_cts.odb.def 5_route.odb.def 6_final.odb.def 6_final.odb.v
+	$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_routed.tcl RUN_LOG_NAME_STEM=check_routed
+	grep -h 'DRT-0199' $(call pnr_logs,$(1))/5_2_route.log | tail -1
+
+pnr-$(1)-picture:
+	python3 scripts/layout_picture.py --def $(call pnr_results,$(1))/$(PICTURE_STAGE).odb.def --png $(call pnr_work,$(1))/$(1)_$(PICTURE_STAGE).png \
+	  $(foreach lef,$(call pnr_abstract_lefs,$(1)),--lef $(lef))
+
+pnr-$(1)-clean:
+	rm -rf $(call pnr_work,$(1))
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
+
+# the top places its partitions from their views
+pnr-ebp_top-place: pnr-ebp_frontend-abstract pnr-ebp_slice-abstract
