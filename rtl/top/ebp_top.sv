@@ -56,6 +56,7 @@ module ebp_top
 
   // resets and port gates
   logic         axi_open;
+  logic [39:0]  frontend_araddr;
   logic         port_open;
   logic         port_open_next;
   logic         frontend_srst_n;
@@ -195,6 +196,15 @@ module ebp_top
     .cbw_data        (cbw_data)
   );
 
+  // fixed read attributes
+  // driven here rather than through the front-end, whose timing view has no arc
+  // to its constant pins, so that these ports stay constants with no path
+  assign axi_araddr[39:4] = frontend_araddr[39:4];
+  assign axi_araddr[3:0] = 4'd0;
+  assign axi_arlen = 8'd0;
+  assign axi_arsize = 3'd4;
+  assign axi_arburst = 2'd1;
+
   ebp_frontend u_frontend (
     .core_clk        (core_clk),
     .core_srst_n     (frontend_srst_n),
@@ -203,11 +213,11 @@ module ebp_top
     .idx_data        (idx_data),
     .axi_arvalid     (frontend_arvalid),
     .axi_arready     (frontend_arready),
-    .axi_araddr      (axi_araddr),
+    .axi_araddr      (frontend_araddr),
     .axi_arid        (axi_arid),
-    .axi_arlen       (axi_arlen),
-    .axi_arsize      (axi_arsize),
-    .axi_arburst     (axi_arburst),
+    .axi_arlen       (),
+    .axi_arsize      (),
+    .axi_arburst     (),
     .axi_rvalid      (frontend_rvalid),
     .axi_rready      (frontend_rready),
     .axi_rdata       (axi_rdata),
