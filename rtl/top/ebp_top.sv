@@ -58,7 +58,8 @@ module ebp_top
   logic         axi_open;
   logic [39:0]  frontend_araddr;
   logic         port_open;
-  logic         port_open_next;
+  logic         port_open_east;
+  logic         gather_pool_valid;
   logic         frontend_srst_n;
   logic [3:0]   slice_srst_n;
   logic         register_srst_n;
@@ -130,7 +131,7 @@ module ebp_top
     .test_mode      (test_mode),
     .axi_open       (axi_open),
     .port_open      (port_open),
-    .port_open_next (port_open_next),
+    .port_open_east (port_open_east),
     .frontend_srst_n(frontend_srst_n),
     .slice_srst_n   (slice_srst_n),
     .register_srst_n(register_srst_n),
@@ -144,7 +145,8 @@ module ebp_top
   assign frontend_arready = axi_arready & axi_open;
   assign frontend_rvalid = axi_rvalid & axi_open;
   assign axi_rready = frontend_rready & axi_open;
-  assign gather_ready = pool_ready & port_open;
+  assign gather_ready = pool_ready & port_open_east;
+  assign pool_valid = gather_pool_valid & port_open_east;
 
   ebp_top_ahb u_ahb (
     .ahb_hclk      (ahb_hclk),
@@ -362,11 +364,10 @@ module ebp_top
     .core_clk      (core_clk),
     .core_srst_n   (datapath_srst_n),
     .scan_en       (scan_en),
-    .port_open_next(port_open_next),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_data      (res_data),
-    .pool_valid    (pool_valid),
+    .pool_valid    (gather_pool_valid),
     .pool_ready    (gather_ready),
     .pool_data     (pool_data),
     .pool_last     (pool_last)

@@ -2,7 +2,6 @@ module ebp_top_gather (
   input  logic              core_clk,
   input  logic              core_srst_n,
   input  logic              scan_en,
-  input  logic              port_open_next,
 
   // slice results
   input  logic [3:0]        res_valid,
@@ -178,7 +177,6 @@ module ebp_top_gather (
     .core_clk      (core_clk),
     .core_srst_n   (core_srst_n),
     .scan_en       (scan_en),
-    .port_open_next(port_open_next),
     .in_valid      (cross_valid),
     .in_ready      (cross_ready),
     .in_data       (cross_data),

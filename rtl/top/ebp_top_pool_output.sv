@@ -2,7 +2,6 @@ module ebp_top_pool_output (
   input  logic         core_clk,
   input  logic         core_srst_n,
   input  logic         scan_en,
-  input  logic         port_open_next,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -25,14 +24,12 @@ module ebp_top_pool_output (
   assign advance = ~pool_valid | pool_ready;
   assign accept = in_valid & ~spare_valid;
 
-  // pool_valid leaves a register with no gate behind it, so the port gate is
-  // applied to its next value
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
       pool_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      pool_valid <= (~advance | spare_valid | accept) & port_open_next;
+      pool_valid <= ~advance | spare_valid | accept;
       spare_valid <= ~advance & (spare_valid | accept);
     end
   end

@@ -6,7 +6,7 @@ module ebp_top_reset (
   // port gates
   output logic       axi_open,
   output logic       port_open,
-  output logic       port_open_next,
+  output logic       port_open_east,
 
   // partition and top resets, all at the same depth
   output logic       frontend_srst_n,
@@ -18,6 +18,7 @@ module ebp_top_reset (
   logic released_sync;
   logic released;
   logic released_delayed;
+  logic port_open_next;
 
   // AXI gate, closed asynchronously
   ebp_reset_sync u_axi_reset (
@@ -41,10 +42,13 @@ module ebp_top_reset (
   end
 
   // the gate closes one edge ahead of the resets and reopens with them
+  // one copy for the west ports and one for the pooled output in the east strip,
+  // since a single register cannot reach both edges of the die in a cycle
   assign port_open_next = released & released_delayed;
 
   always_ff @(posedge core_clk) begin
     port_open <= port_open_next;
+    port_open_east <= port_open_next;
   end
 
   // reset pipeline
