@@ -60,7 +60,7 @@ equiv-placed-ebp_slice: place-ebp_slice
 
 # what CI runs, a step at a time
 BENCH_STEPS = $(addprefix bench-,$(LEVELS))
-FLOW_STEPS = place-ebp_slice equiv-placed-ebp_slice $(addprefix early-,$(LEVELS)) checks-rtl checks-test
+FLOW_STEPS = place-ebp_slice pnr-test equiv-placed-ebp_slice $(addprefix early-,$(LEVELS)) checks-rtl checks-test
 
 bench-steps:
 	@echo $(BENCH_STEPS)
