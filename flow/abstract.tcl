@@ -1,4 +1,3 @@
-# a partition's views from one stage: LEF once, Liberty for the one corner of this session
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(ABSTRACT_STAGE)
@@ -21,7 +20,8 @@ if {$stage ne "place"} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-set name $::env(DESIGN_NAME)_$stage
+# views of the routed layout carry the partition's own name, earlier ones the stage's as well
+set name [expr {$stage eq "final" ? $::env(DESIGN_NAME) : "$::env(DESIGN_NAME)_$stage"}]
 write_timing_model -corner $::env(ABSTRACT_CORNER) -library_name ${name}_$::env(ABSTRACT_CORNER) \
   $::env(RESULTS_DIR)/${name}_$::env(ABSTRACT_CORNER).lib
 if {$::env(ABSTRACT_CORNER) eq [lindex $::env(ALL_CORNERS) 0]} {

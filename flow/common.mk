@@ -11,6 +11,7 @@ export ADDITIONAL_LEFS += $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m
 export ADDITIONAL_LIBS += $(macro_libs)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
@@ -32,7 +33,9 @@ export MIN_ROUTING_LAYER = M2
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 20 ps: the routed slice kept 2 ps at FF by sign-off's timing after a 10 ps
+# margin, and a partition's hold reads 4 to 6 ps worse in flat timing of the top.
+export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # reports

@@ -1,7 +1,6 @@
 source $::env(FLOW_DIR)/place_util.tcl
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # first places for the cells when the flow skipped its placement without ports
 set placed 0
@@ -110,8 +109,12 @@ proc scan_flops {} {
   return $flops
 }
 
-# first stage of a synchronizer: its data comes from a flop of another clock
+# first stage of a synchronizer: its data comes from a flop of another clock, or it is the first
+# stage of a synchronizer of an input port, which only its name tells
 proc first_stage {flop} {
+  if {[string match *sync*stage\\\[0\\\]* [$flop getName]]} {
+    return 1
+  }
   set driver [driver_of [[$flop findITerm D] getNet]]
   if {$driver eq "NULL"} {
     return 0

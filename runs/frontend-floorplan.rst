@@ -1,8 +1,8 @@
 Front-end floorplan
 ===================
 
-Runs 03, 07 and 10 (``make pnr-ebp_frontend-place``, then ``pnr-ebp_frontend-route``) with ``constraints/ebp_frontend.sdc``.
-Runs 03 and 07 took a netlist synthesized before the RTL was released, run 10 the released one.
+Runs 03, 07, 10 and 19 (``make pnr-ebp_frontend-place``, then ``pnr-ebp_frontend-route``) with ``constraints/ebp_frontend.sdc``.
+Run 03 took a netlist synthesized before the RTL was released, the later runs the released one.
 
 Outline
 -------
@@ -82,8 +82,37 @@ Results
      - 2 gcell edges
      - 0
      - 0.75%
+   * - 19
+     - routed, hold repaired to 20 ps
+     - +0.067 ns
+     - +0.011 ns
+     - 2 gcell edges
+     - 0
+     - 0.75%
 
 Run 10's tree has 216 to 226 ps of latency and 10 ps of skew, 597 hold buffers were added, and the largest slew at a register clock pin is 37 ps at SS.
+Run 19 repaired hold to 20 ps instead of 10 ps and added 1,071 hold buffers, with no other change.
+
+Sign-off's own timing (``signoff run signoff/ebp_frontend.toml --only slack,electrical,clocks``) passed on both routed layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup slack
+     - hold slack
+     - clock skew
+     - clock slew (typical)
+   * - 10
+     - +0.046 ns
+     - +0.007 ns
+     - 17 ps
+     - 26 ps
+   * - 19
+     - +0.066 ns
+     - +0.012 ns
+     - 20 ps
+     - 26 ps
 The IR drop is the flow's own analysis, fed at every M6 supply pin of the partition.
 Between runs 07 and 10 the M5 straps went from 5.4 to 2.7 um (0.99% to 0.75%), and a 0.96 um gap between stacked macros removed the four spacing faults at their abutments (see the record on pin access).
-The placed layout is ``ebp_frontend_placed.png``.
+The placed layout of run 19 is ``ebp_frontend_placed.png``.

@@ -5,8 +5,8 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 04,ebp_top,pre-release,placed,-0.398,-296.96,0.007,,,1047,,top-floorplan.rst
 05,ebp_slice,pre-release,routed,,,,35,1656,,51.9,slice-pin-access.rst
 06,ebp_slice,pre-release,routed,,,,,1685,,51.9,slice-pin-access.rst
-07,ebp_frontend,pre-release,routed,0.089,0,0.003,3,4,2598,53.7,frontend-floorplan.rst
-08,ebp_slice,pre-release,routed,0.019,0,0.009,30,4,4622,51.9,slice-pin-access.rst
+07,ebp_frontend,released,routed,0.089,0,0.003,3,4,2598,53.7,frontend-floorplan.rst
+08,ebp_slice,released,routed,0.019,0,0.009,30,4,4622,51.9,slice-pin-access.rst
 09,ebp_slice,released,routed,0.023,0,0.011,16,0,4621,51.9,slice-pin-access.rst
 10,ebp_frontend,released,routed,0.034,0,0.006,2,0,2584,53.7,frontend-floorplan.rst
 11,ebp_top,released,placed,-0.603,-605.15,0.006,,,1136,,top-floorplan.rst
@@ -16,3 +16,10 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 15,ebp_slice,released,routed,,,,29,33,4620,51.9,slice-floorplan.rst
 16,ebp_slice,released,routed,0.024,0,0.004,2,0,4620,51.9,slice-floorplan.rst
 17,ebp_top,released,global route,-0.382,-231.33,0.007,1327,,,,top-floorplan.rst
+18,ebp_slice,released,routed,,,,2,24,4620,51.9,slice-floorplan.rst
+19,ebp_frontend,released,routed,0.067,0,0.011,2,0,2584,53.7,frontend-floorplan.rst
+20,ebp_slice,released,routed,,,,2,30,4620,51.9,slice-floorplan.rst
+21,ebp_slice,released,routed,0.024,0,0.004,2,0,4620,51.9,slice-floorplan.rst
+22,ebp_top,released,global route,-0.455,-329.59,0.007,1027,,,,top-floorplan.rst
+23,ebp_top,released,placed,-0.662,-424.41,0.007,,,,,top-floorplan.rst
+24,ebp_top,released,placed,-0.428,-324.61,0.008,,,,,top-floorplan.rst

@@ -1,9 +1,9 @@
 Slice floorplan and first placement
 ===================================
 
-Runs 01, 02, 15 and 16 (``make pnr-ebp_slice-place``, and ``pnr-ebp_slice-route`` for 15 and 16).
+Runs 01, 02, 15, 16, 18, 20 and 21 (``make pnr-ebp_slice-place``, and ``pnr-ebp_slice-route`` from run 15 on).
 Run 01 placed a stand-in netlist with the slice's ports and macros to bring up the scripts.
-Run 02 placed a netlist synthesized before the RTL was released, and runs 15 and 16 the released one, with the slice's own constraints (``constraints/ebp_slice.sdc``).
+Run 02 placed a netlist synthesized before the RTL was released, and the later runs the released one, with the slice's own constraints (``constraints/ebp_slice.sdc``).
 
 Outline
 -------
@@ -96,5 +96,12 @@ Run 16 spread each column over the core's height, so that the pins of the wester
 The overflow fell to 2 edges and detailed routing closed with no violation.
 
 Run 16 routed: worst setup slack +0.024 ns, worst hold slack +0.004 ns, no router violation, 0.46% static drop, a tree of 272 to 289 ps with 17 ps of skew and 51 ps of largest clock slew at SS, and 1,157 hold buffers.
+Sign-off's own timing (``signoff run signoff/ebp_slice.toml --only slack,electrical,clocks``) passed on it with +0.033 ns of setup slack at SS, +0.002 ns of hold slack at FF, 15 ps of clock skew and 27 ps of clock slew at the typical corner.
 
-The placed layout is ``ebp_slice_placed.png`` (drawn by ``scripts/layout_picture.py`` from the placed DEF): macros in grey with their pin edge in orange, flops in green, other cells in blue.
+The hold slack of 2 ps leaves nothing for flat timing of the top, where a partition's hold reads a few ps worse.
+Runs 18 and 20 repaired hold to 20 and 15 ps instead of 10 ps.
+The hold buffers (2,751 at 20 ps, most of them on the scan links between neighbouring flops) crowded the bank pins, and the router left 24 and 30 spacing faults at the pin edges of the inner columns.
+The slice therefore keeps the 10 ps margin, and run 21 reproduced run 16 exactly; its views are the ones the top reads.
+Hold in the top's flat timing is to be checked against this thin margin.
+
+The placed layout of run 21 is ``ebp_slice_placed.png`` (drawn by ``scripts/layout_picture.py`` from the placed DEF): macros in grey with their pin edge in orange, flops in green, other cells in blue.

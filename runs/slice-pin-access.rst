@@ -2,9 +2,10 @@ Slice routing: SRAM pin access
 ==============================
 
 Runs 05, 06, 08 and 09 (``make pnr-ebp_slice-route``).
+Runs 05 and 06 took a netlist synthesized before the RTL was released, runs 08 and 09 the released one.
 
 Run 05 routed the placed slice of run 02 and left 1,656 violations after 21 rounds of detailed routing.
-The final report then stopped on six shorts (``RCX-0577 6 faults of the layout; no parasitics are kept``).
+The final report then stopped on six shorts, for which the extraction keeps no parasitics.
 Every violation was on M4 at two x positions: 1,193 at x = 63.2 um, the pin edge of the fourth macro column, and 434 at x = 38.5 um, the pin edge of the bin bank on top of the second column.
 The pin edges of the first and third columns had 2 and none.
 
@@ -54,7 +55,7 @@ The stacked macros now keep a gap of 0.96 um, and run 09 closed with none (the s
      - +0.009 ns
      - 1.22%
    * - 09
-     - gaps between stacked macros, M5 straps at 2.7 um, clock slew aim, released RTL
+     - gaps between stacked macros, M5 straps at 2.7 um, clock slew aim
      - 0
      - +0.023 ns
      - +0.011 ns

@@ -1,8 +1,10 @@
 Top floorplan and placement
 ===========================
 
-Runs 04, 11 to 14 and 17 (``make pnr-ebp_top-place``, and the stock ``cts`` and ``grt`` steps for 14 and 17), with the partitions as blocks from the abstracts of their placed layouts (``make pnr-ebp_slice-abstract pnr-ebp_frontend-abstract``, one corner a session, from the constraints without port drivers).
-Run 04 took a netlist synthesized before the RTL was released, runs 11 to 13 the released one, with the abstracts of runs 09 and 10.
+Runs 04, 11 to 14, 17 and 22 to 24 (``make pnr-ebp_top-place``, and the stock ``cts`` and ``grt`` steps for 14, 17 and 22), with the partitions as blocks from their views (``make pnr-ebp_slice-abstract pnr-ebp_frontend-abstract``, one corner a session, from the constraints without port drivers).
+Run 04 took a netlist synthesized before the RTL was released, and the later runs the released one.
+Runs 04 and 11 to 13 read the views of the placed partitions, and runs 14, 17 and 22 to 24 those of the routed ones (``ABSTRACT_STAGE=final``).
+The placed layout of run 22 is ``ebp_top_placed.png``.
 
 Outline
 -------
@@ -85,9 +87,27 @@ The flow itself times them at the functional period, because the constraints lea
      - -231.33 ns
      - -0.220 ns
      - -0.97 ns
+   * - 22
+     - views of the final partitions (runs 21 and 19)
+     - -0.455 ns
+     - -329.59 ns
+     - -0.247 ns
+     - -0.57 ns
+   * - 23
+     - reset pipeline and port gate kept at the cross
+     - -0.662 ns
+     - -424.41 ns
+     - -0.326 ns
+     - -2.02 ns
+   * - 24
+     - the same kept by the front-end's north-east corner
+     - -0.428 ns
+     - -324.61 ns
+     - -0.204 ns
+     - -4.00 ns
 
 Hold was met in every run before the tree (+0.006 to +0.008 ns).
-Run 13 is kept: the entries settle between the cross and the strip, and only a few bits remain far out.
+The regions of run 13 are kept, and runs 17 and 22 use them: the entries settle between the cross and the strip, and only a few bits remain far out.
 
 Paths that need the RTL changed
 -------------------------------
@@ -105,6 +125,14 @@ Either alone fits.
 The fix is to register the queue's output at the cross (the output stage already takes a valid and ready handshake, so one more register stage with its own skid entry serves), and to hold the read pointer one-hot in copies of one per 32 data bits, kept by synthesis.
 Run 04's netlist failed the same way on ``u_gather.slice_select`` (fanout 1,024 into the slice multiplexer), which the released RTL no longer shows.
 
+The port gate is the second path.
+In run 22 the worst functional endpoint is ``u_gather.u_output.pool_valid``, reached from the reset synchronizer (``u_reset.u_release_sync.stage[1]``) through ``port_open_next``: the synchronizer sits by ``core_rst_n`` in the south-west corner, and the way to the east strip is about 550 um (1,110 ps against 864 ps).
+The same gate (``u_reset.port_open``) also closes ``idx_ready`` on the west edge, with 375 ps of the period left to the port.
+Runs 23 and 24 kept the reset logic at the cross and by the front-end's north-east corner.
+``idx_ready`` then missed by 0.326 and 0.204 ns, because its way to the west edge runs round the front-end, and both runs were set back.
+One register cannot serve both edges of a 407 um die.
+The fix is a copy of the gate for each port (one beside ``idx_ready``, one in the gather's output stage), both set from ``released & released_delayed`` as now, kept apart by synthesis, so that both ports still close at the same edge.
+
 Faults in the constraints and ports
 -----------------------------------
 
@@ -117,7 +145,7 @@ Faults in the constraints and ports
 Clock tree and global route
 ---------------------------
 
-Runs 14 and 17 took the placement of run 13 on through the clock tree and global routing, with the partitions' views from their routed layouts (``ABSTRACT_STAGE=final``: runs 09 and 10 for run 14, 16 and 10 for run 17).
+Runs 14, 17 and 22 took the top on through the clock tree and global routing, with the partitions' views from their routed layouts (``ABSTRACT_STAGE=final``: runs 09 and 10 for run 14, 16 and 10 for run 17, 21 and 19 for run 22).
 The views carry the partitions' own clock latency (``max_clock_tree_path`` of 261 ps in the slice at SS), and the top's tree delivers the clock to the partition pins that much earlier than to its own registers:
 
 .. list-table::
@@ -136,6 +164,7 @@ Global routing of run 14 overflowed on 8,076 gcell edges, almost all on M2, M4 a
 Half of every slice's results left from its north edge, and in the horizontal arms those wires can only run inside the 12 um channel.
 Run 17 took the slice of run 16, with all of ``res_data`` on the east edge, which faces a vertical arm where the wires can rise to M7 over the slices.
 The overflow fell to 1,327 edges, now vertical (M3, M5, M7) at the south end of the vertical arm (120% at (225.7, 104.9) um), where the results of the two southern slices meet on their way to the gather.
+Run 22 overflowed on 1,027 edges (122% at (189.2, 145.9) um), and its tree reached the slice pins at 207 to 212 ps and the front-end pin at 235 ps, so the partitions' registers at about 470 ps, against 495 ps at the station.
 
 Not done
 --------

@@ -16,3 +16,8 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# clock tree and repair
+# Hold is repaired to 10 ps only: at 15 and 20 ps the hold buffers (2,751 at 20 ps) crowded the
+# bank pins, and the router left 30 and 24 spacing faults there.
+export HOLD_SLACK_MARGIN = 10

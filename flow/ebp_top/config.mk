@@ -6,11 +6,12 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/ebp_top.sdc
 export LEVEL_SDC = $(SDC_FILE)
 
 # partitions from their abstracts
-PARTITION_RESULTS ?= $(PROJECT_DIR)/build/$(1)/flow/results/asap7/$(1)/base
+PARTITION_VIEW ?= $(PROJECT_DIR)/build/$(1)/flow/results/asap7/$(1)/base/$(1)$(if $(filter final,$(ABSTRACT_STAGE)),,_$(ABSTRACT_STAGE))
 export ABSTRACT_STAGE ?= place
-export ADDITIONAL_LEFS += $(foreach part,ebp_frontend ebp_slice,$(call PARTITION_RESULTS,$(part))/$(part)_$(ABSTRACT_STAGE).lef)
-export SLOW_LIB_FILES += $(foreach part,ebp_frontend ebp_slice,$(call PARTITION_RESULTS,$(part))/$(part)_$(ABSTRACT_STAGE)_slow.lib)
-export FAST_LIB_FILES += $(foreach part,ebp_frontend ebp_slice,$(call PARTITION_RESULTS,$(part))/$(part)_$(ABSTRACT_STAGE)_fast.lib)
+export ADDITIONAL_LEFS += $(foreach part,ebp_frontend ebp_slice,$(call PARTITION_VIEW,$(part)).lef)
+export SLOW_LIB_FILES += $(foreach part,ebp_frontend ebp_slice,$(call PARTITION_VIEW,$(part))_slow.lib)
+export FAST_LIB_FILES += $(foreach part,ebp_frontend ebp_slice,$(call PARTITION_VIEW,$(part))_fast.lib)
+export TYPICAL_LIB_FILES += $(foreach part,ebp_frontend ebp_slice,$(call PARTITION_VIEW,$(part))_typical.lib)
 
 # floorplan
 export TOP_EDGE_MARGIN = 8.0
