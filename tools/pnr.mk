@@ -12,7 +12,8 @@ pnr_work = $(CURDIR)/build/$(1)/flow
 pnr_results = $(call pnr_work,$(1))/results/asap7/$(1)/base
 pnr_logs = $(call pnr_work,$(1))/logs/asap7/$(1)/base
 pnr_netlist = $(firstword $(wildcard build/$(1)/synth/$(1).v) build/$(1)/synth_tmp/$(1).v)
-pnr_abstract_lefs = $(if $(filter ebp_top,$(1)),$(foreach part,ebp_frontend ebp_slice,$(call pnr_results,$(part))/$(part)_$(ABSTRACT_STAGE).lef))
+pnr_view = $(call pnr_results,$(1))/$(1)$(if $(filter final,$(ABSTRACT_STAGE)),,_$(ABSTRACT_STAGE))
+pnr_abstract_lefs = $(if $(filter ebp_top,$(1)),$(foreach part,ebp_frontend ebp_slice,$(call pnr_view,$(part)).lef))
 pnr_sdc = $(firstword $(wildcard constraints/$(1).sdc) build/$(1)/synth_tmp/$(1).sdc)
 
 # the netlist and SDC go in as the results of synthesis, and -o keeps make from rebuilding them
@@ -55,9 +56,9 @@ pnr-$(1)-place: pnr-$(1)-netlist
 
 # views of a partition, one corner a session
 pnr-$(1)-abstract: pnr-$(1)-place
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
-	    CORNERS=$$$$corner ABSTRACT_CORNER=$$$$corner ALL_CORNERS="slow fast" ABSTRACT_STAGE=$(ABSTRACT_STAGE) || exit 1; \
+	    CORNERS=$$$$corner ABSTRACT_CORNER=$$$$corner ALL_CORNERS="slow typical fast" ABSTRACT_STAGE=$(ABSTRACT_STAGE) || exit 1; \
 	done
 
 pnr-$(1)-route: pnr-$(1)-place
@@ -65,7 +66,8 @@ pnr-$(1)-route: pnr-$(1)-place
 	rm -f $(call pnr_results,$(1))/4_cts.odb.def $(call pnr_results,$(1))/5_route.odb.def $(call pnr_results,$(1))/6_final.odb.*
 	$(call pnr_make,$(1)) 4_cts.odb.def 5_route.odb.def 6_final.odb.def 6_final.odb.v
 	$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_routed.tcl RUN_LOG_NAME_STEM=check_routed
-	grep -h 'DRT-0199' $(call pnr_logs,$(1))/5_2_route.log | tail -1
+	@violations=$$$$(grep -h 'DRT-0199' $(call pnr_logs,$(1))/5_2_route.log | tail -1 | awk '{print $$$$NF}' | tr -d .); \
+	  echo "pnr: $(1) routed with $$$${violations:-unknown} router violations"; test "$$$$violations" = 0
 
 pnr-$(1)-picture:
 	python3 scripts/layout_picture.py --def $(call pnr_results,$(1))/$(PICTURE_STAGE).odb.def --png $(call pnr_work,$(1))/$(1)_$(PICTURE_STAGE).png \
