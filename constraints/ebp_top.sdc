@@ -54,7 +54,8 @@ set_output_delay {*}$ahb -max 1250 $ahb_outputs
 set_output_delay {*}$ahb -min 0 $ahb_outputs
 
 # scan, chain 23 on ahb_hclk
-# scan_en and test_mode reach registers of both clocks, so they are timed against both
+# scan_en and test_mode are timed against core_clk, and reach the ahb_hclk registers
+# through the crossing bound below
 set scan_controls [get_ports {scan_en test_mode}]
 set core_scan_in {}
 set core_scan_out {}
@@ -64,8 +65,6 @@ for {set chain 0} {$chain < 23} {incr chain} {
 }
 set_input_delay {*}$core -max 375 $scan_controls
 set_input_delay {*}$core -min 0 $scan_controls
-set_input_delay {*}$ahb -max 375 -add_delay $scan_controls
-set_input_delay {*}$ahb -min 0 -add_delay $scan_controls
 set_input_delay {*}$core -max 375 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_input_delay {*}$ahb -max 375 [get_ports {scan_in[23]}]
@@ -94,3 +93,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]
 # an asynchronous input has no hold relation to core_clk
 set_false_path -hold -from [get_ports core_rst_n]
+
+# merged modes in the layout flow
+# The layout flow times func and shift in one session with scan_en and test_mode free.
+# Both are held constant in func and shift runs at 10 ns, so their setup paths get ten
+# core periods there, and hold stays at the same edge so that shift paths are repaired.
+# The sign-off modes never set this variable and time each mode on its own.
+if {[info exists ::env(FLOW_MERGED_MODES)]} {
+  set_multicycle_path -setup 10 -from $scan_controls
+  set_multicycle_path -hold 9 -from $scan_controls
+}
