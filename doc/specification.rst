@@ -267,13 +267,13 @@ M7 is vertical and free above the partitions.
      - size
      - place
    * - die
-     - 390 x 282 um
-     - 8 + 67.5 + 12 + 127 + 12 + 127 + 36 um wide, 8 + 127 + 12 + 127 + 8 um high
+     - 406.944 x 298.080 um
+     - 8 + 69.12 + 2 x (12 + 134.784) + 36 um wide, 8 + 135 + 12 + 135 + 8 um high, rounded to the site and row grid
    * - front-end
-     - 67.5 x 262 um (54% utilization)
+     - 69.12 x 262.44 um (53.7% utilization at the floorplan)
      - west, 8 um from the west and south edges
    * - slices
-     - 127 x 127 um each (52%)
+     - 134.784 x 135.000 um each (51.9%)
      - 2 by 2 east of the front-end: R0 south-west, MY south-east, MX north-west, R180 north-east
    * - channels
      - 12 um
@@ -286,6 +286,7 @@ M7 is vertical and free above the partitions.
      - port buffers along the west, south and north edges
 
 Utilization is the area of synthesized cells and macros over the core area at the floorplan.
+The plan's 127 um slice assumed about 3,330 um2 of cells, and the synthesized slice has 4,087 um2, so each partition is sized from its synthesized area at the starting utilization (see the slice and front-end floorplan records under runs/), and the die follows from them.
 The keep-out holds the chip's process and thermal monitor, and takes no cells and no shapes on M1 to M7.
 
 Macro pins are all on the macro's left edge on M4, and the macros obstruct M1 to M4 only, so pins escape on M5 and M6 over a neighbouring macro, and every column keeps a pin channel of about 4 um.
@@ -296,7 +297,7 @@ Slice
 In R0 the slice has all its signal pins on its north and east edges, inputs nearest the north-east corner, and its clock pin at that corner.
 The macros stand in four MY columns along the west edge, so their pins face east to the logic.
 Two columns hold a codebook, a codebook and a bin bank (42 + 42 + 33.6 = 117.6 um), and two hold three bin banks (3 x 33.6 = 100.8 um).
-The columns take about 50 um with their pin channels, which leaves about 61 by 127 um of logic beside the north-east corner.
+The columns take about 63 um with their pin channels, which leaves 68.5 by 132.8 um of logic beside the north-east corner.
 Placed mirrored at the top, all four slices face the cross, where the station and the gather's first stage sit.
 
 Front-end
@@ -304,7 +305,7 @@ Front-end
 
 Three data banks stand against the west edge (MY, facing east).
 An inner column holds the fourth data bank, the miss table and two tag banks (84 + 28 + 2 x 42 = 196 um, R0, facing west), and the other two tag banks stand against the east edge behind a pin channel.
-The logic fills the column of about 30 um between them.
+The logic fills the column of 17.2 um between them and the space above and below the inner column.
 A single inner column of one data bank, four tag banks and the miss table would be 280 um, taller than the partition.
 The broadcast pins are at mid-height of the east edge and the AXI4 pins on the south edge.
 
