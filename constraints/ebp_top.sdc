@@ -90,6 +90,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 # core reset
 # core_rst_n is asynchronous and reaches only its two synchronizers; one core period
 # bounds the skew between them.
+set_input_delay {*}$core -max 375 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]
 # an asynchronous input has no hold relation to core_clk
 set_false_path -hold -from [get_ports core_rst_n]
@@ -102,4 +104,6 @@ set_false_path -hold -from [get_ports core_rst_n]
 if {[info exists ::env(FLOW_MERGED_MODES)]} {
   set_multicycle_path -setup 10 -from $scan_controls
   set_multicycle_path -hold 9 -from $scan_controls
+  # the crossing bound would otherwise hold their paths into the ahb_hclk registers
+  set_max_delay 9370 -from $scan_controls -to [get_clocks ahb_hclk]
 }
