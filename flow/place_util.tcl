@@ -178,7 +178,10 @@ proc cut_rows_under {box} {
   }
 }
 
-# cells whose names match the patterns are kept within the boxes (microns); others may use them too
+# cells whose names match the patterns are kept within the boxes (microns), together with the
+# logic that feeds mostly them; others may use the boxes too
+# The global placer keeps every cell outside a group out of the group's boxes, so a register's
+# own input logic, which has no name to match, would otherwise land beyond the region's edge.
 proc keep_cells_in {name boxes patterns} {
   set block [ord::get_db_block]
   set scale [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -187,15 +190,72 @@ proc keep_cells_in {name boxes patterns} {
     odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $scale)}}]
   }
   set group [odb::dbGroup_create $region $name]
-  set members 0
+  set members {}
   foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
+        dict set members [$inst getName] 1
         $group addInst $inst
-        incr members
         break
       }
     }
   }
-  return $members
+
+  # input logic, repeated until no cell joins, since a shared driver joins only once most of its loads have
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach member [dict keys $members] {
+      foreach iterm [[$block findInst $member] getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach source [$net getITerms] {
+          if {![$source isOutputSignal]} {
+            continue
+          }
+          set driver [$source getInst]
+          if {[dict exists $members [$driver getName]] || [$driver getGroup] ne "NULL" || ![feeds_mostly $driver $members]} {
+            continue
+          }
+          dict set members [$driver getName] 1
+          $group addInst $driver
+          set grown 1
+        }
+      }
+    }
+  }
+  return [dict size $members]
+}
+
+# a combinational cell whose loads are mostly the given instances
+proc feeds_mostly {inst members} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} [$master getName]]} {
+    return 0
+  }
+  set inside 0
+  set outside 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    incr outside [llength [$net getBTerms]]
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      if {[dict exists $members [[$load getInst] getName]]} {
+        incr inside
+      } else {
+        incr outside
+      }
+    }
+  }
+  return [expr {$inside > $outside}]
 }

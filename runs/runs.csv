@@ -23,3 +23,9 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 22,ebp_top,released,global route,-0.455,-329.59,0.007,1027,,,,top-floorplan.rst
 23,ebp_top,released,placed,-0.662,-424.41,0.007,,,,,top-floorplan.rst
 24,ebp_top,released,placed,-0.428,-324.61,0.008,,,,,top-floorplan.rst
+25,ebp_top,released,placed,-0.660,-128.86,0.005,,,1898,77.5,top-floorplan.rst
+26,ebp_top,released,placed,-1.069,-473.22,0.005,,,1993,77.6,top-floorplan.rst
+27,ebp_top,released,placed,-0.370,-68.86,0.001,,,1577,77.2,top-floorplan.rst
+28,ebp_top,released,placed,-0.381,-4.91,0.001,6131,,1579,77.2,top-floorplan.rst
+29,ebp_top,released,routed,-0.069,-5.00,0.006,0,0,1879,77.7,top-floorplan.rst
+30,ebp_top,released,routed,-0.061,-4.04,0.017,0,0,1788,77.6,top-floorplan.rst

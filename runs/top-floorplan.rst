@@ -1,10 +1,10 @@
-Top floorplan and placement
-===========================
+Top floorplan, placement and routing
+====================================
 
-Runs 04, 11 to 14, 17 and 22 to 24 (``make pnr-ebp_top-place``, and the stock ``cts`` and ``grt`` steps for 14, 17 and 22), with the partitions as blocks from their views (``make pnr-ebp_slice-abstract pnr-ebp_frontend-abstract``, one corner a session, from the constraints without port drivers).
-Run 04 took a netlist synthesized before the RTL was released, and the later runs the released one.
-Runs 04 and 11 to 13 read the views of the placed partitions, and runs 14, 17 and 22 to 24 those of the routed ones (``ABSTRACT_STAGE=final``).
-The placed layout of run 22 is ``ebp_top_placed.png``.
+Runs 04, 11 to 14, 17 and 22 to 30 (``make pnr-ebp_top-place``, the stock ``cts`` and ``grt`` steps for 14, 17 and 22, and ``make pnr-ebp_top-route`` for 29 and 30), with the partitions as blocks from their views (``make pnr-ebp_slice-abstract pnr-ebp_frontend-abstract``, one corner a session, from the constraints without port drivers).
+Run 04 took a netlist synthesized before the RTL was released, runs 11 to 24 the released one, and runs 25 to 30 the netlist of the gather with arm registers, a four-entry queue and a cross register (``make synth-ebp_top``: 6,497 cells, 2,801 registers).
+Runs 04 and 11 to 13 read the views of the placed partitions, and runs 14 on those of the routed ones (``ABSTRACT_STAGE=final``, from slice run 21 and front-end run 19 from run 22 on).
+The placed layout of run 28 is ``ebp_top_placed.png`` and the routed layout of run 30 is ``ebp_top_routed.png``.
 
 Outline
 -------
@@ -39,10 +39,41 @@ M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias 0.114 um, and the pa
 Ports are on the west edge (clocks, resets, index stream, AHB-Lite, scan), the south edge (AXI4, under the front-end) and the east edge (pooled output).
 ``core_clk`` and ``core_rst_n`` are by the south-west corner, from where the south margin leads to the channels.
 The pooled output pins are centred on the cross's y (run 12 on), so that the gather's output stage sits level with the cross.
-The station and the gather's control are kept in a region over the cross, 80 um along each arm, and the gather's output stage in the east strip within 60 um of the cross's y.
 
-Results
--------
+Placement regions
+-----------------
+
+From run 25 on, the gather's registers are kept in five regions (``flow/ebp_top/macros.tcl``).
+Each region also takes the logic that feeds mostly its own members, found by tracing back from them (``keep_cells_in`` in ``flow/place_util.tcl``), from run 28 on by a majority of loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells
+     - box (run 28)
+   * - south arm
+     - ``u_gather.south_*``
+     - (227.92, 20.18) to (233.94, 123.66) um, beside the result pins of slices 0 and 1
+   * - north arm
+     - ``u_gather.north_*``
+     - (227.92, 174.40) to (233.94, 277.88) um, beside the result pins of slices 2 and 3
+   * - cross
+     - the gather's control, queue (``g_entry*``, count, pointers), cross register, the release synchronizer and ``released_delayed``
+     - the east arm from 6 to 110 um east of the centre, and the vertical arms from the centre square to the arm regions
+   * - west arm
+     - station and the codebook write registers (``u_regs.cbw_*``)
+     - 45 um of the west arm next to the centre square
+   * - east strip
+     - the output stage and ``u_reset.port_open_east``
+     - 6 to 28 um from the strip's west edge, within 60 um of the cross's y
+
+The centre square, a 2 um lane along the west side of each arm region and lanes on both sides of the strip region stay free.
+The global placer keeps every cell outside a group out of that group's boxes, so a cell that the regions share must find room there.
+The regions are dropped before the clock tree (``flow/ebp_top/cts_regions.tcl``), so that the tree and the repairs can place cells among the registers.
+
+Placement of runs 04 to 24
+--------------------------
 
 Setup is at SS with ideal clocks.
 The "functional" columns come from an analysis session of the placed layout that cuts the scan paths (from ``scan_en``, ``test_mode`` and ``scan_in``, through every SI pin and the partitions' scan pins, to ``scan_out``).
@@ -107,67 +138,163 @@ The flow itself times them at the functional period, because the constraints lea
      - -4.00 ns
 
 Hold was met in every run before the tree (+0.006 to +0.008 ns).
-The regions of run 13 are kept, and runs 17 and 22 use them: the entries settle between the cross and the strip, and only a few bits remain far out.
+Runs 17 and 22 kept the regions of run 13.
 
-Paths that need the RTL changed
--------------------------------
+Global routing of runs 14, 17 and 22
+------------------------------------
 
-Every failing functional endpoint of runs 11 to 13 is a data or spare register of the gather's output stage (``u_gather.u_output``), and every such path starts at the read pointer of the gather's centre queue::
+Runs 14, 17 and 22 took the top on through the clock tree and global routing (partition views from slice and front-end runs 09 and 10, 16 and 10, and 21 and 19).
+The views carry the partitions' own clock latency (``max_clock_tree_path`` of 261 ps in the slice at SS), and the top's tree delivers the clock to the partition pins that much earlier than to its own registers.
+In run 17 the slice pins were reached at 187.7 to 188.8 ps and the front-end pin at 212.5 ps, against 446 ps at the station.
+Global routing of run 14 overflowed on 8,076 gcell edges, almost all on M2, M4 and M6 in the horizontal arms of the cross (152% at (189.2, 141.4) um), because half of every slice's results left from its north edge.
+Run 17 took the slice of run 16, with all of ``res_data`` on the east edge, and overflowed on 1,327 edges at the south end of the vertical arm (120% at (225.7, 104.9) um), where the results of the two southern slices met on their way to the gather.
+Run 22 overflowed on 1,027 edges (122% at (189.2, 145.9) um).
 
-    u_gather.read_pointer[1]/QN         83.65
-    (select tree to 257 multiplexers)  481.66
-    _06336_/Y (OA332x2, read multiplexer) 776.73
-    (wire to the east strip)          1118.72
-    u_gather.u_output.pool_data[77]/D 1251.50   required 861.89, slack -0.390
+Placement of the gather with arm registers
+------------------------------------------
 
-The read multiplexer of the three queue entries is not registered, so one cycle has to carry a select fanout of 257 (about 0.4 ns) and the 150 to 300 um from the cross to the output stage (about 0.5 ns).
-Either alone fits.
-The fix is to register the queue's output at the cross (the output stage already takes a valid and ready handshake, so one more register stage with its own skid entry serves), and to hold the read pointer one-hot in copies of one per 32 data bits, kept by synthesis.
-Run 04's netlist failed the same way on ``u_gather.slice_select`` (fanout 1,024 into the slice multiplexer), which the released RTL no longer shows.
-
-The port gate is the second path.
-In run 22 the worst functional endpoint is ``u_gather.u_output.pool_valid``, reached from the reset synchronizer (``u_reset.u_release_sync.stage[1]``) through ``port_open_next``: the synchronizer sits by ``core_rst_n`` in the south-west corner, and the way to the east strip is about 550 um (1,110 ps against 864 ps).
-The same gate (``u_reset.port_open``) also closes ``idx_ready`` on the west edge, with 375 ps of the period left to the port.
-Runs 23 and 24 kept the reset logic at the cross and by the front-end's north-east corner.
-``idx_ready`` then missed by 0.326 and 0.204 ns, because its way to the west edge runs round the front-end, and both runs were set back.
-One register cannot serve both edges of a 407 um die.
-The fix is a copy of the gate for each port (one beside ``idx_ready``, one in the gather's output stage), both set from ``released & released_delayed`` as now, kept apart by synthesis, so that both ports still close at the same edge.
-
-Faults in the constraints and ports
------------------------------------
-
-``check_placed`` fails the top on 18 unconstrained endpoints, so ``make pnr-ebp_top-place`` stops before its floorplan check (which passes when run by hand).
-
-* ``axi_arlen``, ``axi_arsize``, ``axi_arburst`` and ``axi_araddr[3:0]`` are constants inside the front-end, and its timing view has no arcs to those pins. The top's outputs are then untimed. Driving them from constants in the top removes the pins from the partition.
-* ``u_reset.u_release_sync.stage[0]/D`` takes ``core_rst_n`` with no constraint. It needs a bounded path with its written reason, as the other reset inputs have.
-* ``scan_en`` and ``test_mode`` carry input delays against both clocks, so the flow times ``scan_en`` launched by ``ahb_hclk`` into ``core_clk`` registers (-0.368 ns in run 04). The scan paths from the west edge to the far slices cannot meet one core cycle either. The flow spends repair on both. A setup multicycle on the shift paths and no ``ahb_hclk`` delay on the enable into the core, with hold left as it is, would keep the hold repair that leaving the enable free is meant for.
-
-Clock tree and global route
----------------------------
-
-Runs 14, 17 and 22 took the top on through the clock tree and global routing, with the partitions' views from their routed layouts (``ABSTRACT_STAGE=final``: runs 09 and 10 for run 14, 16 and 10 for run 17, 21 and 19 for run 22).
-The views carry the partitions' own clock latency (``max_clock_tree_path`` of 261 ps in the slice at SS), and the top's tree delivers the clock to the partition pins that much earlier than to its own registers:
+Runs 25 to 28 placed the netlist of the current RTL.
+Setup is at SS with ideal clocks, from the flow's merged constraints ("full"), from the constraints of the sign-off mode ``func`` ("func", scan ports timed), and from ``func`` with the scan ports cut ("core").
 
 .. list-table::
    :header-rows: 1
 
-   * - clock pin (run 17, SS, placed wires)
-     - arrival
-   * - slice pins ``u_slice_0`` to ``u_slice_3``
-     - 187.7 to 188.8 ps, so about 449 ps at their registers
-   * - front-end pin
-     - 212.5 ps, so about 438 ps at its registers
-   * - top registers
-     - 64.5 (AHB side) to 451.6 ps; 446 ps at the station
+   * - run
+     - change
+     - full worst slack
+     - full TNS
+     - func worst slack
+     - core worst slack
+   * - 25
+     - regions of the new registers, the cross 40 um along each arm
+     - -0.660 ns
+     - -128.86 ns
+     - -0.660 ns
+     - -0.660 ns
+   * - 26
+     - queue along the east arm, station and codebook write in the west arm
+     - -1.069 ns
+     - -473.22 ns
+     - -1.069 ns
+     - -1.069 ns
+   * - 27
+     - regions take their registers' input logic, placer not timing-driven, centre square free
+     - -0.370 ns
+     - -68.86 ns
+     - -0.370 ns
+     - -0.251 ns
+   * - 28
+     - input logic joins by a majority of loads, lanes beside the arm regions, release synchronizer at the cross
+     - -0.381 ns
+     - -4.91 ns
+     - -0.381 ns
+     - +0.027 ns
 
-Global routing of run 14 overflowed on 8,076 gcell edges, almost all on M2, M4 and M6 in the horizontal arms of the cross (152% at (189.2, 141.4) um).
-Half of every slice's results left from its north edge, and in the horizontal arms those wires can only run inside the 12 um channel.
-Run 17 took the slice of run 16, with all of ``res_data`` on the east edge, which faces a vertical arm where the wires can rise to M7 over the slices.
-The overflow fell to 1,327 edges, now vertical (M3, M5, M7) at the south end of the vertical arm (120% at (225.7, 104.9) um), where the results of the two southern slices meet on their way to the gather.
-Run 22 overflowed on 1,027 edges (122% at (189.2, 145.9) um), and its tree reached the slice pins at 207 to 212 ps and the front-end pin at 235 ps, so the partitions' registers at about 470 ps, against 495 ps at the station.
+Run 25 missed by 0.660 ns from the read pointer to the cross register, and by 0.625 ns from slice 3's ``res_valid`` to the south arm register.
+Both paths ran through cells far from their registers::
+
+    u_gather.read_pointer[0]/QN ... load_slew6270/Y (39.15 fF)  938.02
+    _08997_/Y (OA331x1, 29.54 fF)                             1297.81
+    u_gather.cross_data[63]/D                      1509.45   slack -660.06
+
+The multiplexer of ``south_data[21]`` stood at (86.4, 60.8) um, in the channel beside the front-end, 140 um from its register and its result pins, and global routing saw 23% of the die over capacity, up to 706% at (190.4, 155.0) um.
+The global placer keeps every cell outside a group out of the group's boxes, and the registers' own logic has no name for a pattern to match.
+Run 26 gave the queue more room along the east arm and put the station and codebook write registers into the west arm, which made this worse.
+Its arm regions held the registers, 768 taps each and repair buffers, but no synthesized cell, and 1,181 cells, most of them the north arm register's logic and buffers, sat in the north margin above the arm.
+
+Run 27 added to each region the combinational cells whose loads are all its members, and turned off the placer's timing-driven mode, whose own buffers were kept out of the regions like the logic (the codebook write nets of run 26 ran through buffers with 35 to 39 fF of wire each).
+The worst functional path then started at ``slice_select[2]``, whose inverter drives the north arm's multiplexer selects and the grant logic at the centre, and stood at (228.5, 278.1) um, the far end of the north arm region, because the grant logic is not a member.
+Run 28 lets a cell join the region that holds most of its loads, and leaves a 2 um lane along each arm region.
+All functional paths met (+0.027 ns), and the placer's estimate of the worst 1% of routing fell from 6.0 to 3.3 times the target.
+The remaining misses are the scan ports of the slices (``u_slice_3/scan_out`` to ``scan_out[16]``, -0.381 ns, and ``scan_in`` to the slices, -0.312 ns), timed here with ideal clocks against views that carry the slices' own clock latency of 221 to 261 ps.
+With the tree built and the wires extracted (run 30), the same paths read -0.024 ns in the func analysis and pass at sign-off.
+
+``make pnr-ebp_top-place`` still stops in ``check_placed`` on one unconstrained endpoint, ``u_reset.u_release_sync.stage[0]/D`` (see Constraints).
+The floorplan check passes when run by hand on run 28.
+
+Clock tree, routing and sign-off
+--------------------------------
+
+Run 28's global route left 1,546 gcell edges over the adjusted capacity, all with free tracks (125% at (236.0, 141.4) um).
+The repair that follows global routing then found "2473 net(s) into or over blocks that need sharper edges", inserted 3,178 buffers in 3,035 nets, and stopped on congestion (GRT-0232).
+No limit asks for those edges, and timing is repaired after the tree, so runs 29 and 30 skip that repair (``SKIP_INCREMENTAL_REPAIR``).
+Both routed with no router violation and were merged with the partitions' GDS into ``6_final.gds``.
+
+In run 29 the tree's leaf buffers of the queue's four gated clocks stood at the ends of the cross region (at x = 226 to 235 um and x = 340 um), because the tree builder keeps its cells out of a region as well.
+Sign-off's clock check failed on 87 register clock pins of the queue, with 69.0 ps at TT against 60 ps.
+Run 30 drops the regions before the tree, and its leaves stand among the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS unless noted)
+     - run 29
+     - run 30
+   * - tree latency, top registers
+     - 245 to 608 ps
+     - 246 to 519 ps
+   * - largest clock slew at a register
+     - 97.1 ps
+     - 38.2 ps
+   * - hold buffers
+     - 2,550
+     - 1,661
+   * - global route, edges over the adjusted capacity
+     - 1,546
+     - 599 (114% at (236.0, 148.2) um)
+   * - router violations
+     - 0
+     - 0
+   * - flow's worst setup slack, TNS (merged constraints)
+     - -0.069 ns, -5.00 ns
+     - -0.061 ns, -4.04 ns
+   * - flow's worst hold slack
+     - +0.006 ns
+     - +0.017 ns
+   * - func worst setup slack, core worst setup slack
+     - -0.044 ns, +0.055 ns
+     - -0.024 ns, +0.071 ns
+   * - sign-off setup and hold slack
+     - +0.004 ns, +0.007 ns
+     - +0.018 ns, +0.017 ns
+   * - sign-off clock slew (TT), skew, port skew
+     - 69.0 ps, 150 ps, 26 ps
+     - 28.2 ps, 39 ps, 28 ps
+   * - cell area, utilization
+     - 1,879 um2, 77.7%
+     - 1,788 um2, 77.6%
+
+The tree of run 30 reaches the slice pins at 222.6 ps and the front-end pin at 263.0 ps, so their registers at about 444 to 489 ps with the views' own latency, against 460 to 493 ps at the top's registers.
+The queue's entries are clocked earlier (337 to 507 ps), which the tree builder spends on the paths into the cross register.
+The flow's worst setup path runs from ``scan_en`` to the SE pins of the AHB registers, which the register crossing's ``set_max_delay`` of one core period binds in the merged constraints.
+Sign-off holds ``scan_en`` in ``func`` and times it at 10 ns in ``shift``.
+
+``signoff run signoff/ebp_top.toml --only timing,layout -j 8`` on run 30 passed placement, parasitics, slack, corners, grid, macros, power, exceptions, clocks, constrained, sdc, routing and ir (0.32% static drop over the 19 M9 supply pin shapes).
+It fails electrical on one net.
+``u_frontend/axi_araddr[4]`` and the port buffer behind it see 0.367 ns at SS (0.332 ns at TT) against 0.32 ns.
+The front-end's view gives that pin 40.8 fF of its own and 313 ps of transition with no load outside, because the front-end's buffer for the pin (``output266``) stands at (21.3, 163.4) um, 163 um from its pin.
+The top cannot bring it under the limit, since each fF of its own adds 12 ps, so no ECO stage was made.
+The front-end's layout has to keep that buffer at its pin, and its views must then be written again.
+
+Earlier findings in the RTL
+---------------------------
+
+Runs 11 to 24 failed on paths that the current RTL has removed.
+The queue's read multiplexer fed the output stage in the east strip in the same cycle (0.390 ns short in run 13), which the cross register now breaks.
+One port gate served ``idx_ready`` on the west edge and ``pool_valid`` in the east strip (0.204 to 0.326 ns short in runs 22 to 24), which the two registers ``port_open`` and ``port_open_east`` now serve.
+The untimed ``axi_arlen``, ``axi_arsize``, ``axi_arburst`` and ``axi_araddr[3:0]`` are now driven as constants in the top.
+
+Constraints
+-----------
+
+* ``u_reset.u_release_sync.stage[0]/D`` takes ``core_rst_n``, which has no input delay, so ``set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]`` starts no path and ``check_setup`` reports the endpoint. With ``set_input_delay`` of 375 ps (max) and 0 (min) against ``core_clk`` on ``core_rst_n``, in a session on run 28, ``check_setup`` was clean and the path was bounded by the 937 ps with 96 ps to spare. Sign-off's constrained check passes without it, and notes ``core_rst_n`` as timed by ``set_max_delay`` alone.
+* In the merged constraints, ``set_max_delay 937`` from ``core_clk`` to ``ahb_hclk`` takes precedence over the ten-period multicycle on ``scan_en``, so the flow times the enable into the AHB registers in one core period (-0.061 ns in run 30). A ``set_max_delay`` of ten core periods from ``scan_en`` and ``test_mode`` to ``ahb_hclk`` in the same branch would match the shift mode.
+* The slices' scan pins are budgeted at 450 ps inside, which leaves 75 ps for the top between a port and a slice. The ports are on the west edge, 190 to 400 um of channel from the slices' scan pins, so these paths depend on the clock's latency and are not met with ideal clocks at placement.
 
 Not done
 --------
 
-The top was not routed in detail, and has no final views: its placement does not meet the target, the gather needs the RTL change above, and global routing still overflows.
-The next step on the overflow is to let the gather's slice multiplexer sit in the vertical arms, where the results of the two slices on either side of an arm can be combined beside their pins, before the centre.
+The top is routed and its timing and layout checks pass except the front-end's pin above.
+The other sign-off groups (drc, lvs, equivalence, function and the rest) were not run on this layout.
+Hold at the top was timed against the partitions' Liberty views only, not flat with their netlists and parasitics.
+The sign-off configuration gives no bump positions, so the drop was read over the M9 supply pin shapes, not at bump feed points.

@@ -14,14 +14,20 @@ export ADDITIONAL_LEFS += $(foreach part,ebp_frontend ebp_slice,$(call PARTITION
 export SLOW_LIB_FILES += $(foreach part,ebp_frontend ebp_slice,$(call PARTITION_VIEW,$(part))_slow.lib)
 export FAST_LIB_FILES += $(foreach part,ebp_frontend ebp_slice,$(call PARTITION_VIEW,$(part))_fast.lib)
 export TYPICAL_LIB_FILES += $(foreach part,ebp_frontend ebp_slice,$(call PARTITION_VIEW,$(part))_typical.lib)
+export ADDITIONAL_GDS += $(foreach part,ebp_frontend ebp_slice,$(PROJECT_DIR)/build/$(part)/flow/results/asap7/$(part)/base/6_final.gds)
 
 # floorplan
 export TOP_EDGE_MARGIN = 8.0
 export TOP_CHANNEL = 12.0
 export TOP_EAST_STRIP = 36.0
 export TOP_KEEPOUT = 35.0
-export TOP_CROSS_CELLS = u_station.* u_gather.slice_select* u_gather.taken* u_gather.res_ready* u_gather.granted* u_gather.count* u_gather.write_pointer* u_gather.read_pointer*
-export TOP_STRIP_CELLS = u_gather.u_output.*
+export TOP_CROSS_EAST = 110.0
+export TOP_CROSS_CELLS = u_gather.slice_select* u_gather.taken* u_gather.res_ready* u_gather.granted* u_gather.count* u_gather.write_pointer* u_gather.read_pointer* u_gather.g_entry* u_gather.cross_* u_gather.u_cross_gate.* u_reset.u_release_sync.* u_reset.released_delayed*
+export TOP_BROADCAST_LENGTH = 45.0
+export TOP_BROADCAST_CELLS = u_station.* u_regs.cbw_*
+export TOP_SOUTH_ARM_CELLS = u_gather.south_*
+export TOP_NORTH_ARM_CELLS = u_gather.north_*
+export TOP_STRIP_CELLS = u_gather.u_output.* u_reset.port_open_east*
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/ebp_top/outline.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/ebp_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ebp_top/macros.tcl
@@ -30,3 +36,14 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.50
+# The placer's own repair inserts buffers that it then keeps out of the regions, up to 200 um from
+# their nets; repair after global placement leaves them beside their nets.
+export GPL_TIMING_DRIVEN = 0
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/ebp_top/cts_regions.tcl
+
+# global route
+# The repair after global routing buffered 3,035 nets into and over the partitions for edge rates
+# that no limit asks for, and left the channels overflowing (GRT-0232); timing is repaired after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -40,17 +40,56 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     {*}[lmap value $box {expr {round($value * $scale)}}]
 }
 
-# station and the gather's first stage at the centre of the cross
-set reach 40.0
+# the gather's arm registers in the vertical arms, beside the result pins of the slices on either side
+proc result_pin_span {slice} {
+  set scale [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set low Inf
+  set high -Inf
+  foreach iterm [[[ord::get_db_block] findInst $slice] getITerms] {
+    if {[string match res_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set low [expr {min($low, [$box yMin] / $scale)}]
+      set high [expr {max($high, [$box yMax] / $scale)}]
+    }
+  }
+  return [list $low $high]
+}
+
+# a lane along the west side stays free for the drivers that the arm registers share with the centre
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set lane 2.0
+foreach arm {south north} pair {{0 1} {2 3}} {
+  lassign $pair west_slice east_slice
+  set west_box [[$block findInst [lindex $slices $west_slice]] getBBox]
+  set east_box [[$block findInst [lindex $slices $east_slice]] getBBox]
+  lassign [result_pin_span [lindex $slices $west_slice]] low high
+  set arm_box($arm) [list [expr {[$west_box xMax] / $scale + $halo + $lane}] [expr {$low - 2.0}] \
+    [expr {[$east_box xMin] / $scale - $halo}] [expr {$high + 2.0}]]
+  set members [keep_cells_in $arm [list $arm_box($arm)] $::env(TOP_[string toupper $arm]_ARM_CELLS)]
+  puts [format "top partitions: %d cells of the %s arm register kept in (%.2f %.2f %.2f %.2f)" $members $arm {*}$arm_box($arm)]
+}
+
+# the gather's control, queue and cross register in the east arm, where the queue's words leave
+# for the east strip, and up the vertical arms to the arm registers; the centre square and the
+# west arm stay free for the logic that the regions share
 set half [expr {$channel / 2}]
 set members [keep_cells_in cross [list \
-  [list [expr {$cross_x - $reach}] [expr {$cross_y - $half}] [expr {$cross_x + $reach}] [expr {$cross_y + $half}]] \
-  [list [expr {$cross_x - $half}] [expr {$cross_y - $reach}] [expr {$cross_x + $half}] [expr {$cross_y + $reach}]]] \
+  [list [expr {$cross_x + $half}] [expr {$cross_y - $half}] [expr {$cross_x + $::env(TOP_CROSS_EAST)}] [expr {$cross_y + $half}]] \
+  [list [expr {$cross_x - $half}] [lindex $arm_box(south) 3] [expr {$cross_x + $half}] [expr {$cross_y - $half}]] \
+  [list [expr {$cross_x - $half}] [expr {$cross_y + $half}] [expr {$cross_x + $half}] [lindex $arm_box(north) 1]]] \
   $::env(TOP_CROSS_CELLS)]
-puts "top partitions: $members cells of the station and the gather's first stage kept at the cross"
+puts "top partitions: $members cells of the gather's centre kept at the cross"
 
-# the gather's output stage in the east strip beside the pool pins, level with the cross
-set strip_west [expr {$die_urx - $::env(TOP_EAST_STRIP) + 2.0}]
-set members [keep_cells_in strip [list [list $strip_west [expr {$cross_y - 60.0}] [expr {$die_urx - 2.0}] [expr {$cross_y + 60.0}]]] \
+# station and codebook write registers in the west arm next to the centre, whose corners hold
+# the slices' update and codebook pins
+set box [list [expr {$cross_x - $half - $::env(TOP_BROADCAST_LENGTH)}] [expr {$cross_y - $half}] \
+  [expr {$cross_x - $half}] [expr {$cross_y + $half}]]
+set members [keep_cells_in broadcast [list $box] $::env(TOP_BROADCAST_CELLS)]
+puts "top partitions: $members cells of the station and codebook write kept in the west arm"
+
+# the gather's output stage in the east strip, level with the cross, with lanes left on both
+# sides for the port buffers and the wires from the cross
+set strip_west [expr {$die_urx - $::env(TOP_EAST_STRIP) + 6.0}]
+set members [keep_cells_in strip [list [list $strip_west [expr {$cross_y - 60.0}] [expr {$die_urx - 8.0}] [expr {$cross_y + 60.0}]]] \
   $::env(TOP_STRIP_CELLS)]
 puts "top partitions: $members cells of the gather's output stage kept in the east strip"
