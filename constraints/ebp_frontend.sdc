@@ -12,6 +12,10 @@ if {![info exists ::no_port_drivers]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
+# Output pins are held to 200 ps of slew, well inside the kit's 320 ps, so that each port
+# buffer sits at its pin. At the top a pin also drives the top's wire and buffer, and one
+# buffer left 163 um inside gave 367 ps there.
+set_max_transition 200 [all_outputs]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
