@@ -1,0 +1,256 @@
+Verification
+============
+
+The top level is verified by a self-checking testbench, ``ebp_tb``, that drives every functional port of ``ebp_top`` and checks what comes back against results it computes itself by the rule of the chapter Interface (section Function).
+A reference model in Python computes the same rule independently.
+It is checked on hand-worked cases, and it writes one case file that the testbench replays against the design.
+Both were written from the chapter Interface, without the RTL.
+
+Reference model
+---------------
+
+``model/ebp_model.py`` takes table rows (sixteen codes, or the 128-bit row word), the codebooks (16 x 256 x 8 INT8), a list of bags of ``(row, weight)`` and the set of rows whose read returns an error response.
+It returns each bag's 16 x 8 INT32 results with wrap-around modulo 2^32.
+It computes every bag twice, once as the direct weighted sum and once as the engine does, with 32-bit count bins multiplied by their centroids.
+
+``model/test_model.py`` holds the hand-worked cases: byte order of codes and centroid values, one index, two weights in one bin, error rows, the extreme product -32,768 x -128, a sum that wraps modulo 2^32, an INT32 overflow, a count bin that wraps, and random bags on which both computations must agree.
+It runs with ``python3 -m pytest model/test_model.py`` and needs NumPy and pytest.
+
+``model/gen_cases.py`` writes ``tests/cases/model_case.hex`` from a fixed seed (2718).
+The file is 32-bit hexadecimal words for ``$readmemh``, with comment lines between sections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - words
+   * - header
+     - magic 0x45425043, number of codebook entries, rows and bags, table base bits 31 to 0 and 39 to 32
+   * - codebook entries
+     - subspace and index (``CB_ADDR`` layout), dimensions 0 to 3, dimensions 4 to 7
+   * - rows
+     - row, read response (0 is OKAY), row word from bits 31 to 0 upwards
+   * - bags
+     - length, then row and 16-bit weight of each index
+   * - results
+     - 128 words a bag, subspace 0 dimension 0 first
+
+The case has 34 bags and 3,001 indices over 160 rows, six of them error rows with responses 1, 2 and 3.
+Its table base 0xFF_0000_0000 makes row 0xFFFFFFFF wrap modulo 2^40, and one bag of 1,103 indices on that row wraps the sum modulo 2^32.
+The generated file must be committed together with any change of the generator or the model.
+
+Testbench
+---------
+
+The testbench is ``tb/ebp_tb.sv``, which includes the package and the components from ``tb/``.
+The design stands once, as ``dut``, with no parameter override.
+``tb/files.f`` lists the RTL, the macro and cell models and the testbench in compile order for both simulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - component
+     - file
+     - function
+   * - package
+     - ``ebp_tb_pkg.svh``
+     - register map, state common to the components, the table in memory, the bag builder that computes expected results, register access tasks
+   * - index source
+     - ``ebp_tb_index_source.svh``
+     - sends queued index words, holds ``idx_valid`` and ``idx_data`` until taken, counts indices and the measuring window
+   * - pool monitor
+     - ``ebp_tb_pool_monitor.svh``
+     - drives ``pool_ready`` with a set duty or held low, and checks every beat taken
+   * - AXI4 memory
+     - ``ebp_tb_axi_memory.svh``
+     - read slave with the table in memory, latency, reordering, error replies, ``axi_arready`` back-pressure and the drop of outstanding reads at core reset
+   * - AHB-Lite master
+     - ``ebp_tb_ahb_master.svh``
+     - word transfers one at a time, and three special sequences (IDLE and BUSY, an address phase held by another slave, a write and read pipelined)
+   * - top
+     - ``ebp_tb.sv``
+     - clocks, resets, the design, port and protocol checks, the software sequence and the runs
+
+Functions that many runs call are static methods of two classes in the package, because Verilator otherwise copies a function into every caller and the bench no longer compiles in reasonable time.
+For the same reason the bus is driven by one process that serves requests.
+
+Clocks and sampling
+~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` takes its period from ``+period_ns``, split into whole picoseconds (468 ps high and 469 ps low at 0.937 ns).
+``ahb_hclk`` runs at 2.5 ns and starts 0.313 ns late, so that its edges drift against ``core_clk`` and meet it at every phase over a run.
+Inputs are driven 0.1 ns after a ``core_clk`` edge and 0.3 ns after an ``ahb_hclk`` edge.
+Outputs are sampled at the edge itself, before the design's registers update, which both simulators give.
+
+Table and expected results
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table in memory is a function of the byte address, so a change of the table base gives new row contents without storing a table.
+A row word is a hash of its address, and the code of subspace ``s`` is taken from ``code_count[s]`` codes starting at ``code_first[s]``.
+Only these codes are loaded into the codebooks, 16 a subspace in most runs, spread over the code space so that every slice sees codes in several groups of 16 bins.
+Rows with given codes (code ``c``, code ``d``, code ``c+1`` in the same count word as ``c``, or any list) are stored by address and take precedence.
+Error replies are set for each address, with ``axi_rresp`` 1, 2 or 3 and zero data.
+
+The bag builder adds each index's weight into 16 x 256 count bins of 32 bits, skipping error rows, and when the bag is closed multiplies every non-zero bin by its centroid, modulo 2^32.
+It queues the bag's sixteen expected beats and its index words together, so the pool monitor checks the bags in the order they were given.
+Because a row that only ever gets error replies is never cached, its outcome does not depend on the cache, and because the table never changes under a fixed base, no other result does either.
+
+Software sequence
+~~~~~~~~~~~~~~~~~
+
+Every run starts with both resets asserted, releases ``ahb_hresetn`` after four cycles and ``core_rst_n`` after 40 cycles of ``core_clk``.
+Software then polls ``SYS.core_ready``, waits for ``STATUS.invalidating`` to clear, loads the codebook entries the run uses through ``CB_ADDR``, ``CB_DATA_LO`` and ``CB_DATA_HI`` (one ``CB_ADDR`` write a subspace, then auto-increment), writes the table base and sets ``CTRL.run``.
+A base write clears the cache and makes the engine busy for 256 cycles, and a second base write in that time gets ERROR.
+Software therefore writes ``BASE_HI`` only when it changes, waits for ``STATUS.invalidating`` to clear, then writes ``BASE_LO`` and waits again.
+After a core reset the configuration is written again, but the codebooks are kept.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+   * - ``pool_*``
+     - every beat taken equals the expected beat, ``pool_last`` is high on beat 15 only, no beat comes without an expected bag, ``pool_valid``, ``pool_data`` and ``pool_last`` hold until taken
+   * - ``idx_ready``, ``pool_valid``
+     - change only at a ``core_clk`` edge; after a core reset both are low from the third edge after ``core_rst_n`` falls, ``idx_ready`` until ``CTRL.run`` is set and ``pool_valid`` until an index is taken; ``idx_ready`` is low from four cycles after a write clears ``CTRL.run``
+   * - ``axi_ar*``
+     - ``axi_arlen`` 0, ``axi_arsize`` 4, ``axi_arburst`` 1, 16-byte aligned address of a row sent since the last base change, ``axi_arid`` not in use, at most 64 reads outstanding, address and ID held until ``axi_arready``
+   * - ``axi_arvalid``, ``axi_rready``
+     - low 1 ps after ``core_rst_n`` falls and until two edges after it rises
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - OKAY with no wait outside a data phase, ERROR always two cycles, and the response each transfer expects
+   * - control outputs
+     - never unknown once reset has acted (four-state simulation)
+   * - end of run
+     - no expected beat left over, and where no core reset followed power-up, ``HITS``, ``MISSES`` and ``BAGS`` equal the counts of the testbench
+
+A failure prints a line beginning ``BENCH FAIL``, and the run stops after 20 of them.
+A run ends with ``BENCH PASS`` only when nothing failed.
+A watchdog of 100 to 200 us of simulated time, set by each run, ends a run that hangs.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``.
+The table gives what each run does and which case of the design review or rule of the chapter Interface it covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it does and checks
+     - covers
+   * - ``test=workload``
+     - Warms 768 rows, then three back-to-back bags of 2,048, 4,096 and 3,072 indices, 90% from the warm rows and 10% from rows that map only to the other 256 cache lines, so the warm rows are never evicted. Memory latency is 64 to 80 cycles with returns reordered. Prints the figures below and checks the hit rate and the counters.
+     - throughput requirement, DR-04; activity for power
+   * - ``test=rate_1024``
+     - Loads all 256 codes of every subspace and warms all 1,024 cache lines, then five back-to-back bags of 1,024 hits, so each slice drains about 1,000 bins a bag. Prints the rate and checks that no index missed.
+     - DR-04
+   * - ``test=forward``
+     - Rows of code ``c``, ``d`` and ``c+1`` in four banks, cached. Pairs and triples on one code (``c c``, ``c d c``, ``c c+1 c``, ``d c d``) with 0 to 3 misses between them, in consecutive bags of alternating banks; misses of one bag returning among the hits of the next; 24 one-index bags; bags whose last index has code ``c``, the lowest touched, so it is the first bin drained; a random mixture. Checks that the cached rows were read once only.
+     - DR-01, DR-02, two updates to one bin
+   * - ``test=order``
+     - Bag N a miss then a hit, bag N+1 one hit, six one-index bags behind, with bag N in either bank; a row looked up again while its read is in flight, in one bag and in the next (each must read twice); twelve one-index hit bags on consecutive clocks; bags where slice 0 touches one bin a subspace and slice 3 about 250; 40 bags with returns reordered over 120 cycles and ``axi_rlast`` random.
+     - DR-03, R2-1, lookup of a row in flight, second miss to one row, bag order
+   * - ``test=axi_error``
+     - Error replies with ``axi_rresp`` 2, 3 and 1 add nothing, bags of error rows alone still end, an error row is read again at every lookup, and the same row with an OKAY reply is then cached and pooled. ``STATUS.axi_error`` is sticky, ignores writes of 0 and of other bits, and clears on a write of 1. A mixture of error rows, hits and misses.
+     - DR-09, error rule
+   * - ``test=core_reset``
+     - Three core resets of 16 cycles in mid-traffic, each followed by an index and a ``SYS`` read in the first cycle after release, and a check of the reset values. A reset with 64 reads outstanding, after which misses must use all 64 IDs. A reset in the middle of a bag in bank 0 and in bank 1, each followed by a one-index bag in that bank. Nine resets of 64 cycles, each falling 2 to 26 ns after a ``STATUS`` read has started, so that the read is in the crossing at every stage when the core enters reset; the read must end with OKAY or ERROR. ``SYS``, ``STATUS`` and ``CTRL`` transfers then run across both edges of the reset: ``SYS.core_ready`` must read 0 within three ``ahb_hclk`` cycles after the fifth ``core_clk`` edge, and a core register transfer between two reads of 0 must get ERROR.
+     - DR-06, DR-07, DR-08, R2-3, core reset rules
+   * - ``test=ahb_reset``
+     - With traffic running, an AHB reset of two cycles asserted at every cycle of a ``CB_ADDR`` write, a ``HITS`` read and a ``CTRL`` write, from the address phase to two cycles past the end of the transfer. Each is followed by a transfer in the first cycle after release, which must be OKAY and read the old or the new ``CB_ADDR`` (or ``ID``). The engine must keep running, with ``CTRL`` and ``BASE_LO`` kept.
+     - DR-07, AHB reset rules
+   * - ``test=both_resets``
+     - Six rounds of traffic with AHB reads running, then both resets at their minimum length, started at random points up to three ``ahb_hclk`` cycles apart, a ``STATUS`` read in the first cycle after the AHB reset (ERROR while the core is still in reset), then restart and normal traffic.
+     - DR-07, resets together
+   * - ``test=pressure``
+     - ``pool_ready`` held low for 3,500 cycles with ten bags queued (``idx_ready`` must stay low and no index be taken once both banks are full), then 25% duty; ``pool_ready`` toggled at random points of the beats; 200 misses with 600 to 700 cycles of latency (exactly 64 reads outstanding at most); with the miss table full, each of the 64 entries freed alone, which the next waiting miss must take with that ``axi_arid``; ``axi_arready`` high 15% of the time.
+     - ``pool_ready`` low during a drain, miss table full
+   * - ``test=registers``
+     - ``ID``, ``SYS`` and ERROR for core registers while only the AHB side is out of reset; reset values with ``STATUS`` 0x2 during the tag clear; ERROR for sizes other than 2, unaligned and unmapped offsets, writes to read-only registers; unused bits; offsets decoded from ``ahb_haddr[11:0]`` only; IDLE and BUSY; an address phase held by another slave taken once; a pipelined write and read; ``CB_ADDR`` auto-increment with carry from index 255 and wrap from subspace 15; ``CB_DATA_LO`` held across a ``CB_ADDR`` write and not changed by refused writes; ERROR and no effect for ``BASE_*``, ``CB_DATA_*`` and ``CTRL.invalidate`` while running, with a bag open and with a read outstanding; ``CTRL.invalidate``; a base change with rows cached under the old base, and a row address that wraps modulo 2^40. Every codebook entry written is then pooled.
+     - R2-2, register map, codebook load
+   * - ``test=model_case``
+     - Replays ``tests/cases/model_case.hex`` with gaps in the index stream on 20% of cycles. The testbench's own rule must give the model's results for every bag, and the design must pool them.
+     - the model against the testbench and the design
+
+Figures
+-------
+
+The workload run prints ``FIGURE indices_per_clock``, the indices taken over the ``core_clk`` cycles from the first to the last index taken of the three measured bags; ``FIGURE hit_percent``, from the reads against the indices of those bags; and ``FIGURE memory_latency_cycles``, the mean number of cycles from the read address handshake to the data handshake.
+It also prints ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``, the times of the first and last measured index, as a window for power.
+The rate run prints ``FIGURE rate_1024`` in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - indices per clock, 2,048 to 4,096 indices, 90% hits
+     - 0.9999
+     - ``test=workload``
+   * - hit percent
+     - 90.42
+     - ``test=workload``
+   * - memory latency, cycles
+     - 72.21
+     - ``test=workload``
+   * - indices per clock, back-to-back 1,024-index bags
+     - 1.0000
+     - ``test=rate_1024``
+
+The values are from Verilator on the RTL, as the sign-off bench check recorded them.
+The four-state simulator, whose processes draw random numbers in another order, gave 1.0000, 89.94, 72.36 and 1.0000.
+
+Running
+-------
+
+The sign-off command builds the testbench with Verilator (``--binary --timing``) from the project's root and runs each entry of the design's plusargs with ``+period_ns=0.937`` appended.
+By hand::
+
+    verilator --binary --timing -Wno-fatal --top-module ebp_tb -f tb/files.f -Mdir build/tb/vl -o Vebp_tb
+    build/tb/vl/Vebp_tb +test=workload +period_ns=0.937
+
+The build takes about 20 s, and all eleven runs take about 5 s together, of which ``test=rate_1024`` takes 2 s to load 4,096 centroids.
+The same file list runs in the project's four-state simulator (see tools/).
+
+A testbench check is seen to fail by corrupting a copy of the testbench: a wrong centroid in the expected results, one flipped bit in a read reply, error rows counted as OKAY, and the close of ``idx_ready`` expected one edge early each gave ``BENCH FAIL`` lines in the run that covers them.
+
+The sign-off coverage check on the RTL reached every line (789) and every branch (311) with the eleven runs.
+The sign-off mutant check on the RTL caught 48 of 50 mutants drawn (two more were proved equivalent and one set aside).
+The two survivors are a stuck bit in the front-end's grouped search over candidate entries of the miss table, and the miss table's all-free flag stuck at 1.
+With the table full, freeing each of the 64 entries alone still lets the next miss take exactly that entry under the first mutant, so it can only change which of several free entries is chosen, which the interface leaves free.
+The second is covered, as far as the ports show, by the busy banks, because a read can only be outstanding for a bag that has not ended and whose bank is therefore still busy.
+Neither was proved equivalent.
+
+Decisions
+---------
+
+Where the chapter Interface leaves room, the testbench takes these readings.
+
+* A port closed "from the third edge" is low as seen after that edge, and may close earlier. Indices and beats taken at the first three edges after ``core_rst_n`` falls are accepted by the testbench, and everything queued, open or partly returned is dropped when ``core_rst_n`` rises.
+* The core domain enters reset at the fifth ``core_clk`` edge after ``core_rst_n`` falls, two edges after the ports close.
+* ``SYS.core_ready`` describes the core domain only, so an AHB reset alone leaves core registers reachable, and a transfer in the first cycle after it must be OKAY.
+* ``STATUS`` reads 0x2 while the tags are cleared after reset, as ``idle`` requires that no invalidation runs.
+* ``BASE_HI`` and ``BASE_LO`` are written one at a time, each after the clear started by the other has finished.
+* A ``CTRL`` write with ``invalidate`` set is refused whole while running, so ``run`` is not changed by it.
+* ``CB_DATA_LO`` is held until ``CB_DATA_HI`` is written, also across a ``CB_ADDR`` write.
+* An error reply carries zero data. ``axi_rresp`` 1 (EXOKAY) is an error, as any value other than 0 is.
+* The memory latency is counted from the address handshake to the data handshake.
+
+Limits of the testbench
+-----------------------
+
+* The gaps of DR-01 are made at the index port. The update stream inside the design is not visible, and a return that takes a free slot can move a gap by a cycle.
+* The memory drops outstanding reads at a core reset, as specified, so the design never sees a stale reply; ``test=core_reset`` checks the reuse of IDs, not a design that would survive such a reply.
+* A lookup and a fill on one bank in one cycle happen in ``test=workload`` and ``test=order``, but the testbench does not check that the row misses again afterwards, only that results are right.
+* A count bin that wraps needs more than 65,536 full-scale weights on one code in one bag. Only the model's tests reach it; the runs wrap the products and sums modulo 2^32.
+* Most runs load 16 codes a subspace, so a bag touches at most 16 bins a subspace. All 256 codes of every subspace are used only in ``test=rate_1024``, whose codebook load is 160 us of its 175 us. The activity of ``test=workload`` therefore has fewer drain and codebook reads than uniform codes over 256 would give.
+* The AHB reset is placed at every cycle of three transfers, but the phase of ``ahb_hclk`` against ``core_clk`` at that moment is whatever the run reaches, not swept.
+* The scan ports are held at 0, and the scan chains are not exercised here.
+* Each run uses one seed; ``+seed=N`` gives another.
