@@ -35,9 +35,10 @@ signoff-$(1): route-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
-# bench groups of the sign-off, on the RTL; the partitions run where they stand in the top
-# mutants join the groups once every bench run passes
+# bench groups of the sign-off, on the RTL; the partitions run where they stand in the top,
+# so coverage and mutants, which draw over the whole RTL, run once at the top
 BENCH_GROUPS ?= lock,design,bench
+bench-ebp_top: BENCH_GROUPS = lock,design,bench,coverage,mutants
 
 bench: $(addprefix bench-,$(LEVELS))
 
