@@ -3,7 +3,7 @@ PARTITIONS = ebp_slice ebp_frontend
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 
-.PHONY: all synth bench model test signoff bench-steps flow-steps
+.PHONY: all synth bench model model-test test signoff bench-steps flow-steps
 .PHONY: $(foreach level,$(LEVELS),bench-$(level) early-$(level) signoff-$(level) place-$(level) route-$(level))
 
 all: synth
@@ -45,6 +45,9 @@ bench: $(addprefix bench-,$(LEVELS))
 model:
 	bash model/murphi/run.sh
 
+model-test:
+	python3 -m pytest -q model/test_model.py
+
 # constraints and taps before routing: the slice on its placed layout, the others on their netlists
 early-ebp_slice: place-ebp_slice
 	$(SIGNOFF) run signoff/ebp_slice.toml --early $(call pnr_results,ebp_slice)/3_place.odb.def
@@ -61,7 +64,7 @@ equiv-placed-ebp_slice: place-ebp_slice
 
 # what CI runs, a step at a time
 BENCH_STEPS = $(addprefix bench-,$(LEVELS))
-FLOW_STEPS = place-ebp_slice pnr-test equiv-placed-ebp_slice $(addprefix early-,$(LEVELS)) checks-rtl checks-test
+FLOW_STEPS = place-ebp_slice pnr-test equiv-placed-ebp_slice $(addprefix early-,$(LEVELS)) checks-rtl checks-test model-test
 
 bench-steps:
 	@echo $(BENCH_STEPS)
