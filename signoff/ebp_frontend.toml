@@ -84,3 +84,13 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every read is one aligned beat of 16 bytes, so the low address bits, the length, size and burst type are fixed; the top drives its own ports from constants"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "cfg_table_base[0]", "cfg_table_base[1]", "cfg_table_base[2]", "cfg_table_base[3]", "idx_data[49]", "idx_data[50]", "idx_data[51]", "idx_data[52]", "idx_data[53]", "idx_data[54]", "idx_data[55]", "idx_data[56]", "idx_data[57]", "idx_data[58]", "idx_data[59]", "idx_data[60]", "idx_data[61]", "idx_data[62]", "idx_data[63]", "test_mode"]
+reason = "rlast of a single-beat read carries nothing; the table base is 16-byte aligned; index bits 63 to 49 are reserved and ignored; the front-end has no reset synchronizer for test_mode to hold"

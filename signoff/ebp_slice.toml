@@ -72,3 +72,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer, which is all that test_mode holds; the port is kept so that every level has the same scan ports"
