@@ -84,6 +84,9 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 [power]
 workload = "test=workload"
+# the sustained part of the workload, after the cache is warm
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 [[allow]]
 what = "constant_output"

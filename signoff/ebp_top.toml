@@ -82,3 +82,6 @@ reason = "in shift test_mode holds both synchronizer outputs inactive, so the re
 
 [power]
 workload = "test=workload"
+# the sustained part of the workload, after the cache is warm
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
