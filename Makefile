@@ -93,9 +93,27 @@ checks-layout-test: route-ebp_slice
 
 checks: checks-rtl checks-test checks-layout checks-layout-test
 
+# hand-off views of each level: GDS, LEF, Liberty by corner, netlist, SPEF and constraints
+.PHONY: views $(addprefix views-,$(LEVELS))
+
+define level_views
+views-$(1): route-$(1)
+	$$(MAKE) --no-print-directory pnr-$(1)-abstract ABSTRACT_STAGE=final
+	mkdir -p build/views/$(1)
+	cp $$(call pnr_results,$(1))/6_final.gds build/views/$(1)/$(1).gds
+	cp $$(call pnr_results,$(1))/6_final.v build/views/$(1)/$(1).v
+	cp $$(call pnr_results,$(1))/6_final.spef build/views/$(1)/$(1).spef
+	cp $$(call pnr_results,$(1))/$(1).lef build/views/$(1)/$(1).lef
+	for corner in slow typical fast; do cp $$(call pnr_results,$(1))/$(1)_$$$$corner.lib build/views/$(1)/ || exit 1; done
+	cp constraints/$(1).sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc build/views/$(1)/
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
+
+views: $(addprefix views-,$(LEVELS))
+
 # whole sign-off, one level at a time, the partitions before the top
 signoff-ebp_top: $(addprefix signoff-,$(PARTITIONS))
 
-signoff: $(addprefix signoff-,$(LEVELS)) checks
+signoff: $(addprefix signoff-,$(LEVELS)) checks views
 
 .NOTPARALLEL: signoff signoff-ebp_top
