@@ -250,6 +250,33 @@ def check_top(design, targets, sizes, problems):
         if found != sorted(orientations):
             problems.append(f"{master} placed as {found}, expected {sorted(orientations)}")
 
+    boxes = {}
+    for master in ("ebp_frontend", "ebp_slice"):
+        width, height = sizes.get(master, (0.0, 0.0))
+        for component in design.components.values():
+            if component["master"] == master and component["x"] is not None:
+                if component["orientation"] in ("R90", "R270", "MXR90", "MYR90"):
+                    width, height = height, width
+                boxes.setdefault(master, []).append((component["x"], component["y"], component["x"] + width, component["y"] + height))
+    slices = sorted(boxes.get("ebp_slice", []))
+    if boxes.get("ebp_frontend") and len(slices) == 4:
+        frontend_east = boxes["ebp_frontend"][0][2]
+        west_column = [box for box in slices if box[0] < min(b[0] for b in slices) + 1.0]
+        east_column = [box for box in slices if box not in west_column]
+        gaps = {
+            "front-end to slices": min(box[0] for box in west_column) - frontend_east,
+            "cross, east-west": min(box[0] for box in east_column) - max(box[2] for box in west_column),
+        }
+        south_row = [box for box in slices if box[1] < min(b[1] for b in slices) + 1.0]
+        north_row = [box for box in slices if box not in south_row]
+        gaps["cross, north-south"] = min(box[1] for box in north_row) - max(box[3] for box in south_row)
+        for name, gap in gaps.items():
+            print(f"check_floorplan: channel {name} {gap:.3f} um")
+            if gap > targets["channel"] + 1e-3:
+                problems.append(f"channel {name} is {gap:.3f} um, over {targets['channel']:.0f} um")
+    else:
+        problems.append("top: the front-end and four slices were not all found placed")
+
     frontend = [component for component in design.components.values() if component["master"] == "ebp_frontend"]
     if frontend:
         component = frontend[0]

@@ -26,6 +26,45 @@ foreach slice $slices place [list [list $west $south R0] [list $east $south MY] 
   lassign $place x y orientation
   place_macro -macro_name $slice -location [list $x $y] -orientation $orientation
 }
+# the placement grid can widen a channel by a few nanometres, so step a slice back until
+# its channels to the slices west and south of it are within the limit
+proc channel_gaps {slice west_of south_of} {
+  set scale [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set block [ord::get_db_block]
+  set box [[$block findInst $slice] getBBox]
+  set gap_x 0.0
+  set gap_y 0.0
+  if {$west_of ne ""} {
+    set gap_x [expr {([$box xMin] - [[[$block findInst $west_of] getBBox] xMax]) / $scale}]
+  }
+  if {$south_of ne ""} {
+    set gap_y [expr {([$box yMin] - [[[$block findInst $south_of] getBBox] yMax]) / $scale}]
+  }
+  return [list $gap_x $gap_y]
+}
+foreach index {1 2 3} west_of [list [lindex $slices 0] "" [lindex $slices 2]] south_of [list "" [lindex $slices 0] [lindex $slices 1]] \
+    place [list [list $east $south MY] [list $west $north MX] [list $east $north R180]] {
+  set slice [lindex $slices $index]
+  lassign $place x y orientation
+  for {set step 0} {$step < 10} {incr step} {
+    lassign [channel_gaps $slice $west_of $south_of] gap_x gap_y
+    if {$gap_x <= $channel + 1e-4 && $gap_y <= $channel + 1e-4} {
+      break
+    }
+    if {$gap_x > $channel + 1e-4} {
+      set x [expr {$x - 0.012}]
+    }
+    if {$gap_y > $channel + 1e-4} {
+      set y [expr {$y - 0.012}]
+    }
+    [$block findInst $slice] setPlacementStatus PLACED
+    place_macro -macro_name $slice -location [list $x $y] -orientation $orientation
+  }
+  lassign [channel_gaps $slice $west_of $south_of] gap_x gap_y
+  if {$gap_x > $channel + 1e-4 || $gap_y > $channel + 1e-4} {
+    error [format "top partitions: %s leaves channels of %.3f and %.3f um" $slice $gap_x $gap_y]
+  }
+}
 set cross_x [expr {$west + $slice_width + $channel / 2}]
 set cross_y [expr {$south + $slice_height + $channel / 2}]
 puts [format "top partitions: cross centre at (%.2f, %.2f) um" $cross_x $cross_y]
