@@ -90,8 +90,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 # core reset
 # core_rst_n is asynchronous and reaches only its two synchronizers; one core period
 # bounds the skew between them.
-set_input_delay {*}$core -max 375 [get_ports core_rst_n]
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]
 # an asynchronous input has no hold relation to core_clk
 set_false_path -hold -from [get_ports core_rst_n]
@@ -106,4 +104,7 @@ if {[info exists ::env(FLOW_MERGED_MODES)]} {
   set_multicycle_path -hold 9 -from $scan_controls
   # the crossing bound would otherwise hold their paths into the ahb_hclk registers
   set_max_delay 9370 -from $scan_controls -to [get_clocks ahb_hclk]
+  # The flow's search for unconstrained endpoints needs a start for the bound on core_rst_n.
+  # A delay against the mean arrival would add the tree's latency to an asynchronous input.
+  set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 }

@@ -131,6 +131,25 @@ foreach check $checks {
   }
 }
 
+# worst setup slack through each group of partition pins, for the budget sheet
+if {[setting FLAT_BUDGET 0] && $corner eq "slow" && $level eq "ebp_top"} {
+  foreach instance {u_frontend u_slice_0 u_slice_1 u_slice_2 u_slice_3} {
+    set groups {}
+    foreach pin [get_pins $instance/*] {
+      set port [regsub {\[[0-9]+\]$} [regsub {^.*/} [get_full_name $pin] {}] {}]
+      dict lappend groups $port $pin
+    }
+    foreach port [lsort [dict keys $groups]] {
+      set paths [find_timing_paths -through [dict get $groups $port] -path_delay max -group_path_count 1]
+      if {[llength $paths] == 0} {
+        puts "BUDGET $instance $port untimed"
+        continue
+      }
+      puts [format "BUDGET %s %s %.4f" $instance $port [expr {[get_property [lindex $paths 0] slack] / 1000.0}]]
+    }
+  }
+}
+
 if {$failed} {
   puts "FAIL flat $label"
   exit 1
