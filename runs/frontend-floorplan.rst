@@ -1,8 +1,9 @@
 Front-end floorplan
 ===================
 
-Runs 03, 07, 10 and 19 (``make pnr-ebp_frontend-place``, then ``pnr-ebp_frontend-route``) with ``constraints/ebp_frontend.sdc``.
+Runs 03, 07, 10, 19, 31 and 32 (``make pnr-ebp_frontend-place``, then ``pnr-ebp_frontend-route``) with ``constraints/ebp_frontend.sdc``.
 Run 03 took a netlist synthesized before the RTL was released, the later runs the released one.
+Runs 31 and 32 took the netlist synthesized again under the constraints that hold every output pin to 200 ps of slew (13,366 cells, 4,111 registers).
 
 Outline
 -------
@@ -89,11 +90,25 @@ Results
      - 2 gcell edges
      - 0
      - 0.75%
+   * - 31
+     - routed, 200 ps on the outputs
+     - +0.068 ns
+     - +0.008 ns
+     - 4 gcell edges
+     - 0
+     - 0.75%
+   * - 32
+     - routed, port buffers fixed by their pins
+     - +0.053 ns
+     - +0.017 ns
+     - 3 gcell edges
+     - 0
+     - 0.75%
 
 Run 10's tree has 216 to 226 ps of latency and 10 ps of skew, 597 hold buffers were added, and the largest slew at a register clock pin is 37 ps at SS.
 Run 19 repaired hold to 20 ps instead of 10 ps and added 1,071 hold buffers, with no other change.
 
-Sign-off's own timing (``signoff run signoff/ebp_frontend.toml --only slack,electrical,clocks``) passed on both routed layouts:
+Sign-off's own timing passed on the routed layouts (``signoff run signoff/ebp_frontend.toml --only slack,electrical,clocks`` for runs 10 and 19, ``--only timing,layout`` for run 32):
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +128,61 @@ Sign-off's own timing (``signoff run signoff/ebp_frontend.toml --only slack,elec
      - +0.012 ns
      - 20 ps
      - 26 ps
+   * - 32
+     - +0.060 ns
+     - +0.017 ns
+     - 18 ps
+     - 26 ps
+
 The IR drop is the flow's own analysis, fed at every M6 supply pin of the partition.
 Between runs 07 and 10 the M5 straps went from 5.4 to 2.7 um (0.99% to 0.75%), and a 0.96 um gap between stacked macros removed the four spacing faults at their abutments (see the record on pin access).
-The placed layout of run 19 is ``ebp_frontend_placed.png``.
+The placed layout of run 32 is ``ebp_frontend_placed.png``.
+
+Port buffers
+------------
+
+At the top, sign-off's electrical check failed on run 19's pin ``axi_araddr[4]`` and the top's port buffer behind it (0.367 ns at SS against 0.32 ns).
+The stock flow puts a buffer on every port before global placement, and placement and the repairs after the tree then treat it like any other cell.
+In run 19 the buffer of ``axi_araddr[4]`` (``output266``) stood 163 um from its pin, and the view gave the pin 40.8 fF of internal wire.
+
+Run 31 added the 200 ps limit on the outputs and changed nothing else.
+It met the limit, but with drivers far inside: the repair after the tree had replaced many port buffers by its own (``rebuffer*``), and 26 of the 312 outputs were driven from more than 20 um away, the farthest from 70.9 um (``sts_invalidating``)::
+
+    70.9 sts_invalidating output351 BUFx12f_ASAP7_75t_R 48.5 262.4 49.5 192.5
+    65.1 {axi_araddr[21]} rebuffer2665 BUFx4f_ASAP7_75t_L 7.1 0.0 21.8 50.5
+
+Run 32 turns the flow's port buffering off (``DONT_BUFFER_PORTS``) and puts the buffers in before global placement (``flow/ebp_frontend/port_buffers.tcl``).
+Each is a ``BUFx4f_ASAP7_75t_R`` on the free site nearest its pin, fixed there and marked dont_touch, so that neither the placer nor the repairs move, resize or remove it.
+The repairs then buffer the wire between the logic and the port buffer inside the partition.
+The hook placed 530 buffers, the farthest 23.0 um from its pin.
+That one is ``idx_ready``, whose pin on the west edge lies over the column of data banks, so its buffer stands beside the column.
+The only other output driven from more than 20 um is ``axi_arburst[0]``, a constant from a tie cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (view at SS)
+     - run 19
+     - run 32
+   * - capacitance of ``axi_araddr[4]``
+     - 40.8 fF
+     - 0.13 fF
+   * - largest output pin capacitance
+     - 41.5 fF
+     - 2.3 fF
+   * - output pins over 5 fF
+     - 65 of 312
+     - 0
+   * - largest input pin capacitance
+     - 19.0 fF (``scan_in[2]``)
+     - 5.8 fF (``core_clk``)
+   * - input pins over 5 fF
+     - 52 of 257
+     - 5
+   * - hold buffers
+     - 1,071
+     - 1,093
+
+The views of run 32 were written with ``make pnr-ebp_frontend-abstract ABSTRACT_STAGE=final``, and the top's electrical check passes with them (top run 33 on).
+``signoff run signoff/ebp_frontend.toml --only timing,layout -j 4`` on run 32 passed every check that it ran (placement, grid, parasitics, electrical, slack, corners, routing, macros, power, ir, exceptions, clocks, constrained and sdc), with 0.89% of static drop over the 49 M6 supply pin shapes and a port skew of 11 ps.
+The drc, lvs and the groups other than timing and layout were not run on this layout.

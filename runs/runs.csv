@@ -29,3 +29,8 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 28,ebp_top,released,placed,-0.381,-4.91,0.001,6131,,1579,77.2,top-floorplan.rst
 29,ebp_top,released,routed,-0.069,-5.00,0.006,0,0,1879,77.7,top-floorplan.rst
 30,ebp_top,released,routed,-0.061,-4.04,0.017,0,0,1788,77.6,top-floorplan.rst
+31,ebp_frontend,released,routed,0.068,0,0.008,4,0,2598,53.7,frontend-floorplan.rst
+32,ebp_frontend,released,routed,0.053,0,0.017,3,0,2622,53.7,frontend-floorplan.rst
+33,ebp_top,released,routed,-0.078,-0.09,0.016,0,0,1755,77.6,top-floorplan.rst
+34,ebp_top,released,routed,-0.018,-0.02,0.012,0,0,,,top-floorplan.rst
+35,ebp_top,released,routed,-0.010,-0.01,0.008,0,0,1775,77.6,top-floorplan.rst

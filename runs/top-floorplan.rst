@@ -1,10 +1,11 @@
 Top floorplan, placement and routing
 ====================================
 
-Runs 04, 11 to 14, 17 and 22 to 30 (``make pnr-ebp_top-place``, the stock ``cts`` and ``grt`` steps for 14, 17 and 22, and ``make pnr-ebp_top-route`` for 29 and 30), with the partitions as blocks from their views (``make pnr-ebp_slice-abstract pnr-ebp_frontend-abstract``, one corner a session, from the constraints without port drivers).
+Runs 04, 11 to 14, 17, 22 to 30 and 33 to 35 (``make pnr-ebp_top-place``, the stock ``cts`` and ``grt`` steps for 14, 17 and 22, and ``make pnr-ebp_top-route`` from run 29 on), with the partitions as blocks from their views (``make pnr-ebp_slice-abstract pnr-ebp_frontend-abstract``, one corner a session, from the constraints without port drivers).
 Run 04 took a netlist synthesized before the RTL was released, runs 11 to 24 the released one, and runs 25 to 30 the netlist of the gather with arm registers, a four-entry queue and a cross register (``make synth-ebp_top``: 6,497 cells, 2,801 registers).
-Runs 04 and 11 to 13 read the views of the placed partitions, and runs 14 on those of the routed ones (``ABSTRACT_STAGE=final``, from slice run 21 and front-end run 19 from run 22 on).
-The placed layout of run 28 is ``ebp_top_placed.png`` and the routed layout of run 30 is ``ebp_top_routed.png``.
+Runs 33 to 35 took the same RTL synthesized again under the current constraints (6,492 cells, 2,801 registers).
+Runs 04 and 11 to 13 read the views of the placed partitions, and runs 14 on those of the routed ones (``ABSTRACT_STAGE=final``, from slice run 21 and front-end run 19 for runs 22 to 30, and from slice run 21 and front-end run 32 from run 33 on).
+The placed layout of run 28 is ``ebp_top_placed.png`` and the routed layout of run 35 is ``ebp_top_routed.png``.
 
 Outline
 -------
@@ -59,7 +60,7 @@ Each region also takes the logic that feeds mostly its own members, found by tra
      - ``u_gather.north_*``
      - (227.92, 174.40) to (233.94, 277.88) um, beside the result pins of slices 2 and 3
    * - cross
-     - the gather's control, queue (``g_entry*``, count, pointers), cross register, the release synchronizer and ``released_delayed``
+     - the gather's control, queue (``g_entry*``, count, pointers), cross register and ``released_delayed`` (the release synchronizer too before run 34)
      - the east arm from 6 to 110 um east of the centre, and the vertical arms from the centre square to the arm regions
    * - west arm
      - station and the codebook write registers (``u_regs.cbw_*``)
@@ -67,6 +68,9 @@ Each region also takes the logic that feeds mostly its own members, found by tra
    * - east strip
      - the output stage and ``u_reset.port_open_east``
      - 6 to 28 um from the strip's west edge, within 60 um of the cross's y
+   * - reset (run 34 on)
+     - both reset synchronizers (``u_reset.u_axi_reset``, ``u_reset.u_release_sync``)
+     - (1.08, 1.08) to (6.02, 10.75) um in run 35, the west margin beside the ``core_rst_n`` pin
 
 The centre square, a 2 um lane along the west side of each arm region and lanes on both sides of the strip region stay free.
 The global placer keeps every cell outside a group out of that group's boxes, so a cell that the regions share must find room there.
@@ -209,8 +213,8 @@ All functional paths met (+0.027 ns), and the placer's estimate of the worst 1% 
 The remaining misses are the scan ports of the slices (``u_slice_3/scan_out`` to ``scan_out[16]``, -0.381 ns, and ``scan_in`` to the slices, -0.312 ns), timed here with ideal clocks against views that carry the slices' own clock latency of 221 to 261 ps.
 With the tree built and the wires extracted (run 30), the same paths read -0.024 ns in the func analysis and pass at sign-off.
 
-``make pnr-ebp_top-place`` still stops in ``check_placed`` on one unconstrained endpoint, ``u_reset.u_release_sync.stage[0]/D`` (see Constraints).
-The floorplan check passes when run by hand on run 28.
+Up to run 30, ``make pnr-ebp_top-place`` stopped in ``check_placed`` on one unconstrained endpoint, ``u_reset.u_release_sync.stage[0]/D`` (see Constraints).
+With the input delay that ``core_rst_n`` now has, ``check_placed`` and the floorplan check pass (runs 33 to 35).
 
 Clock tree, routing and sign-off
 --------------------------------
@@ -276,6 +280,104 @@ The front-end's view gives that pin 40.8 fF of its own and 313 ps of transition 
 The top cannot bring it under the limit, since each fF of its own adds 12 ps, so no ECO stage was made.
 The front-end's layout has to keep that buffer at its pin, and its views must then be written again.
 
+Re-run with the current constraints
+-----------------------------------
+
+Runs 33 to 35 followed two changes of the constraints.
+The front-end holds its outputs to 200 ps of slew and fixes its port buffers by their pins (front-end run 32), and the top gives ``core_rst_n`` an input delay of 375 ps under its bound of one period and, in the flow's merged constraints, bounds ``scan_en`` and ``test_mode`` into the ``ahb_hclk`` registers by 9,370 ps.
+Each went through ``make pnr-ebp_top-route ABSTRACT_STAGE=final`` with 8 threads, and runs 33 and 35 through ``signoff run signoff/ebp_top.toml --only timing,layout -j 8``.
+
+Run 33 changed no layout setting.
+The electrical check passed, because the front-end pin ``axi_araddr[4]`` now has 0.13 fF of its own instead of 40.8 fF.
+The flow's scan enable path into the AHB registers was gone, and sign-off's slack check failed on one path only, from ``core_rst_n`` to the release synchronizer at the cross::
+
+    0.4807 ^ u_regs.codebook_low[10]$_DFFE_PP_/CLK
+    0.3750    0.8557 ^ input external delay
+    0.0214    0.8807 ^ input192/Y (BUFx6f_ASAP7_75t_SL)
+    ...       0.9904 ^ u_reset.u_release_sync.stage[0]$_DFF_P_/D
+    0.9370    0.9370   max_delay
+                      -0.0867   slack (VIOLATED)
+
+The input delay counts from the mean clock arrival at the registers (``at_mean_arrival``), taken from a register with 481 ps of latency, and ``-ignore_clock_latency`` on the bound removes only the capture clock's latency.
+The 937 ps therefore leave 937 - 375 - 481 - 33 (setup) = 48 ps from the pin to the synchronizer at SS, and the 350 um from the south-west corner to the cross took 131 ps.
+The bound of 96 ps to spare that was seen on run 28 came from ideal clocks.
+
+Runs 34 and 35 keep both reset synchronizers in a region beside the ``core_rst_n`` pin (``TOP_RESET_CELLS`` and ``TOP_RESET_REACH`` in ``flow/ebp_top/config.mk``), and the release synchronizer is no longer in the cross region.
+Run 34 let the region reach 20 um above the pin, and the placer put ``stage[0]`` at its far end (3.6, 22.1) um, with 8 ps to spare in the flow.
+Run 35 limits it to 8 um, and the pin now drives the synchronizer through its input buffer alone (23 ps).
+The tree of run 35, however, reaches the registers later than that of run 33 (mean latency 484 ps against 445 ps, and 520 ps at the reference register), so the same path still misses at sign-off, and so does one scan input, which has the same reference::
+
+    0.5203 ^ u_gather.g_entry[0].word[29]$_DFF_P_/CLK
+    0.3750    0.8953 ^ input external delay
+    0.0208    0.9180 ^ input192/Y (BUFx2_ASAP7_75t_SL)
+    0.0001    0.9181 ^ u_reset.u_release_sync.stage[0]$_DFF_P_/D
+                      -0.0173   slack (VIOLATED)
+
+    slack  max  setup  0  -0.004095  u_slice_3/scan_in[2]  scan_in[18]
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS unless noted)
+     - run 30
+     - run 33
+     - run 35
+   * - flow's worst setup slack, TNS (merged constraints)
+     - -0.061 ns, -4.04 ns
+     - -0.078 ns, -0.09 ns
+     - -0.010 ns, -0.01 ns
+   * - flow's worst hold slack
+     - +0.017 ns
+     - +0.016 ns
+     - +0.008 ns
+   * - hold buffers
+     - 1,661
+     - 1,261
+     - 1,447
+   * - global route, edges over the adjusted capacity
+     - 599
+     - 485
+     - 910
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - sign-off setup slack
+     - +0.018 ns
+     - -0.087 ns (``core_rst_n``)
+     - -0.017 ns (``core_rst_n``), -0.004 ns (``scan_in[18]``)
+   * - sign-off hold slack (FF)
+     - +0.017 ns
+     - +0.015 ns
+     - +0.007 ns
+   * - sign-off clock latency, skew, port skew
+     - 459 ps, 39 ps, 28 ps
+     - 445 ps, 50 ps, 37 ps
+     - 484 ps, 43 ps, 21 ps
+   * - sign-off clock slew (TT)
+     - 28.2 ps
+     - 29.2 ps
+     - 29.4 ps
+   * - static IR drop over the M9 pin shapes
+     - 0.32%
+     - 0.30%
+     - 0.30%
+   * - electrical
+     - fail (``u_frontend/axi_araddr[4]``, 0.367 ns)
+     - pass
+     - pass
+   * - cell area, utilization
+     - 1,788 um2, 77.6%
+     - 1,755 um2, 77.6%
+     - 1,775 um2, 77.6%
+
+On run 35, sign-off passed placement, parasitics, electrical, corners, grid, macros, power, clocks, constrained, exceptions, sdc, routing and ir, and failed slack on the two endpoints above (2 of 6,367, 0.021 ns in all).
+No ECO was made, because neither miss is local.
+In a timing session on run 35 with sign-off's parasitics, ``repair_timing -setup -setup_margin 8`` changed no cell on either path (RSZ-0062).
+An SLVT flop for ``stage[0]`` and a ``BUFx6f`` input buffer, swapped by hand in the same session, gained 18 ps, which would leave about 1 ps at sign-off against a reference that moved by 39 ps between runs 33 and 35.
+The bound on ``core_rst_n`` has to leave room for the tree's latency (see Constraints).
+Run 35 is the database in place.
+
 Earlier findings in the RTL
 ---------------------------
 
@@ -287,14 +389,14 @@ The untimed ``axi_arlen``, ``axi_arsize``, ``axi_arburst`` and ``axi_araddr[3:0]
 Constraints
 -----------
 
-* ``u_reset.u_release_sync.stage[0]/D`` takes ``core_rst_n``, which has no input delay, so ``set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]`` starts no path and ``check_setup`` reports the endpoint. With ``set_input_delay`` of 375 ps (max) and 0 (min) against ``core_clk`` on ``core_rst_n``, in a session on run 28, ``check_setup`` was clean and the path was bounded by the 937 ps with 96 ps to spare. Sign-off's constrained check passes without it, and notes ``core_rst_n`` as timed by ``set_max_delay`` alone.
-* In the merged constraints, ``set_max_delay 937`` from ``core_clk`` to ``ahb_hclk`` takes precedence over the ten-period multicycle on ``scan_en``, so the flow times the enable into the AHB registers in one core period (-0.061 ns in run 30). A ``set_max_delay`` of ten core periods from ``scan_en`` and ``test_mode`` to ``ahb_hclk`` in the same branch would match the shift mode.
+* ``core_rst_n`` had no input delay up to run 30, so its ``set_max_delay 937 -ignore_clock_latency`` started no path and ``check_setup`` reported ``u_reset.u_release_sync.stage[0]/D``. It now has 375 ps (max) and 0 (min) from ``at_mean_arrival core_clk``. Once the tree is built, that delay includes the mean clock latency (481 ps in run 33, 520 ps in run 35), which the bound does not remove, so only 6 to 48 ps are left for the pin, its input buffer and the wire to each synchronizer. Runs 33 and 35 miss by 87 and 17 ps. An input delay against ``core_clk`` without the reference pin would leave the whole period for the top's wire. Sign-off's constrained check notes ``core_rst_n`` as timed by ``set_max_delay`` alone.
+* In the merged constraints, ``set_max_delay 937`` from ``core_clk`` to ``ahb_hclk`` took precedence over the ten-period multicycle on ``scan_en`` (-0.061 ns in run 30). The 9,370 ps bound from ``scan_en`` and ``test_mode`` to ``ahb_hclk`` in the same branch removed that path from run 33 on.
 * The slices' scan pins are budgeted at 450 ps inside, which leaves 75 ps for the top between a port and a slice. The ports are on the west edge, 190 to 400 um of channel from the slices' scan pins, so these paths depend on the clock's latency and are not met with ideal clocks at placement.
 
 Not done
 --------
 
-The top is routed and its timing and layout checks pass except the front-end's pin above.
+The top is routed (run 35) and its timing and layout checks pass except slack, on ``core_rst_n`` to ``u_reset.u_release_sync.stage[0]/D`` (-0.017 ns) and ``scan_in[18]`` to ``u_slice_3/scan_in[2]`` (-0.004 ns), both bound by the mean clock latency.
 The other sign-off groups (drc, lvs, equivalence, function and the rest) were not run on this layout.
 Hold at the top was timed against the partitions' Liberty views only, not flat with their netlists and parasitics.
 The sign-off configuration gives no bump positions, so the drop was read over the M9 supply pin shapes, not at bump feed points.

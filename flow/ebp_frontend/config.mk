@@ -16,3 +16,8 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.60
+# Port buffers are put in and fixed by their pins before global placement, in place of the
+# flow's own, which placement and repair moved up to 163 um inside.
+export DONT_BUFFER_PORTS = 1
+export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_R
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ebp_frontend/port_buffers.tcl

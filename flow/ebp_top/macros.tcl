@@ -132,3 +132,14 @@ set strip_west [expr {$die_urx - $::env(TOP_EAST_STRIP) + 6.0}]
 set members [keep_cells_in strip [list [list $strip_west [expr {$cross_y - 60.0}] [expr {$die_urx - 8.0}] [expr {$cross_y + 60.0}]]] \
   $::env(TOP_STRIP_CELLS)]
 puts "top partitions: $members cells of the gather's output stage kept in the east strip"
+
+# both reset synchronizers by the core_rst_n pin
+# core_rst_n is bounded to one period to both synchronizers; from the cross the wire alone took
+# 131 ps, so they are kept beside the pin.
+set pin [[$block findBTerm core_rst_n] getBBox]
+set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $scale}]
+set core [$block getCoreArea]
+set box [list [expr {[$core xMin] / $scale}] [expr {max([$core yMin] / $scale, $pin_y - $::env(TOP_RESET_REACH) / 2)}] \
+  [expr {[$frontend_box xMin] / $scale - $halo}] [expr {$pin_y + $::env(TOP_RESET_REACH)}]]
+set members [keep_cells_in reset [list $box] $::env(TOP_RESET_CELLS)]
+puts [format "top partitions: %d cells of the reset synchronizers kept by core_rst_n in (%.2f %.2f %.2f %.2f)" $members {*}$box]
