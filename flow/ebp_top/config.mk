@@ -49,3 +49,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/ebp_top/cts_regions.tcl
 # The repair after global routing buffered 3,035 nets into and over the partitions for edge rates
 # that no limit asks for, and left the channels overflowing (GRT-0232); timing is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# repair after the tree overfixes setup by 20 ps, because the partitions' scan inputs missed
+# by 4 ps at sign-off when the tree's mean arrival moved from one run to the next
+export SETUP_SLACK_MARGIN = 20
