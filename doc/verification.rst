@@ -57,13 +57,13 @@ The design stands once, as ``dut``, with no parameter override.
      - register map, state common to the components, the table in memory, the bag builder that computes expected results, register access tasks
    * - index source
      - ``ebp_tb_index_source.svh``
-     - sends queued index words, holds ``idx_valid`` and ``idx_data`` until taken, counts indices and the measuring window
+     - sends queued index words, holds ``idx_valid`` and ``idx_data`` until taken, counts indices and the measuring window, and can log the clock at which each index is taken
    * - pool monitor
      - ``ebp_tb_pool_monitor.svh``
      - drives ``pool_ready`` with a set duty or held low, and checks every beat taken
    * - AXI4 memory
      - ``ebp_tb_axi_memory.svh``
-     - read slave with the table in memory, latency, reordering, error replies, ``axi_arready`` back-pressure and the drop of outstanding reads at core reset
+     - read slave with the table in memory, latency, reordering, error replies by address or for one read by its ID, returns held except for one chosen ID, ``axi_arready`` back-pressure and the drop of outstanding reads at core reset
    * - AHB-Lite master
      - ``ebp_tb_ahb_master.svh``
      - word transfers one at a time, and three special sequences (IDLE and BUSY, an address phase held by another slave, a write and read pipelined)
@@ -89,7 +89,8 @@ The table in memory is a function of the byte address, so a change of the table 
 A row word is a hash of its address, and the code of subspace ``s`` is taken from ``code_count[s]`` codes starting at ``code_first[s]``.
 Only these codes are loaded into the codebooks, 16 a subspace in most runs, spread over the code space so that every slice sees codes in several groups of 16 bins.
 Rows with given codes (code ``c``, code ``d``, code ``c+1`` in the same count word as ``c``, or any list) are stored by address and take precedence.
-Error replies are set for each address, with ``axi_rresp`` 1, 2 or 3 and zero data.
+Error replies are set for each address, with ``axi_rresp`` 1, 2 or 3 and zero data, or for one read by its ID, with ``axi_rresp`` 2.
+An index whose own read is to be answered by ID is staged as an error index, and adds nothing.
 
 The bag builder adds each index's weight into 16 x 256 count bins of 32 bits, skipping error rows, and when the bag is closed multiplies every non-zero bin by its centroid, modulo 2^32.
 It queues the bag's sixteen expected beats and its index words together, so the pool monitor checks the bags in the order they were given.
@@ -98,7 +99,7 @@ Because a row that only ever gets error replies is never cached, its outcome doe
 Software sequence
 ~~~~~~~~~~~~~~~~~
 
-Every run starts with both resets asserted, releases ``ahb_hresetn`` after four cycles and ``core_rst_n`` after 40 cycles of ``core_clk``.
+Every run asserts ``core_rst_n`` 1 ns after the start, then holds ``ahb_hresetn`` low for four cycles of ``ahb_hclk``, and releases ``core_rst_n`` 40 cycles of ``core_clk`` after that.
 Software then polls ``SYS.core_ready``, waits for ``STATUS.invalidating`` to clear, loads the codebook entries the run uses through ``CB_ADDR``, ``CB_DATA_LO`` and ``CB_DATA_HI`` (one ``CB_ADDR`` write a subspace, then auto-increment), writes the table base and sets ``CTRL.run``.
 A base write clears the cache and makes the engine busy for 256 cycles, and a second base write in that time gets ERROR.
 Software therefore writes ``BASE_HI`` only when it changes, waits for ``STATUS.invalidating`` to clear, then writes ``BASE_LO`` and waits again.
@@ -124,8 +125,16 @@ Checks in every run
      - OKAY with no wait outside a data phase, ERROR always two cycles, and the response each transfer expects
    * - control outputs
      - never unknown once reset has acted (four-state simulation)
+   * - ``scan_en``, ``test_mode``
+     - 0 at every ``core_clk`` edge and at every change, by an assertion, because the layout times paths from both as multicycle on the ground that they are constant in ``func``
    * - end of run
      - no expected beat left over, and where no core reset followed power-up, ``HITS``, ``MISSES`` and ``BAGS`` equal the counts of the testbench
+
+Nothing is judged before the first core reset has acted.
+The index source, the pool monitor and the AXI4 memory start at the fourth ``core_clk`` edge after ``core_rst_n`` first falls, which shows the ports after the third edge, and until then they drive ``idx_valid``, ``pool_ready``, ``axi_arready`` and ``axi_rvalid`` low.
+The AHB-Lite checks start after the first ``ahb_hresetn`` pulse.
+The design may therefore start from any state, as in gate-level simulation, where registers, memories and the testbench's own uninitialised variables start at all ones or at random.
+Every testbench variable that is read before it is written has an initial value in its declaration, the codebook shadow and the count bins included.
 
 A failure prints a line beginning ``BENCH FAIL``, and the run stops after 20 of them.
 A run ends with ``BENCH PASS`` only when nothing failed.
@@ -154,13 +163,13 @@ The table gives what each run does and which case of the design review or rule o
      - Rows of code ``c``, ``d`` and ``c+1`` in four banks, cached. Pairs and triples on one code (``c c``, ``c d c``, ``c c+1 c``, ``d c d``) with 0 to 3 misses between them, in consecutive bags of alternating banks; misses of one bag returning among the hits of the next; 24 one-index bags; bags whose last index has code ``c``, the lowest touched, so it is the first bin drained; a random mixture. Checks that the cached rows were read once only.
      - DR-01, DR-02, two updates to one bin
    * - ``test=order``
-     - Bag N a miss then a hit, bag N+1 one hit, six one-index bags behind, with bag N in either bank; a row looked up again while its read is in flight, in one bag and in the next (each must read twice); twelve one-index hit bags on consecutive clocks; bags where slice 0 touches one bin a subspace and slice 3 about 250; 40 bags with returns reordered over 120 cycles and ``axi_rlast`` random.
-     - DR-03, R2-1, lookup of a row in flight, second miss to one row, bag order
+     - Loads 64 codes a subspace in slice 0, 16 in slices 1 and 2 and all 256 in slice 3. Bag N a miss then a hit, bag N+1 one hit, six one-index bags behind, with bag N in either bank; at most four indices of the bags behind may be taken before bag N's read returns. A row looked up again while its read is in flight, in one bag and in the next (each must read twice), and two reads of one row returned in the opposite order. A one-index bag whose read is held 150 cycles, with ``pool_valid`` low until the return. Three one-index hit bags offered after a drain, the first in bank 0 and then in bank 1, which must be taken on consecutive clocks. Six bags of 200 distinct codes a subspace in slice 3, or 64 in slice 0, with 1 to 3 codes a subspace in the other slices, each followed by one to three one-index bags, all hits. A miss followed by a stream of lookups in its cache bank on every clock, four times with latencies of 12 to 33 cycles, after which the row is looked up again (at least one of the four fills must have been dropped, and the row read again). 40 bags with returns reordered over 120 cycles and ``axi_rlast`` random.
+     - DR-03, R2-1, lookup of a row in flight, second miss to one row, lookup and fill on one bank, bag order
    * - ``test=axi_error``
-     - Error replies with ``axi_rresp`` 2, 3 and 1 add nothing, bags of error rows alone still end, an error row is read again at every lookup, and the same row with an OKAY reply is then cached and pooled. ``STATUS.axi_error`` is sticky, ignores writes of 0 and of other bits, and clears on a write of 1. A mixture of error rows, hits and misses.
+     - Error replies with ``axi_rresp`` 2, 3 and 1 add nothing, bags of error rows alone still end, an error row is read again at every lookup, and the same row with an OKAY reply is then cached and pooled. ``STATUS.axi_error`` is sticky, ignores writes of 0 and of other bits, and clears on a write of 1. A one-index bag answered with SLVERR pools zeros, and the same row in the next one-index bag misses again (``MISSES`` up by one each time) and is pooled from its OKAY reply. A row looked up twice in one bag, with one of its two reads answered with an error while the other is held, and a one-index bag that misses offered in the clock after that return. A mixture of error rows, hits and misses.
      - DR-09, error rule
    * - ``test=core_reset``
-     - Three core resets of 16 cycles in mid-traffic, each followed by an index and a ``SYS`` read in the first cycle after release, and a check of the reset values. A reset with 64 reads outstanding, after which misses must use all 64 IDs. A reset in the middle of a bag in bank 0 and in bank 1, each followed by a one-index bag in that bank. Nine resets of 64 cycles, each falling 2 to 26 ns after a ``STATUS`` read has started, so that the read is in the crossing at every stage when the core enters reset; the read must end with OKAY or ERROR. ``SYS``, ``STATUS`` and ``CTRL`` transfers then run across both edges of the reset: ``SYS.core_ready`` must read 0 within three ``ahb_hclk`` cycles after the fifth ``core_clk`` edge, and a core register transfer between two reads of 0 must get ERROR.
+     - Three core resets of 16 cycles in mid-traffic, each followed by an index and a ``SYS`` read in the first cycle after release, and a check of the reset values. Bags 0, 1 and 2 after the first reset are one-index bags offered back to back, all misses because the tags were cleared. A reset with 64 reads outstanding, after which ``STATUS`` must read 0x1 once the tags are cleared, a write of ``CTRL.invalidate`` must get OKAY, and misses must use all 64 IDs. A reset in the middle of a bag in bank 0 and in bank 1, each followed by a one-index bag in that bank. Nine resets of 64 cycles, each falling 2 to 26 ns after a ``STATUS`` read has started, so that the read is in the crossing at every stage when the core enters reset; the read must end with OKAY or ERROR. ``SYS``, ``STATUS`` and ``CTRL`` transfers then run across both edges of the reset: ``SYS.core_ready`` must read 0 within three ``ahb_hclk`` cycles after the fifth ``core_clk`` edge, and a core register transfer between two reads of 0 must get ERROR.
      - DR-06, DR-07, DR-08, R2-3, core reset rules
    * - ``test=ahb_reset``
      - With traffic running, an AHB reset of two cycles asserted at every cycle of a ``CB_ADDR`` write, a ``HITS`` read and a ``CTRL`` write, from the address phase to two cycles past the end of the transfer. Each is followed by a transfer in the first cycle after release, which must be OKAY and read the old or the new ``CB_ADDR`` (or ``ID``). The engine must keep running, with ``CTRL`` and ``BASE_LO`` kept.
@@ -177,6 +186,44 @@ The table gives what each run does and which case of the design review or rule o
    * - ``test=model_case``
      - Replays ``tests/cases/model_case.hex`` with gaps in the index stream on 20% of cycles. The testbench's own rule must give the model's results for every bag, and the design must pool them.
      - the model against the testbench and the design
+
+Cases of the protocol model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chapter Protocol model (section Testbench cases) gives seven directed cases.
+Each is placed in a run as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - case
+     - run
+     - how it is driven and checked
+   * - early end
+     - ``test=order``
+     - One-index bag that misses, its read held 150 cycles. ``pool_valid`` must be low on every clock until the return, and the bag is then checked against the row's weighted centroids.
+   * - reads dropped by a core reset
+     - ``test=core_reset``
+     - 64 reads outstanding, a core reset of 16 cycles, and the memory drops the reads. After the tag clear ``STATUS`` must read 0x1 and a write of ``CTRL.invalidate`` must get OKAY. Bags of 80 misses then use every ``arid`` and are checked.
+   * - error return and the cache
+     - ``test=axi_error``
+     - One-index bag answered with SLVERR and zero data pools zeros, ``STATUS.axi_error`` reads 1 and ``MISSES`` goes up by one. The same row in a second one-index bag is read again, ``MISSES`` goes up by one more, and its OKAY reply is pooled.
+   * - return followed at once by a miss
+     - ``test=axi_error``
+     - A row twice in one bag, both reads held. One read, the first or the second in two variants, is returned alone with an error, and a one-index bag that misses is offered in the next clock. Both bags must be right.
+   * - younger bag held behind an older miss
+     - ``test=order``
+     - Bag N a miss then a hit, its read held 64 to 96 cycles, bag N+1 one hit, six one-index bags behind. At most four indices of bag N+2 and later may be taken before bag N's read returns, and the bags must pool in order.
+   * - fill dropped by a lookup
+     - ``test=order``
+     - A miss, then 62 to 83 lookups in its cache bank on every clock, hits with one miss in nine. The row is then looked up again. Results must be right, and the row must have been read again after at least one of the four rounds.
+   * - second miss to a row in flight
+     - ``test=order``
+     - A row twice in one bag, both before the first read returns, and the second read returned first. Two reads must be issued, with ``arid`` values that are not in use at once, and the bag must count the row twice.
+
+The port cannot show when a return enters the update register, so the fill case counts a round only when the row is read again.
+All four rounds did so in ``test=order`` (the run prints ``bench: 4 of 4 fills met a lookup in their bank and were read again``).
 
 Figures
 -------
@@ -216,13 +263,19 @@ By hand::
     verilator --binary --timing -Wno-fatal --top-module ebp_tb -f tb/files.f -Mdir build/tb/vl -o Vebp_tb
     build/tb/vl/Vebp_tb +test=workload +period_ns=0.937
 
-The build takes about 20 s, and all eleven runs take about 5 s together, of which ``test=rate_1024`` takes 2 s to load 4,096 centroids.
+The build takes about 13 s on four threads (``-j 4``), and all eleven runs take about 5 s together, of which ``test=rate_1024`` takes 2 s to load 4,096 centroids and ``test=order`` 0.8 s.
 The same file list runs in the project's four-state simulator (see tools/).
 
 A testbench check is seen to fail by corrupting a copy of the testbench: a wrong centroid in the expected results, one flipped bit in a read reply, error rows counted as OKAY, and the close of ``idx_ready`` expected one edge early each gave ``BENCH FAIL`` lines in the run that covers them.
+In the same way, ``scan_en`` driven high for 2 ns and ``test_mode`` for 0.5 ns in ``test=axi_error`` each failed the assertion, a bound of three indices behind bag N in ``test=order`` failed with four taken, and a spacing of two clocks for the one-index bags failed with one.
+The testbench before the start-state change failed every run from an all-ones start on the RTL (``+verilator+rand+reset+1``) with ``BENCH FAIL at 1.406 ns: pooled beat with no bag expected (beat 0)``, as gate-level simulation had shown, and it now passes every run from all ones and from random starts.
 
-The sign-off coverage check on the RTL reached every line (789) and every branch (311) with the eleven runs.
-The sign-off mutant check on the RTL caught 48 of 50 mutants drawn (two more were proved equivalent and one set aside).
+The sign-off gate-level check runs every run with a partition's synthesized netlist and then its final netlist in place of its instance, from three random starts and from all ones.
+With this testbench all 22 items passed for ``ebp_slice`` (instance ``dut.u_slice_0``, 252 s on four threads) and for ``ebp_frontend`` (instance ``dut.u_frontend``, 91 s).
+
+The sign-off checks of ``ebp_top`` were run with this testbench for the lock, design, bench, coverage and mutant items, and all passed.
+The coverage check on the RTL reached every line (789) and every branch (311) with the eleven runs.
+The mutant check on the RTL caught 48 of 50 mutants drawn, 29 of 30 over all modules and 19 of 20 in control logic (two more were proved equivalent and one set aside).
 The two survivors are a stuck bit in the front-end's grouped search over candidate entries of the miss table, and the miss table's all-free flag stuck at 1.
 With the table full, freeing each of the 64 entries alone still lets the next miss take exactly that entry under the first mutant, so it can only change which of several free entries is chosen, which the interface leaves free.
 The second is covered, as far as the ports show, by the busy banks, because a read can only be outstanding for a bag that has not ended and whose bank is therefore still busy.
@@ -242,15 +295,20 @@ Where the chapter Interface leaves room, the testbench takes these readings.
 * ``CB_DATA_LO`` is held until ``CB_DATA_HI`` is written, also across a ``CB_ADDR`` write.
 * An error reply carries zero data. ``axi_rresp`` 1 (EXOKAY) is an error, as any value other than 0 is.
 * The memory latency is counted from the address handshake to the data handshake.
+* ``idx_ready`` is high whenever ``CTRL.run`` is set, no clear runs and the input buffer has room, so three one-index bags offered after a drain are taken on consecutive clocks, and at most four indices are taken behind an index that waits for a bank.
 
 Limits of the testbench
 -----------------------
 
 * The gaps of DR-01 are made at the index port. The update stream inside the design is not visible, and a return that takes a free slot can move a gap by a cycle.
 * The memory drops outstanding reads at a core reset, as specified, so the design never sees a stale reply; ``test=core_reset`` checks the reuse of IDs, not a design that would survive such a reply.
-* A lookup and a fill on one bank in one cycle happen in ``test=workload`` and ``test=order``, but the testbench does not check that the row misses again afterwards, only that results are right.
+* A lookup and a fill on one bank in one cycle cannot be seen at the ports. ``test=order`` drives lookups in the fill's bank on every clock and requires the row to miss again in at least one of four rounds, so a design that let returns wait until the lookups stop would fail it, although the chapter Interface leaves the order of hits and returns free.
+* The bound of four indices taken behind a held bag comes from the input buffer of four indices. An index register in front of that buffer would take one more, and ``test=order`` would fail.
+* Nothing is judged before the first core reset closes the ports, so an output that misbehaves from an unreset start is not seen.
+* The slices' ``bank_free`` pulses are not visible at the ports. That the slices end their drains apart in ``test=order`` follows from the bins each touches, and the join is judged by the results and by the run not hanging.
+* When an error return is followed at once by a miss, the port cannot show when the return has left the front-end, so only the results and the rule that an ``axi_arid`` is not reused while its read is outstanding at the port are checked.
 * A count bin that wraps needs more than 65,536 full-scale weights on one code in one bag. Only the model's tests reach it; the runs wrap the products and sums modulo 2^32.
-* Most runs load 16 codes a subspace, so a bag touches at most 16 bins a subspace. All 256 codes of every subspace are used only in ``test=rate_1024``, whose codebook load is 160 us of its 175 us. The activity of ``test=workload`` therefore has fewer drain and codebook reads than uniform codes over 256 would give.
+* Most runs load 16 codes a subspace, so a bag touches at most 16 bins a subspace. All 256 codes of every subspace are used only in ``test=rate_1024``, whose codebook load is 160 us of its 175 us, and ``test=order`` uses them in slice 3 only. The activity of ``test=workload`` therefore has fewer drain and codebook reads than uniform codes over 256 would give.
 * The AHB reset is placed at every cycle of three transfers, but the phase of ``ahb_hclk`` against ``core_clk`` at that moment is whatever the run reaches, not swept.
 * The scan ports are held at 0, and the scan chains are not exercised here.
 * Each run uses one seed; ``+seed=N`` gives another.

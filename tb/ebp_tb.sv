@@ -232,6 +232,7 @@ module ebp_tb;
     if (!core_rst_n && edges_after_fall == 4) begin
       idx_closed_expected = 1'b1;
       pool_closed_expected = 1'b1;
+      core_reset_acted = 1'b1;
     end
     if (checks_on && idx_closed_expected && idx_ready !== 1'b0) begin
       bench::fail($sformatf("idx_ready is %b while CTRL.run is clear", idx_ready));
@@ -244,6 +245,12 @@ module ebp_tb;
         bench::fail($sformatf("AXI4 port open during core reset (%0d edges after release)", edges_after_rise));
       end
     end
+  end
+
+  // the layout times paths from these two as multicycle on the ground that both are constant in func
+  always @(scan_en or test_mode or posedge core_clk) begin
+    assert (scan_en === 1'b0 && test_mode === 1'b0)
+      else bench::fail($sformatf("scan_en is %b and test_mode %b in a functional run", scan_en, test_mode));
   end
 
   // idx_ready and pool_valid move only at an edge of core_clk
@@ -665,23 +672,69 @@ module ebp_tb;
     end
   endtask
 
+  // row i takes a code of its own in the subspaces of wide_slice and the first loaded code elsewhere
+  function automatic logic [31:0] shaped_row(input logic [31:0] row, input int wide_slice, input int i);
+    logic [7:0] codes [16];
+    for (int s = 0; s < 16; s++) begin
+      if (s / 4 == wide_slice) begin
+        codes[s] = 8'(code_first[s] + (i + 37 * s) % code_count[s]);
+      end else begin
+        codes[s] = 8'(code_first[s]);
+      end
+    end
+    return codes_row(row, codes);
+  endfunction
+
+  // the indices of one-index bags must be taken on consecutive clocks while the input buffer has room
+  task automatic one_index_bags(input logic [31:0] rows [$], input int first_bank);
+    if (int'(bags_accepted % 2) != first_bank) begin
+      bench::add_bag('{rows[0]});
+      wait_drained(4000);
+    end
+    repeat (40) @(posedge core_clk);
+    taken_log.delete();
+    taken_log_on = 1;
+    foreach (rows[i]) begin
+      bench::add_bag('{rows[i]});
+    end
+    wait_drained(4000);
+    taken_log_on = 0;
+    if (taken_log.size() != rows.size()) begin
+      bench::fail($sformatf("%0d of %0d one-index bags taken", taken_log.size(), rows.size()));
+    end
+    for (int i = 1; i < 3 && i < taken_log.size(); i++) begin
+      if (taken_log[i] != taken_log[i - 1] + 1) begin
+        bench::fail($sformatf("one-index bags %0d and %0d after a drain were taken %0d clocks apart",
+                       i - 1, i, taken_log[i] - taken_log[i - 1]));
+      end
+    end
+  endtask
+
   task automatic test_order();
     logic [31:0] row_a;
     logic [31:0] row_b;
     logic [31:0] row_c;
-    logic [31:0] wide [$];
+    logic [31:0] row_m;
+    logic [31:0] wide [2][$];
+    logic [31:0] same_bank [$];
     logic [31:0] rows [$];
     logic [31:0] missed [3];
+    longint accepted_before;
+    longint returned_before;
+    longint reads_before;
+    int second_id;
+    int early_bags;
+    int dropped_fills;
     watchdog_ns = 150000.0;
     latency_min = 64;
     latency_jitter = 32;
     arready_percent = 70;
     pool_ready_percent = 85;
 
-    // slice 0 sees one code a subspace, slice 3 up to 64
+    // slice 0 sees up to 64 codes a subspace, slices 1 and 2 up to 16, and slice 3 all 256
     for (int s = 0; s < 16; s++) begin
-      code_count[s] = (s < 4) ? 1 : ((s < 12) ? 16 : 64);
-      code_first[s] = (s < 12) ? 16 * ((7 * s) % 16) : 64 * (s % 4);
+      code_count[s] = (s < 4) ? 64 : ((s < 12) ? 16 : 256);
+      code_first[s] = (s < 4) ? 64 * s : ((s < 12) ? 16 * ((7 * s) % 16) : 0);
     end
     power_on_reset();
     software_start(DEFAULT_BASE, 1);
@@ -695,11 +748,23 @@ module ebp_tb;
     for (int variant = 0; variant < 2; variant++) begin
       if (variant == 1) begin
         bench::add_bag('{row_c});
+        wait_drained(2000);
       end
+      accepted_before = indices_accepted;
+      returned_before = reads_returned;
       bench::add_bag('{bench::fresh_row('h200 + bench::random_below('h100)), row_a});
       bench::add_bag('{row_b});
       for (int k = 0; k < 6; k++) begin
         bench::add_bag('{k % 3 == 0 ? row_a : (k % 3 == 1 ? row_b : row_c)});
+      end
+      // bag N+2 waits for bag N's bank, so at most the input buffer's four indices are taken meanwhile
+      for (int cycles = 0; reads_returned == returned_before && cycles < 2000; cycles++) begin
+        @(posedge core_clk);
+        if (indices_accepted - accepted_before - 3 > 4) begin
+          bench::fail($sformatf("%0d indices of the bags behind taken before bag N's miss returned",
+                         indices_accepted - accepted_before - 3));
+          break;
+        end
       end
       wait_drained(4000);
     end
@@ -725,25 +790,123 @@ module ebp_tb;
       end
     end
 
-    // one-index hit bags on consecutive clocks, then bags touching 1 and about 250 bins a slice
+    // two reads of one row returned in the opposite order
+    latency_min = 10;
+    latency_jitter = 0;
+    only_return_id = 64;
+    row_m = bench::fresh_row('h213);
+    bench::add_bag('{row_m, row_m});
+    for (int cycles = 0; bench::reads_of(row_m) < 2 && cycles < 500; cycles++) begin
+      @(posedge core_clk);
+    end
+    if (bench::reads_of(row_m) != 2) begin
+      bench::fail("a row looked up twice in one bag did not issue two reads");
+    end else begin
+      second_id = arid_log[arid_log.size() - 1];
+      repeat (20) @(posedge core_clk);
+      returned_before = reads_returned;
+      only_return_id = second_id;
+      for (int cycles = 0; reads_returned == returned_before && cycles < 200; cycles++) begin
+        @(posedge core_clk);
+      end
+      if (reads_returned == returned_before) begin
+        bench::fail("the second read of a row was not returned alone");
+      end
+      repeat (20) @(posedge core_clk);
+    end
+    only_return_id = -1;
+    wait_drained(4000);
+    latency_min = 64;
+    latency_jitter = 32;
+
+    // a one-index bag whose read is held: nothing is pooled before the return
+    latency_min = 150;
+    latency_jitter = 0;
+    returned_before = reads_returned;
+    bench::bag_add(bench::fresh_row('h220), 16'h1234);
+    bench::bag_end();
+    early_bags = 0;
+    for (int cycles = 0; reads_returned == returned_before && cycles < 1000; cycles++) begin
+      @(posedge core_clk);
+      if (pool_valid === 1'b1) early_bags++;
+    end
+    if (early_bags != 0) begin
+      bench::fail($sformatf("pool_valid high on %0d clocks before the read of the bag's only index returned", early_bags));
+    end
+    wait_drained(4000);
+    latency_min = 64;
+    latency_jitter = 32;
+
+    // one-index hit bags on consecutive clocks after a drain, the first in either bank
     for (int k = 0; k < 12; k++) begin
       bench::add_bag('{k % 3 == 0 ? row_a : (k % 3 == 1 ? row_b : row_c)});
     end
     wait_drained(4000);
+    one_index_bags('{row_a, row_b, row_a}, 0);
+    one_index_bags('{row_c, row_a, row_c}, 1);
+
+    // bags of 200 codes a subspace in slice 3 or 64 in slice 0 and 1 to 3 codes elsewhere, so the slices end their drains apart
     for (int i = 0; i < 256; i++) begin
-      wide.push_back(bench::line_row(9, 'h300 + i));
+      wide[0].push_back(shaped_row(bench::line_row(9, 'h100 + i), 0, i));
+      wide[1].push_back(shaped_row(bench::line_row(9, 'h300 + i), 3, i));
     end
-    warm_rows(wide);
-    for (int b = 0; b < 3; b++) begin
+    warm_rows(wide[0]);
+    warm_rows(wide[1]);
+    reads_before = reads_issued;
+    for (int b = 0; b < 6; b++) begin
+      int start;
       rows.delete();
-      for (int i = 0; i < 300; i++) begin
-        rows.push_back(wide[bench::random_below(256)]);
+      start = bench::random_below(256);
+      for (int i = 0; i < 200; i++) begin
+        rows.push_back(wide[b % 2][(start + i) % 256]);
+      end
+      for (int i = 0; i < 60; i++) begin
+        rows.push_back(wide[b % 2][(start + bench::random_below(200)) % 256]);
+      end
+      for (int i = 0; i < (b / 2) % 3; i++) begin
+        rows.push_back(i == 0 ? row_a : row_b);
       end
       bench::add_bag(rows);
       bench::add_bag('{row_a});
-      bench::add_bag('{row_b});
+      if (b >= 2) begin
+        bench::add_bag('{row_b});
+        bench::add_bag('{row_c});
+      end
     end
-    wait_drained(8000);
+    wait_drained(12000);
+    if (reads_issued != reads_before) begin
+      bench::fail($sformatf("%0d misses among the wide bags, whose rows were all cached", reads_issued - reads_before));
+    end
+
+    // a fill whose bank is looked up on every clock, after which the row may miss again
+    for (int i = 0; i < 256; i++) begin
+      if (i % 4 == 1) begin
+        same_bank.push_back(wide[1][i]);
+      end
+    end
+    dropped_fills = 0;
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] row_f;
+      latency_min = 12 + 7 * round;
+      latency_jitter = 0;
+      row_f = bench::fresh_row('h2C1 + 4 * round);
+      rows.delete();
+      rows.push_back(row_f);
+      for (int i = 0; i < latency_min + 50; i++) begin
+        rows.push_back(i % 9 == 4 ? bench::fresh_row('h201 + 4 * bench::random_below(48)) : same_bank[bench::random_below(64)]);
+      end
+      bench::add_bag(rows);
+      wait_drained(4000);
+      bench::add_bag('{row_f});
+      wait_drained(4000);
+      if (bench::reads_of(row_f) == 2) dropped_fills++;
+    end
+    $display("bench: %0d of 4 fills met a lookup in their bank and were read again", dropped_fills);
+    if (dropped_fills == 0) begin
+      bench::fail("no fill met a lookup in its bank, so the case was not reached");
+    end
+    latency_min = 64;
+    latency_jitter = 32;
 
     // random order of returns, with axi_rlast ignored
     latency_jitter = 120;
@@ -753,7 +916,7 @@ module ebp_tb;
       rows.delete();
       length = 1 + bench::random_below(8);
       for (int i = 0; i < length; i++) begin
-        rows.push_back(bench::chance(40) ? bench::fresh_row('h200 + bench::random_below('h100)) : wide[bench::random_below(256)]);
+        rows.push_back(bench::chance(40) ? bench::fresh_row('h200 + bench::random_below('h100)) : wide[b % 2][bench::random_below(256)]);
       end
       bench::add_bag(rows);
     end
@@ -767,6 +930,7 @@ module ebp_tb;
     logic [1:0] responses [3] = '{2'd2, 2'd3, 2'd1};
     logic [31:0] others [6];
     logic [31:0] rows [$];
+    logic [31:0] misses_before;
     int reads_before;
     watchdog_ns = 100000.0;
     latency_min = 40;
@@ -832,6 +996,70 @@ module ebp_tb;
     bench::add_bag('{row_a, row_b, error_rows[0]});
     wait_drained(2000);
     bus::expect_value(REG_STATUS, 32'h0, 32'h4);
+
+    // a one-index bag whose read fails pools zeros, and the row misses again with an OKAY reply
+    error_rows[0] = bench::fresh_row('h100 + bench::random_below('h300));
+    row_error[bench::row_address(error_rows[0])] = 2'd2;
+    bus::read(REG_MISSES, misses_before);
+    bench::bag_add(error_rows[0], 16'h4321);
+    bench::bag_end();
+    wait_drained(2000);
+    bus::expect_value(REG_STATUS, 32'h4, 32'h4);
+    bus::expect_value(REG_MISSES, misses_before + 1);
+    bus::write(REG_STATUS, 32'h4);
+    row_error.delete(bench::row_address(error_rows[0]));
+    bench::bag_add(error_rows[0], 16'h4321);
+    bench::bag_end();
+    wait_drained(2000);
+    bus::expect_value(REG_MISSES, misses_before + 2);
+    bus::expect_value(REG_STATUS, 32'h0, 32'h4);
+    if (bench::reads_of(error_rows[0]) != 2) begin
+      bench::fail($sformatf("row read %0d times in two one-index bags, the first answered with an error",
+                     bench::reads_of(error_rows[0])));
+    end
+
+    // an error return of one of two reads of a row, and a new miss offered in the next clock
+    latency_min = 10;
+    latency_jitter = 0;
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [31:0] row_e;
+      longint returned_before;
+      int failed_id;
+      only_return_id = 64;
+      row_e = bench::fresh_row('h100 + bench::random_below('h300));
+      bench::bag_add(row_e, 16'h2468, variant == 0);
+      bench::bag_add(row_e, 16'h2468, variant == 1);
+      bench::bag_end();
+      for (int cycles = 0; bench::reads_of(row_e) < 2 && cycles < 500; cycles++) begin
+        @(posedge core_clk);
+      end
+      if (bench::reads_of(row_e) != 2) begin
+        bench::fail("a row looked up twice in one bag did not issue two reads");
+        only_return_id = -1;
+        break;
+      end
+      failed_id = arid_log[arid_log.size() - 2 + variant];
+      repeat (20) @(posedge core_clk);
+      returned_before = reads_returned;
+      error_return_id = failed_id;
+      only_return_id = failed_id;
+      for (int cycles = 0; reads_returned == returned_before && cycles < 200; cycles++) begin
+        @(posedge core_clk);
+        #(CORE_DRIVE_NS / 2.0);
+      end
+      only_return_id = 64;
+      if (reads_returned == returned_before) begin
+        bench::fail("the read chosen for an error reply was not returned");
+      end
+      bench::add_bag('{bench::fresh_row('h100 + bench::random_below('h300))});
+      repeat (40) @(posedge core_clk);
+      only_return_id = -1;
+      wait_drained(2000);
+      bus::expect_value(REG_STATUS, 32'h4, 32'h4);
+      bus::write(REG_STATUS, 32'h4);
+    end
+    latency_min = 40;
+    latency_jitter = 30;
 
     // errors mixed with hits and misses, bags back to back
     for (int i = 0; i < 6; i++) begin
@@ -932,6 +1160,10 @@ module ebp_tb;
         begin
           core_reset_pulse(16);
           bench::add_bag('{bench::line_row(HOT_TAG, bench::random_below(128))});
+          if (round == 0) begin
+            bench::add_bag('{bench::line_row(HOT_TAG, 7)});
+            bench::add_bag('{bench::line_row(HOT_TAG, 7)});
+          end
         end
         begin
           wait (!core_rst_n);
@@ -983,6 +1215,12 @@ module ebp_tb;
     for (int i = 0; i < 64; i++) begin
       id_seen[i] = 0;
     end
+    bus::wait_core_ready();
+    bus::wait_status_clear(1);
+    bus::expect_value(REG_STATUS, 32'h1);
+    bus::write(REG_CTRL, 32'h2);
+    bus::wait_status_clear(1);
+    bus::expect_value(REG_STATUS, 32'h1);
     latency_min = 300;
     latency_jitter = 60;
     software_start(DEFAULT_BASE, 0);

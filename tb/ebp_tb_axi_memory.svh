@@ -23,7 +23,7 @@ module ebp_tb_axi_memory
   logic [39:0] pending_address [$];
   longint      pending_start [$];
   longint      pending_due [$];
-  bit          busy_id [64];
+  bit          busy_id [64] = '{default: 1'b0};
 
   // the read on the R channel
   logic [39:0] current_address = '0;
@@ -80,6 +80,7 @@ module ebp_tb_axi_memory
     end
     reads_issued++;
     last_arid = int'(id);
+    arid_log.push_back(int'(id));
     id_seen[id] = 1;
     if (reads_at.exists(address)) begin
       reads_at[address] = reads_at[address] + 1;
@@ -115,7 +116,11 @@ module ebp_tb_axi_memory
     rvalid = 1'b1;
     rid = current_id;
     rlast = rlast_random ? 1'(bench::next_random()) : 1'b1;
-    if (row_error.exists(current_address)) begin
+    if (error_return_id >= 0 && int'(current_id) == error_return_id) begin
+      error_return_id = -1;
+      rresp = 2'b10;
+      rdata = 128'h0;
+    end else if (row_error.exists(current_address)) begin
       rresp = row_error[current_address];
       rdata = 128'h0;
     end else begin
@@ -153,7 +158,7 @@ module ebp_tb_axi_memory
       returned = 0;
 
       // the port is closed in reset and for two edges after it
-      if (rst_n && edges_after_rise > 2) begin
+      if (rst_n && edges_after_rise > 2 && core_reset_acted) begin
         if (checks_on && ($isunknown(sampled_arvalid) || $isunknown(sampled_rready))) begin
           bench::fail("axi_arvalid or axi_rready is unknown");
         end
@@ -192,7 +197,7 @@ module ebp_tb_axi_memory
       reset_mark = core_reset_count;
 
       #(CORE_DRIVE_NS);
-      if (!rst_n) begin
+      if (!rst_n || !core_reset_acted) begin
         arready = 1'b0;
         rvalid = 1'b0;
       end else begin

@@ -17,13 +17,16 @@ module ebp_tb_index_source
     forever begin
       @(posedge clk);
       cycle++;
-      taken = valid && (ready === 1'b1);
+      taken = valid && (ready === 1'b1) && core_reset_acted;
       if (checks_on && rst_n && $isunknown(ready)) begin
         bench::fail("idx_ready is unknown");
       end
 
       if (taken) begin
         indices_accepted++;
+        if (taken_log_on) begin
+          taken_log.push_back(cycle);
+        end
         pool_closed_expected = 1'b0;
         if (data[48]) begin
           bags_accepted++;
@@ -40,7 +43,7 @@ module ebp_tb_index_source
       end
 
       #(CORE_DRIVE_NS);
-      if (!rst_n) begin
+      if (!rst_n || !core_reset_acted) begin
         valid = 1'b0;
       end else if (!valid || taken) begin
         if (index_queue.size() != 0 && !bench::chance(index_gap_percent)) begin

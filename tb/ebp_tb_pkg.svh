@@ -58,19 +58,19 @@ package ebp_tb_pkg;
   // table in memory
   logic [39:0] table_base = 40'h0;
   longint unsigned table_salt = 64'h6A09E667F3BCC908;
-  int code_first [16];
-  int code_count [16];
+  int code_first [16] = '{default: 0};
+  int code_count [16] = '{default: 0};
   logic [127:0] row_override [logic [39:0]];
   logic [1:0] row_error [logic [39:0]];
   bit requested [logic [39:0]];
   int fresh_tag = 'h100;
 
   // codebook as loaded
-  logic [63:0] centroid [16][256];
-  bit centroid_loaded [16][256];
+  logic [63:0] centroid [16][256] = '{default: '{default: 64'h0}};
+  bit centroid_loaded [16][256] = '{default: '{default: 1'b0}};
 
   // bags and expected results
-  logic [31:0] bag_count [16][256];
+  logic [31:0] bag_count [16][256] = '{default: '{default: 32'h0}};
   logic [63:0] staged [$];
   logic [255:0] expected_beats [$];
   logic [63:0] index_queue [$];
@@ -79,6 +79,8 @@ package ebp_tb_pkg;
   int index_gap_percent = 0;
   longint indices_accepted = 0;
   longint bags_accepted = 0;
+  bit taken_log_on = 0;
+  longint taken_log [$];
   bit window_armed = 0;
   longint window_indices = 0;
   longint window_first_cycle = 0;
@@ -92,14 +94,16 @@ package ebp_tb_pkg;
   int arready_percent = 100;
   bit rlast_random = 0;
   int only_return_id = -1;
+  int error_return_id = -1;
   int last_arid = 0;
+  int arid_log [$];
   longint reads_issued = 0;
   longint reads_returned = 0;
   longint latency_total = 0;
   int outstanding = 0;
   int max_outstanding = 0;
   int reads_at [logic [39:0]];
-  bit id_seen [64];
+  bit id_seen [64] = '{default: 1'b0};
 
   // pooled output
   int pool_ready_percent = 100;
@@ -109,6 +113,7 @@ package ebp_tb_pkg;
 
   // reset state
   int core_reset_count = 0;
+  bit core_reset_acted = 0;
   bit idx_closed_expected = 0;
   bit pool_closed_expected = 0;
 
@@ -217,13 +222,14 @@ package ebp_tb_pkg;
       staged.delete();
     endfunction
 
-    static function void bag_add(input logic [31:0] row, input logic [15:0] weight);
+    // with error_reply set, the index's own read is expected to get an error response
+    static function void bag_add(input logic [31:0] row, input logic [15:0] weight, input bit error_reply = 0);
       logic [39:0] address;
       logic [127:0] word;
       logic [7:0] code;
       address = row_address(row);
       requested[address] = 1'b1;
-      if (!row_error.exists(address)) begin
+      if (!row_error.exists(address) && !error_reply) begin
         word = row_word_at(address);
         for (int s = 0; s < subspaces; s++) begin
           code = word[8 * s +: 8];

@@ -50,6 +50,15 @@ module ebp_tb_pool_monitor
       sampled_data = data;
       sampled_last = last;
 
+      // the design's start state is not judged until the ports have closed in the first reset
+      if (!core_reset_acted) begin
+        waiting = 0;
+        reset_mark = core_reset_count;
+        #(CORE_DRIVE_NS);
+        ready = 1'b0;
+        continue;
+      end
+
       if (checks_on && rst_n && $isunknown(sampled_valid)) begin
         bench::fail("pool_valid is unknown");
       end
