@@ -205,7 +205,7 @@ Once ``idx_valid`` is high it stays high, with ``idx_data`` unchanged, until the
      - reserved, must be zero, ignored
 
 A bag holds at least one index and ends with the index whose bit 48 is set.
-``idx_ready`` is low while ``CTRL.run`` is clear, while the tags are being cleared, and while the front-end's input buffer of four indices is full.
+``idx_ready`` is high whenever ``CTRL.run`` is set, no clearing of the tags is running and the front-end's input buffer of four indices has room, and low otherwise.
 The buffer fills when an index waits for a bank (see Bags), for a miss table entry, or for an update slot.
 
 Bags
@@ -370,7 +370,7 @@ Where requests meet
    * - a second miss to one row
      - a read of its own, with its own ``arid``
    * - returns and hits in one cycle
-     - one update a cycle goes to the slices; the order of hits and returns is free
+     - one update a cycle goes to the slices: a hit first, then a bag end that is due, then the oldest waiting return; a return or end that has waited 64 cycles, or a full queue of 16 returns, closes the input for one cycle to make a slot
    * - ``BASE_*``, ``CB_DATA_*`` or ``CTRL.invalidate`` written while running or not idle
      - ERROR response, no effect
    * - any transfer to a core-domain register while the core is in reset

@@ -211,13 +211,13 @@ The last three drive corners that the models reached and that no random run is l
    Check that the bag is returned with all-zero results and that ``STATUS.axi_error`` reads 1.
    Send a second one-index bag of row A and check that it misses again (``MISSES`` goes up by 1 and a read of A is issued), and that its OKAY return gives the correct result.
 #. Return followed at once by a miss.
-   Send a bag of row A and row A again (bit 48 set on the second), both missing, so that reads with ``arid`` 0 and 1 are outstanding.
-   Return ``arid`` 0 with an error, and in the next cycle send a one-index bag of row B that misses.
-   Check that the new read does not use ``arid`` 0 before the first return has left the front-end, and that both bags are returned with the correct results.
+   Send a bag of row A and row A again (bit 48 set on the second), both missing, so that two reads are outstanding with the IDs the front-end chose.
+   Return the first of them with an error, and in the next cycle send a one-index bag of row B that misses.
+   Check that the new read does not reuse that ID before the first return has left the front-end, and that both bags are returned with the correct results.
 #. Younger bag held behind an older miss.
    Send bag ``N`` as a miss on row A followed by a hit, then several one-index bags that hit.
    Hold the return of A for 50 cycles.
-   Check that ``pool_data`` returns the bags in arrival order and that bag ``N+2`` is not taken (``idx_ready`` low on its first index) until bag ``N`` has been drained.
+   Check that ``pool_data`` returns the bags in arrival order and that no more than the input buffer's four indices of bag ``N+2`` are taken until bag ``N`` has been drained.
 #. Fill dropped by a lookup.
    Send a bag of row A (miss) followed by a stream of indices in the same cache bank as A, one each cycle, and time the return of A to land while they are looked up.
    Check that a later index of A misses again, issues its own read, and that every result is correct.
