@@ -347,3 +347,10 @@ Timing targets
 The partitions' port budgets are set from the first flat timing with extracted parasitics and revised once, and one set closes in all four slice contexts.
 The slice farthest from the front-end, pushed out by the monitor corner, sets the input budget that all four slices accept.
 The budget sheet is the chapter Port budgets.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9b04c7d``, after the first full pass of every level through routing.
+The changes that the layout called for before the freeze were the gather's arm registers and cross register, one port-gate register for each side of the die, and the fixed AXI4 attributes driven by the top.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and is made as an ECO with its own sign-off configuration.
