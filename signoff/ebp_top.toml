@@ -85,3 +85,13 @@ workload = "test=workload"
 # the sustained part of the workload, after the cache is warm
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every read is one aligned beat of 16 bytes, so the low address bits, the length, size and burst type are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave decodes haddr[11:0] only, as selected by hsel; hburst and hprot are ignored; htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which the slave serves alike"
