@@ -185,4 +185,126 @@ The top's port budgets are part of the specification and are not set here.
 Round 2
 -------
 
-Round 2 has not been set, because no flat timing of the placed levels exists yet.
+Round 2 is read from the flat timing of the routed levels: the top of run 36 with the front-end of run 32 and the slice of run 21, each level's netlist with its own parasitics, the slice's read once for each of its four instances (``scripts/flat_check.py --level ebp_top`` with ``FLAT_BUDGET=1``, func, SS).
+The slack column is the worst setup slack of any path through the group's pins, in ps, and for the slice in the contexts ``u_slice_0`` (south-west, R0), ``u_slice_1`` (south-east, MY), ``u_slice_2`` (north-west, MX) and ``u_slice_3`` (north-east, R180).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - budget, rounds 1 and 2
+     - flat slack by context (ps)
+     - worst (ps)
+     - worst context
+   * - front-end
+     - ``upd_*``
+     - 500 ps
+     - 433
+     - 433
+     - ``u_frontend``
+   * - front-end
+     - ``bank_free``
+     - 500 ps
+     - 393
+     - 393
+     - ``u_frontend``
+   * - front-end
+     - ``sts_*``
+     - 500 ps
+     - 334
+     - 334
+     - ``u_frontend``
+   * - front-end
+     - ``cfg_*``, ``core_srst_n``
+     - 500 ps
+     - 529
+     - 529
+     - ``u_frontend``
+   * - front-end
+     - ``idx_valid``, ``idx_data``
+     - 450 ps
+     - 166
+     - 166
+     - ``u_frontend``
+   * - front-end
+     - ``idx_ready``
+     - 450 ps
+     - 149
+     - 149
+     - ``u_frontend``
+   * - front-end
+     - ``axi_*`` inputs
+     - 550 ps
+     - 42
+     - 42
+     - ``u_frontend``
+   * - front-end
+     - ``axi_*`` outputs
+     - 500 ps
+     - 94
+     - 94
+     - ``u_frontend``
+   * - slice
+     - ``upd_*``
+     - 500 ps
+     - 346 / 344 / 403 / 403
+     - 344
+     - ``u_slice_1``
+   * - slice
+     - ``cbw_*``, ``core_srst_n``
+     - 500 ps
+     - 371 / 271 / 373 / 275
+     - 271
+     - ``u_slice_1``
+   * - slice
+     - ``res_valid``, ``res_data``, ``bank_free``
+     - 500 ps
+     - 188 / 171 / 184 / 174
+     - 171
+     - ``u_slice_1``
+   * - slice
+     - ``res_ready``
+     - 500 ps
+     - 477 / 460 / 531 / 485
+     - 460
+     - ``u_slice_1``
+   * - front-end
+     - ``scan_in``, ``scan_out``
+     - 450 ps
+     - 89
+     - 89
+     - ``u_frontend``
+   * - slice
+     - ``scan_in``, ``scan_out``
+     - 450 ps
+     - 56 / 64 / 77 / 33
+     - 33
+     - ``u_slice_3``
+
+Every group closes in all four slice contexts.
+The crossings between the partitions keep at least 171 ps (the slices' ``res_valid``), and the least slack is on the scan ports of the north-east slice (33 ps), whose route from the west edge is the longest.
+Round 2 therefore keeps every budget of round 1.
+Moving a budget would only move spare margin between the levels, at the cost of a new layout of both partitions and of the top.
+The scan ports are timed at the functional period in ``func``, although the chains shift at 10 ns, and they are the group to move first if a later layout loses slack there.
+
+Whole flat timing of the same layouts, one session a mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+   * - func, SS
+     - +0.024 ns
+     - +0.022 ns
+   * - func, FF
+     - 
+     - +0.009 ns
+   * - shift, SS
+     - +6.870 ns
+     - +0.022 ns
+   * - shift, FF
+     - 
+     - +0.009 ns
