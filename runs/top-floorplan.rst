@@ -400,3 +400,44 @@ The top is routed (run 35) and its timing and layout checks pass except slack, o
 The other sign-off groups (drc, lvs, equivalence, function and the rest) were not run on this layout.
 Hold at the top was timed against the partitions' Liberty views only, not flat with their netlists and parasitics.
 The sign-off configuration gives no bump positions, so the drop was read over the M9 supply pin shapes, not at bump feed points.
+
+Run 36: the reset bound without the tree's latency
+--------------------------------------------------
+
+Run 35 missed setup at sign-off on two endpoints.
+``core_rst_n`` to ``u_reset.u_release_sync.stage[0]/D`` missed by 17 ps because its input delay counted from the mean clock arrival, so the tree's 481 to 520 ps of latency was added to an asynchronous input under a bound of one period.
+``scan_in[18]`` to ``u_slice_3/scan_in[2]`` missed by 4 ps, where the tree's mean arrival had moved by 39 ps from run 33.
+The sign-off constraints now give ``core_rst_n`` no input delay, and only the flow's merged modes give it a plain zero delay for the search of unconstrained endpoints.
+The repair after the clock tree overfixes setup by 20 ps (``SETUP_SLACK_MARGIN``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, ``--only timing,layout``)
+     - run 35
+     - run 36
+   * - setup slack, SS
+     - -0.017 ns
+     - +0.041 ns
+   * - hold slack, FF
+     - +0.007 ns
+     - +0.014 ns
+   * - clock skew, port skew
+     - 43 ps, 21 ps
+     - 31 ps, 12 ps
+   * - router violations
+     - 0
+     - 0
+   * - channels (floorplan check)
+     - 12.000, 11.976, 11.976 um
+     - 12.000, 11.976, 11.976 um
+
+Global routing ended with 935 gcell edges over the adjusted capacity, 173 of them short of tracks, and detailed routing closed with no violation.
+The timing and layout groups of the sign-off command all pass on run 36 (runs/signoff-ebp_top.txt holds the whole run).
+
+The whole run of the top then failed four checks that the timing and layout groups alone do not show, listed in signoff/pending:
+
+* ``ir``: with the partitions' own power from their whole runs, the drop is 5.5% on VDD and 4.75% on VSS, against 0.29% with only their Liberty power. Each partition's current enters the top's grid at one point in its middle, and the highest currents (12 mA) run on the M8 straps from that point to the nearest M9 straps.
+* ``drc``: 34 markers of rule M4.S.2 at the pin edge of ``u_slice_1``'s first codebook column, inside the slice.
+* ``lvs``: the front-end's constant outputs share a tie net inside its layout, so the top's separate unconnected nets on those pins are shorted.
+* ``goals``: the workload's hit rate is 90.42%, over the 90% it may have.
