@@ -154,7 +154,7 @@ The table gives what each run does and which case of the design review or rule o
      - what it does and checks
      - covers
    * - ``test=workload``
-     - Warms 768 rows, then three back-to-back bags of 2,048, 4,096 and 3,072 indices, 90% from the warm rows and 10% from rows that map only to the other 256 cache lines, so the warm rows are never evicted. Memory latency is 64 to 80 cycles with returns reordered. Prints the figures below and checks the hit rate and the counters.
+     - Warms 768 rows, then three back-to-back bags of 2,048, 4,096 and 3,072 indices. Of these, 215, 430 and 322 (10.5%) are placed at random in their bags and are new rows that map only to the other 256 cache lines, so the warm rows are never evicted, and the rest are warm rows. Memory latency is 64 to 80 cycles with returns reordered. Prints the figures below and checks the hit rate and the counters.
      - throughput requirement, DR-04; activity for power
    * - ``test=rate_1024``
      - Loads all 256 codes of every subspace and warms all 1,024 cache lines, then five back-to-back bags of 1,024 hits, so each slice drains about 1,000 bins a bag. Prints the rate and checks that no index missed.
@@ -238,21 +238,23 @@ The rate run prints ``FIGURE rate_1024`` in the same way.
    * - figure
      - value
      - run
-   * - indices per clock, 2,048 to 4,096 indices, 90% hits
-     - 0.9999
+   * - indices per clock, 2,048 to 4,096 indices, 89.5% hits
+     - 1.0000
      - ``test=workload``
    * - hit percent
-     - 90.42
+     - 89.51
      - ``test=workload``
    * - memory latency, cycles
-     - 72.21
+     - 71.84
      - ``test=workload``
    * - indices per clock, back-to-back 1,024-index bags
      - 1.0000
      - ``test=rate_1024``
 
 The values are from Verilator on the RTL, as the sign-off bench check recorded them.
-The four-state simulator, whose processes draw random numbers in another order, gave 1.0000, 89.94, 72.36 and 1.0000.
+The four-state simulator, whose processes draw random numbers in another order, gave 0.9997, 89.51, 72.03 and 1.0000.
+The hit percent is the same in both because the count of new rows in each bag is fixed.
+The gate-level, coverage and mutant results under Running were made before the workload run took its new rows by count, and have not been run again since.
 
 Running
 -------

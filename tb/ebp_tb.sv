@@ -484,6 +484,7 @@ module ebp_tb;
     longint accepted_before;
     longint bags_before;
     longint reads;
+    int cold;
     real rate;
     watchdog_ns = 150000.0;
     latency_min = 64;
@@ -501,11 +502,14 @@ module ebp_tb;
     window_indices = 0;
     window_armed = 1;
     foreach (sizes[b]) begin
+      // a fixed count of cold rows a bag keeps the hit rate the same in every simulator
+      cold = sizes[b] * 21 / 200;
       for (int k = 0; k < sizes[b]; k++) begin
-        if (bench::chance(90)) begin
+        if (bench::random_below(sizes[b] - k) >= cold) begin
           bench::bag_add(bench::line_row(HOT_TAG, bench::random_below(768)), bench::random_weight());
         end else begin
           bench::bag_add(bench::fresh_row(768 + bench::random_below(256)), bench::random_weight());
+          cold--;
         end
       end
       bench::bag_end();
