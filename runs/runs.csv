@@ -35,3 +35,4 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 34,ebp_top,released,routed,-0.018,-0.02,0.012,0,0,,,top-floorplan.rst
 35,ebp_top,released,routed,-0.010,-0.01,0.008,0,0,1775,77.6,top-floorplan.rst
 36,ebp_top,released,routed,0.041,0,0.014,173,0,1765,77.6,top-floorplan.rst
+37,ebp_top,released,routed,0.034,0,0.015,,0,,,top-floorplan.rst

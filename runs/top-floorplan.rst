@@ -441,3 +441,32 @@ The whole run of the top then failed four checks that the timing and layout grou
 * ``drc``: 34 markers of rule M4.S.2 at the pin edge of ``u_slice_1``'s first codebook column, inside the slice.
 * ``lvs``: the front-end's constant outputs share a tie net inside its layout, so the top's separate unconnected nets on those pins are shorted.
 * ``goals``: the workload's hit rate is 90.42%, over the 90% it may have.
+
+Run 37: a denser grid on M8 and M9
+----------------------------------
+
+The IR report of run 36 lists one terminal for each partition, in the block's middle, and its highest currents run on the M7 strap over that point and on the M8 pieces above it.
+Run 37 widened the M8 and M9 straps from 1.6 to 2.0 um and halved their pitch to 10.8 um, and was otherwise run as run 36 (``signoff run signoff/ebp_top.toml --only power,ir,routing,grid,slack,electrical,clocks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 36
+     - run 37
+   * - static drop, VDD
+     - 5.5% (38.5 mV at ``u_slice_1``)
+     - 3.66% (25.6 mV at ``u_slice_1``)
+   * - static drop, VSS
+     - 4.75%
+     - 3.16%
+   * - setup, hold
+     - +0.041 ns, +0.014 ns
+     - +0.034 ns, +0.015 ns
+   * - router violations
+     - 0
+     - 0
+
+The drop is still over the top's 2%, because a whole slice's current (about 153 mA) still enters the grid through one strap.
+A denser M7 over the partitions would spread it, but M7 is the top's only routing layer over the slices, and that change was not made.
+Run 37 is the top's layout in build/ at the end of this pass; its whole sign-off run was not made, and its drc and lvs were run alone.
