@@ -7,43 +7,43 @@ The top level `ebp_top` holds a front-end partition `ebp_frontend` and one slice
 
 ![routed top level](runs/ebp_top_routed.png)
 
-The design is **not signed off**: no level has a whole sign-off run with SIGNOFF PASS yet.
-What is closed and what is open is listed below.
+The slice and the front-end are signed off: a whole run of the sign-off command gives SIGNOFF PASS at each.
+The top level is **not signed off**: its whole run meets every timing, function and layout check but four (static IR drop, one M4 spacing rule inside a slice, two tie-net shorts in LVS, and structure, since mended), which stand in signoff/pending.
 
 ## Targets and results
 
-Figures come from the sign-off command's timing and layout groups on the routed layouts, unless the row says otherwise, at commit `COMMIT` of this repository.
+Figures come from the whole sign-off runs of commit `66d643b` (runs/signoff-*.txt, runs/signoff.csv): the slice of layout run 21, the front-end of run 32 and the top of run 36, unless the row says otherwise.
 
 | target | specification | result | source |
 |---|---|---|---|
-| clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.937 ns | slice +0.033 ns, front-end +0.066 ns, top +0.018 ns | slice: `signoff run signoff/ebp_slice.toml --only timing,layout`; front-end: whole run less coverage and mutants; top: run 30 (runs/top-floorplan.rst) |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | slice +0.002 ns, front-end +0.012 ns, top +0.017 ns | as above |
-| static IR drop | 1% in a partition, 2% at the top | slice 0.46%, front-end 0.75%, top 0.32% | as above |
-| SLVT share of cells | <= 28% at each level | slice 4.2%, front-end 2.0% (final layouts); 0% in synthesis at every level | `scripts/vt_share.py` |
-| starting utilization | slice 52%, front-end 54% | 51.9%, 53.7% | runs 21 and 19 |
-| channels between partitions | <= 12 um | 12.0 um front-end to slices, 12.024 um in the cross (open) | runs/top-floorplan.rst |
-| cache hit to every slice's count read | <= 7 cycles | 6 cycles | `make checks-rtl` (latency check) |
-| throughput, 2,048 to 4,096-index bags, 90% hits, 64-cycle latency | >= 0.95 index a clock | 0.9999 at 90.42% hits and 72.2 cycles mean latency | testbench `+test=workload` in the sign-off bench check |
+| clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.937 ns | slice +0.033 ns, front-end +0.060 ns, top +0.041 ns | whole sign-off runs |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | slice +0.002 ns, front-end +0.017 ns, top +0.014 ns | whole sign-off runs |
+| flat timing, four slice contexts | >= 0 | setup +0.024 ns, hold +0.009 ns (FF) | `scripts/flat_check.py`, runs/checks.rst |
+| static IR drop | 1% in a partition, 2% at the top | slice 0.48%, front-end 0.89%; top 5.5% (run 36), 3.66% (run 37): **open** | whole runs; run 37 in runs/top-floorplan.rst |
+| SLVT share of cells | <= 28% at each level | slice 3.0%, front-end 2.0%, top 3.2% | `scripts/vt_share.py` on the final layouts |
+| starting utilization | slice 52%, front-end 54% | 51.9%, 53.7% at the floorplan | runs 21 and 32 |
+| channels between partitions | <= 12 um | 12.000 um, and 11.976 um in the cross | `scripts/check_floorplan.py` on run 36 |
+| cache hit to every slice's count read | <= 7 cycles | 6 cycles | `scripts/rtl_check.py latency` |
+| throughput, 2,048 to 4,096-index bags, 90% hits, 64-cycle latency | >= 0.95 index a clock | 1.0000 at 89.51% hits and 71.8 cycles mean latency | testbench `+test=workload`, sign-off bench check after the workload change |
 | back-to-back 1,024-index bags | one index a clock | 1.0000 | testbench `+test=rate_1024` |
-| coverage of lines and branches | >= 90% | 100% and 100% | `signoff run signoff/ebp_top.toml --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff run signoff/ebp_top.toml --only mutants` |
-| planned size | 124,000 cells | 3,800 top + 13,400 front-end + 4 x 29,700 slice (synthesis) | `make synth` |
+| coverage of lines and branches | >= 90% | 100% and 100% | whole runs |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | whole runs |
+| planned size | 124,000 cells | 6,500 top + 13,400 front-end + 4 x 29,700 slice in synthesis (139,000) | runs/signoff.csv |
 
 ## Closed
 
-- Specification (doc/), reference model (model/), Murphi models of the miss and bag protocol (`make model`), RTL of all three levels, and the self-checking testbench, whose eleven runs pass.
-- Synthesis, equivalence of each synthesized netlist and of the slice's placed netlist with scan to the RTL.
-- Slice and front-end placed, routed, with scan chains stitched, GDS, and the sign-off command's timing and layout groups passing.
-- Front-end: every check of a whole sign-off run except coverage and mutants (run at the top) passes but `gatesim` and `structure`, which are open below.
-- Top placed and routed with the partitions as blocks, with GDS.
+- Specification (doc/), reference model (model/), Murphi models of the miss and bag protocol (`make model`), RTL of all three levels, frozen at `9b04c7d`, and the self-checking testbench, whose eleven runs pass on the RTL and, from every start state, on the synthesized and final netlists.
+- SIGNOFF PASS for `ebp_slice` and `ebp_frontend`, with scan stitched, GDS, LVS and the kit's DRC deck.
+- Top placed and routed with one slice layout in four places and the front-end, GDS merged; its timing, function, equivalence, crossings, levels and routing checks pass.
+- Own checks: latency, four-state reset, SLVT share, scan shift through every chain at every level, flat timing, channel widths (runs/checks.rst); port budgets in two rounds (doc/budgets.rst).
 
 ## Open
 
-- Gate-level simulation fails from the all-ones start state, because the testbench judges the pooled output before the reset has acted.
-- The top's electrical check failed on a front-end output pin whose port buffer sat 163 um inside; the front-end's constraints now hold its outputs to 200 ps, and the front-end and top layouts are being rebuilt.
-- The cross between the slices is 12.024 um wide, 24 nm over the 12 um limit, because the slices are snapped to the placement grid.
-- No whole sign-off run of the top, no flat timing across the levels, no scan shift simulation of the routed top, and no second round of port budgets.
-- signoff/pending lists every miss with its figure.
+- Top static IR drop over 2%: the partitions' power enters the top's grid at one terminal each, and one M7 strap carries it (runs/top-floorplan.rst, runs 36 and 37).
+- Top DRC: 34 markers of rule M4.S.2 at a codebook column's pins inside the slice; the slice's own DRC samples a fifth of its windows and did not see them. A new slice layout is needed.
+- Top LVS: the front-end's constant outputs share a tie net inside it; one tie cell or buffer for each is needed in a new front-end layout.
+- Run 37 (the denser grid) has had no whole sign-off run; its DRC and LVS were run alone.
+- CI ran end to end on a fresh clone only in part during this pass (see the closing record in runs/).
 
 ## Use
 
