@@ -43,7 +43,9 @@ Figures come from the whole sign-off runs of commit `66d643b` (runs/signoff-*.tx
 - Top DRC: 34 markers of rule M4.S.2 at a codebook column's pins inside the slice; the slice's own DRC samples a fifth of its windows and did not see them. A new slice layout is needed.
 - Top LVS: the front-end's constant outputs share a tie net inside it; one tie cell or buffer for each is needed in a new front-end layout.
 - Run 37 (the denser grid) has had no whole sign-off run; its DRC and LVS were run alone.
-- CI ran end to end on a fresh clone only in part during this pass (see the closing record in runs/).
+- `make signoff` was not run from a clean checkout in this pass; each level was built and signed off step by step from the same committed files.
+
+CI (`bash .ci/run` on a fresh clone of the landed files, with an empty home folder) passed all twelve steps in about 13 minutes.
 
 ## Use
 
