@@ -12,7 +12,7 @@ The top level is **not signed off**: its whole run meets every timing, function 
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of commit `66d643b` (runs/signoff-*.txt, runs/signoff.csv): the slice of layout run 21, the front-end of run 32 and the top of run 36, unless the row says otherwise.
+Figures come from the whole sign-off runs made on the files of commit `67e40b8` (runs/signoff-*.txt, runs/signoff.csv): the slice of layout run 21, the front-end of run 32 and the top of run 36, unless the row says otherwise.
 
 | target | specification | result | source |
 |---|---|---|---|
