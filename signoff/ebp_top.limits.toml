@@ -75,3 +75,9 @@ max = 90.0
 [[goal]]
 figure = "bench_memory_latency_cycles"
 min = 64
+
+# outline at RTL freeze: partitions at their starting utilization, 12 um channels,
+# the 36 um east strip with the monitor keep-out and 8 um port-buffer margins
+[[goal]]
+figure = "die_area_um2"
+max = 121900
