@@ -5,7 +5,8 @@ PNR_THREADS ?= 4
 PNR_LEVELS = ebp_slice ebp_frontend ebp_top
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_HOME ?= /opt/orfs/flow
-ABSTRACT_STAGE ?= place
+# partitions hand the top the views of their routed layouts; place gives early ones
+ABSTRACT_STAGE ?= final
 PICTURE_STAGE ?= 3_place
 
 pnr_work = $(CURDIR)/build/$(1)/flow
@@ -54,8 +55,8 @@ pnr-$(1)-place: pnr-$(1)-netlist
 	  --floorplan $(call pnr_results,$(1))/2_floorplan.odb.def --def $(call pnr_results,$(1))/3_place.odb.def \
 	  $(foreach lef,$(call pnr_abstract_lefs,$(1)),--lef $(lef))
 
-# views of a partition, one corner a session
-pnr-$(1)-abstract: pnr-$(1)-place
+# views of a partition, one corner a session, from the stage that ABSTRACT_STAGE names
+pnr-$(1)-abstract: pnr-$(1)-$(if $(filter place,$(ABSTRACT_STAGE)),place,route)
 	for corner in slow typical fast; do \
 	  $(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
 	    CORNERS=$$$$corner ABSTRACT_CORNER=$$$$corner ALL_CORNERS="slow typical fast" ABSTRACT_STAGE=$(ABSTRACT_STAGE) || exit 1; \
