@@ -12,6 +12,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/ebp_frontend/outline.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/ebp_frontend/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ebp_frontend/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_pin_edge.tcl
 export MAX_ROUTING_LAYER = M6
 
 # placement

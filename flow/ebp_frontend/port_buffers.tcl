@@ -3,6 +3,63 @@ set scale [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
 set ::port_buffer_width [$buffer_master getWidth]
 
+# one tie cell for each constant output
+# Synthesis drives the constant outputs through buffers from one shared tie cell, and global
+# placement removes those buffers, which leaves several ports on one net. At the top those ports
+# are separate nets, so the shared net reads as a short. Each port gets its own tie instead.
+proc tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set split 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [tie_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match BUF* $master]} {
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    set source [tie_driver [$input getNet]]
+    if {$source eq "NULL" || ![string match TIE* [[$source getMaster] getName]]} {
+      continue
+    }
+    set tie_master [$source getMaster]
+    set shared [$input getNet]
+    odb::dbInst_destroy $driver
+    if {[llength [$shared getITerms]] == 1 && [llength [$shared getBTerms]] == 0} {
+      odb::dbInst_destroy $source
+      odb::dbNet_destroy $shared
+    }
+  } elseif {[string match TIE* $master] && [llength [$net getBTerms]] > 1} {
+    set tie_master [$driver getMaster]
+    $bterm disconnect
+    set net [odb::dbNet_create $block tie_net_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]]
+    $bterm connect $net
+  } else {
+    continue
+  }
+  set tie [odb::dbInst_create $block $tie_master tie_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]]
+  [$tie getFirstOutput] connect $net
+  incr split
+}
+global_connect
+puts "port ties: $split constant outputs given a tie cell of their own"
+
 buffer_ports -buffer_cell $::env(PORT_BUFFER_CELL)
 
 # occupied stretches of each row: taps, macros and blockages
@@ -80,7 +137,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set inst [[lindex [$net getITerms] 0] getInst]
-  if {[[$inst getMaster] getName] ne $::env(PORT_BUFFER_CELL)} {
+  if {[[$inst getMaster] getName] ne $::env(PORT_BUFFER_CELL) && ![string match TIE* [[$inst getMaster] getName]]} {
     continue
   }
   set pin [$bterm getBBox]

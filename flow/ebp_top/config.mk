@@ -9,7 +9,7 @@ export FLOW_MERGED_MODES = 1
 
 # partitions from their abstracts
 PARTITION_VIEW ?= $(PROJECT_DIR)/build/$(1)/flow/results/asap7/$(1)/base/$(1)$(if $(filter final,$(ABSTRACT_STAGE)),,_$(ABSTRACT_STAGE))
-export ABSTRACT_STAGE ?= place
+export ABSTRACT_STAGE ?= final
 export ADDITIONAL_LEFS += $(foreach part,ebp_frontend ebp_slice,$(call PARTITION_VIEW,$(part)).lef)
 export SLOW_LIB_FILES += $(foreach part,ebp_frontend ebp_slice,$(call PARTITION_VIEW,$(part))_slow.lib)
 export FAST_LIB_FILES += $(foreach part,ebp_frontend ebp_slice,$(call PARTITION_VIEW,$(part))_fast.lib)
