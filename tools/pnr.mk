@@ -20,7 +20,7 @@ pnr_sdc = $(firstword $(wildcard constraints/$(1).sdc) build/$(1)/synth_tmp/$(1)
 # the netlist and SDC go in as the results of synthesis, and -o keeps make from rebuilding them
 pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call pnr_work,$(1)) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
   SDC_FILE=$(CURDIR)/$(call pnr_sdc,$(1)) \
   -o $(call pnr_results,$(1))/1_2_yosys.v -o $(call pnr_results,$(1))/1_2_yosys.sdc
 
