@@ -17,6 +17,11 @@ pnr_view = $(call pnr_results,$(1))/$(1)$(if $(filter final,$(ABSTRACT_STAGE)),,
 pnr_abstract_lefs = $(if $(filter ebp_top,$(1)),$(foreach part,ebp_frontend ebp_slice,$(call pnr_view,$(part)).lef))
 pnr_sdc = $(firstword $(wildcard constraints/$(1).sdc) build/$(1)/synth_tmp/$(1).sdc)
 
+# the ECO after routing runs again only when what it reads changes in content
+pnr_eco_inputs = $(call pnr_results,$(1))/5_3_fillcell.odb $(call pnr_sdc,$(1)) flow/eco.tcl flow/common.mk flow/$(1)/config.mk tools/pnr.mk \
+  $(foreach lef,$(call pnr_abstract_lefs,$(1)),$(lef) $(lef:.lef=_slow.lib) $(lef:.lef=_fast.lib))
+pnr_eco_stamp = $(call pnr_results,$(1))/5_4_eco.sha256
+
 # the netlist and SDC go in as the results of synthesis, and -o keeps make from rebuilding them
 pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call pnr_work,$(1)) \
@@ -63,11 +68,19 @@ pnr-$(1)-abstract: pnr-$(1)-$(if $(filter place,$(ABSTRACT_STAGE)),place,route)
 	done
 
 pnr-$(1)-route: pnr-$(1)-place
-	$(call pnr_make,$(1)) cts route finish
+	$(call pnr_make,$(1)) cts route
+	if ! sha256sum --status -c $(call pnr_eco_stamp,$(1)) 2>/dev/null; then \
+	  rm -f $(call pnr_eco_stamp,$(1)); \
+	  cmp -s $(call pnr_results,$(1))/5_3_fillcell.odb $(call pnr_results,$(1))/5_route.odb || \
+	    cp $(call pnr_results,$(1))/5_3_fillcell.odb $(call pnr_results,$(1))/5_route.odb; \
+	  $(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  sha256sum $(call pnr_eco_inputs,$(1)) $(call pnr_results,$(1))/5_route.odb > $(call pnr_eco_stamp,$(1)); \
+	fi
+	$(call pnr_make,$(1)) finish
 	rm -f $(call pnr_results,$(1))/4_cts.odb.def $(call pnr_results,$(1))/5_route.odb.def $(call pnr_results,$(1))/6_final.odb.*
 	$(call pnr_make,$(1)) 4_cts.odb.def 5_route.odb.def 6_final.odb.def 6_final.odb.v
 	$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_routed.tcl RUN_LOG_NAME_STEM=check_routed
-	@violations=$$$$(grep -h 'DRT-0199' $(call pnr_logs,$(1))/5_2_route.log | tail -1 | awk '{print $$$$NF}' | tr -d .); \
+	@violations=$$$$(cat $(call pnr_logs,$(1))/5_2_route.log $(call pnr_logs,$(1))/5_4_eco.log | grep 'DRT-0199' | tail -1 | awk '{print $$$$NF}' | tr -d .); \
 	  echo "pnr: $(1) routed with $$$${violations:-unknown} router violations"; test "$$$$violations" = 0
 
 pnr-$(1)-picture:
