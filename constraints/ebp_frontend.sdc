@@ -27,7 +27,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_64x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_64x64}]
 
-# Budgets, round 1 (the chapter Port budgets). Every port is registered next to its pin.
+# Budgets, round 2 (the chapter Port budgets), set from flat timing of the routed levels. Every port is registered next to its pin.
 # A budget is the share of the 907 ps left after uncertainty that the top takes, counted
 # from the mean clock arrival. At the slow corner a register's clock to output is about
 # 100 ps, a port buffer 40 ps, setup with the scan mux 30 ps, and a repeated wire 1.1 ps/um.
@@ -53,24 +53,26 @@ set_input_delay {*}$core -min 0 $control_inputs
 set_output_delay {*}$core -max 500 $status
 set_output_delay {*}$core -min 0 $status
 
-# index stream: the top's 375 ps and 75 ps for its port buffer, port gate and 10 um of wire
+# index stream: the top's 375 ps and 75 ps for its port buffer, port gate and 10 um of
+# wire, with the 78 ps by which the front-end's registers are clocked ahead of the mean
 set idx_inputs [get_ports {idx_valid idx_data[*]}]
-set_input_delay {*}$core -max 450 $idx_inputs
+set_input_delay {*}$core -max 600 $idx_inputs
 set_input_delay {*}$core -min 0 $idx_inputs
-set_output_delay {*}$core -max 450 [get_ports idx_ready]
+set_output_delay {*}$core -max 530 [get_ports idx_ready]
 set_output_delay {*}$core -min 0 [get_ports idx_ready]
 
-# AXI4 read master: the top's 470 and 420 ps, and the same 75 ps at the south edge
+# AXI4 read master: the top's 470 and 420 ps and the same 75 ps at the south edge, with
+# 30 ps more on the inputs for the front-end's early clock
 set axi_inputs [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast}]
 set axi_outputs [get_ports {axi_arvalid axi_araddr[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready}]
-set_input_delay {*}$core -max 550 $axi_inputs
+set_input_delay {*}$core -max 580 $axi_inputs
 set_input_delay {*}$core -min 0 $axi_inputs
 set_output_delay {*}$core -max 500 $axi_outputs
 set_output_delay {*}$core -min 0 $axi_outputs
 
 # scan, straight from the top's ports like the index stream
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max 450 $scan_inputs
+set_input_delay {*}$core -max 570 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 510 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
