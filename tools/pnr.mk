@@ -60,9 +60,11 @@ pnr-$(1)-place: pnr-$(1)-netlist
 	  --floorplan $(call pnr_results,$(1))/2_floorplan.odb.def --def $(call pnr_results,$(1))/3_place.odb.def \
 	  $(foreach lef,$(call pnr_abstract_lefs,$(1)),--lef $(lef))
 
-# views of a partition, one corner a session, from the stage that ABSTRACT_STAGE names
+# views of a partition, one corner a session, from the stage that ABSTRACT_STAGE names; a view
+# newer than its database stands, so that the top is not laid out again on an unchanged partition
 pnr-$(1)-abstract: pnr-$(1)-$(if $(filter place,$(ABSTRACT_STAGE)),place,route)
 	for corner in slow typical fast; do \
+	  test $(call pnr_view,$(1))_$$$$corner.lib -nt $(call pnr_results,$(1))/$(if $(filter place,$(ABSTRACT_STAGE)),3_place,6_final).odb && continue; \
 	  $(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
 	    CORNERS=$$$$corner ABSTRACT_CORNER=$$$$corner ALL_CORNERS="slow typical fast" ABSTRACT_STAGE=$(ABSTRACT_STAGE) || exit 1; \
 	done
