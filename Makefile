@@ -83,7 +83,7 @@ checks-rtl: synth
 	bash scripts/run_checks.sh rtl
 
 checks-test:
-	python3 -m unittest tests/test_checks.py
+	python3 -m unittest tests/test_checks.py tests/test_budget_sheet.py tests/test_check_views.py
 
 checks-layout: $(addprefix route-,$(LEVELS))
 	bash scripts/run_checks.sh layout
@@ -91,29 +91,59 @@ checks-layout: $(addprefix route-,$(LEVELS))
 checks-layout-test: route-ebp_slice
 	python3 -m unittest tests/test_flat_check.py
 
-checks: checks-rtl checks-test checks-layout checks-layout-test
+checks: checks-rtl checks-test checks-layout checks-layout-test flat-timing
 
-# hand-off views of each level: GDS, LEF, Liberty by corner, netlist, SPEF and constraints
-.PHONY: views $(addprefix views-,$(LEVELS))
+# flat timing of the top in every context, and the port budget sheet generated from it
+.PHONY: flat-timing
+flat-timing: $(addprefix route-,$(LEVELS))
+	bash scripts/flat_all.sh build/flat/run $(foreach level,$(LEVELS),$(call pnr_work,$(level)))
 
+# hand-off views of each level: GDS, LEF, netlist, Liberty and SPEF by corner, and constraints
+VIEW_CORNERS = slow typical fast
+VIEW_CHECK = python3 scripts/check_views.py build/views $(call pnr_work,ebp_top) --signoff signoff/ebp_top.toml
+.PHONY: views views-check views-test $(addprefix views-,$(LEVELS))
+
+level_abstract = $(call pnr_results,$(1))/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(call pnr_results,$(1))/$(1)_$(corner).lib)
+level_spef = $(foreach corner,$(VIEW_CORNERS),$(call pnr_results,$(1))/$(1)_$(corner).spef)
+
+# The views are taken from the routed layouts as they stand, because the top was built and
+# signed off on them. -o keeps make from running the layout again, and the abstract and timing
+# views are written again only where one is missing or older than the routed database.
 define level_views
-views-$(1): route-$(1)
-	$$(MAKE) --no-print-directory pnr-$(1)-abstract ABSTRACT_STAGE=final
+$(call pnr_results,$(1))/6_final.odb: | route-$(1)
+
+$(call level_abstract,$(1)) &: $(call pnr_results,$(1))/6_final.odb
+	$$(MAKE) --no-print-directory pnr-$(1)-abstract ABSTRACT_STAGE=final -o pnr-$(1)-route
+
+$(call level_spef,$(1)) &: $(call pnr_results,$(1))/6_final.odb
+	for corner in $(VIEW_CORNERS); do \
+	  $$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/spef.tcl RUN_LOG_NAME_STEM=spef_$$$$corner \
+	    CORNERS=$$$$corner SPEF_CORNER=$$$$corner ABSTRACT_STAGE=final || exit 1; \
+	done
+
+views-$(1): $(call level_abstract,$(1)) $(call level_spef,$(1))
+	rm -rf build/views/$(1)
 	mkdir -p build/views/$(1)
-	cp $$(call pnr_results,$(1))/6_final.gds build/views/$(1)/$(1).gds
-	cp $$(call pnr_results,$(1))/6_final.v build/views/$(1)/$(1).v
-	cp $$(call pnr_results,$(1))/6_final.spef build/views/$(1)/$(1).spef
-	cp $$(call pnr_results,$(1))/$(1).lef build/views/$(1)/$(1).lef
-	for corner in slow typical fast; do cp $$(call pnr_results,$(1))/$(1)_$$$$corner.lib build/views/$(1)/ || exit 1; done
+	cp $(call pnr_results,$(1))/6_final.gds build/views/$(1)/$(1).gds
+	cp $(call pnr_results,$(1))/6_final.v build/views/$(1)/$(1).v
+	cp $(call level_abstract,$(1)) $(call level_spef,$(1)) build/views/$(1)/
 	cp constraints/$(1).sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc build/views/$(1)/
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
 
-views: $(addprefix views-,$(LEVELS))
+# the top's timing views hold the partitions' own
+$(call level_abstract,ebp_top) $(call level_spef,ebp_top): $(foreach part,$(PARTITIONS),$(call level_abstract,$(part)))
 
-# whole sign-off, one level at a time, the partitions before the top
+views: $(addprefix views-,$(LEVELS))
+	$(VIEW_CHECK)
+
+views-check:
+	$(VIEW_CHECK)
+
+views-test:
+	python3 -m unittest tests/test_check_views.py
+
+# whole sign-off: the partitions side by side while the top is laid out, then the top
 signoff-ebp_top: $(addprefix signoff-,$(PARTITIONS))
 
-signoff: $(addprefix signoff-,$(LEVELS)) checks views
-
-.NOTPARALLEL: signoff signoff-ebp_top
+signoff: $(addprefix signoff-,$(LEVELS)) views checks

@@ -8,27 +8,162 @@ This chapter gives what an integrator needs of the delivered views, and where th
 Views
 -----
 
-``make views`` writes every level's views into ``build/views/LEVEL/`` from the routed layouts.
+``make views`` copies every level's views into ``build/views/LEVEL/`` from the routed layouts as they stand, and then runs the view check.
+It runs no layout step, because the top was built and signed off on the partitions' views as they are.
+The abstract, timing and parasitic views of a level are written again only where one of them is missing or older than the level's routed database (``6_final.odb``).
+Every view of a level comes from the level's last layout run in ``build/LEVEL/flow``, and the view check below confirms that a partition's views are those that the top was placed on.
 
 .. list-table::
    :header-rows: 1
 
-   * - file
-     - contents
-   * - ``LEVEL.gds``
-     - layout, with the partitions' layouts merged at the top; the SRAM macros are the kit's abstract cells
-   * - ``LEVEL.lef``
-     - abstract: outline, pins, obstructions
-   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing views, each written in a session with only its own corner loaded and from constraints without port drivers, so that the clock port's driver is not counted into every arc
-   * - ``LEVEL.v``
-     - final netlist, with scan inserted
-   * - ``LEVEL.spef``
-     - parasitics of the final layout
-   * - ``LEVEL.sdc``, ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - constraints of the layout flow, and of the modes ``func`` and ``shift``
+   * - level
+     - view
+     - file
+     - written by
+     - run
+   * - ``ebp_slice``, ``ebp_frontend``
+     - layout
+     - ``LEVEL.gds``
+     - the flow's GDS merge in ``make route-LEVEL``
+     - the level's layout run (``6_final.gds``)
+   * - ``ebp_top``
+     - layout, partitions merged
+     - ``ebp_top.gds``
+     - the flow's GDS merge in ``make route-ebp_top``, which reads each partition's ``6_final.gds``
+     - the top's layout run (``6_final.gds``)
+   * - every level
+     - abstract
+     - ``LEVEL.lef``
+     - ``flow/abstract.tcl`` in its slow session, ``make pnr-LEVEL-abstract ABSTRACT_STAGE=final``
+     - the level's layout run (``6_final.odb``)
+   * - every level
+     - timing, setup
+     - ``LEVEL_slow.lib``
+     - ``flow/abstract.tcl``, slow session, same command
+     - the level's layout run (``6_final.odb``, ``6_final.spef``)
+   * - every level
+     - timing, typical
+     - ``LEVEL_typical.lib``
+     - ``flow/abstract.tcl``, typical session, same command
+     - the level's layout run (``6_final.odb``, ``6_final.spef``)
+   * - every level
+     - timing, hold
+     - ``LEVEL_fast.lib``
+     - ``flow/abstract.tcl``, fast session, same command
+     - the level's layout run (``6_final.odb``, ``6_final.spef``)
+   * - every level
+     - netlist with scan
+     - ``LEVEL.v``
+     - the flow's final step in ``make route-LEVEL``
+     - the level's layout run (``6_final.v``)
+   * - every level
+     - parasitics by corner
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - ``flow/spef.tcl``, one session a corner, in ``make views-LEVEL``
+     - the level's layout run (``6_final.odb``)
+   * - every level
+     - constraints of the layout flow
+     - ``LEVEL.sdc``
+     - committed, copied by ``make views-LEVEL``
+     - ``constraints/LEVEL.sdc``
+   * - every level
+     - constraints of the modes ``func`` and ``shift``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - committed, copied by ``make views-LEVEL``
+     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
 
+The GDS refers to the SRAM macros by name and holds no structure for them, so the chip's own merge must supply their layouts.
+In the top's GDS each library cell holds the shapes of every copy that the merge read (the kit's and each partition's), so identical shapes can stand up to three times.
+The netlist leaves out fill, tap and decap cells, and at the top it instantiates the partitions as blocks.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty file is written in a session of its own with only its corner's libraries loaded, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top.
+The constraints are read with ``::no_port_drivers`` set, so the port drivers of ``LEVEL.sdc`` are left out of every arc.
+A trial on the slice and front-end layouts of commit ``67e40b8`` and the top's layout run 37 read the flow SDC of each level with no ``set_driving_cell`` left, against 135, 257 and 314 of them without the setting.
+With the drivers, 1,124 of the 3,994 tables of the top's slow view changed, and the mean of a table moved by up to 70 ps, while the slice's fast view did not change at all.
+
+The top's timing views include the partitions' own views of the same corner.
+Path exceptions written with ``-to`` (the bounds between ``core_clk`` and ``ahb_hclk``, and from the scan controls into ``ahb_hclk``) are left out of the top's model, so arcs that they cover can be tighter there than in the top's own timing.
 Timing figures of paths through the SRAM macros rest on their typical-only views with a 10% derate, and are estimates.
+
+Parasitics by corner
+~~~~~~~~~~~~~~~~~~~~
+
+ASAP7's extraction rules hold a single model, so each corner's SPEF is an extraction with the same rules, made in a session with that corner's libraries loaded.
+The corners differ in their Liberty views and not in their parasitics.
+Every net has the same total capacitance in the three files, and only the last digits of a few resistances and the numbering of their nodes differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - nets
+     - ``fast`` against ``6_final.spef``
+     - nets that differ in ``slow``, ``typical``
+     - largest difference of a net's resistance
+   * - ``ebp_slice``
+     - 36,707
+     - equal
+     - 32, 28
+     - 0.07%
+   * - ``ebp_frontend``
+     - 18,303
+     - equal
+     - 2, 2
+     - below 0.0001%
+   * - ``ebp_top``
+     - 12,368
+     - equal
+     - 4, 4
+     - 0.0003%
+
+The figures come from the trial named above.
+The timing views are written from ``6_final.spef``, which the layout flow extracts with the same rules.
+The sign-off's own extraction likewise takes one set of values for every corner.
+
+The top's SPEF holds the top's own nets only.
+A flat analysis reads each partition's SPEF under its instance, and the four slice instances take the same ``ebp_slice`` SPEF.
+
+Constraints
+~~~~~~~~~~~
+
+The mode files source the flow SDC by its path in the project (``constraints/LEVEL.sdc``), and every constraint file sources the sign-off command's ``sdc.tcl`` for the mean clock arrival.
+They are therefore read from the project's root on a machine with the sign-off command installed.
+The port delays count from the mean clock arrival at the level's registers, as the chapter Port budgets describes.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``scripts/check_views.py`` compares the released partition views with what the top was built and signed off on (``make views-check``, which ``make views`` also runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reader of a partition's views
+     - files compared with ``build/views``
+     - how
+   * - the top's layout
+     - the LEF and the slow and fast Liberty named in the logs of its steps (``ADDITIONAL_LEFS``, ``SLOW_LIB_FILES``, ``FAST_LIB_FILES`` in ``flow/ebp_top/config.mk``)
+     - content hash, and the file is not newer than the step that read it
+   * - the top's GDS merge
+     - the LEF named in its technology file and the ``6_final.gds`` named in its log (``ADDITIONAL_GDS``)
+     - content hash, the GDS not newer than the merge
+   * - the top's GDS
+     - the ``ebp_slice`` and ``ebp_frontend`` structures with everything below them
+     - structure by structure, shapes and references as sets, so the order of records and the copies that the merge adds do not count
+   * - the top's sign-off configuration
+     - the LEF, GDS and three Liberty files of each ``[[macro]]``
+     - content hash
+
+It also requires that ``u_slice_0`` to ``u_slice_3`` are each an ``ebp_slice`` in the top's DEF and netlist and no other instance is, that the top's GDS defines one ``ebp_slice`` structure with no copy under another name, and that the top refers to it exactly four times, at the places and orientations that the DEF gives.
+The released top GDS must equal the top's ``6_final.gds``.
+A missing or unreadable file fails the item.
+
+On the trial above, ``make views`` in a copy of the project whose ``build`` held copies of those layouts gave ``PASS views: 27 items``.
+The same check failed on three deliberately mismatched copies of the released views: a slice GDS with one shape moved by 1 nm, a front-end LEF with another size, and a top GDS whose fourth slice refers to a copy of the slice.
+``tests/test_check_views.py`` (``make views-test``) builds small layouts and holds one matching case and ten that are each wrong in one way, all of which the check must fail.
 
 Placing the top
 ---------------

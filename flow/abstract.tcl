@@ -10,7 +10,8 @@ set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-if {$stage eq "final" && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
+# the routed layout is timed on the flow's own extraction, which every corner's SPEF repeats
+if {$stage eq "final"} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
   estimate_parasitics -placement
