@@ -185,110 +185,170 @@ The top's port budgets are part of the specification and are not set here.
 Round 2
 -------
 
-Round 2 is read from the flat timing of the routed levels: the top of run 36 with the front-end of run 32 and the slice of run 21, each level's netlist with its own parasitics, the slice's read once for each of its four instances (``scripts/flat_check.py --level ebp_top`` with ``FLAT_BUDGET=1``, func, SS).
-The slack column is the worst setup slack of any path through the group's pins, in ps, and for the slice in the contexts ``u_slice_0`` (south-west, R0), ``u_slice_1`` (south-east, MY), ``u_slice_2`` (north-west, MX) and ``u_slice_3`` (north-east, R180).
+Round 2 is read from the flat timing of the routed levels at SS in ``func``, in which the top's netlist is linked with the front-end's and the slice's final netlists and each level's own parasitics.
+The slice is read once for each of ``u_slice_0`` (south-west, R0), ``u_slice_1`` (south-east, MY), ``u_slice_2`` (north-west, MX) and ``u_slice_3`` (north-east, R180).
+The same run times each partition alone against its round 1 budgets (``bash scripts/flat_all.sh``, run record Flat timing of the top).
+
+Two margins are read for each port.
+The inside margin is the partition's own setup slack on the port, timed alone against its budget.
+The outside margin is the flat slack less the inside margin, which is what the top leaves of the budget, with the clock skew between the levels counted in it.
+A group keeps its round 1 budget where both margins are positive, because a move would only shift spare time from one level to the other.
+Where the top overruns its share and the partition can cover it, the budget moves by half the difference between the two margins of the port with the least flat slack, rounded down to 10 ps, so that both levels keep about the same share of the flat slack.
+Every ``-min`` delay stays at 0.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - ports
-     - budget, rounds 1 and 2
-     - flat slack by context (ps)
-     - worst (ps)
-     - worst context
+     - round 1
+     - inside margin
+     - outside margin
+     - flat slack (worst context)
+     - round 2
    * - front-end
      - ``upd_*``
      - 500 ps
-     - 433
-     - 433
-     - ``u_frontend``
+     - 150 ps
+     - 274 ps
+     - 477 ps
+     - 500 ps
    * - front-end
      - ``bank_free``
      - 500 ps
-     - 393
-     - 393
-     - ``u_frontend``
+     - 211 ps
+     - 179 ps
+     - 391 ps
+     - 500 ps
    * - front-end
      - ``sts_*``
      - 500 ps
-     - 334
-     - 334
-     - ``u_frontend``
+     - 159 ps
+     - 143 ps
+     - 330 ps
+     - 500 ps
    * - front-end
      - ``cfg_*``, ``core_srst_n``
      - 500 ps
-     - 529
-     - 529
-     - ``u_frontend``
+     - 193 ps
+     - 299 ps
+     - 497 ps
+     - 500 ps
    * - front-end
      - ``idx_valid``, ``idx_data``
      - 450 ps
-     - 166
-     - 166
-     - ``u_frontend``
+     - 240 ps
+     - -67 ps
+     - 173 ps
+     - 600 ps
    * - front-end
      - ``idx_ready``
      - 450 ps
-     - 149
-     - 149
-     - ``u_frontend``
+     - 159 ps
+     - -11 ps
+     - 148 ps
+     - 530 ps
    * - front-end
      - ``axi_*`` inputs
      - 550 ps
-     - 42
-     - 42
-     - ``u_frontend``
+     - 63 ps
+     - -13 ps
+     - 51 ps
+     - 580 ps
    * - front-end
      - ``axi_*`` outputs
      - 500 ps
-     - 94
-     - 94
-     - ``u_frontend``
+     - 70 ps
+     - 11 ps
+     - 95 ps
+     - 500 ps
+   * - front-end
+     - ``scan_en``, ``test_mode``, ``scan_in``
+     - 450 ps
+     - 184 ps
+     - -72 ps
+     - 112 ps
+     - 570 ps
+   * - front-end
+     - ``scan_out``
+     - 450 ps
+     - 108 ps
+     - -18 ps
+     - 90 ps
+     - 510 ps
    * - slice
      - ``upd_*``
      - 500 ps
-     - 346 / 344 / 403 / 403
-     - 344
-     - ``u_slice_1``
+     - 171 ps
+     - 104 ps
+     - 288 ps (``u_slice_1``)
+     - 500 ps
    * - slice
      - ``cbw_*``, ``core_srst_n``
      - 500 ps
-     - 371 / 271 / 373 / 275
-     - 271
-     - ``u_slice_1``
-   * - slice
-     - ``res_valid``, ``res_data``, ``bank_free``
+     - 165 ps
+     - 79 ps
+     - 245 ps (``u_slice_1``)
      - 500 ps
-     - 188 / 171 / 184 / 174
-     - 171
-     - ``u_slice_1``
+   * - slice
+     - ``res_valid``
+     - 500 ps
+     - 220 ps
+     - -60 ps
+     - 160 ps (``u_slice_3``)
+     - 630 ps
+   * - slice
+     - ``res_data``, ``bank_free``
+     - 500 ps
+     - 117 ps
+     - 380 ps
+     - 513 ps (``u_slice_3``)
+     - 500 ps
    * - slice
      - ``res_ready``
      - 500 ps
-     - 477 / 460 / 531 / 485
-     - 460
-     - ``u_slice_1``
-   * - front-end
-     - ``scan_in``, ``scan_out``
-     - 450 ps
-     - 89
-     - 89
-     - ``u_frontend``
+     - 186 ps
+     - 273 ps
+     - 459 ps (``u_slice_0``)
+     - 500 ps
    * - slice
-     - ``scan_in``, ``scan_out``
+     - ``scan_en``, ``test_mode``, ``scan_in``
      - 450 ps
-     - 56 / 64 / 77 / 33
-     - 33
-     - ``u_slice_3``
+     - 238 ps
+     - -189 ps
+     - 49 ps (``u_slice_3``)
+     - 660 ps
+   * - slice
+     - ``scan_out``
+     - 450 ps
+     - 211 ps
+     - -168 ps
+     - 43 ps (``u_slice_3``)
+     - 630 ps
 
-Every group closes in all four slice contexts.
-The crossings between the partitions keep at least 171 ps (the slices' ``res_valid``), and the least slack is on the scan ports of the north-east slice (33 ps), whose route from the west edge is the longest.
-Round 2 therefore keeps every budget of round 1.
-Moving a budget would only move spare margin between the levels, at the cost of a new layout of both partitions and of the top.
-The scan ports are timed at the functional period in ``func``, although the chains shift at 10 ns, and they are the group to move first if a later layout loses slack there.
+The margins of a group are those of its worst port on each side, so they need not add up to the flat slack in the same row.
+``scan_en`` is held by case analysis in both modes and ``test_mode`` has no load inside either partition, so the scan groups are set by ``scan_in`` alone.
 
-Whole flat timing of the same layouts, one session a mode and corner:
+The groups that keep round 1 do so for these reasons.
+
+- On the front-end's ``upd_*``, ``bank_free``, ``sts_*`` and ``cfg_*`` both sides keep more than 140 ps.
+- On the front-end's ``axi_*`` outputs the top keeps 11 ps (``axi_rready``) and the front-end 70 ps (``axi_araddr``). The top's share is the thinner, but a move of 20 ps would leave the front-end 50 ps and buy the top little, so the group stays. It is the first to move if the top loses time at the south edge.
+- On the slice's ``upd_*`` and ``cbw_*`` the top keeps 104 ps and 79 ps in the worst context (``u_slice_1``), and the slice 171 ps and 165 ps.
+- On the slice's ``res_data``, ``bank_free`` and ``res_ready`` the top keeps at least 273 ps and the slice at least 117 ps.
+
+The groups that move do so for these reasons.
+
+- A path from a top port into the front-end (``idx_*``, ``axi_*`` inputs) counts from the late clock arrival at the reference register (493 ps at SS) and is captured at the early arrival at the front-end's register (415 ps), with no common clock path to credit. These 78 ps come from the spread between early and late arrivals on some 450 ps of tree, derates included, and from the front-end's earlier tree (its registers average 448 ps midway between early and late, against 457 ps for the whole design). Round 1 counted none of it, and the top's port buffer and gate take about 100 ps where round 1 allowed 75. A path out to a top port (``idx_ready``) meets the same spread the other way round, launched late at the front-end and required early at the reference register. Round 2 moves ``idx_valid`` and ``idx_data`` to 600 ps, which leaves 90 ps inside and 84 ps outside, ``idx_ready`` to 530 ps (79 and 69 ps), and the ``axi_*`` inputs to 580 ps (33 and 19 ps on ``axi_arready``).
+- The front-end's scan ports have the same clock offset. ``scan_in`` moves to 570 ps (64 and 48 ps) and ``scan_out`` to 510 ps (48 and 42 ps).
+- The slice's ``res_valid`` enables the gather's data registers through five gates and two buffers that each drive over 40 loads (about 510 ps), and the slice launches 41 ps after the gather captures, pessimism removal included. It moves to 630 ps, which leaves 90 ps inside and 70 ps outside, and ``res_valid`` leaves the group of ``res_data`` and ``bank_free`` in the constraints.
+- The top carries the slices' scan chains from its west edge through up to nine buffers (255 ps from the port to the pin of the north-east copy), where round 1 allowed 75 ps as for the front-end, and the clock offset described above adds about 65 ps. ``scan_in`` moves to 660 ps (28 ps inside, 21 ps outside) and ``scan_out`` to 630 ps (31 and 12 ps).
+
+Each moved budget was checked on the same layouts by timing the partition alone with the round 2 delays.
+The slice keeps +24 ps of setup (its internal SRAM path) and the front-end +33 ps (``axi_arready``), so neither needs a new layout.
+The scan ports are timed at the functional period in ``func`` because the scan flops' setup arc on the scan input does not depend on ``scan_en``, although the chains only shift at 10 ns, where the flat slack is 6.98 ns.
+
+Every port's budgets and slacks, by context, mode and corner, are listed in the chapter Port budget sheet.
+The whole flat timing of the same layouts gave these worst slacks, one session a mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -300,11 +360,11 @@ Whole flat timing of the same layouts, one session a mode and corner:
      - +0.024 ns
      - +0.022 ns
    * - func, FF
-     - 
+     -
      - +0.009 ns
    * - shift, SS
-     - +6.870 ns
+     - +6.883 ns
      - +0.022 ns
    * - shift, FF
-     - 
+     -
      - +0.009 ns

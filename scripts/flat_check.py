@@ -14,7 +14,8 @@ SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fa
 
 
 def results(level):
-    return os.path.join(ROOT, "build", level, "flow", "results", "asap7", level, "base")
+    flow = os.environ.get("FLAT_FLOW_" + level) or os.path.join(ROOT, "build", level, "flow")
+    return os.path.join(flow, "results", "asap7", level, "base")
 
 
 def main():

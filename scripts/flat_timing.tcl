@@ -8,8 +8,9 @@ proc setting {name default} {
   return $default
 }
 
+# a level's layout folder is FLAT_FLOW_<level>, or the flow's own
 proc results {level} {
-  return build/$level/flow/results/asap7/$level/base
+  return [setting FLAT_FLOW_$level build/$level/flow]/results/asap7/$level/base
 }
 
 set level [setting FLAT_LEVEL ebp_top]
@@ -18,6 +19,10 @@ set corner [setting FLAT_CORNER slow]
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
 set nldm $flow_home/platforms/asap7/lib/NLDM
 set label "${mode}_${corner}"
+set report [setting FLAT_REPORT {}]
+if {[setting FLAT_THREADS {}] ne ""} {
+  set_thread_count [setting FLAT_THREADS {}]
+}
 
 # libraries of the corner, every threshold flavour and the macros
 set tag [dict get {slow SS fast FF} $corner]
@@ -44,12 +49,21 @@ foreach part $parts {
 }
 link_design $level
 
+# a level's parasitics of the corner where the views step wrote them, else the flow's one SPEF
+proc parasitics {level corner} {
+  set file [results $level]/${level}_$corner.spef
+  if {[file exists $file]} {
+    return $file
+  }
+  return [results $level]/6_final.spef
+}
+
 # parasitics of the level's own nets, then of each partition instance
-set spefs [list {} [results $level]/6_final.spef]
+set spefs [list {} [parasitics $level $corner]]
 if {$level eq "ebp_top"} {
-  lappend spefs u_frontend [results ebp_frontend]/6_final.spef
+  lappend spefs u_frontend [parasitics ebp_frontend $corner]
   foreach slice {u_slice_0 u_slice_1 u_slice_2 u_slice_3} {
-    lappend spefs $slice [results ebp_slice]/6_final.spef
+    lappend spefs $slice [parasitics ebp_slice $corner]
   }
 }
 # FLAT_SPEF replaces files by instance, as INSTANCE=FILE words ('.' for the level)
@@ -131,23 +145,198 @@ foreach check $checks {
   }
 }
 
-# worst setup slack through each group of partition pins, for the budget sheet
-if {[setting FLAT_BUDGET 0] && $corner eq "slow" && $level eq "ebp_top"} {
-  foreach instance {u_frontend u_slice_0 u_slice_1 u_slice_2 u_slice_3} {
-    set groups {}
-    foreach pin [get_pins $instance/*] {
-      set port [regsub {\[[0-9]+\]$} [regsub {^.*/} [get_full_name $pin] {}] {}]
-      dict lappend groups $port $pin
-    }
-    foreach port [lsort [dict keys $groups]] {
-      set paths [find_timing_paths -through [dict get $groups $port] -path_delay max -group_path_count 1]
-      if {[llength $paths] == 0} {
-        puts "BUDGET $instance $port untimed"
-        continue
+# worst path of each context and through each partition port, for the run record and the
+# budget sheet; rows are tab-separated, slacks in ps, and the file ends with a line "end"
+if {$report ne ""} {
+  proc worst_path {check args} {
+    return [lindex [find_timing_paths {*}$args -path_delay $check -group_path_count 1 -sort_by_slack] 0]
+  }
+
+  proc clock_name {clock} {
+    return [expr {$clock eq "" ? "-" : [get_name $clock]}]
+  }
+
+  proc path_pins {path} {
+    return [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+  }
+
+  proc worst_of {paths} {
+    set worst {}
+    foreach path $paths {
+      if {$path ne "" && ($worst eq "" || [get_property $path slack] < [get_property $worst slack])} {
+        set worst $path
       }
-      puts [format "BUDGET %s %s %.4f" $instance $port [expr {[get_property [lindex $paths 0] slack] / 1000.0}]]
+    }
+    return $worst
+  }
+
+  proc context_row {check name path} {
+    global rows paths_text north_east
+    if {$path eq ""} {
+      lappend rows [join [list context $check $name none - - - - -] \t]
+      return
+    }
+    set near [expr {[lsearch -glob [path_pins $path] $north_east/*] >= 0 ? "north-east" : "-"}]
+    lappend rows [join [list context $check $name [format %.2f [get_property $path slack]] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [clock_name [get_property $path startpoint_clock]] [clock_name [get_property $path endpoint_clock]] $near] \t]
+    with_output_to_variable text {sta::report_path_ends [list $path]}
+    append paths_text "== $check $name\n$text\n"
+  }
+
+  # leaf pins on the net of a port, inside and, for a partition pin, outside the partition
+  proc leaf_pins {object side} {
+    if {[get_property $object is_port]} {
+      set net [get_nets -quiet -of_objects $object]
+    } elseif {$side eq "inside"} {
+      set net [get_nets -quiet [get_full_name $object]]
+    } else {
+      set net [get_nets -quiet -of_objects $object]
+    }
+    return [lmap pin [get_pins -quiet -of_objects $net] {expr {[get_property $pin is_hierarchical] ? [continue] : $pin}}]
+  }
+
+  set rows {}
+  set paths_text {}
+  # the slice copy beside the monitor keep-out (R180)
+  set north_east [setting FLAT_NORTH_EAST u_slice_3]
+  set check_names [lmap check $checks {dict get {max setup min hold} $check}]
+  lappend rows [join [list session $level $mode $corner {*}$check_names] \t]
+  foreach part $parts {
+    lappend rows [join [list source $part [results $part]] \t]
+  }
+  dict for {path file} $spefs {
+    lappend rows [join [list parasitics [expr {$path eq {} ? $level : $path}] $file] \t]
+  }
+
+  # contexts: the whole level, inside each partition, the top's own logic and ports, the crossings,
+  # and the boundaries
+  if {$level eq "ebp_top"} {
+    set partitions {u_frontend u_slice_0 u_slice_1 u_slice_2 u_slice_3}
+    set top_cells [lmap cell [get_cells *] {expr {[get_property $cell is_hierarchical] ? [continue] : $cell}}]
+    set inputs [all_inputs -no_clocks]
+    set outputs [all_outputs]
+  } else {
+    set partitions {}
+  }
+  foreach check $checks {
+    set name [dict get {max setup min hold} $check]
+    context_row $name all [worst_path $check]
+    if {$level ne "ebp_top"} {
+      set cells [get_cells *]
+      context_row $name internal [worst_path $check -from $cells -to $cells]
+      continue
+    }
+    foreach instance $partitions {
+      set cells [get_cells $instance/*]
+      context_row $name $instance [worst_path $check -from $cells -to $cells]
+    }
+    foreach clock {core_clk ahb_hclk} {
+      set same {}
+      foreach path [find_timing_paths -from $top_cells -to $top_cells -path_delay $check -group_path_count 1 -sort_by_slack] {
+        if {[clock_name [get_property $path startpoint_clock]] eq $clock && [clock_name [get_property $path endpoint_clock]] eq $clock} {
+          lappend same $path
+        }
+      }
+      context_row $name top_$clock [worst_of $same]
+    }
+    context_row $name top_ports [worst_of [list \
+      [worst_path $check -from $inputs -to $top_cells] \
+      [worst_path $check -from $top_cells -to $outputs] \
+      [worst_path $check -from $inputs -to $outputs]]]
+    context_row $name crossing_ahb_hclk_to_core_clk [worst_path $check -from [get_clocks ahb_hclk] -to [get_clocks core_clk]]
+    context_row $name crossing_core_clk_to_ahb_hclk [worst_path $check -from [get_clocks core_clk] -to [get_clocks ahb_hclk]]
+    foreach instance $partitions {
+      foreach direction {input output} {
+        set pins [lmap pin [get_pins $instance/*] {
+          expr {[get_property $pin direction] eq $direction && [get_property $pin clocks] eq "" ? $pin : [continue]}
+        }]
+        context_row $name ${instance}_${direction} [worst_path $check -through $pins]
+      }
     }
   }
+
+  # ports: the worst path through each pin or bus of every partition, or of the level alone
+  if {$level eq "ebp_top"} {
+    set owners $partitions
+  } else {
+    set owners [list $level]
+  }
+  foreach owner $owners {
+    set groups {}
+    set objects [expr {$owner eq $level ? [get_ports *] : [get_pins $owner/*]}]
+    foreach object $objects {
+      set bit [get_property $object name]
+      dict lappend groups [regsub {\[[0-9]+\]$} $bit {}] $object
+    }
+    foreach port [lsort [dict keys $groups]] {
+      set objects [dict get $groups $port]
+      set direction [get_property [lindex $objects 0] direction]
+      set bit_of {}
+      set loads {}
+      set leaves {}
+      foreach object $objects {
+        foreach pin [leaf_pins $object inside] {
+          dict set bit_of [get_full_name $pin] [get_property $object name]
+        }
+        set sides [expr {$owner eq $level ? {inside} : {inside outside}}]
+        foreach side $sides {
+          set pins [leaf_pins $object $side]
+          lappend leaves {*}$pins
+          if {($direction eq "input") == ($side eq "inside")} {
+            lappend loads {*}$pins
+          }
+        }
+      }
+      foreach check $checks {
+        set name [dict get {max setup min hold} $check]
+        if {[get_property [lindex $objects 0] clocks] ne ""} {
+          lappend rows [join [list port $name $owner $port $direction [llength $objects] clock - - -] \t]
+          continue
+        }
+        if {$owner eq $level} {
+          set through [expr {$direction eq "input" ? "-from" : "-to"}]
+        } else {
+          set through -through
+        }
+        set path [worst_path $check $through $objects]
+        if {$path eq ""} {
+          # say why nothing is timed: nothing to drive, or every leaf pin on the nets held constant
+          set values [lsort -unique [lmap pin $leaves {sta::pin_sim_logic_value $pin}]]
+          if {[llength $loads] == 0} {
+            set status unloaded
+          } elseif {[lsearch -not -regexp $values {^[01]$}] < 0} {
+            set status constant
+          } else {
+            set status untimed
+          }
+          lappend rows [join [list port $name $owner $port $direction [llength $objects] $status - - -] \t]
+          continue
+        }
+        set worst_bit -
+        foreach pin [path_pins $path] {
+          if {[dict exists $bit_of $pin]} {
+            set worst_bit [dict get $bit_of $pin]
+            break
+          }
+        }
+        lappend rows [join [list port $name $owner $port $direction [llength $objects] \
+          [format %.2f [get_property $path slack]] $worst_bit \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+      }
+    }
+  }
+
+  file mkdir [file dirname $report]
+  set handle [open $report.part w]
+  puts $handle [join $rows \n]
+  puts $handle end
+  close $handle
+  file rename -force $report.part $report
+  set handle [open [file rootname $report].rpt w]
+  puts -nonewline $handle $paths_text
+  close $handle
+  puts "flat: contexts and ports of $label in $report"
 }
 
 if {$failed} {
