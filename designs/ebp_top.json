@@ -55,7 +55,8 @@
       "+test=both_resets",
       "+test=pressure",
       "+test=registers",
-      "+test=model_case"
+      "+test=model_case",
+      "+test=reset_phase"
     ]
   },
   "spec": "doc/specification.rst",

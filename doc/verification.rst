@@ -79,6 +79,8 @@ Clocks and sampling
 
 ``core_clk`` takes its period from ``+period_ns``, split into whole picoseconds (468 ps high and 469 ps low at 0.937 ns).
 ``ahb_hclk`` runs at 2.5 ns and starts 0.313 ns late, so that its edges drift against ``core_clk`` and meet it at every phase over a run.
+A run can also place the next rising edge of ``ahb_hclk`` at a set delay after a rising edge of ``core_clk``.
+The low phase before that edge is then stretched by up to two core periods, never shortened, and the clock keeps its 2.5 ns period from that edge on.
 Inputs are driven 0.1 ns after a ``core_clk`` edge and 0.3 ns after an ``ahb_hclk`` edge.
 Outputs are sampled at the edge itself, before the design's registers update, which both simulators give.
 
@@ -163,8 +165,8 @@ The table gives what each run does and which case of the design review or rule o
      - Rows of code ``c``, ``d`` and ``c+1`` in four banks, cached. Pairs and triples on one code (``c c``, ``c d c``, ``c c+1 c``, ``d c d``) with 0 to 3 misses between them, in consecutive bags of alternating banks; misses of one bag returning among the hits of the next; 24 one-index bags; bags whose last index has code ``c``, the lowest touched, so it is the first bin drained; a random mixture. Checks that the cached rows were read once only.
      - DR-01, DR-02, two updates to one bin
    * - ``test=order``
-     - Loads 64 codes a subspace in slice 0, 16 in slices 1 and 2 and all 256 in slice 3. Bag N a miss then a hit, bag N+1 one hit, six one-index bags behind, with bag N in either bank; at most four indices of the bags behind may be taken before bag N's read returns. A row looked up again while its read is in flight, in one bag and in the next (each must read twice), and two reads of one row returned in the opposite order. A one-index bag whose read is held 150 cycles, with ``pool_valid`` low until the return. Three one-index hit bags offered after a drain, the first in bank 0 and then in bank 1, which must be taken on consecutive clocks. Six bags of 200 distinct codes a subspace in slice 3, or 64 in slice 0, with 1 to 3 codes a subspace in the other slices, each followed by one to three one-index bags, all hits. A miss followed by a stream of lookups in its cache bank on every clock, four times with latencies of 12 to 33 cycles, after which the row is looked up again (at least one of the four fills must have been dropped, and the row read again). 40 bags with returns reordered over 120 cycles and ``axi_rlast`` random.
-     - DR-03, R2-1, lookup of a row in flight, second miss to one row, lookup and fill on one bank, bag order
+     - Loads 64 codes a subspace in slice 0, 16 in slices 1 and 2 and all 256 in slice 3. Bag N a miss then a hit, bag N+1 one hit, six one-index bags behind, with bag N in either bank; at most four indices of the bags behind may be taken before bag N's read returns. A row looked up again while its read is in flight, in one bag and in the next (each must read twice), and two reads of one row returned in the opposite order. A one-index bag whose read is held 150 cycles, with ``pool_valid`` low until the return. Three one-index hit bags offered after a drain, the first in bank 0 and then in bank 1, which must be taken on consecutive clocks. Six bags of 200 distinct codes a subspace in slice 3, or 64 in slice 0, with 1 to 3 codes a subspace in the other slices, each followed by one to three one-index bags, all hits. A miss followed by a stream of lookups in its cache bank on every clock, four times with latencies of 12 to 33 cycles, after which the row is looked up again (at least one of the four fills must have been dropped, and the row read again). A miss followed by 120 hits on consecutive clocks, so that its return waits more than 64 cycles for a slot. 40 bags with returns reordered over 120 cycles and ``axi_rlast`` random.
+     - DR-03, R2-1, lookup of a row in flight, second miss to one row, lookup and fill on one bank, return waiting 64 cycles, bag order
    * - ``test=axi_error``
      - Error replies with ``axi_rresp`` 2, 3 and 1 add nothing, bags of error rows alone still end, an error row is read again at every lookup, and the same row with an OKAY reply is then cached and pooled. ``STATUS.axi_error`` is sticky, ignores writes of 0 and of other bits, and clears on a write of 1. A one-index bag answered with SLVERR pools zeros, and the same row in the next one-index bag misses again (``MISSES`` up by one each time) and is pooled from its OKAY reply. A row looked up twice in one bag, with one of its two reads answered with an error while the other is held, and a one-index bag that misses offered in the clock after that return. A mixture of error rows, hits and misses.
      - DR-09, error rule
@@ -172,20 +174,63 @@ The table gives what each run does and which case of the design review or rule o
      - Three core resets of 16 cycles in mid-traffic, each followed by an index and a ``SYS`` read in the first cycle after release, and a check of the reset values. Bags 0, 1 and 2 after the first reset are one-index bags offered back to back, all misses because the tags were cleared. A reset with 64 reads outstanding, after which ``STATUS`` must read 0x1 once the tags are cleared, a write of ``CTRL.invalidate`` must get OKAY, and misses must use all 64 IDs. A reset in the middle of a bag in bank 0 and in bank 1, each followed by a one-index bag in that bank. Nine resets of 64 cycles, each falling 2 to 26 ns after a ``STATUS`` read has started, so that the read is in the crossing at every stage when the core enters reset; the read must end with OKAY or ERROR. ``SYS``, ``STATUS`` and ``CTRL`` transfers then run across both edges of the reset: ``SYS.core_ready`` must read 0 within three ``ahb_hclk`` cycles after the fifth ``core_clk`` edge, and a core register transfer between two reads of 0 must get ERROR.
      - DR-06, DR-07, DR-08, R2-3, core reset rules
    * - ``test=ahb_reset``
-     - With traffic running, an AHB reset of two cycles asserted at every cycle of a ``CB_ADDR`` write, a ``HITS`` read and a ``CTRL`` write, from the address phase to two cycles past the end of the transfer. Each is followed by a transfer in the first cycle after release, which must be OKAY and read the old or the new ``CB_ADDR`` (or ``ID``). The engine must keep running, with ``CTRL`` and ``BASE_LO`` kept.
+     - With traffic running, an AHB reset of two cycles asserted at every cycle of a ``CB_ADDR`` write, a ``HITS`` read and a ``CTRL`` write, from the address phase to two cycles past the end of the transfer. Each is followed by a transfer in the first cycle after release, which must be OKAY and read the old or the new ``CB_ADDR`` (or ``ID``), with at least seven wait states for ``CB_ADDR`` and none for ``ID``. The engine must keep running, with ``CTRL`` and ``BASE_LO`` kept.
      - DR-07, AHB reset rules
    * - ``test=both_resets``
      - Six rounds of traffic with AHB reads running, then both resets at their minimum length, started at random points up to three ``ahb_hclk`` cycles apart, a ``STATUS`` read in the first cycle after the AHB reset (ERROR while the core is still in reset), then restart and normal traffic.
      - DR-07, resets together
    * - ``test=pressure``
-     - ``pool_ready`` held low for 3,500 cycles with ten bags queued (``idx_ready`` must stay low and no index be taken once both banks are full), then 25% duty; ``pool_ready`` toggled at random points of the beats; 200 misses with 600 to 700 cycles of latency (exactly 64 reads outstanding at most); with the miss table full, each of the 64 entries freed alone, which the next waiting miss must take with that ``axi_arid``; ``axi_arready`` high 15% of the time.
-     - ``pool_ready`` low during a drain, miss table full
+     - ``pool_ready`` held low for 3,500 cycles with ten bags queued (``idx_ready`` must stay low and no index be taken once both banks are full), then 25% duty; ``pool_ready`` toggled at random points of the beats; 200 misses with 600 to 700 cycles of latency (exactly 64 reads outstanding at most); with the miss table full, each of the 64 entries freed alone, which the next waiting miss must take with that ``axi_arid``; 56 misses into the empty table, which must take IDs 0 to 55 in order, then each of these entries freed alone while entries 56 to 63 are free, which the next miss must take, so that each entry is once the only free one of its group of eight; ``axi_arready`` high 15% of the time.
+     - ``pool_ready`` low during a drain, miss table full, lowest free entry
    * - ``test=registers``
      - ``ID``, ``SYS`` and ERROR for core registers while only the AHB side is out of reset; reset values with ``STATUS`` 0x2 during the tag clear; ERROR for sizes other than 2, unaligned and unmapped offsets, writes to read-only registers; unused bits; offsets decoded from ``ahb_haddr[11:0]`` only; IDLE and BUSY; an address phase held by another slave taken once; a pipelined write and read; ``CB_ADDR`` auto-increment with carry from index 255 and wrap from subspace 15; ``CB_DATA_LO`` held across a ``CB_ADDR`` write and not changed by refused writes; ERROR and no effect for ``BASE_*``, ``CB_DATA_*`` and ``CTRL.invalidate`` while running, with a bag open and with a read outstanding; ``CTRL.invalidate``; a base change with rows cached under the old base, and a row address that wraps modulo 2^40. Every codebook entry written is then pooled.
      - R2-2, register map, codebook load
    * - ``test=model_case``
      - Replays ``tests/cases/model_case.hex`` with gaps in the index stream on 20% of cycles. The testbench's own rule must give the model's results for every bag, and the design must pool them.
      - the model against the testbench and the design
+   * - ``test=reset_phase``
+     - The AHB reset alone, and both resets together, in every cycle of a register transfer at eight phases of ``ahb_hclk`` against ``core_clk`` (see Reset phase).
+     - DR-07, AHB reset and core reset rules, register crossing
+
+Reset phase
+~~~~~~~~~~~
+
+``test=ahb_reset`` and ``test=both_resets`` leave the phase of ``ahb_hclk`` against ``core_clk`` to the run.
+``test=reset_phase`` sets it before every transfer that a reset cuts, at the rising edge of ``ahb_hclk`` one cycle before the address phase, and checks the delay at that edge.
+Step ``j`` of eight places that edge ``(2j + 1)/16`` of a core period after a rising edge of ``core_clk``, which is 59, 176, 293, 410, 527, 644, 761 and 878 ps at 0.937 ns.
+The half step keeps the two clocks from sharing an edge over the transfer, where the order of the two edges would be left to the simulator.
+From that edge on both clocks keep their periods, so every cycle of the transfer meets ``core_clk`` at the eight phases, 117 ps apart.
+This moves the rise and fall of the request against the ``core_clk`` edges that sample it, and the rise and fall of the acknowledge against the ``ahb_hclk`` edges that sample it.
+
+Cycle 0 is the address phase.
+In this run a core register write takes five wait states (cycles 1 to 5) and ends in cycle 6, and a read four or five, by phase.
+Cycles 7 to 10 cover the return of the handshake to rest.
+A trace of the request and acknowledge in a scratch copy of the testbench showed the acknowledge low again on the AHB side from cycle 8 or 9, by phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - transfers cut
+     - cycles
+     - phases
+     - resets
+     - checks
+   * - ``ahb_hresetn``, two cycles, with traffic running
+     - ``CB_ADDR`` write, ``HITS`` read, ``CTRL`` write
+     - 0 to 10
+     - 8
+     - 264
+     - as ``test=ahb_reset``, and at least 100 bags pooled meanwhile
+   * - ``ahb_hresetn`` for two cycles and ``core_rst_n`` for 16, asserted together
+     - ``STATUS`` read, ``CB_ADDR`` write
+     - 0 to 10
+     - 8
+     - 176
+     - a ``STATUS`` read in the first cycle after the AHB reset must end, and not with OKAY while ``core_rst_n`` is low; once ``SYS.core_ready`` reads 1, ``CB_ADDR`` and ``CTRL`` read 0, so a write cut by the resets never lands after the core reset; a restart and three bags after each phase
+
+Both resets are asserted 0.3 ns after an ``ahb_hclk`` edge, so the fall of ``core_rst_n`` also moves across the core period with the phase.
+The run takes 57 us of simulated time.
 
 Cases of the protocol model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,7 +299,7 @@ The rate run prints ``FIGURE rate_1024`` in the same way.
 The values are from Verilator on the RTL, as the sign-off bench check recorded them.
 The four-state simulator, whose processes draw random numbers in another order, gave 0.9997, 89.51, 72.03 and 1.0000.
 The hit percent is the same in both because the count of new rows in each bag is fixed.
-The gate-level, coverage and mutant results under Running were made before the workload run took its new rows by count, and have not been run again since.
+The gate-level results under Running were made with eleven runs, before the workload run took its new rows by count and before ``test=reset_phase`` was added, and have not been run again since.
 
 Running
 -------
@@ -265,23 +310,40 @@ By hand::
     verilator --binary --timing -Wno-fatal --top-module ebp_tb -f tb/files.f -Mdir build/tb/vl -o Vebp_tb
     build/tb/vl/Vebp_tb +test=workload +period_ns=0.937
 
-The build takes about 13 s on four threads (``-j 4``), and all eleven runs take about 5 s together, of which ``test=rate_1024`` takes 2 s to load 4,096 centroids and ``test=order`` 0.8 s.
+The build takes about 20 s on four threads (``-j 4``).
+In the last sign-off bench check of ``ebp_top`` the twelve runs took 8.0 s together on a shared machine, of which ``test=rate_1024`` took 1.8 s to load 4,096 centroids, ``test=reset_phase`` 1.6 s and ``test=order`` 1.4 s. The times vary with the load, and the same runs took 5.7 s to 9.3 s in earlier checks.
 The same file list runs in the project's four-state simulator (see tools/).
 
 A testbench check is seen to fail by corrupting a copy of the testbench: a wrong centroid in the expected results, one flipped bit in a read reply, error rows counted as OKAY, and the close of ``idx_ready`` expected one edge early each gave ``BENCH FAIL`` lines in the run that covers them.
 In the same way, ``scan_en`` driven high for 2 ns and ``test_mode`` for 0.5 ns in ``test=axi_error`` each failed the assertion, a bound of three indices behind bag N in ``test=order`` failed with four taken, and a spacing of two clocks for the one-index bags failed with one.
+The checks added with ``test=reset_phase`` and the lowest-entry case failed in the same way: an expected ``ahb_hclk`` phase 0.1 ns late, a bound of 20 wait states after an AHB reset (11 were seen), and a first ID of 1 into the empty miss table, each in a copy of the testbench. A copy of the RTL whose ``CB_ADDR`` register lost its core reset failed ``test=reset_phase`` with ``register 018 reads 00000767, expected 00000000``.
 The testbench before the start-state change failed every run from an all-ones start on the RTL (``+verilator+rand+reset+1``) with ``BENCH FAIL at 1.406 ns: pooled beat with no bag expected (beat 0)``, as gate-level simulation had shown, and it now passes every run from all ones and from random starts.
 
 The sign-off gate-level check runs every run with a partition's synthesized netlist and then its final netlist in place of its instance, from three random starts and from all ones.
-With this testbench all 22 items passed for ``ebp_slice`` (instance ``dut.u_slice_0``, 252 s on four threads) and for ``ebp_frontend`` (instance ``dut.u_frontend``, 91 s).
+With the eleven runs of that time all 22 items passed for ``ebp_slice`` (instance ``dut.u_slice_0``, 252 s on four threads) and for ``ebp_frontend`` (instance ``dut.u_frontend``, 91 s).
 
-The sign-off checks of ``ebp_top`` were run with this testbench for the lock, design, bench, coverage and mutant items, and all passed.
-The coverage check on the RTL reached every line (789) and every branch (311) with the eleven runs.
-The mutant check on the RTL caught 48 of 50 mutants drawn, 29 of 30 over all modules and 19 of 20 in control logic (two more were proved equivalent and one set aside).
-The two survivors are a stuck bit in the front-end's grouped search over candidate entries of the miss table, and the miss table's all-free flag stuck at 1.
-With the table full, freeing each of the 64 entries alone still lets the next miss take exactly that entry under the first mutant, so it can only change which of several free entries is chosen, which the interface leaves free.
-The second is covered, as far as the ports show, by the busy banks, because a read can only be outstanding for a bag that has not ended and whose bank is therefore still busy.
-Neither was proved equivalent.
+The sign-off checks of ``ebp_top`` were run with this testbench for the lock, design, bench and coverage items, and all passed, as did the lock, design and bench items of ``ebp_slice`` and ``ebp_frontend``.
+The coverage check on the RTL reached every line (789) and every branch (311) with the twelve runs.
+The ``else`` of the age counter in the update merge, a return that has waited 64 cycles with a hit in the same cycle, was reached only by chance in the workload run before that run took its new rows by count, and is now driven in ``test=order``.
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check of ``ebp_top`` was run again with this testbench (501 s on four threads).
+It caught 49 of the 50 mutants drawn, 30 of 30 over all modules and 19 of 20 in control logic, and two more were proved equivalent and one set aside.
+
+Mutant 4, ``candidates[4]`` stuck at 0 in the grouped search of the miss table (``group_any[0]``), survived the run before.
+Under it, entry 4 is passed over when it is the only free entry of entries 0 to 7 and a higher entry is free, so only the ``axi_arid`` of the next miss changes.
+``test=pressure`` now drives that state for every entry below 56 and requires the lowest free entry, and it catches the mutant (``miss entry 4 was the lowest free, but the next read took arid 56``).
+
+Mutant 106, the miss table's all-free flag stuck at 1, survives, and is listed here as a survivor that the ports cannot show.
+The flag is used only in ``STATUS.idle``, which also refuses the writes that need the engine idle, and there it is ANDed with the term that both banks are free.
+A miss table entry belongs to an index of an open bag, and the bag's bank is busy from its first index until the bank's ``bank_free`` pulse.
+A bag ends only when none of its reads is outstanding, and its entries are freed by then, and the slices pulse ``bank_free`` only after they have drained the ended bag.
+So every entry is free whenever both banks are free, and the flag never decides ``STATUS.idle``.
+A probe in a scratch copy of the testbench counted, over the twelve runs, 77,057 cycles with an entry in use and none with both banks free, no index at the head of the input and no clear running.
+An assertion on the flag itself would have to reach inside the design, which the sign-off's bench rules exclude, and the mutant check simulates a flattened netlist in which the front-end's hierarchy does not exist.
+The mutant is not proved equivalent, because the sign-off's proof ended undecided at its time limit.
 
 Decisions
 ---------
@@ -298,6 +360,7 @@ Where the chapter Interface leaves room, the testbench takes these readings.
 * An error reply carries zero data. ``axi_rresp`` 1 (EXOKAY) is an error, as any value other than 0 is.
 * The memory latency is counted from the address handshake to the data handshake.
 * ``idx_ready`` is high whenever ``CTRL.run`` is set, no clear runs and the input buffer has room, so three one-index bags offered after a drain are taken on consecutive clocks, and at most four indices are taken behind an index that waits for a bank.
+* A miss takes the lowest-numbered free entry of the miss table as its ``axi_arid``. The chapter Interface leaves the choice free, and the testbench holds the design to this rule so that the grouped search for a free entry is checked at the port.
 
 Limits of the testbench
 -----------------------
@@ -311,6 +374,6 @@ Limits of the testbench
 * When an error return is followed at once by a miss, the port cannot show when the return has left the front-end, so only the results and the rule that an ``axi_arid`` is not reused while its read is outstanding at the port are checked.
 * A count bin that wraps needs more than 65,536 full-scale weights on one code in one bag. Only the model's tests reach it; the runs wrap the products and sums modulo 2^32.
 * Most runs load 16 codes a subspace, so a bag touches at most 16 bins a subspace. All 256 codes of every subspace are used only in ``test=rate_1024``, whose codebook load is 160 us of its 175 us, and ``test=order`` uses them in slice 3 only. The activity of ``test=workload`` therefore has fewer drain and codebook reads than uniform codes over 256 would give.
-* The AHB reset is placed at every cycle of three transfers, but the phase of ``ahb_hclk`` against ``core_clk`` at that moment is whatever the run reaches, not swept.
+* The phase of ``ahb_hclk`` against ``core_clk`` is stepped only in ``test=reset_phase``, at eight points 117 ps apart. Elsewhere it is whatever the run reaches, and a core reset alone is not placed by phase.
 * The scan ports are held at 0, and the scan chains are not exercised here.
 * Each run uses one seed; ``+seed=N`` gives another.

@@ -34,10 +34,22 @@ module ebp_tb;
   end
 
   // the odd start keeps the two clocks from sharing edges for long
+  real ahb_phase_ns = -1.0;
+
   initial begin
     #0.313;
     forever begin
-      #(AHB_PERIOD_NS / 2.0) ahb_hclk = ~ahb_hclk;
+      #(AHB_PERIOD_NS / 2.0) ahb_hclk = 1'b1;
+      #(AHB_PERIOD_NS / 2.0) ahb_hclk = 1'b0;
+      // a run may set the phase of the next rising edge against core_clk; the low
+      // phase is only ever stretched, so no AHB cycle is shorter than its period
+      if (ahb_phase_ns >= 0.0) begin
+        #(AHB_PERIOD_NS / 2.0);
+        @(posedge core_clk);
+        #(ahb_phase_ns) ahb_hclk = 1'b1;
+        ahb_phase_ns = -1.0;
+        #(AHB_PERIOD_NS / 2.0) ahb_hclk = 1'b0;
+      end
     end
   end
 
@@ -909,6 +921,17 @@ module ebp_tb;
     if (dropped_fills == 0) begin
       bench::fail("no fill met a lookup in its bank, so the case was not reached");
     end
+
+    // a return behind a hit on every clock for longer than 64 cycles
+    latency_min = 10;
+    latency_jitter = 0;
+    rows.delete();
+    rows.push_back(bench::fresh_row('h2F1));
+    for (int i = 0; i < 120; i++) begin
+      rows.push_back(wide[0][bench::random_below(256)]);
+    end
+    bench::add_bag(rows);
+    wait_drained(4000);
     latency_min = 64;
     latency_jitter = 32;
 
@@ -1277,11 +1300,77 @@ module ebp_tb;
     end
   endtask
 
-  task automatic test_ahb_reset();
+  // phase step j puts a rising edge of ahb_hclk (2j+1)/16 of a core period after a rising edge of core_clk
+  function automatic real phase_step_ns(input int step);
+    return real'(int'(period_ns * 1000.0 * real'(2 * step + 1) / 16.0)) / 1000.0;
+  endfunction
+
+  // called at a rising edge of ahb_hclk
+  task automatic check_ahb_phase(input real phase_ns);
+    realtime seen_ns;
+    seen_ns = $realtime - last_core_edge_ns;
+    if (seen_ns < phase_ns - 0.0005 || seen_ns > phase_ns + 0.0005) begin
+      bench::fail($sformatf("ahb_hclk edge %0.3f ns after core_clk, expected %0.3f ns", seen_ns, phase_ns));
+    end
+  endtask
+
+  // an AHB reset in cycle k of a transfer, then a transfer in the first cycle after it
+  task automatic ahb_reset_in_transfer(input int k, input int kind, input real phase_ns, inout logic [31:0] shadow);
     logic [31:0] value;
-    logic [31:0] shadow;
     logic [31:0] written;
     int response;
+    written = 32'(bench::random_below(4096));
+    if (phase_ns >= 0.0) begin
+      @(posedge ahb_hclk);
+      #(AHB_DRIVE_NS);
+      ahb_phase_ns = phase_ns;
+    end
+    fork
+      begin
+        case (kind)
+          0: bus::transfer(1'b1, {20'h0, REG_CB_ADDR}, 3'd2, written, value, response);
+          1: bus::transfer(1'b0, {20'h0, REG_HITS}, 3'd2, 32'h0, value, response);
+          default: bus::transfer(1'b1, {20'h0, REG_CTRL}, 3'd2, 32'h1, value, response);
+        endcase
+      end
+      begin
+        @(posedge ahb_hclk);
+        if (phase_ns >= 0.0) begin
+          check_ahb_phase(phase_ns);
+        end
+        repeat (k) @(posedge ahb_hclk);
+        #(AHB_DRIVE_NS);
+        ahb_reset_pulse(2);
+      end
+    join
+    if (response == AHB_ERROR) begin
+      bench::fail($sformatf("transfer cut by an AHB reset at cycle %0d answered ERROR", k));
+    end
+    bus::transfer(1'b0, {20'h0, kind == 1 ? REG_ID : REG_CB_ADDR}, 3'd2, 32'h0, value, response, 1'b1);
+    if (response != AHB_OKAY) begin
+      bench::fail($sformatf("transfer in the first cycle after an AHB reset: %s", bus::response_name(response)));
+    end else if (kind == 1 && value !== ID_VALUE) begin
+      bench::fail($sformatf("ID read %08h in the first cycle after an AHB reset", value));
+    end else if (kind != 1 && value !== shadow && !(kind == 0 && value === written)) begin
+      bench::fail($sformatf("CB_ADDR read %08h after a write cut by reset at cycle %0d, expected %08h or %08h",
+                     value, k, shadow, written));
+    end
+    if (response == AHB_OKAY && kind == 1 && ahb_response_waits != 0) begin
+      bench::fail($sformatf("ID read in the first cycle after an AHB reset took %0d wait states", ahb_response_waits));
+    end else if (response == AHB_OKAY && kind != 1 && ahb_response_waits < 7) begin
+      bench::fail($sformatf("CB_ADDR read in the first cycle after an AHB reset took %0d wait states, fewer than 7", ahb_response_waits));
+    end
+    if (kind != 1) begin
+      shadow = value;
+    end
+    written = 32'(bench::random_below(4096));
+    bus::write(REG_CB_ADDR, written);
+    bus::expect_value(REG_CB_ADDR, written);
+    shadow = written;
+  endtask
+
+  task automatic test_ahb_reset();
+    logic [31:0] shadow;
     int crossing;
     longint bags_before;
     watchdog_ns = 150000.0;
@@ -1304,41 +1393,7 @@ module ebp_tb;
     // reset at each cycle of a transfer, then a transfer in the first cycle after it
     for (int k = 0; k <= crossing + 2; k++) begin
       for (int kind = 0; kind < 3; kind++) begin
-        written = 32'(bench::random_below(4096));
-        fork
-          begin
-            case (kind)
-              0: bus::transfer(1'b1, {20'h0, REG_CB_ADDR}, 3'd2, written, value, response);
-              1: bus::transfer(1'b0, {20'h0, REG_HITS}, 3'd2, 32'h0, value, response);
-              default: bus::transfer(1'b1, {20'h0, REG_CTRL}, 3'd2, 32'h1, value, response);
-            endcase
-          end
-          begin
-            @(posedge ahb_hclk);
-            repeat (k) @(posedge ahb_hclk);
-            #(AHB_DRIVE_NS);
-            ahb_reset_pulse(2);
-          end
-        join
-        if (response == AHB_ERROR) begin
-          bench::fail($sformatf("transfer cut by an AHB reset at cycle %0d answered ERROR", k));
-        end
-        bus::transfer(1'b0, {20'h0, kind == 1 ? REG_ID : REG_CB_ADDR}, 3'd2, 32'h0, value, response, 1'b1);
-        if (response != AHB_OKAY) begin
-          bench::fail($sformatf("transfer in the first cycle after an AHB reset: %s", bus::response_name(response)));
-        end else if (kind == 1 && value !== ID_VALUE) begin
-          bench::fail($sformatf("ID read %08h in the first cycle after an AHB reset", value));
-        end else if (kind != 1 && value !== shadow && !(kind == 0 && value === written)) begin
-          bench::fail($sformatf("CB_ADDR read %08h after a write cut by reset at cycle %0d, expected %08h or %08h",
-                         value, k, shadow, written));
-        end
-        if (kind != 1) begin
-          shadow = value;
-        end
-        written = 32'(bench::random_below(4096));
-        bus::write(REG_CB_ADDR, written);
-        bus::expect_value(REG_CB_ADDR, written);
-        shadow = written;
+        ahb_reset_in_transfer(k, kind, -1.0, shadow);
       end
     end
 
@@ -1351,6 +1406,112 @@ module ebp_tb;
     end
     traffic_on = 0;
     wait_drained(10000);
+  endtask
+
+  // both resets asserted together in cycle k of a core register transfer
+  task automatic both_resets_in_transfer(input int k, input int kind, input real phase_ns);
+    logic [31:0] value;
+    logic [31:0] written;
+    int response;
+    written = 32'(1 + bench::random_below(4095));
+    @(posedge ahb_hclk);
+    #(AHB_DRIVE_NS);
+    ahb_phase_ns = phase_ns;
+    fork
+      begin
+        if (kind == 0) begin
+          bus::transfer(1'b0, {20'h0, REG_STATUS}, 3'd2, 32'h0, value, response);
+        end else begin
+          bus::transfer(1'b1, {20'h0, REG_CB_ADDR}, 3'd2, written, value, response);
+        end
+      end
+      begin
+        @(posedge ahb_hclk);
+        check_ahb_phase(phase_ns);
+        repeat (k) @(posedge ahb_hclk);
+        #(AHB_DRIVE_NS);
+        fork
+          begin
+            core_fall_ns = $realtime;
+            core_rst_n = 1'b0;
+            #(16.0 * period_ns);
+            core_rst_n = 1'b1;
+            bench::flush_traffic();
+          end
+          begin
+            ahb_reset_pulse(2);
+            bus::transfer(1'b0, {20'h0, REG_STATUS}, 3'd2, 32'h0, value, response, 1'b1);
+            if (response == AHB_ABORTED) begin
+              bench::fail($sformatf("STATUS read in the first cycle after both resets at cycle %0d did not end", k));
+            end else if (response == AHB_OKAY && !core_rst_n) begin
+              bench::fail($sformatf("STATUS read after both resets at cycle %0d answered OKAY with the core in reset", k));
+            end
+          end
+        join
+      end
+    join
+    dut_base_hi = 0;
+
+    // the core reset clears CB_ADDR, and a write cut by both resets never lands after it
+    bus::wait_core_ready();
+    bus::expect_value(REG_CB_ADDR, 32'h0);
+    bus::expect_value(REG_CTRL, 32'h0);
+  endtask
+
+  task automatic test_reset_phase();
+    logic [31:0] shadow;
+    int crossing;
+    int last_cycle;
+    longint bags_before;
+    watchdog_ns = 150000.0;
+    latency_min = 64;
+    latency_jitter = 16;
+    set_codes_uniform(16);
+    power_on_reset();
+    software_start(DEFAULT_BASE, 1);
+    start_hot_traffic(128);
+    traffic_on = 1;
+    repeat (200) @(posedge core_clk);
+
+    bus::write(REG_CB_ADDR, 32'h123);
+    crossing = ahb_response_waits;
+    bus::expect_value(REG_CB_ADDR, 32'h123);
+    shadow = 32'h123;
+    bags_before = bags_returned;
+
+    // cycle 0 is the address phase, and the last is four past the end of the
+    // transfer, when the request and acknowledge are back low on both sides
+    last_cycle = crossing + 5;
+    $display("bench: %0d wait states across the clocks, resets in cycles 0 to %0d at 8 phases", crossing, last_cycle);
+
+    // AHB reset alone, traffic running
+    for (int step = 0; step < 8; step++) begin
+      for (int k = 0; k <= last_cycle; k++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          ahb_reset_in_transfer(k, kind, phase_step_ns(step), shadow);
+        end
+      end
+    end
+    bus::expect_value(REG_SYS, 32'h1);
+    bus::expect_value(REG_CTRL, 32'h1);
+    bus::expect_value(REG_BASE_LO, DEFAULT_BASE[31:0]);
+    if (bags_returned - bags_before < 100) begin
+      bench::fail($sformatf("only %0d bags returned during the AHB resets", bags_returned - bags_before));
+    end
+    traffic_on = 0;
+    wait_drained(10000);
+
+    // both resets, then a restart with traffic after each phase
+    for (int step = 0; step < 8; step++) begin
+      for (int k = 0; k <= last_cycle; k++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          both_resets_in_transfer(k, kind, phase_step_ns(step));
+        end
+      end
+      software_start(DEFAULT_BASE, 0);
+      bench::queue_random_bags(3, HOT_TAG, 5, 40, 128, 80);
+      wait_drained(10000);
+    end
   endtask
 
   task automatic test_both_resets();
@@ -1408,6 +1569,7 @@ module ebp_tb;
     logic [31:0] rows [$];
     longint accepted_before;
     longint reads_before;
+    longint returned_before;
     watchdog_ns = 150000.0;
     latency_min = 64;
     latency_jitter = 16;
@@ -1485,6 +1647,47 @@ module ebp_tb;
       end
     end
     only_return_id = -1;
+    wait_drained(4000);
+
+    // entries 0 to 55 held and each freed alone, so it is the only free entry of its
+    // group of eight while entries 56 to 63 are free, and the next miss must take it
+    only_return_id = 64;
+    for (int k = 0; k < 56; k++) begin
+      bench::bag_add(bench::fresh_row(128 + bench::random_below(896)), bench::random_weight());
+    end
+    bench::bag_send_open();
+    for (int cycles = 0; outstanding < 56 && cycles < 2000; cycles++) begin
+      @(posedge core_clk);
+    end
+    for (int k = 0; k < 56 && k < arid_log.size(); k++) begin
+      if (arid_log[arid_log.size() - 56 + k] != k) begin
+        bench::fail($sformatf("miss %0d into an empty miss table took arid %0d", k, arid_log[arid_log.size() - 56 + k]));
+        break;
+      end
+    end
+    for (int id = 0; id < 56; id++) begin
+      returned_before = reads_returned;
+      only_return_id = id;
+      for (int cycles = 0; reads_returned == returned_before && cycles < 200; cycles++) begin
+        @(posedge core_clk);
+      end
+      only_return_id = 64;
+      repeat (12) @(posedge core_clk);
+      reads_before = reads_issued;
+      bench::bag_add(bench::fresh_row(128 + bench::random_below(896)), bench::random_weight());
+      bench::bag_send_open();
+      for (int cycles = 0; reads_issued == reads_before && cycles < 200; cycles++) begin
+        @(posedge core_clk);
+      end
+      if (reads_issued == reads_before) begin
+        bench::fail($sformatf("no read for a miss with entry %0d freed", id));
+      end else if (last_arid != id) begin
+        bench::fail($sformatf("miss entry %0d was the lowest free, but the next read took arid %0d", id, last_arid));
+      end
+    end
+    only_return_id = -1;
+    bench::bag_add(bench::line_row(HOT_TAG, 0), bench::random_weight());
+    bench::bag_end();
     wait_drained(4000);
 
     // address channel back-pressure
@@ -1905,6 +2108,7 @@ module ebp_tb;
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
       "both_resets": test_both_resets();
+      "reset_phase": test_reset_phase();
       "pressure": test_pressure();
       "registers": test_registers();
       "model_case": test_model_case();
