@@ -23,7 +23,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
-# Budgets, round 2 (the chapter Port budgets), set from flat timing of the routed levels. Every port is registered next to its pin,
+# Budgets, round 1, which round 2 keeps (the chapter Port budgets). Every port is registered next to its pin,
 # and one set serves all four copies. A budget is the share of the 907 ps left after
 # uncertainty that the top takes, counted from the mean clock arrival. At the slow corner
 # a register's clock to output is about 100 ps, a port buffer 40 ps, setup with the scan
@@ -46,19 +46,15 @@ set_input_delay {*}$core -min 0 $control_inputs
 
 # results and bank release to the gather and the join at the centre: up to 166 um from
 # the far pins (183 ps) and setup; the gather's ready comes back the same way
-set results [get_ports {res_data[*] bank_free[*]}]
+set results [get_ports {res_valid res_data[*] bank_free[*]}]
 set_output_delay {*}$core -max 500 $results
 set_output_delay {*}$core -min 0 $results
-
-# the gather's enable logic behind res_valid takes more than round 1 allowed
-set_output_delay {*}$core -max 630 [get_ports res_valid]
-set_output_delay {*}$core -min 0 [get_ports res_valid]
 set_input_delay {*}$core -max 500 [get_ports res_ready]
 set_input_delay {*}$core -min 0 [get_ports res_ready]
 
-# scan, from the top's ports on the west edge, which are up to 255 ps of route away
+# scan, from the top's ports with 75 ps for the top's buffers
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max 660 $scan_inputs
+set_input_delay {*}$core -max 450 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 630 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -296,7 +296,7 @@ Every ``-min`` delay stays at 0.
      - 220 ps
      - -60 ps
      - 160 ps (``u_slice_3``)
-     - 630 ps
+     - 500 ps
    * - slice
      - ``res_data``, ``bank_free``
      - 500 ps
@@ -317,16 +317,20 @@ Every ``-min`` delay stays at 0.
      - 238 ps
      - -189 ps
      - 49 ps (``u_slice_3``)
-     - 660 ps
+     - 450 ps
    * - slice
      - ``scan_out``
      - 450 ps
      - 211 ps
      - -168 ps
      - 43 ps (``u_slice_3``)
-     - 630 ps
+     - 450 ps
 
 The margins of a group are those of its worst port on each side, so they need not add up to the flat slack in the same row.
+
+The slice keeps round 1 on ``res_valid`` and its scan groups, where the rule above would move them to 630, 660 and 630 ps.
+Laid out with those budgets (layout run 40), the slice's router left 51 faults at the pins of the bin banks' SRAMs, and routing those nets again from their guides in the ECO stage left 33, while the same layout with round 1 routes clean.
+The three groups close flat with round 1 in all four contexts (160, 49 and 43 ps in ``u_slice_3``), so the top's overrun is covered by the slice's own margin.
 ``scan_en`` is held by case analysis in both modes and ``test_mode`` has no load inside either partition, so the scan groups are set by ``scan_in`` alone.
 
 The groups that keep round 1 do so for these reasons.
