@@ -10,6 +10,62 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set block [ord::get_db_block]
 
+proc destroy_wires {block names} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+}
+lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# nets that the router left with violations
+# The router can leave a few pin-access faults at the SRAMs' pins that it does not move in its
+# last rounds. Those nets alone are routed again from their guides, with the rest held.
+set faulty {}
+set route_report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach line [split [read $route_report] \n] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set faulty $name 1
+    }
+  }
+}
+close $route_report
+set faults_rerouted [dict size $faulty]
+if {$faults_rerouted} {
+  puts "eco: router violations on $faults_rerouted nets, routed again: [join [dict keys $faulty] {, }]"
+  remove_fillers
+  global_route -start_incremental
+  destroy_wires $block [dict keys $faulty]
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  if {[drt::detailed_route_num_drvs] > 0} {
+    write_db $eco_db
+    puts "eco: [drt::detailed_route_num_drvs] router violations after routing the faulty nets again, $route_db left as it was"
+    exit 1
+  }
+  if {[env_var_exists_and_non_empty FILL_CELLS]} {
+    filler_placement $::env(FILL_CELLS)
+  }
+  global_connect
+}
+
 # parasitics of the routed wires
 # One extraction serves both corners and is read once for each, as in the final report.
 define_process_corner -ext_model_index 0 X
@@ -93,10 +149,21 @@ puts "eco: before: [format_figures $before]"
 set figures_file [open $::env(REPORTS_DIR)/5_4_eco.txt w]
 puts $figures_file "before: [format_figures $before]"
 
+proc keep_rerouted {route_db eco_db} {
+  write_db $eco_db
+  file copy -force $eco_db $route_db.part
+  file rename -force $route_db.part $route_db
+  puts "eco: faulty nets routed again, $route_db replaced"
+}
+
 if {![violating $before]} {
   close $figures_file
-  file copy -force $route_db $eco_db
   puts "eco: nothing to repair ([format_figures $before])"
+  if {$faults_rerouted} {
+    keep_rerouted $route_db $eco_db
+  } else {
+    file copy -force $route_db $eco_db
+  }
   exit
 }
 
@@ -122,14 +189,6 @@ proc snapshot {block} {
   list $cells $pins $wired
 }
 
-proc destroy_wires {block names} {
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
 
 remove_fillers
 set_placement_padding -global \
@@ -137,19 +196,6 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 lassign [snapshot $block] cells_start
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-  set route_args $::env(DETAILED_ROUTE_ARGS)
-}
-lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 # Up to three rounds are run, because the buffers of a round are sized on estimated wires
 # and their routed wires can still break a limit by a few ps. The rounds end once no kind
@@ -267,8 +313,12 @@ for {set round 1} {$round <= 3 && [violating $current]} {incr round} {
 }
 if {!$nets_rerouted} {
   close $figures_file
-  file copy -force $route_db $eco_db
   puts "eco: the repair changed nothing, violations remain ([format_figures $before])"
+  if {$faults_rerouted} {
+    keep_rerouted $route_db $eco_db
+  } else {
+    file copy -force $route_db $eco_db
+  }
   exit
 }
 if {$router_violations > 0 || ![design_is_routed]} {
