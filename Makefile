@@ -2,6 +2,8 @@ LEVELS = ebp_slice ebp_frontend ebp_top
 PARTITIONS = ebp_slice ebp_frontend
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
 
 .PHONY: all synth bench model model-test test signoff bench-steps flow-steps
 .PHONY: $(foreach level,$(LEVELS),bench-$(level) early-$(level) signoff-$(level) place-$(level) route-$(level))
@@ -31,7 +33,7 @@ bench-$(1):
 	$$(SIGNOFF) run signoff/$(1).toml --only $$(BENCH_GROUPS) -j $$(SIGNOFF_CORES) --out build/signoff/$(1).bench
 
 signoff-$(1): route-$(1)
-	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES)
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
@@ -96,7 +98,8 @@ checks: checks-rtl checks-test checks-layout checks-layout-test flat-timing
 # flat timing of the top in every context, and the port budget sheet generated from it
 .PHONY: flat-timing
 flat-timing: $(addprefix route-,$(LEVELS))
-	bash scripts/flat_all.sh build/flat/run $(foreach level,$(LEVELS),$(call pnr_work,$(level)))
+	FLAT_RUN="the layouts of commit $$(git rev-parse --short HEAD)" \
+	  bash scripts/flat_all.sh build/flat/run $(foreach level,$(LEVELS),$(call pnr_work,$(level)))
 
 # hand-off views of each level: GDS, LEF, netlist, Liberty and SPEF by corner, and constraints
 VIEW_CORNERS = slow typical fast

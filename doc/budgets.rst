@@ -329,7 +329,7 @@ Every ``-min`` delay stays at 0.
 The margins of a group are those of its worst port on each side, so they need not add up to the flat slack in the same row.
 
 The slice keeps round 1 on ``res_valid`` and its scan groups, where the rule above would move them to 630, 660 and 630 ps.
-Laid out with those budgets (layout run 40), the slice's router left 51 faults at the pins of the bin banks' SRAMs, and routing those nets again from their guides in the ECO stage left 33, while the same layout with round 1 routes clean.
+Laid out with those budgets (layout run 41), the slice's router left 51 faults at the pins of the bin banks' SRAMs, and routing those nets again from their guides in the ECO stage left 33, while the same layout with round 1 routes clean.
 The three groups close flat with round 1 in all four contexts (160, 49 and 43 ps in ``u_slice_3``), so the top's overrun is covered by the slice's own margin.
 ``scan_en`` is held by case analysis in both modes and ``test_mode`` has no load inside either partition, so the scan groups are set by ``scan_in`` alone.
 

@@ -317,6 +317,42 @@ The top routes to M7 and carries power on M7, M8 and M9 with bump feed points on
 The static drop of 3% on each rail is shared as 2% for the top and 1% inside a partition, because the drops of the levels add.
 For IR analysis each ``fakeram_256x128`` is taken at 6 mW, ``fakeram_256x64`` at 4 mW, ``fakeram7_256x32`` at 2.5 mW and each two-port macro at 3 mW.
 
+Inside a partition, M1 and M2 rails are joined by M5 straps of 0.12 um every 2.7 um and M6 straps of 0.288 um every 5.4 um, and the M6 straps are the supply pins.
+M5 straps also reach the SRAMs' M4 supply straps, except within 0.1 um of an SRAM signal pin, where a via would stand 25 nm from the wire entering the pin.
+
+The top's grid is sized from the current it must take from each partition.
+At the workload's power (TT), a slice draws 107 mW, which is 153 mA at 0.7 V, and the front-end 79 mW, 113 mA.
+The top's share of the drop is 14 mV on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps of each net
+     - vias at a crossing
+     - reason
+   * - M7 over a partition
+     - 0.544 um every 2.7 um
+     - 4 x 7 cuts to M6
+     - half the partition's M6 pin pitch of 5.4 um, so a pin meets a strap of its net every 2.7 um; 0.544 um is the widest M7 the kit allows
+   * - M7 in the channels
+     - 0.544 um every 10.8 um
+     - 4 x 7 cuts to M6
+     - the top's own cells draw little, and the channels keep M7 for signals
+   * - M8
+     - 1.6 um every 5.4 um, 1.0 um apart
+     - 21 x 7 cuts to M7
+     - every M7 strap meets M8 of its net within 2.7 um; 1.0 um is the spacing of wide M8 over long runs
+   * - M9
+     - 2.0 um every 10.8 um
+     - 14 x 18 cuts to M8
+     - the feed straps
+
+A slice has 25 VDD pins, each carrying about 6 mA when the slice's current is taken where the pins are nearest the block's middle, as the sign-off analysis takes it.
+At 1.32 ohm/um for a pin and 0.29 ohm for a crossing, 2.7 um between crossings keeps a pin's own part of the drop between 2 and 6 mV, against up to 22 mV with straps every 10.8 um.
+The M7 straps beside the middle carry the currents of all 25 pins up to M8, whose crossings every 5.4 um each take about 6 mA.
+The layout run that set the grid is recorded in the run record Top static IR drop.
+
 Timing targets
 --------------
 
