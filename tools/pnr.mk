@@ -22,8 +22,9 @@ pnr_eco_inputs = $(call pnr_results,$(1))/5_3_fillcell.odb $(call pnr_sdc,$(1)) 
   $(foreach lef,$(call pnr_abstract_lefs,$(1)),$(lef) $(lef:.lef=_slow.lib) $(lef:.lef=_fast.lib))
 pnr_eco_stamp = $(call pnr_results,$(1))/5_4_eco.sha256
 
-# the netlist and SDC go in as the results of synthesis, and -o keeps make from rebuilding them
-pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the netlist and SDC go in as the results of synthesis, and -o keeps make from rebuilding them;
+# the flow's own steps run one at a time, since its makefile is not safe under -j
+pnr_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call pnr_work,$(1)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(PNR_DONT_USE)' ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
   SDC_FILE=$(CURDIR)/$(call pnr_sdc,$(1)) \
