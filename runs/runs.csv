@@ -36,3 +36,10 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 35,ebp_top,released,routed,-0.010,-0.01,0.008,0,0,1775,77.6,top-floorplan.rst
 36,ebp_top,released,routed,0.041,0,0.014,173,0,1765,77.6,top-floorplan.rst
 37,ebp_top,released,routed,0.034,0,0.015,,0,,,top-floorplan.rst
+38,ebp_slice,released,routed,0.024,0,0.004,,0,,,partition-fixes.rst
+39,ebp_frontend,released,routed,,,,,0,,,partition-fixes.rst
+40,ebp_frontend,released,routed,,,,,0,,,partition-fixes.rst
+41,ebp_slice,released,routed,,,,,51,,,partition-fixes.rst
+42,ebp_frontend,released,routed,0.025,0,0.014,,0,,,partition-fixes.rst
+43,ebp_slice,released,routed,0.024,0,0.004,,0,,,partition-fixes.rst
+44,ebp_top,released,routed,0.029,0,0.014,,0,,,top-ir.rst
