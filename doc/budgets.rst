@@ -344,11 +344,12 @@ The groups that move do so for these reasons.
 
 - A path from a top port into the front-end (``idx_*``, ``axi_*`` inputs) counts from the late clock arrival at the reference register (493 ps at SS) and is captured at the early arrival at the front-end's register (415 ps), with no common clock path to credit. These 78 ps come from the spread between early and late arrivals on some 450 ps of tree, derates included, and from the front-end's earlier tree (its registers average 448 ps midway between early and late, against 457 ps for the whole design). Round 1 counted none of it, and the top's port buffer and gate take about 100 ps where round 1 allowed 75. A path out to a top port (``idx_ready``) meets the same spread the other way round, launched late at the front-end and required early at the reference register. Round 2 moves ``idx_valid`` and ``idx_data`` to 600 ps, which leaves 90 ps inside and 84 ps outside, ``idx_ready`` to 530 ps (79 and 69 ps), and the ``axi_*`` inputs to 580 ps (33 and 19 ps on ``axi_arready``).
 - The front-end's scan ports have the same clock offset. ``scan_in`` moves to 570 ps (64 and 48 ps) and ``scan_out`` to 510 ps (48 and 42 ps).
-- The slice's ``res_valid`` enables the gather's data registers through five gates and two buffers that each drive over 40 loads (about 510 ps), and the slice launches 41 ps after the gather captures, pessimism removal included. It moves to 630 ps, which leaves 90 ps inside and 70 ps outside, and ``res_valid`` leaves the group of ``res_data`` and ``bank_free`` in the constraints.
-- The top carries the slices' scan chains from its west edge through up to nine buffers (255 ps from the port to the pin of the north-east copy), where round 1 allowed 75 ps as for the front-end, and the clock offset described above adds about 65 ps. ``scan_in`` moves to 660 ps (28 ps inside, 21 ps outside) and ``scan_out`` to 630 ps (31 and 12 ps).
+- The slice's ``res_valid`` enables the gather's data registers through five gates and two buffers that each drive over 40 loads (about 510 ps), and the slice launches 41 ps after the gather captures, pessimism removal included. The rule would move it to 630 ps (90 ps inside and 70 ps outside), but the slice keeps 500 ps, as below.
+- The top carries the slices' scan chains from its west edge through up to nine buffers (255 ps from the port to the pin of the north-east copy), where round 1 allowed 75 ps as for the front-end, and the clock offset described above adds about 65 ps. The rule would move ``scan_in`` to 660 ps and ``scan_out`` to 630 ps, but the slice keeps 450 ps, as below.
 
 Each moved budget was checked on the same layouts by timing the partition alone with the round 2 delays.
-The slice keeps +24 ps of setup (its internal SRAM path) and the front-end +33 ps (``axi_arready``), so neither needs a new layout.
+The front-end keeps +33 ps (``axi_arready``) alone with its round 2 delays, and was laid out again with them (layout run 42).
+Because the slice's own constraints keep round 1 on those three groups, they no longer guard the top's overrun there, so a new slice layout is accepted only after flat timing of all four contexts.
 The scan ports are timed at the functional period in ``func`` because the scan flops' setup arc on the scan input does not depend on ``scan_en``, although the chains only shift at 10 ns, where the flat slack is 6.98 ns.
 
 Every port's budgets and slacks, by context, mode and corner, are listed in the chapter Port budget sheet.

@@ -106,3 +106,103 @@ Changes to the plan
 
 R2-1 changes ``bank_free`` from a level to a pulse with a latching join in the top, and R2-3 moves the close of ``idx_ready`` and ``pool_valid`` from the asynchronous synchronizer to a synchronous one.
 Both were checked against the first review's cases: DR-04 still holds, because the bank is released at the drain's last read, and DR-07 still holds, because the AXI4 port closes at once and the index and pooled ports close before the logic behind them enters reset.
+
+Review of the layout changes
+----------------------------
+
+Four changes made after the RTL freeze were read once, independently of the work that made them, against the requirements, the plan, the chapters Specification (Floorplan, Partitions and Power), Interface and Port budgets, the ASAP7 technology LEF and the kit's SRAM LEF views.
+They are the top's grid (commits ``e8ae786`` and ``e50772d``, with the run record Top static IR drop), the front-end's constant outputs and the SRAM pin-edge vias (commit ``64a1ae7``), and the round 2 port budgets (commits ``d2b3cb4`` and ``eb88334``).
+The layouts read are the top's run 44, the front-end's run 42 and the slice's run 43, with the ir check files of the grid attempts.
+No layout or sign-off job was run for this reading, and the whole sign-off of run 44 had not been run when it was made.
+
+The top's grid matches its table.
+The DEF of run 44 has M7 straps of 0.544 um every 2.7 um over each partition and every 10.8 um in the channels, M8 straps of 1.6 um every 5.4 um with gaps of 1.0 and 1.2 um, M9 straps of 2.0 um every 10.8 um, and cut arrays of 4 x 7, 21 x 7 and 14 x 18.
+The kit's width table does cap M7 at 0.544 um, and it asks 1.0 um beside M8 wider than 1.0 um over runs longer than 1.8 um.
+The derivation's figures follow from the ir check's sheet resistances: 153 mA over 25 pins is 6.1 mA, 0.38 ohm per square over 0.288 um is 1.32 ohm/um, 28 cuts of 8.2 ohm are 0.29 ohm, and a pin's current divided between the two nearest straps gives 1.8 to 6.3 mV at 2.7 um and about 22 mV at 10.8 um.
+
+The constant outputs were found correct.
+In the front-end's final netlist each of the 17 constant AXI4 outputs has a tie cell of its own (15 low and 2 high, as the fixed values 0, 4 and 1 in the chapter Interface ask), neither partition's netlist has an assignment or two ports on one net, and the slice's ``scan_out`` bits, tied low through one tie cell after synthesis, are each driven by their own chain end after stitching.
+No tie net drives several ports any more, so the shorts that the top's LVS of run 37 read there (the front-end's ``axi_araddr[3:0]``, and ``axi_arsize[2]`` with ``axi_arburst[0]``) cannot recur, although the top's LVS of run 44 has not been run.
+
+The pin-edge reach of 0.1 um is enough for every SRAM type and orientation.
+The hook measures in the partition's own coordinates, which mirroring the partition at the top does not change, and a via kept 0.1 um from a pin stands at least 89 nm from a wire whose via enclosure extends 11 nm beyond the pin, against 40 nm of M4 end-of-line spacing and 72 nm beside wide M4.
+Apart from the vias of LR-07, no supply via remains within 0.1 um of an SRAM pin in either partition, and every SRAM supply strap keeps at least two vias.
+
+Each moved budget follows from the round 2 table by the stated rule, for example (239.9 + 66.5) / 2 = 153 ps, rounded down to 150 ps, for ``idx_valid`` (600 ps).
+The front-end's constraints equal the table, the slice's constraints equal round 1, and the reasons given for keeping a group agree with the margins in the chapter Port budget sheet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - proposed fix
+     - covered by
+   * - LR-01
+     - The run record Top static IR drop says that run 44 reads the figures at its end, but its row points to ``runs/signoff-ebp_top.txt``, which holds the whole run of run 36 (5.5% and 4.75%). The 1.32% and 1.09% of attempt C2 come from the grid drawn on run 37's routed top with the partitions of commit ``67e40b8``, not from run 44 with the front-end of run 42 and the slice of run 43, so the drop of the released top has not been measured.
+     - medium
+     - Run the whole sign-off of run 44 and enter its ir figures in the run record, the Power section and the README's open list. Until then the row should read "not measured".
+     - ir check of the whole sign-off run of run 44
+   * - LR-02
+     - The Power table gives "half the partition's M6 pin pitch" as the reason for straps every 2.7 um. The M6 pins run horizontally and their 5.4 um pitch is vertical, while the M7 pitch is measured along each pin, so the two are unrelated. The pitch is set by the drop along a pin, which the paragraph below the table derives, and the run record and the grid commit give the same reasoning.
+     - low
+     - Give the drop along a pin (2 to 6 mV at 2.7 um, 22 mV at 10.8 um) as the reason in the table and the run record.
+     - Reading of the Power section
+   * - LR-03
+     - The Power section says that the M8 crossings beside the middle each take about 6 mA. In attempt C2 each pin's current divides between the two straps beside the middle (78.7 and 48.7 mA of the slice's 153.5 mA cross V6 on the straps at x = 302.25 and 304.95 um in ``u_slice_1``), and each M7 to M8 crossing on the busier strap carries 3.2 to 3.3 mA.
+     - low
+     - Correct the figure to about 3 mA a crossing.
+     - Current file of the ir check of attempt C2
+   * - LR-04
+     - The derivation ends at the V6 crossing and leaves out the M7 run from a pin to M8, which depends on the slice's orientation. VDD pins lie 0.5 um from an M8 VDD strap in the R0 and MY copies and 2.5 to 2.9 um in MX and R180, and VSS pins lie 2.1 to 3.3 um away in R0 and MY and 0.1 um in MX and R180. C2's worst nodes are in the far copies (VDD in ``u_slice_3``, VSS in ``u_slice_1``), where 3 mA a strap over 0.74 ohm/um of M7 adds about 2 mV.
+     - low
+     - Add the M7 run to the derivation and name the copies that set each rail.
+     - Worst node of each rail in the ir check of run 44
+   * - LR-05
+     - With an offset of 0.2 um the first strap over each partition is VSS, centred 0.2 um inside the west edge, so 72 nm of it lies outside the outline and it meets no VSS pin (the pins start at 1.08 um). The last VDD strap of a slice overlaps the pins by 0.126 um and gets 4 x 1 cuts, and the front-end's last VDD strap (69.05 um) lies beyond its pins (68.04 um) and 0.2 um into the channel. The table gives 4 x 7 cuts at every crossing.
+     - low
+     - Set the offset from the pins' span so that every strap lies over the pins, or state the edge straps in the table.
+     - DEF of the next top layout
+   * - LR-06
+     - The Floorplan section, like the plan, states that M7 is free above the partitions. Straps of 0.544 um for each net every 2.7 um, with 72 nm to a signal wire, take about 22 of the 42 M7 tracks in each 2.7 um, against about 22 of 169 in 10.8 um before. Run 44's global route has 1,272,309 M7 resources against 1,924,660 in run 37, at 2.96% use and with no M7 overflow, and the flow timed it at +29 ps setup and +14 ps hold, so the loss did not hurt this layout.
+     - medium
+     - Record in the Floorplan section that about half the M7 tracks above the partitions carry supply, and read the M7 use above the partitions in each top run.
+     - Global route report of each top run
+   * - LR-07
+     - The pin-edge hook takes only SRAM pins of type SIGNAL. In the layout database the SRAMs' clock pins become CLOCK once the Liberty views are read (a short script that read the LEF and Liberty views of ``fakeregfile_128x64`` and ``fakeram7_256x32`` saw ``rclk``, ``wclk`` and ``clk`` as CLOCK and ``ren_in`` as SIGNAL), so vias beside clock pins are kept. One via in the slice (25 nm in x and 49 nm in y from ``rclk`` of ``g_subspace[3].u_subspace.u_bank0``) and two in the front-end (96 nm from ``clk`` of the tag banks 2 and 3) lie within 0.1 um. None is on the clock pin's own track, so no spacing fault follows in these layouts.
+     - low
+     - Select every SRAM pin that is not POWER or GROUND, and report the vias left within 0.1 um after the hook.
+     - Script check of the final DEFs (no supply via within 0.1 um of an SRAM pin)
+   * - LR-08
+     - The Power section and the hook's comment say that a via at a strap's end stands 25 nm from the wire entering the pin. That holds for ``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_256x32`` and ``fakeregfile_128x64``, whose straps start at 0.048 um, but the straps of ``fakeregfile_64x64`` start at 0.096 um, 72 nm from its pins, and the hook clears them too.
+     - low
+     - State the distance for each SRAM type, or say that the hook clears every SRAM alike.
+     - Reading of the SRAM LEF views
+   * - LR-09
+     - The chapter Port budget sheet shows round 1 in its round 2 column for the five groups that moved in the front-end (``idx_valid`` and ``idx_data`` 450 ps against 600 ps in the constraints, ``idx_ready`` 450 against 530, the AXI4 inputs 550 against 580, ``scan_in`` 450 against 570, ``scan_out`` 450 against 510). Running ``scripts/budget_sheet.py`` on the same flat reports with the current constraints changes exactly these 13 rows. The requirements ask for each port's budget in both rounds.
+     - medium
+     - Generate the sheet again from the current constraints.
+     - A fresh generation of the sheet equal to the committed one
+   * - LR-10
+     - Round 2, and the slice's keeping of round 1 on ``res_valid`` and its scan groups, rest on flat timing of the partitions of commit ``67e40b8`` and the top's run 37. Since then the front-end was laid out with round 2 (run 42), the slice with the pin-edge hook (run 43) and the top with the new grid (run 44), so the closure of the three groups in all four contexts (160, 49 and 43 ps) is not shown for the release. The slice's constraints also assume 60 to 189 ps less outside delay on those groups than the top takes, so a slice layout that spends its inside margin passes its own sign-off and fails only flat.
+     - medium
+     - Run the flat timing on runs 42, 43 and 44, generate the sheet again, and state in the chapter Port budgets that a new slice layout is accepted only after flat timing of all four contexts.
+     - Flat timing of the release in all four contexts
+   * - LR-11
+     - The comment on the front-end's index inputs explains the budget as the top's 375 ps, 75 ps for its buffer and gate and the 78 ps of early clock, which add to 528 ps, while the constraint is 600 ps, set by the half-margin rule. The AXI4 comment likewise gives the early clock as the reason for its 30 ps.
+     - low
+     - Say in both comments that round 2 sets the value from the flat margins.
+     - Reading of the constraints
+   * - LR-12
+     - The chapter Port budgets says that each moved budget was checked by timing the partition alone, and that the slice keeps +24 ps. Since commit ``eb88334`` no slice budget moves, so the slice's figure belongs to round 1.
+     - low
+     - Drop the slice from that sentence, or say that it was timed with round 1.
+     - Reading of the chapter Port budgets
+
+The findings were then taken up as follows.
+LR-01 is closed by the release run of run 44, whose ir check reads 1.32% on VDD and 1.09% on VSS (run record Top static IR drop).
+LR-02, LR-03, LR-04 (in part: the copies that set each rail are named, the M7 run is not derived), LR-06, LR-08 and LR-12 are corrected in the chapters Specification and Port budgets.
+LR-09 and LR-10 are closed by the flat timing of the release layouts, from which the Port budget sheet is generated again.
+LR-05, LR-07 and LR-11 stand as listed: the edge straps and the vias beside the SRAM clock pins cause no fault in the release layouts, and the comments of the front-end's constraints are corrected at its next constraint change, because any edit of a partition's constraints lays it out again.

@@ -318,7 +318,7 @@ The static drop of 3% on each rail is shared as 2% for the top and 1% inside a p
 For IR analysis each ``fakeram_256x128`` is taken at 6 mW, ``fakeram_256x64`` at 4 mW, ``fakeram7_256x32`` at 2.5 mW and each two-port macro at 3 mW.
 
 Inside a partition, M1 and M2 rails are joined by M5 straps of 0.12 um every 2.7 um and M6 straps of 0.288 um every 5.4 um, and the M6 straps are the supply pins.
-M5 straps also reach the SRAMs' M4 supply straps, except within 0.1 um of an SRAM signal pin, where a via would stand 25 nm from the wire entering the pin.
+M5 straps also reach the SRAMs' M4 supply straps, except within 0.1 um of an SRAM signal pin, where a via on the end of a strap would stand closer than the 40 nm M4 spacing to the wire entering the pin (25 nm on the macros whose straps start 48 nm from the pins).
 
 The top's grid is sized from the current it must take from each partition.
 At the workload's power (TT), a slice draws 107 mW, which is 153 mA at 0.7 V, and the front-end 79 mW, 113 mA.
@@ -334,7 +334,7 @@ The top's share of the drop is 14 mV on each rail.
    * - M7 over a partition
      - 0.544 um every 2.7 um
      - 4 x 7 cuts to M6
-     - half the partition's M6 pin pitch of 5.4 um, so a pin meets a strap of its net every 2.7 um; 0.544 um is the widest M7 the kit allows
+     - sets the run of M6 pin between crossings, which holds a pin's drop (below); 0.544 um is the widest M7 the kit allows
    * - M7 in the channels
      - 0.544 um every 10.8 um
      - 4 x 7 cuts to M6
@@ -350,7 +350,9 @@ The top's share of the drop is 14 mV on each rail.
 
 A slice has 25 VDD pins, each carrying about 6 mA when the slice's current is taken where the pins are nearest the block's middle, as the sign-off analysis takes it.
 At 1.32 ohm/um for a pin and 0.29 ohm for a crossing, 2.7 um between crossings keeps a pin's own part of the drop between 2 and 6 mV, against up to 22 mV with straps every 10.8 um.
-The M7 straps beside the middle carry the currents of all 25 pins up to M8, whose crossings every 5.4 um each take about 6 mA.
+The M7 straps beside the middle carry the currents of all 25 pins up to M8, whose crossings every 5.4 um each take about 3 mA.
+The run of M7 from a pin to the nearest M8 strap of its net depends on where the copy lies against the M8 pitch, so the worst node is not in the same copy on both rails: ``u_slice_3`` (north-east) on VDD and ``u_slice_1`` (south-east) on VSS in the release layout.
+M7 above the partitions therefore carries supply on about half its tracks, and the top's signals cross the partitions on the rest.
 The layout run that set the grid is recorded in the run record Top static IR drop.
 
 Timing targets

@@ -1,6 +1,135 @@
 Flat timing of the top
 ======================
 
+Release layouts
+---------------
+
+``make signoff`` from a clean checkout ran the flat timing on the release layouts (the slice of layout run 43 in all four places, the front-end of run 42 and the top of run 44, commit ``56516ed``), with each level's SPEF of the corner (``LEVEL_slow.spef``, ``LEVEL_fast.spef``).
+Every session met setup and hold, and the chapter Port budget sheet was generated from these reports.
+The worst path of each context, slack in ps (NE marks a path through ``u_slice_3``, the north-east copy beside the monitor keep-out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - context
+     - func setup, SS
+     - func hold, SS
+     - func hold, FF
+     - shift setup, SS
+   * - whole top
+     - 21.08
+     - 21.25
+     - 9.16
+     - 6851.00
+   * - u_frontend
+     - 71.01
+     - 42.39
+     - 17.64
+     - 9134.01
+   * - u_slice_0
+     - 23.87
+     - 22.11
+     - 9.16
+     - 9086.87
+   * - u_slice_1
+     - 23.87
+     - 22.11
+     - 9.16
+     - 9086.87
+   * - u_slice_2
+     - 23.87
+     - 22.11
+     - 9.16
+     - 9086.87
+   * - u_slice_3
+     - 23.87 (NE)
+     - 22.11 (NE)
+     - 9.16 (NE)
+     - 9086.87 (NE)
+   * - top, core_clk
+     - 71.51
+     - 46.61
+     - 14.02
+     - 9134.51
+   * - top, ahb_hclk
+     - 1660.41
+     - 59.63
+     - 20.40
+     - 9160.41
+   * - top's ports
+     - 73.92
+     - 21.25
+     - 16.19
+     - 6851.00
+   * - ahb_hclk to core_clk
+     - 256.97
+     - none
+     - none
+     - 9319.96
+   * - core_clk to ahb_hclk
+     - 535.14
+     - none
+     - none
+     - 9598.14
+   * - u_frontend inputs
+     - 63.00
+     - 52.79
+     - 22.06
+     - 7083.63
+   * - u_frontend outputs
+     - 109.58
+     - 121.52
+     - 57.25
+     - 7069.98
+   * - u_slice_0 inputs
+     - 67.56
+     - 176.77
+     - 67.95
+     - 7005.56
+   * - u_slice_0 outputs
+     - 45.49
+     - 87.81
+     - 38.30
+     - 6983.49
+   * - u_slice_1 inputs
+     - 73.10
+     - 183.78
+     - 71.84
+     - 7011.10
+   * - u_slice_1 outputs
+     - 21.08
+     - 90.69
+     - 39.82
+     - 6959.08
+   * - u_slice_2 inputs
+     - 83.67
+     - 170.31
+     - 61.74
+     - 7021.67
+   * - u_slice_2 outputs
+     - 46.66
+     - 86.16
+     - 40.25
+     - 6984.66
+   * - u_slice_3 inputs
+     - 44.61 (NE)
+     - 177.34 (NE)
+     - 65.28 (NE)
+     - 6982.61 (NE)
+   * - u_slice_3 outputs
+     - 22.46 (NE)
+     - 90.07 (NE)
+     - 42.26 (NE)
+     - 6960.46 (NE)
+
+Shift hold gave the same paths and slacks as func hold in every context.
+The worst setup path of the whole top is a scan path out of ``u_slice_1`` (``scan_out[8]``, 21.08 ps), and inside each slice copy an SRAM read of a bin bank (23.87 ps, the same in all four copies).
+Hold at FF inside a slice reads 9.16 ps flat, against 3.6 ps by the slice's own flow and 2.3 ps at its own sign-off, so no copy loses hold in its context.
+The crossings have no hold check, because of their false paths.
+
+First run, the basis of round 2
+-------------------------------
+
 The top was timed flat with the partitions' final netlists and parasitics: the slice and front-end layout runs of commit ``67e40b8`` (``build/ebp_slice/flow36``, ``build/ebp_frontend/flow36``) and the top's layout run 37 (``build/ebp_top/flow37``).
 The slice's netlist and SPEF were read once for each of ``u_slice_0`` to ``u_slice_3``.
 These layouts hold no parasitics by corner, so each level's ``6_final.spef`` served both corners.

@@ -3,7 +3,7 @@ Top static IR drop
 
 The top's share of the static drop is 2% of 0.7 V (14 mV) on each rail.
 Layout run 36 read 5.5% on VDD and 4.75% on VSS in its whole sign-off run, and run 37, with M8 and M9 straps of 2.0 um at 10.8 um, 3.66% and 3.16%.
-Run 44 reads the figures in the table at the end, with the grid below.
+Run 44, with the grid below, reads 1.32% on VDD and 1.09% on VSS in the whole sign-off run of the release.
 
 Where the drop was taken
 ------------------------
@@ -26,7 +26,7 @@ Grid
 ----
 
 The grid over the partitions was sized from the current each must carry and the pitch of the M6 pins below it, as derived in the chapter Power of the specification.
-M7 is held to 0.544 um by the kit's width table, so the straps over each partition were made denser, not wider: one strap of each net every 2.7 um, half the M6 pin pitch, with a 4 by 7 cut array at every crossing.
+M7 is held to 0.544 um by the kit's width table, so the straps over each partition were made denser, not wider: one strap of each net every 2.7 um, which holds the run of M6 pin between crossings and so a pin's own drop to 2 to 6 mV, with a 4 by 7 cut array at every crossing.
 M8 went to 1.6 um every 5.4 um (1.0 um spacing, which the kit asks of wide M8 over long runs), so that every M7 strap meets an M8 strap of its net within 2.7 um.
 M9 stays at 2.0 um every 10.8 um.
 The channels keep M7 straps every 10.8 um for the top's own routing.
@@ -113,9 +113,9 @@ Result
      - ``u_slice_1``
      - ir check alone
    * - 44
-     - see runs/signoff-ebp_top.txt
-     -
-     -
-     - whole sign-off run of the release
+     - 1.32%
+     - 1.09%
+     - ``u_slice_3`` on VDD, ``u_slice_1`` on VSS
+     - whole sign-off run of ``make signoff`` from a clean checkout (runs/signoff-ebp_top.txt)
 
 Not done: a drop analysis with the partitions' grids and cells flattened into the top, which would place each partition's current where its cells draw it.
