@@ -384,7 +384,8 @@ Timing targets
 
 The partitions' port budgets are set from the first flat timing with extracted parasitics and revised once, and one set closes in all four slice contexts.
 The slice farthest from the front-end, pushed out by the monitor corner, sets the input budget that all four slices accept.
-The budget sheet is the chapter Port budgets.
+The budget sheet is the chapter Port budget sheet, and its derivation the chapter Port budgets.
+The top signs off flat with one slice layout in all four places: the sign-off command reads the top's layout with each partition's own, and the own flat timing times the top's netlist with the front-end's and the slice's final netlists and parasitics in all four contexts (run record Flat timing of the top, on the layouts of ``make signoff`` at commit ``56516ed``).
 
 RTL freeze
 ----------

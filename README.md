@@ -7,45 +7,48 @@ The top level `ebp_top` holds a front-end partition `ebp_frontend` and one slice
 
 ![routed top level](runs/ebp_top_routed.png)
 
-The slice and the front-end are signed off: a whole run of the sign-off command gives SIGNOFF PASS at each.
-The top level is **not signed off**: its whole run meets every timing, function and layout check but four (static IR drop, one M4 spacing rule inside a slice, two tie-net shorts in LVS, and structure, since mended), which stand in signoff/pending.
+All three levels are signed off: `make signoff` from a clean checkout laid out every level and gave SIGNOFF PASS at the slice, the front-end and the top, and its own checks and hand-off views passed.
+The release runs of the sign-off command (`--release`) are listed under Release 1.0.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs made on the files of commit `67e40b8` (runs/signoff-*.txt, runs/signoff.csv): the slice of layout run 21, the front-end of run 32 and the top of run 36, unless the row says otherwise.
+Figures come from `make signoff` run from a clean checkout with an empty build/ at commit `56516ed` (the pending list and documents were brought to `56a967f` before the top's sign-off began; no input of a layout or of a partition's run changed).
+Its layouts are runs 43 (slice), 42 (front-end) and 44 (top) of runs/runs.csv, and the sign-off figures are in runs/signoff.csv and runs/signoff-*.txt.
 
 | target | specification | result | source |
 |---|---|---|---|
-| clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.937 ns | slice +0.033 ns, front-end +0.060 ns, top +0.041 ns | whole sign-off runs |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | slice +0.002 ns, front-end +0.017 ns, top +0.014 ns | whole sign-off runs |
-| flat timing, four slice contexts | >= 0 | setup +0.024 ns, hold +0.009 ns (FF) | `scripts/flat_check.py`, runs/checks.rst |
-| static IR drop | 1% in a partition, 2% at the top | slice 0.48%, front-end 0.89%; top 5.5% (run 36), 3.66% (run 37): **open** | whole runs; run 37 in runs/top-floorplan.rst |
-| SLVT share of cells | <= 28% at each level | slice 3.0%, front-end 2.0%, top 3.2% | `scripts/vt_share.py` on the final layouts |
-| starting utilization | slice 52%, front-end 54% | 51.9%, 53.7% at the floorplan | runs 21 and 32 |
-| channels between partitions | <= 12 um | 12.000 um, and 11.976 um in the cross | `scripts/check_floorplan.py` on run 36 |
+| clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.937 ns | slice +0.033 ns, front-end +0.035 ns, top +0.023 ns | sign-off runs |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | slice +0.002 ns, front-end +0.016 ns, top +0.013 ns | sign-off runs |
+| flat timing, four slice contexts, func and shift | >= 0 | setup +0.021 ns (SS), hold +0.021 ns (SS) and +0.009 ns (FF) | runs/flat-timing.rst |
+| static IR drop | 1% in a partition, 2% at the top | slice 0.48%, front-end 0.96%, top 1.33% (VDD) and 1.09% (VSS) | sign-off runs; runs/top-ir.rst |
+| die area | slice 18,300, front-end 18,250, top 121,900 um2 | 18,196, 18,140 and 121,302 um2 | sign-off runs |
+| SLVT share of cells | <= 28% at each level | slice 3.0%, front-end 8.4%, top 3.6% | `scripts/vt_share.py` on the final layouts |
+| starting utilization | slice 52%, front-end 54% | 51.9%, 53.7% at the floorplan | `scripts/check_floorplan.py` |
+| channels between partitions | <= 12 um | 12.000 um, and 11.976 um in the cross | `scripts/check_floorplan.py` |
 | cache hit to every slice's count read | <= 7 cycles | 6 cycles | `scripts/rtl_check.py latency` |
-| throughput, 2,048 to 4,096-index bags, 90% hits, 64-cycle latency | >= 0.95 index a clock | 1.0000 at 89.51% hits and 71.8 cycles mean latency | testbench `+test=workload`, sign-off bench check after the workload change |
+| throughput, 2,048 to 4,096-index bags, 90% hits, 64-cycle latency | >= 0.95 index a clock | 1.0000 at 89.51% hits and 71.8 cycles mean latency | testbench `+test=workload` in the top's sign-off |
 | back-to-back 1,024-index bags | one index a clock | 1.0000 | testbench `+test=rate_1024` |
-| coverage of lines and branches | >= 90% | 100% and 100% | whole runs |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | whole runs |
+| coverage of lines and branches | >= 90% | 100% and 100% at every level | sign-off runs |
+| mutants caught | 85% of all, 70% in control | top 30 of 30 and 19 of 20, front-end 29 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | sign-off runs |
 | planned size | 124,000 cells | 6,500 top + 13,400 front-end + 4 x 29,700 slice in synthesis (139,000) | runs/signoff.csv |
 
 ## Closed
 
-- Specification (doc/), reference model (model/), Murphi models of the miss and bag protocol (`make model`), RTL of all three levels, frozen at `9b04c7d`, and the self-checking testbench, whose eleven runs pass on the RTL and, from every start state, on the synthesized and final netlists.
-- SIGNOFF PASS for `ebp_slice` and `ebp_frontend`, with scan stitched, GDS, LVS and the kit's DRC deck.
-- Top placed and routed with one slice layout in four places and the front-end, GDS merged; its timing, function, equivalence, crossings, levels and routing checks pass.
-- Own checks: latency, four-state reset, SLVT share, scan shift through every chain at every level, flat timing, channel widths (runs/checks.rst); port budgets in two rounds (doc/budgets.rst).
+- Specification (doc/), reference model (model/), Murphi models of the miss and bag protocol (`make model`), RTL of all three levels, frozen at `9b04c7d`, and the self-checking testbench, whose twelve runs pass on the RTL and on the synthesized and final netlists.
+- SIGNOFF PASS at `ebp_slice`, `ebp_frontend` and `ebp_top`, each with scan stitched, GDS, LVS, the kit's DRC deck and static IR drop, from one `make signoff` of a clean checkout.
+- The top signs off flat with one slice layout in all four places and the front-end (runs/flat-timing.rst).
+- Fixed since the first top run, each at its cause: the top's IR drop by denser M7 over the partitions and M8 at 5.4 um (runs/top-ir.rst, 5.5% to 1.33%); the M4 spacing markers at the SRAM pins inside both partitions and the front-end's shared tie nets (runs/partition-fixes.rst).
+- Port budgets in two rounds, with a generated per-port sheet (doc/budgets.rst, doc/budget_sheet.rst); the front-end moved five groups in round 2, the slice keeps round 1.
+- An ECO stage after detailed routing (runs/eco-stage.rst); it found nothing to repair on the release layouts.
+- Hand-off views of every level and their check against what the top was built on (`make views`, doc/integration.rst).
+- Own checks: latency, four-state reset, SLVT share, scan shift through every chain at every level, flat timing, channel widths, views (runs/checks.rst).
 
 ## Open
 
-- Top static IR drop over 2%: the partitions' power enters the top's grid at one terminal each, and one M7 strap carries it (runs/top-floorplan.rst, runs 36 and 37).
-- Top DRC: 34 markers of rule M4.S.2 at a codebook column's pins inside the slice; the slice's own DRC samples a fifth of its windows and did not see them. A new slice layout is needed.
-- Top LVS: the front-end's constant outputs share a tie net inside it; one tie cell or buffer for each is needed in a new front-end layout.
-- Run 37 (the denser grid) has had no whole sign-off run; its DRC and LVS were run alone.
-- `make signoff` was not run from a clean checkout in this pass; each level was built and signed off step by step from the same committed files.
-
-CI (`bash .ci/run` on a fresh clone of the landed files, with an empty home folder) passed all twelve steps in about 13 minutes.
+- Mutant 106 (the front-end's all-free flag stuck at 1) survives the top's bench: the flag reaches only `sts_idle`, where both banks being free already implies every miss entry free (doc/verification.rst, Mutants). It is a listed survivor, within the bar.
+- Findings LR-05, LR-07 and LR-11 of the review of the layout changes stand as listed (doc/design_review.rst): edge straps of the top's grid beyond the partitions' pins, supply vias beside the SRAM clock pins, and two comments of the front-end's constraints.
+- The slice's hold margin at its own sign-off is +2.3 ps at FF; flat, inside each copy, it reads +9.2 ps.
+- The sign-off's DRC checks a sample of each die's windows (38 of 189 at a partition, 246 of 1,230 at the top); the M4.S.2 geometry was found and removed by reading the layout, not by a full-die run.
 
 ## Use
 
@@ -56,7 +59,9 @@ The project needs the sign-off command `signoff` (version 1.6d), OpenROAD, Veril
 | `make test` | what CI runs (`bash .ci/run` installs and then calls it): the sign-off bench groups of every level, with coverage and mutants at the top, the slice through placement with its floorplan check, equivalence of its placed netlist, the early sign-off of every level, the own RTL checks and the model's tests |
 | `make synth` | synthesis of the three levels into build/ |
 | `make route-ebp_slice`, `route-ebp_frontend`, `route-ebp_top` | each layout to GDS |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, partitions first, and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level (the partitions side by side while the top is laid out), the views and the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make views` | the hand-off views of every level into build/views, and their check |
+| `make flat-timing` | flat timing of the top in every context, and the port budget sheet |
 | `make model` | the Murphi models (needs Rumur from Debian) |
 | `make sim TEST=workload` | one testbench run in the simulator |
 
@@ -69,5 +74,6 @@ build/ is where everything is built; it may be a link to a larger disk.
 - [doc/design_review.rst](doc/design_review.rst): the review cases, their fixes and the tests that cover them.
 - [doc/protocol_model.rst](doc/protocol_model.rst): the protocol models and what they leave out.
 - [doc/verification.rst](doc/verification.rst): the reference model, the testbench runs and their figures.
-- [doc/budgets.rst](doc/budgets.rst): the partitions' port budgets.
+- [doc/budgets.rst](doc/budgets.rst): the partitions' port budgets, and [doc/budget_sheet.rst](doc/budget_sheet.rst), the sheet of every port generated from flat timing.
+- [doc/integration.rst](doc/integration.rst): hand-off views and integration notes.
 - [runs/](runs/): the table of layout runs and the records of the runs that decided something.
