@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-The checks that the sign-off command does not make were run on the layouts of the whole sign-off runs: the slice of run 21, the front-end of run 32 and the top of run 36.
+The checks that the sign-off command does not make were run by ``make signoff`` from a clean checkout at commit ``56516ed``, on its layouts: the slice of run 43, the front-end of run 42 and the top of run 44.
 ``scripts/run_checks.sh`` runs them, and each was seen to fail on its bad input in ``tests/cases`` (``python3 -m unittest tests/test_checks.py tests/test_flat_check.py``).
 
 .. list-table::
@@ -18,15 +18,21 @@ The checks that the sign-off command does not make were run on the layouts of th
      - 0 unknown samples of 32 outputs
    * - SLVT share (at most 28%)
      - ``scripts/vt_share.py`` on the final DEFs
-     - slice 3.0%, front-end 2.0%, top 3.2%
+     - slice 3.0%, front-end 8.4%, top 3.6%
    * - scan shift through every chain
      - ``scripts/scan_check.py LEVEL`` on the final netlists
      - slice 4 chains of 1,158 flops, front-end 4 of 1,027 to 1,028, top 24 of 86 to 1,158, none failing
    * - flat timing across the levels, slice read once for each instance
      - ``scripts/flat_check.py --level ebp_top``
-     - func SS setup +0.024 ns, hold +0.022 ns (SS) and +0.009 ns (FF); shift SS setup +6.870 ns
+     - func SS setup +0.021 ns, hold +0.021 ns (SS) and +0.009 ns (FF); shift SS setup +6.851 ns
    * - channel widths (at most 12 um)
      - ``scripts/check_floorplan.py`` on the placed top
      - 12.000 um front-end to slices, 11.976 um in both arms of the cross
+   * - released views equal those the top was built and signed off on, four slice instances of one cell
+     - ``scripts/check_views.py`` (``make views``)
+     - 27 items pass
+   * - per-port budget sheet generated from the flat timing, every port timed or accounted for
+     - ``scripts/budget_sheet.py`` (``make flat-timing``)
+     - 57 ports
 
-The flat timing reads the flow's single SPEF of each level for both corners, not the per-corner parasitics of the sign-off command.
+The flat timing reads each level's SPEF of the corner from the views step; the kit's extraction rules hold one model, so the corners' SPEF hold the same values (chapter Integration), and they are not the parasitics that the sign-off command extracts itself.
