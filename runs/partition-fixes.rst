@@ -98,5 +98,6 @@ Runs
      - 0
      - +0.029, +0.024, +0.014 ns
 
-The flow's figures come from the ECO stage's report of each run (5_4_eco.txt), which found nothing to repair in runs 42 to 44.
+The flow's figures come from the ECO stage's report of each run (5_4_eco.txt), which found nothing to repair in runs 42 to 44; setup and hold TNS were 0 in every run that reached it.
+At sign-off the release layouts read setup +0.033, +0.035 and +0.023 ns and hold +0.002, +0.016 and +0.013 ns (slice, front-end, top), with TNS 0, and flat timing of the four slice contexts after the last partition change reads setup +0.021 ns and hold +0.009 ns at FF (runs/flat-timing.rst).
 The sign-off figures of the final layouts are those of the release run (runs/signoff-ebp_*.txt).
