@@ -118,6 +118,6 @@ Result
      - ``u_slice_3`` on VDD, ``u_slice_1`` on VSS
      - whole sign-off run of ``make signoff`` from a clean checkout (runs/signoff-ebp_top.txt)
 
-Timing of run 44 at sign-off: setup +0.023 ns, hold +0.013 ns, TNS 0, against +0.041 and +0.014 ns in run 36, so the denser M7 over the partitions cost the top 18 ps of setup slack on its scan ports.
+Timing of run 44 at sign-off: setup +0.023 ns, hold +0.013 ns, TNS 0, against +0.041 and +0.014 ns in run 36. The worst setup path is again a scan input into ``u_slice_3``; whether the denser M7 over the partitions or the new partition layouts took the 18 ps was not traced.
 
 Not done: a drop analysis with the partitions' grids and cells flattened into the top, which would place each partition's current where its cells draw it.
