@@ -51,6 +51,10 @@ The front-end's port hook now gives each constant output its own tie cell before
 Run 39 placed the hook after the buffers' removal by mistake and found no shared nets (0 ties); run 40 runs it where the buffers still stand, and gave 17 ties and no ``assign`` in the final netlist.
 The slice's final netlist has no ``assign`` and no ports sharing a net.
 
+The top's ``[[allow]]`` entries for its constant outputs and unread AHB inputs stay as they were.
+The tie cells change the drivers of the constant outputs, not their values, and both reasons were read against the chapter Interface (the fixed AXI4 values 0, 4 and 1 for ``axi_arlen``, ``axi_arsize`` and ``axi_arburst``, 16-byte aligned addresses, and the slave's decode of ``ahb_haddr[11:0]`` with ``ahb_hburst`` and ``ahb_hprot`` ignored).
+The structure check of the release run passes with them.
+
 Runs
 ----
 
