@@ -159,11 +159,13 @@ Checking the views
 
 It also requires that ``u_slice_0`` to ``u_slice_3`` are each an ``ebp_slice`` in the top's DEF and netlist and no other instance is, that the top's GDS defines one ``ebp_slice`` structure with no copy under another name, and that the top refers to it exactly four times, at the places and orientations that the DEF gives.
 The released top GDS must equal the top's ``6_final.gds``.
-A missing or unreadable file fails the item.
+Each partition's three Liberty views must keep their corners apart: the largest clock-to-output delay of the edge-triggered arcs must fall from slow to typical to fast, in one time unit.
+A view written with several corners loaded takes the slow corner's delays into the fast one and would hide hold misses at the top, which is why the flow writes each corner's view in a session of its own (``flow/abstract.tcl``).
+A missing or unreadable file fails the item, and so does a view with no clock-to-output arc.
 
 On the trial above, ``make views`` in a copy of the project whose ``build`` held copies of those layouts gave ``PASS views: 27 items``.
 The same check failed on three deliberately mismatched copies of the released views: a slice GDS with one shape moved by 1 nm, a front-end LEF with another size, and a top GDS whose fourth slice refers to a copy of the slice.
-``tests/test_check_views.py`` (``make views-test``) builds small layouts and holds one matching case and ten that are each wrong in one way, all of which the check must fail.
+``tests/test_check_views.py`` (``make views-test``) builds small layouts and holds one matching case and thirteen that are each wrong in one way (among them a fast view that carries the slow delays, a view in another time unit and a view without arcs), all of which the check must fail.
 
 Placing the top
 ---------------

@@ -251,6 +251,49 @@ def verilog_instances(path, names):
     return found, defined
 
 
+def block_at(text, start):
+    """Text between the brace that opens at or after start and the brace that closes it."""
+    opening = text.index("{", start)
+    depth = 0
+    for position in range(opening, len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[opening + 1:position]
+    raise ValueError("a group is not closed")
+
+
+NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
+
+
+def clock_to_output(path):
+    """Time unit and the largest clock-to-output delay of a Liberty view's edge-triggered arcs."""
+    text = re.sub(r"/\*.*?\*/", "", open(path, errors="replace").read(), flags=re.S)
+    unit = re.search(r"\btime_unit\s*:\s*\"?([^\";\s]+)", text)
+    if unit is None:
+        raise ValueError(f"{path} has no time_unit")
+    largest = None
+    arcs = 0
+    for match in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text):
+        body = block_at(text, match.start())
+        if not re.search(r"\btiming_type\s*:\s*\"?(rising_edge|falling_edge)\b", body):
+            continue
+        for table in re.finditer(r"\bcell_(rise|fall)\s*\([^)]*\)\s*\{", body):
+            values = re.search(r"\bvalues\s*\((.*?)\)\s*;", block_at(body, table.start()), flags=re.S)
+            if values is None:
+                raise ValueError(f"{path}: a cell_{table.group(1)} table has no values")
+            numbers = [float(value) for value in re.findall(NUMBER, values.group(1))]
+            if not numbers:
+                raise ValueError(f"{path}: a cell_{table.group(1)} table has no numbers")
+            arcs += 1
+            largest = max(numbers + ([largest] if largest is not None else []))
+    if largest is None:
+        raise ValueError(f"{path} has no clock-to-output arc")
+    return unit.group(1), largest, arcs
+
+
 class Report:
     def __init__(self):
         self.items = []
@@ -500,12 +543,28 @@ class Views:
                 else:
                     self.same_file(name, os.path.join(self.root, libraries[corner]), self.view(level, f"_{corner}.lib"))
 
+    def check_corner_order(self):
+        # A view written with several corners loaded takes the slow delays into the fast one,
+        # which would hide hold misses at the top; each corner must keep its own delays.
+        for level in PARTITIONS:
+            name = f"{level} Liberty corners in order"
+            found = {corner: clock_to_output(self.view(level, f"_{corner}.lib")) for corner in CORNERS}
+            units = {unit for unit, _, _ in found.values()}
+            summary = ", ".join(f"{corner} {found[corner][1]:g} ({found[corner][2]} tables)" for corner in CORNERS)
+            if len(units) != 1:
+                self.report.item(name, False, f"the views differ in time unit ({', '.join(sorted(units))})")
+            elif found["slow"][1] > found["typical"][1] > found["fast"][1]:
+                self.report.item(name, True, f"largest clock-to-output {summary}, in {units.pop()}")
+            else:
+                self.report.item(name, False, f"largest clock-to-output is not slow > typical > fast: {summary}")
+
     def run(self):
         self.report.guard("partition LEF files read by the top's layout", self.check_layout_lefs)
         self.report.guard("partition Liberty read by the top's layout", self.check_layout_libraries)
         self.report.guard("partition files read by the top's GDS merge", self.check_merge_inputs)
         self.report.guard("partition structures in the top's GDS", self.check_structures)
         self.report.guard("slice instances of the top", self.check_instances)
+        self.report.guard("partition Liberty corners in order", self.check_corner_order)
         if self.signoff:
             self.report.guard("partition views named by the sign-off configuration", self.check_signoff)
         failed = [name for name, passed, _ in self.report.items if not passed]

@@ -10,6 +10,8 @@ import unittest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(ROOT, "scripts", "check_views.py")
 CORNERS = ["slow", "typical", "fast"]
+# largest clock-to-output delay of each corner's view, in ns
+DELAYS = {"slow": 0.16, "typical": 0.11, "fast": 0.08}
 
 SLICE_SIZE = (10000, 8000)
 FRONTEND_SIZE = (12000, 18000)
@@ -111,6 +113,19 @@ def lef(name, size):
             f"    PORT\n      LAYER M4 ;\n        RECT 0 1 0.024 1.2 ;\n    END\n  END core_clk\nEND {name}\n\nEND LIBRARY\n")
 
 
+def liberty(level, corner, delay=None, unit="1ns"):
+    delay = DELAYS[corner] if delay is None else delay
+    values = f'"{delay * 0.5:.4f}, {delay:.4f}", \\\n          "{delay * 0.6:.4f}, {delay * 0.9:.4f}"'
+    return (f"library ({level}_{corner}) {{\n  /* written for {corner} */\n  time_unit : \"{unit}\";\n"
+            f"  cell (\"{level}\") {{\n    pin (\"core_clk\") {{ direction : input; clock : true; }}\n"
+            f"    pin (\"result\") {{\n      direction : output;\n"
+            f"      timing () {{\n        related_pin : \"core_clk\";\n        timing_type : setup_rising;\n"
+            f"        rise_constraint (scalar) {{ values (\"{delay * 3:.4f}\"); }}\n      }}\n"
+            f"      timing () {{\n        related_pin : \"core_clk\";\n        timing_type : rising_edge;\n"
+            f"        cell_rise (delay_template) {{\n          index_1 (\"0.01, 0.1\");\n          values ({values});\n        }}\n"
+            f"        cell_fall (delay_template) {{\n          values ({values});\n        }}\n      }}\n    }}\n  }}\n}}\n")
+
+
 def top_def(masters=None):
     masters = masters or {}
     lines = ["VERSION 5.8 ;", "DESIGN ebp_top ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 50000 21000 ) ;",
@@ -153,7 +168,7 @@ class Views(unittest.TestCase):
             write_gds(os.path.join(results, "6_final.gds"), structures)
             self.write(os.path.join(results, f"{level}.lef"), lef(level, size))
             for corner in CORNERS:
-                self.write(os.path.join(results, f"{level}_{corner}.lib"), f"library ({level}_{corner}) {{ }}\n")
+                self.write(os.path.join(results, f"{level}_{corner}.lib"), liberty(level, corner))
             for name in os.listdir(results):
                 os.utime(os.path.join(results, name), (earlier, earlier))
             shutil.copy(os.path.join(results, "6_final.gds"), os.path.join(released, f"{level}.gds"))
@@ -210,7 +225,7 @@ class Views(unittest.TestCase):
     def test_matching_views_pass(self):
         status, output = self.run_check()
         self.assertEqual(status, 0, output)
-        self.assertTrue(output.splitlines()[-1].startswith("PASS views: 27 items"), output)
+        self.assertTrue(output.splitlines()[-1].startswith("PASS views: 29 items"), output)
 
     def test_mismatched_slice_gds(self):
         write_gds(os.path.join(self.views, "ebp_slice", "ebp_slice.gds"), slice_structures(shift=4))
@@ -230,6 +245,26 @@ class Views(unittest.TestCase):
     def test_mismatched_liberty(self):
         self.write(os.path.join(self.views, "ebp_slice", "ebp_slice_fast.lib"), "library (ebp_slice_fast) { time_unit : 1ps; }\n")
         self.assert_fails("ebp_slice fast Liberty read by the top's layout", "ebp_slice fast Liberty named by the sign-off configuration")
+
+    def test_fast_view_with_slow_delays(self):
+        # the released fast view and the file that the top read are the same, so only the order tells
+        for folder in (self.partition_results["ebp_slice"], os.path.join(self.views, "ebp_slice")):
+            self.write(os.path.join(folder, "ebp_slice_fast.lib"), liberty("ebp_slice", "fast", delay=DELAYS["slow"]))
+        output = self.assert_fails("ebp_slice Liberty corners in order")
+        self.assertIn("PASS ebp_frontend Liberty corners in order", output)
+        self.assertIn("not slow > typical > fast", output)
+
+    def test_view_in_other_time_unit(self):
+        for folder in (self.partition_results["ebp_frontend"], os.path.join(self.views, "ebp_frontend")):
+            self.write(os.path.join(folder, "ebp_frontend_typical.lib"), liberty("ebp_frontend", "typical", delay=110, unit="1ps"))
+        output = self.assert_fails("ebp_frontend Liberty corners in order")
+        self.assertIn("differ in time unit", output)
+
+    def test_view_without_arcs(self):
+        for folder in (self.partition_results["ebp_slice"], os.path.join(self.views, "ebp_slice")):
+            self.write(os.path.join(folder, "ebp_slice_slow.lib"), 'library (ebp_slice_slow) {\n  time_unit : "1ns";\n}\n')
+        output = self.assert_fails("partition Liberty corners in order")
+        self.assertIn("no clock-to-output arc", output)
 
     def test_top_built_on_early_views(self):
         early = os.path.join(self.partition_results["ebp_slice"], "ebp_slice_place.lef")
