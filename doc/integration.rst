@@ -81,6 +81,7 @@ Timing views
 
 Each Liberty file is written in a session of its own with only its corner's libraries loaded, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top.
 The constraints are read with ``::no_port_drivers`` set, so the port drivers of ``LEVEL.sdc`` are left out of every arc.
+In the views of the clean ``make signoff`` at commit ``b485ec2``, the largest clock-to-output delay of the edge-triggered arcs is 828, 557 and 416 ps (slow, typical, fast) in the slice's views, 841, 579 and 436 ps in the front-end's, and 1,187, 906 and 746 ps in the top's.
 A trial on the slice and front-end layouts of commit ``67e40b8`` and the top's layout run 37 read the flow SDC of each level with no ``set_driving_cell`` left, against 135, 257 and 314 of them without the setting.
 With the drivers, 1,124 of the 3,994 tables of the top's slow view changed, and the mean of a table moved by up to 70 ps, while the slice's fast view did not change at all.
 
@@ -159,13 +160,14 @@ Checking the views
 
 It also requires that ``u_slice_0`` to ``u_slice_3`` are each an ``ebp_slice`` in the top's DEF and netlist and no other instance is, that the top's GDS defines one ``ebp_slice`` structure with no copy under another name, and that the top refers to it exactly four times, at the places and orientations that the DEF gives.
 The released top GDS must equal the top's ``6_final.gds``.
-Each partition's three Liberty views must keep their corners apart: the largest clock-to-output delay of the edge-triggered arcs must fall from slow to typical to fast, in one time unit.
-A view written with several corners loaded takes the slow corner's delays into the fast one and would hide hold misses at the top, which is why the flow writes each corner's view in a session of its own (``flow/abstract.tcl``).
+The three Liberty views of each level, the top's among them, must keep their corners apart: the largest clock-to-output delay of the edge-triggered arcs must fall from slow to typical to fast, in one time unit.
+A view written with several corners loaded takes the slow corner's delays into the fast one and would hide hold misses one level up, which is why the flow writes each corner's view in a session of its own (``flow/abstract.tcl``).
 A missing or unreadable file fails the item, and so does a view with no clock-to-output arc.
 
 On the trial above, ``make views`` in a copy of the project whose ``build`` held copies of those layouts gave ``PASS views: 27 items``.
+``make signoff`` from a clean checkout at commit ``b485ec2`` gave the same 27 items on its views, and the view check with the corner order of the Liberty views, run on its own after that ``make signoff`` (``python3 scripts/check_views.py build/views build/ebp_top/flow --signoff signoff/ebp_top.toml``), passed all 30 items on those views.
 The same check failed on three deliberately mismatched copies of the released views: a slice GDS with one shape moved by 1 nm, a front-end LEF with another size, and a top GDS whose fourth slice refers to a copy of the slice.
-``tests/test_check_views.py`` (``make views-test``) builds small layouts and holds one matching case and thirteen that are each wrong in one way (among them a fast view that carries the slow delays, a view in another time unit and a view without arcs), all of which the check must fail.
+``tests/test_check_views.py`` (``make views-test``) builds small layouts and holds one matching case and fourteen that are each wrong in one way (among them a fast view that carries the slow delays, a view in another time unit and a view without arcs), all of which the check must fail.
 
 Placing the top
 ---------------

@@ -545,8 +545,8 @@ class Views:
 
     def check_corner_order(self):
         # A view written with several corners loaded takes the slow delays into the fast one,
-        # which would hide hold misses at the top; each corner must keep its own delays.
-        for level in PARTITIONS:
+        # which would hide hold misses one level up; each corner must keep its own delays.
+        for level in PARTITIONS + [TOP]:
             name = f"{level} Liberty corners in order"
             found = {corner: clock_to_output(self.view(level, f"_{corner}.lib")) for corner in CORNERS}
             units = {unit for unit, _, _ in found.values()}
@@ -564,7 +564,7 @@ class Views:
         self.report.guard("partition files read by the top's GDS merge", self.check_merge_inputs)
         self.report.guard("partition structures in the top's GDS", self.check_structures)
         self.report.guard("slice instances of the top", self.check_instances)
-        self.report.guard("partition Liberty corners in order", self.check_corner_order)
+        self.report.guard("Liberty corners in order", self.check_corner_order)
         if self.signoff:
             self.report.guard("partition views named by the sign-off configuration", self.check_signoff)
         failed = [name for name, passed, _ in self.report.items if not passed]

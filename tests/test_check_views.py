@@ -180,6 +180,8 @@ class Views(unittest.TestCase):
         os.makedirs(os.path.join(self.views, "ebp_top"))
         shutil.copy(os.path.join(self.results, "6_final.gds"), os.path.join(self.views, "ebp_top", "ebp_top.gds"))
         self.write(os.path.join(self.views, "ebp_top", "ebp_top.v"), netlist())
+        for corner in CORNERS:
+            self.write(os.path.join(self.views, "ebp_top", f"ebp_top_{corner}.lib"), liberty("ebp_top", corner, delay=2 * DELAYS[corner]))
 
         self.write_logs({level: os.path.join(results, f"{level}.lef") for level, results in self.partition_results.items()})
         self.write(os.path.join(self.logs, "6_1_merge.log"), "KLayout\n\t/kit/cells.gds\n" + "".join(
@@ -225,7 +227,7 @@ class Views(unittest.TestCase):
     def test_matching_views_pass(self):
         status, output = self.run_check()
         self.assertEqual(status, 0, output)
-        self.assertTrue(output.splitlines()[-1].startswith("PASS views: 29 items"), output)
+        self.assertTrue(output.splitlines()[-1].startswith("PASS views: 30 items"), output)
 
     def test_mismatched_slice_gds(self):
         write_gds(os.path.join(self.views, "ebp_slice", "ebp_slice.gds"), slice_structures(shift=4))
@@ -263,8 +265,13 @@ class Views(unittest.TestCase):
     def test_view_without_arcs(self):
         for folder in (self.partition_results["ebp_slice"], os.path.join(self.views, "ebp_slice")):
             self.write(os.path.join(folder, "ebp_slice_slow.lib"), 'library (ebp_slice_slow) {\n  time_unit : "1ns";\n}\n')
-        output = self.assert_fails("partition Liberty corners in order")
+        output = self.assert_fails("Liberty corners in order")
         self.assertIn("no clock-to-output arc", output)
+
+    def test_top_fast_view_slower_than_typical(self):
+        self.write(os.path.join(self.views, "ebp_top", "ebp_top_fast.lib"), liberty("ebp_top", "fast", delay=0.3))
+        output = self.assert_fails("ebp_top Liberty corners in order")
+        self.assertIn("PASS ebp_slice Liberty corners in order", output)
 
     def test_top_built_on_early_views(self):
         early = os.path.join(self.partition_results["ebp_slice"], "ebp_slice_place.lef")
