@@ -1,7 +1,8 @@
 Own checks
 ==========
 
-The checks that the sign-off command does not make were run by ``make signoff`` from a clean checkout at commit ``56516ed``, on its layouts: the slice of run 43, the front-end of run 42 and the top of run 44.
+The checks that the sign-off command does not make were run by ``make signoff`` from a clean checkout with an empty ``build/`` at commit ``b485ec2``, on the layouts that it built.
+It rebuilt the slice of run 43, the front-end of run 42 and the top of run 44 from the same inputs, and every figure of runs/signoff.csv and of the flat timing came out equal to those of an earlier clean run at ``56516ed``.
 ``scripts/run_checks.sh`` runs them, and each was seen to fail on its bad input in ``tests/cases`` (``python3 -m unittest tests/test_checks.py tests/test_flat_check.py``).
 
 .. list-table::
@@ -30,7 +31,7 @@ The checks that the sign-off command does not make were run by ``make signoff`` 
      - 12.000 um front-end to slices, 11.976 um in both arms of the cross
    * - released views equal those the top was built and signed off on, four slice instances of one cell
      - ``scripts/check_views.py`` (``make views``)
-     - 27 items pass
+     - 27 items pass; the check with the corner order of every level's Liberty views, run on its own on the same views afterwards, passes 30 items
    * - per-port budget sheet generated from the flat timing, every port timed or accounted for
      - ``scripts/budget_sheet.py`` (``make flat-timing``)
      - 57 ports

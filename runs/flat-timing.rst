@@ -4,7 +4,7 @@ Flat timing of the top
 Release layouts
 ---------------
 
-``make signoff`` from a clean checkout ran the flat timing on the release layouts (the slice of layout run 43 in all four places, the front-end of run 42 and the top of run 44, commit ``56516ed``), with each level's SPEF of the corner (``LEVEL_slow.spef``, ``LEVEL_fast.spef``).
+``make signoff`` from a clean checkout ran the flat timing on the release layouts (the slice of layout run 43 in all four places, the front-end of run 42 and the top of run 44, rebuilt at commit ``b485ec2``; the clean run at ``56516ed`` gave the same figures), with each level's SPEF of the corner (``LEVEL_slow.spef``, ``LEVEL_fast.spef``).
 Every session met setup and hold, and the chapter Port budget sheet was generated from these reports.
 The worst path of each context, slack in ps (NE marks a path through ``u_slice_3``, the north-east copy beside the monitor keep-out):
 

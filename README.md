@@ -12,8 +12,8 @@ The release runs of the sign-off command (`--release`) are listed under Release 
 
 ## Targets and results
 
-Figures come from `make signoff` run from a clean checkout with an empty build/ at commit `56516ed` (the pending list and documents were brought to `56a967f` before the top's sign-off began; no input of a layout or of a partition's run changed).
-Its layouts are runs 43 (slice), 42 (front-end) and 44 (top) of runs/runs.csv, and the sign-off figures are in runs/signoff.csv and runs/signoff-*.txt.
+Figures come from `make signoff` run from a clean checkout with an empty build/ at commit `b485ec2` (`make -j3 signoff SIGNOFF_FLAGS=--record`; it exited 0).
+It rebuilt layouts runs 43 (slice), 42 (front-end) and 44 (top) of runs/runs.csv from the same inputs, and every figure that it recorded in runs/signoff.csv equals that of an earlier clean run at `56516ed`; the sign-off excerpts in runs/signoff-*.txt are those of the release runs below.
 
 | target | specification | result | source |
 |---|---|---|---|
