@@ -8,7 +8,7 @@ The top level `ebp_top` holds a front-end partition `ebp_frontend` and one slice
 ![routed top level](runs/ebp_top_routed.png)
 
 All three levels are signed off: `make signoff` from a clean checkout laid out every level and gave SIGNOFF PASS at the slice, the front-end and the top, and its own checks and hand-off views passed.
-The release runs of the sign-off command (`--release`) are listed under Release 1.0.
+The release runs of the sign-off command (`--release`) gave SIGNOFF PASS at all three levels on the same layouts; they are listed under Release 1.0.
 
 ## Targets and results
 
@@ -49,6 +49,24 @@ It rebuilt layouts runs 43 (slice), 42 (front-end) and 44 (top) of runs/runs.csv
 - Findings LR-05, LR-07 and LR-11 of the review of the layout changes stand as listed (doc/design_review.rst): edge straps of the top's grid beyond the partitions' pins, supply vias beside the SRAM clock pins, and two comments of the front-end's constraints.
 - The slice's hold margin at its own sign-off is +2.3 ps at FF; flat, inside each copy, it reads +9.2 ps.
 - The sign-off's DRC checks a sample of each die's windows (38 of 189 at a partition, 246 of 1,230 at the top); the M4.S.2 geometry was found and removed by reading the layout, not by a full-die run.
+
+## Release 1.0
+
+Release 1.0 is the layouts that `make signoff` built from a clean checkout at commit `b485ec2`: the slice of layout run 43, the front-end of run 42 and the top of run 44, with the views in build/views.
+The release runs of the sign-off command (version 1.6d) then read those layouts in the same build/.
+The commits between `b485ec2` and the release runs change the view check, its tests and the documents, and no input of a layout or of a sign-off run.
+
+| run | commit | command | verdict |
+|---|---|---|---|
+| `make signoff`, clean checkout, empty build/ | `b485ec2` | `make -j3 signoff SIGNOFF_FLAGS=--record` | exit 0: SIGNOFF PASS at `ebp_slice` (28 passed), `ebp_frontend` (28 passed) and `ebp_top` (29 passed); views 27 items, own layout checks 7 of 7, flat timing 12 of 12 sessions |
+| release, slice | `396738d` | `signoff run signoff/ebp_slice.toml --release -j 7` | SIGNOFF PASS, 29 passed (runs/signoff-ebp_slice.txt) |
+| release, front-end | `396738d` | `signoff run signoff/ebp_frontend.toml --release -j 7` | SIGNOFF PASS, 29 passed (runs/signoff-ebp_frontend.txt) |
+| release, top | `0d1ae64` | `signoff run signoff/ebp_top.toml --release -j 12` | SIGNOFF PASS, 30 passed, `levels` among them (runs/signoff-ebp_top.txt) |
+| view check with the Liberty corner order | `8c66a79` | `python3 scripts/check_views.py build/views build/ebp_top/flow --signoff signoff/ebp_top.toml` | 30 items pass on the released views |
+| CI, fresh clone, empty HOME | `0d1ae64` | `bash .ci/run`, pinned to 4 cores beside the top's release run | 12 passed, 0 failed, in 19 minutes |
+
+The release runs gave the same slack, IR drop, area and power as `make signoff` (the table above).
+Nothing is open under the release bars; the thin margins and listed survivors are under Open.
 
 ## Use
 
