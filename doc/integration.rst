@@ -195,6 +195,87 @@ Placing the top
 The static drop inside the top is held to 2% of the supply and inside each partition to 1%, so the chip's grid above the bumps has the rest of its own budget.
 The IR analysis takes each ``fakeram_256x128`` at 6 mW, ``fakeram_256x64`` at 4 mW, ``fakeram7_256x32`` at 2.5 mW and each two-port macro at 3 mW.
 
+Spare cells
+-----------
+
+Every level carries spare cells in its base layers, so that a later change can be made in the metal layers alone.
+They are placed in clusters, and each cluster holds the cells that a small change in this design most often needs: a decode term or a handshake condition (NAND2, NOR2, AOI22, OAI22 and the inverters), a compare or a parity bit (XOR2), a counter enable or a status bit with its register (the flip-flops), and a stronger driver for a new load (the x4 buffer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count in a cluster
+     - input tied to
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - high
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - high
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - low (``D``, ``SI``, ``SE``); ``CLK`` on ``core_clk``
+   * - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - the cluster's own tie cells
+
+The gates are of single drive and the regular threshold voltage, like most of the logic around them, so that a change does not move a path's timing far from what was signed off, and the buffer is the x4 that the layout flow uses for ports and long wires.
+The flip-flop is the scan flip-flop that every register of the design uses.
+The design's registers have a synchronous reset (chapter Specification, Resets), so a spare flip-flop that takes a control bit gets its reset from a spare gate in front of ``D``, and it has no reset pin to tie.
+NAND and AOI inputs are tied low and NOR and OAI inputs high, which leaves the stacked transistors off and the leakage lowest; outputs are left open.
+Each cluster has its own tie cells, so a change that uses one of its cells cuts only wires inside the cluster.
+
+The gates and tie cells are marked dont_touch for the layout flow.
+The spare flip-flops are left free, and their clock pins are connected to ``core_clk`` before the clock tree is built, so the tree builder balances them with the other registers.
+A change then needs no new clock branch and no clock route, which is the riskiest part of a metal-only change; the cost is the clock power of two flip-flops a cluster.
+The spare flip-flops are on no scan chain.
+A register made from one is neither loaded nor observed by scan, so the stuck-at faults of the logic that feeds it are observed only through functional paths, and the logic that it drives sees an uncontrolled value in capture.
+For a control bit with some ten gates in its cone that is about 50 faults, against roughly 150,000 stuck-at faults in a slice (an estimate from its cell count, not a fault simulation).
+The change can restore it by reconnecting ``SI``, ``SE`` and the neighbouring register's ``SI`` in metal, at the price of a chain one longer in the test program.
+
+Clusters are placed after global placement, by a query of each level's registers.
+One cluster goes to the register nearest the middle of each named group, then clusters are added where registers are still more than 20 um from one, and then where registers are farthest from any, until the count is reached.
+No cluster stands in a macro halo, a placement blockage or the monitor keep-out, and at the top they stand with the top's own logic in the channels, so no channel that only carries wires gets one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups that get a cluster
+     - clusters
+     - spare gates
+   * - ``ebp_slice``
+     - count pipeline, forwarding and drain search of each of the four subspace groups, drain control, reconstruction lanes, result buffer, input registers
+     - 40
+     - 400
+   * - ``ebp_frontend``
+     - miss table, AXI4 request, AXI4 return, configuration registers, merge, lookup, index input
+     - 22
+     - 220
+   * - ``ebp_top``
+     - broadcast station, codebook write, the gather's cross, queue, south and north arms and output strip, register block
+     - 21
+     - 210
+
+The spares of the slice are in every one of its four copies.
+``scripts/spare_check.py`` reads each level's final DEF and holds every cluster to this content and tie scheme, the spare gates to at least 1% of the level's standard cells, and every register of the level to within 25 um of a cluster's centre; the figures of the release are in the README.
+
 Clocks and resets
 -----------------
 

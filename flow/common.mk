@@ -46,3 +46,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 # straps, and any M4 wire into them breaks corner and end-of-line spacing.
 export VIA_IN_PIN_MIN_LAYER = M4
 export VIA_IN_PIN_MAX_LAYER = M4
+
+# spare clusters, after global placement
+# Clusters are placed 20 um from the registers that they serve, so that legalization and the
+# later repairs keep every register within 25 um of one.
+export SPARE_PLACE_REACH = 20.0
+export SPARE_MACRO_CLEARANCE = 2.0

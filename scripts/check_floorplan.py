@@ -331,7 +331,9 @@ def trace_chains(design, count, problems):
         if net is None or net != start or length == 0:
             problems.append(f"scan chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
         lengths.append(length)
-    flops = {name for name, component in design.components.items() if re.match(r"SDF[HL]x", component["master"])}
+    # spare flip-flops stay out of the chains until a change uses them
+    flops = {name for name, component in design.components.items()
+             if re.match(r"SDF[HL]x", component["master"]) and not re.match(r"spare_\d+_flop", name)}
     missing = flops - stitched
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Draw a small PNG of a placed level from its DEF: macros, cells, pins and blockages."""
+"""Draw a small PNG of a placed level from its DEF: macros, cells, spare clusters, pins and blockages."""
 
 import argparse
 import glob
 import os
+import re
 import struct
 import zlib
 
@@ -19,7 +20,9 @@ COLOURS = {
     "tap": (190, 190, 190),
     "blockage": (220, 60, 60),
     "pin": (200, 0, 0),
+    "spare": (220, 0, 200),
 }
+SPARE = re.compile(r"spare_(\d+)_")
 
 
 def write_png(path, pixels, width, height):
@@ -70,7 +73,8 @@ def main():
             fill(*box, COLOURS["blockage"], hatch=True)
 
     macros = []
-    for component in design.components.values():
+    clusters = {}
+    for name, component in design.components.items():
         if component["x"] is None:
             continue
         size_x, size_y = sizes.get(component["master"], (0.0, 0.0))
@@ -78,7 +82,10 @@ def main():
             size_x, size_y = size_y, size_x
         box = (component["x"], component["y"], component["x"] + size_x, component["y"] + size_y)
         master = component["master"]
-        if size_x * size_y > 20.0:
+        spare = SPARE.match(name)
+        if spare:
+            clusters.setdefault(spare.group(1), []).append(box)
+        elif size_x * size_y > 20.0:
             macros.append((box, component["orientation"], master.startswith("fake")))
         elif master.startswith("TAPCELL"):
             fill(*box, COLOURS["tap"])
@@ -98,6 +105,18 @@ def main():
         for x0, y0, x1, y1 in ((box[0], box[1], box[2], box[1] + 0.3), (box[0], box[3] - 0.3, box[2], box[3]),
                                (box[0], box[1], box[0] + 0.3, box[3]), (box[2] - 0.3, box[1], box[2], box[3])):
             fill(x0, y0, x1, y1, COLOURS["macro_edge"])
+
+    # spare clusters, each in a square ring
+    ring = max(3.0, 6.0 / scale)
+    for boxes in clusters.values():
+        for box in boxes:
+            fill(*box, COLOURS["spare"])
+        x = sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes)
+        y = sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes)
+        line = 2.0 / scale
+        for x0, y0, x1, y1 in ((x - ring, y - ring, x + ring, y - ring + line), (x - ring, y + ring - line, x + ring, y + ring),
+                               (x - ring, y - ring, x - ring + line, y + ring), (x + ring - line, y - ring, x + ring, y + ring)):
+            fill(x0, y0, x1, y1, COLOURS["spare"])
 
     for pin in design.pins.values():
         if pin["x"] is not None:

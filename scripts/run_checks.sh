@@ -54,6 +54,11 @@ if [ "$group" != rtl ]; then
   for level in $levels; do
     check "scan_$level" python3 scripts/scan_check.py "$level"
   done
+  partition_lefs="--lef build/ebp_slice/flow/results/asap7/ebp_slice/base/ebp_slice.lef"
+  partition_lefs="$partition_lefs --lef build/ebp_frontend/flow/results/asap7/ebp_frontend/base/ebp_frontend.lef"
+  for level in $levels; do
+    check "spares_$level" python3 scripts/spare_check.py --level "$level" --def "$(final_def "$level")" $partition_lefs
+  done
   check flat_ebp_top python3 scripts/flat_check.py --level ebp_top
 fi
 

@@ -16,6 +16,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_pin_edge.tcl
 export MAX_ROUTING_LAYER = M6
 
 # placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ebp_frontend/spares.tcl
 export PLACE_DENSITY = 0.60
 # Port buffers are put in and fixed by their pins before global placement, in place of the
 # flow's own, which placement and repair moved up to 163 um inside.

@@ -16,6 +16,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_pin_edge.tcl
 export MAX_ROUTING_LAYER = M6
 
 # placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ebp_slice/spares.tcl
 export PLACE_DENSITY = 0.60
 
 # clock tree and repair

@@ -37,6 +37,7 @@ export PDN_TCL = $(FLOW_DIR)/ebp_top/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
 # placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ebp_top/spares.tcl
 export PLACE_DENSITY = 0.50
 # The placer's own repair inserts buffers that it then keeps out of the regions, up to 200 um from
 # their nets; repair after global placement leaves them beside their nets.

@@ -1,0 +1,15 @@
+source $::env(FLOW_DIR)/spares.tcl
+
+# miss table, AXI4 request and return, configuration registers, then the index path
+set anchors {
+  miss_table {u_table.*}
+  request {u_read.*}
+  return {u_return.*}
+  registers {u_control.*}
+  merge {u_merge.*}
+  lookup {u_lookup.*}
+  input {u_input.* u_admit.* u_bags.*}
+}
+
+# 22 clusters give 220 spare gates, 1.18% of the 18,600 cells of the routed front-end with its spares
+place_spares $anchors 22

@@ -1,0 +1,16 @@
+source $::env(FLOW_DIR)/spares.tcl
+
+# broadcast station, the gather's cross, arms and output strip, and the register block
+set anchors {
+  station {u_station.*}
+  codebook_write {u_regs.cbw_*}
+  cross {u_gather.cross_* u_gather.slice_select* u_gather.granted*}
+  queue {u_gather.g_entry*}
+  south_arm {u_gather.south_*}
+  north_arm {u_gather.north_*}
+  strip {u_gather.u_output.*}
+  registers {u_regs.* u_ahb.*}
+}
+
+# 14 clusters give 140 spare gates, 1.34% of the 10,500 cells of the routed top with its spares
+place_spares $anchors 14

@@ -1,0 +1,104 @@
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+CELLS = {
+    "NAND2x1_ASAP7_75t_R": ["A", "B"], "NOR2x1_ASAP7_75t_R": ["A", "B"], "INVx1_ASAP7_75t_R": ["A"],
+    "AOI22x1_ASAP7_75t_R": ["A1", "A2", "B1", "B2"], "OAI22x1_ASAP7_75t_R": ["A1", "A2", "B1", "B2"],
+    "XOR2x2_ASAP7_75t_R": ["A", "B"], "BUFx4_ASAP7_75t_R": ["A"], "SDFHx1_ASAP7_75t_R": ["D", "SE", "SI"],
+}
+CLUSTER = [("nand0", "NAND2x1_ASAP7_75t_R"), ("nand1", "NAND2x1_ASAP7_75t_R"), ("nor0", "NOR2x1_ASAP7_75t_R"),
+           ("nor1", "NOR2x1_ASAP7_75t_R"), ("inv0", "INVx1_ASAP7_75t_R"), ("inv1", "INVx1_ASAP7_75t_R"),
+           ("aoi", "AOI22x1_ASAP7_75t_R"), ("oai", "OAI22x1_ASAP7_75t_R"), ("xor", "XOR2x2_ASAP7_75t_R"),
+           ("buf", "BUFx4_ASAP7_75t_R"), ("flop0", "SDFHx1_ASAP7_75t_R"), ("flop1", "SDFHx1_ASAP7_75t_R")]
+
+
+def write_case(folder, register_x=20.0, drop=None, output_net=False, foreign_tie=False, extra_cells=0):
+    lef = os.path.join(folder, "cells.lef")
+    with open(lef, "w") as handle:
+        for master in list(CELLS) + ["TIELOx1_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R", "INVx2_ASAP7_75t_R"]:
+            handle.write(f"MACRO {master}\n  SIZE 0.5 BY 0.27 ;\nEND {master}\n")
+    components = []
+    nets = {"spare_0_low": [("spare_0_tie_low", "L")], "spare_0_high": [("spare_0_tie_high", "H")],
+            "clk": [("PIN", "clk"), ("reg0", "CLK")], "other_low": [("other_tie", "L")]}
+    components.append(("spare_0_tie_low", "TIELOx1_ASAP7_75t_R", 10.0))
+    components.append(("spare_0_tie_high", "TIEHIx1_ASAP7_75t_R", 10.5))
+    components.append(("other_tie", "TIELOx1_ASAP7_75t_R", 60.0))
+    for index, (suffix, master) in enumerate(CLUSTER):
+        name = f"spare_0_{suffix}"
+        if name == drop:
+            continue
+        components.append((name, master, 11.0 + 0.5 * index))
+        tie = "spare_0_high" if suffix.startswith(("nor", "oai")) else "spare_0_low"
+        if foreign_tie and suffix == "nand0":
+            tie = "other_low"
+        for pin in CELLS[master]:
+            nets[tie].append((name, pin))
+        if master.startswith("SDFH"):
+            nets["clk"].append((name, "CLK"))
+        if output_net and suffix == "xor":
+            nets["used"] = [(name, "Y"), ("reg0", "D")]
+    components.append(("reg0", "SDFHx1_ASAP7_75t_R", register_x))
+    for index in range(extra_cells):
+        components.append((f"cell{index}", "INVx2_ASAP7_75t_R", 30.0))
+    design = os.path.join(folder, "level.def")
+    with open(design, "w") as handle:
+        handle.write("VERSION 5.8 ;\nDESIGN level ;\nUNITS DISTANCE MICRONS 1000 ;\n")
+        handle.write("DIEAREA ( 0 0 ) ( 200000 20000 ) ;\n")
+        handle.write(f"COMPONENTS {len(components)} ;\n")
+        for name, master, x in components:
+            handle.write(f"    - {name} {master} + PLACED ( {int(x * 1000)} 10000 ) N ;\n")
+        handle.write("END COMPONENTS\n")
+        handle.write(f"NETS {len(nets)} ;\n")
+        for net, pins in nets.items():
+            handle.write(f"    - {net} " + " ".join(f"( {a} {b} )" for a, b in pins) + " + USE SIGNAL ;\n")
+        handle.write("END NETS\nEND DESIGN\n")
+    return design, lef
+
+
+class SpareCheck(unittest.TestCase):
+    def run_check(self, **case):
+        with tempfile.TemporaryDirectory() as folder:
+            design, lef = write_case(folder, **case)
+            environment = dict(os.environ, FLOW_HOME=folder)
+            return subprocess.run(
+                [sys.executable, os.path.join(ROOT, "scripts", "spare_check.py"), "--level", "test",
+                 "--def", design, "--lef", lef], capture_output=True, text=True, env=environment)
+
+    def test_good_cluster_passes(self):
+        result = self.run_check()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("PASS spares_test", result.stdout)
+
+    def test_far_register_fails(self):
+        result = self.run_check(register_x=60.0)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("register reg0 is", result.stdout)
+
+    def test_missing_cell_fails(self):
+        result = self.run_check(drop="spare_0_aoi")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("0 aoi cells, expected 1", result.stdout)
+
+    def test_connected_output_fails(self):
+        result = self.run_check(output_net=True)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("output spare_0_xor/Y is connected", result.stdout)
+
+    def test_foreign_tie_fails(self):
+        result = self.run_check(foreign_tie=True)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("spare_0_nand0/A is not tied by the cluster's tie cells", result.stdout)
+
+    def test_small_share_fails(self):
+        result = self.run_check(extra_cells=1000)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("under 1.0%", result.stdout)
+
+
+if __name__ == "__main__":
+    unittest.main()
