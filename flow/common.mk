@@ -36,6 +36,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Hold is repaired to 20 ps: the routed slice kept 2 ps at FF by sign-off's timing after a 10 ps
 # margin, and a partition's hold reads 4 to 6 ps worse in flat timing of the top.
 export HOLD_SLACK_MARGIN = 20
+# The ECO after routing repairs hold below 5 ps at its own extraction: sign-off read 1.3 ps less
+# on the release 1.0 slice, and 3 ps are kept beyond that.
+export ECO_HOLD_MARGIN = 5
 export SKIP_REPORT_METRICS = 1
 
 # reports

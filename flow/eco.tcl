@@ -117,11 +117,18 @@ proc limit_violations {values} {
   expr {[dict get $values max_slew_violations] + [dict get $values max_cap_violations]}
 }
 
+# Hold counts as failing below a margin, because sign-off's hold reads below the flow's own
+# extraction (1.3 ps at FF on the release 1.0 slice), and the tree's repair, on estimated
+# wires, is the last that would otherwise act on it.
 proc failing {values kind} {
   if {$kind eq "electrical"} {
     return [expr {[limit_violations $values] > 0}]
   }
-  expr {[worst_of $values $kind] < 0}
+  set margin 0.0
+  if {$kind eq "hold"} {
+    set margin [expr {$::env(ECO_HOLD_MARGIN) / 1000.0}]
+  }
+  expr {[worst_of $values $kind] < $margin}
 }
 
 proc violating {values} {
