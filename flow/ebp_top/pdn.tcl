@@ -25,7 +25,47 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # partitions: M7 straps at half the pitch of their M6 supply pins, each crossing joined
 # The partitions' current reaches the top's grid only through these crossings, and M7 is
 # as wide as the kit allows, so the straps are made denser rather than wider.
-define_pdn_grid -name partitions -macro -cells {ebp_frontend ebp_slice} -voltage_domains CORE
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.2
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid partitions -layers {M7 M8}
+# The straps are centred on the span that the M6 pins share in every orientation of the
+# partition, and only as many as fit there are drawn, so that no strap ends beside the pins.
+set strap_width 0.544
+set strap_spacing 0.806
+set strap_pitch 2.7
+proc supply_pin_span {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set scale [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set width [expr {[$master getWidth] / $scale}]
+  set low -Inf
+  set high Inf
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net_low Inf
+    set net_high -Inf
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          set net_low [expr {min($net_low, [$box xMin] / $scale)}]
+          set net_high [expr {max($net_high, [$box xMax] / $scale)}]
+        }
+      }
+    }
+    set low [expr {max($low, $net_low, $width - $net_high)}]
+    set high [expr {min($high, $net_high, $width - $net_low)}]
+  }
+  list $low $high
+}
+
+foreach cell {ebp_frontend ebp_slice} {
+  lassign [supply_pin_span $cell] low high
+  set pair [expr {$strap_width + $strap_spacing + $strap_width}]
+  set pairs [expr {int(floor(($high - $low - $pair) / $strap_pitch)) + 1}]
+  set spare [expr {$high - $low - $pair - ($pairs - 1) * $strap_pitch}]
+  set offset [expr {round(($low + $strap_width / 2 + $spare / 2) * 1000) / 1000.0}]
+  puts [format "pdn: %s M6 pins from %.3f to %.3f um, %d M7 strap pairs from %.3f um" $cell $low $high $pairs $offset]
+  define_pdn_grid -name partition_$cell -macro -cells $cell -voltage_domains CORE
+  add_pdn_stripe -grid partition_$cell -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $offset -number_of_straps [expr {2 * $pairs}]
+  add_pdn_connect -grid partition_$cell -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid partition_$cell -layers {M7 M8}
+}
