@@ -53,16 +53,17 @@ set_input_delay {*}$core -min 0 $control_inputs
 set_output_delay {*}$core -max 500 $status
 set_output_delay {*}$core -min 0 $status
 
-# index stream: the top's 375 ps and 75 ps for its port buffer, port gate and 10 um of
-# wire, with the 78 ps by which the front-end's registers are clocked ahead of the mean
+# index stream, moved in round 2 by half the difference of the two levels' flat margins
+# (rounded down to 10 ps), from the 450 ps that the top's path and port buffer took in round 1
 set idx_inputs [get_ports {idx_valid idx_data[*]}]
 set_input_delay {*}$core -max 600 $idx_inputs
 set_input_delay {*}$core -min 0 $idx_inputs
 set_output_delay {*}$core -max 530 [get_ports idx_ready]
 set_output_delay {*}$core -min 0 [get_ports idx_ready]
 
-# AXI4 read master: the top's 470 and 420 ps and the same 75 ps at the south edge, with
-# 30 ps more on the inputs for the front-end's early clock
+# AXI4 read master: the top's 470 and 420 ps and 75 ps for its port buffer at the south edge;
+# round 2 moved the inputs by half the difference of the two levels' flat margins, rounded
+# down to 10 ps
 set axi_inputs [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast}]
 set axi_outputs [get_ports {axi_arvalid axi_araddr[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready}]
 set_input_delay {*}$core -max 580 $axi_inputs
@@ -70,7 +71,7 @@ set_input_delay {*}$core -min 0 $axi_inputs
 set_output_delay {*}$core -max 500 $axi_outputs
 set_output_delay {*}$core -min 0 $axi_outputs
 
-# scan, straight from the top's ports like the index stream
+# scan, straight from the top's ports like the index stream, and moved in round 2 by the same rule
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -max 570 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
