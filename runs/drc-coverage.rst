@@ -23,7 +23,7 @@ Results
 No run found a judged marker: drc passed with ``drc_violations`` 0 in every run.
 All markers lie in the kit's stock rules, which the sign-off counts as ``drc_stock_markers`` and does not judge (``STOCK`` in the tool: the kit's cells and their abutment, GATE.S.1, LIG.*, M1.S.2, V0.S.1; M4/M5 spacing rules that the technology LEF does not give the router, M4.S.3 to .5, M5.S.5; the supply grid's via arrays, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2).
 Their counts by rule and window are in the script's output (``/var/cache/ebp/drc/LEVEL/record.txt``).
-The stock rules seen beyond the release draws are GATE.S.1 (slice windows 5,10 and 6,5; front-end 5,11) and LIG.LISD.S.7 (slice 7,4; front-end 3,19 and 1,0): both are rules inside the kit's cells, found in windows whose rows hold the same cells as elsewhere; they were not read further, being stock.
+The stock rules seen beyond the release draws are GATE.S.1 (slice windows 5,10 and 6,5; front-end 5,11) and LIG.LISD.S.7 (slice 7,4; front-end 3,19, 1,0, 3,1 and 5,26): both are rules inside the kit's cells, found in windows whose rows hold the same cells as elsewhere; they were not read further, being stock.
 
 Columns and rows count from the die's lower left corner (column = x).
 
@@ -115,14 +115,22 @@ Most are columns 0 to 6, where the codebook SRAMs and bank register files cover 
      - 10
      - 85
      - 0 judged, 23,948 stock
+   * - seed 8
+     - 4
+     - 625
+     - 66
+     - 9
+     - 94
+     - 0 judged, 23,162 stock
 
-Front-end, drawn 85 of 189.
-Never drawn (104): 0,0 4,0 6,0 0,1 2,1 3,1 5,1 6,1 0,2 1,2 3,2 4,2 0,3 1,3 2,3 4,3 5,3 0,4 3,4 4,4 6,4 0,5 1,5 5,5 6,5 0,6 1,6 4,6 5,6 1,7 4,7 6,7 0,8 1,8 4,8 5,8 0,9 1,9 4,9 5,9 0,10 4,10 0,11 1,11 0,12 1,12 4,12 0,13 1,13 4,13 0,14 4,14 0,15 0,16 4,16 0,17 1,17 4,17 0,18 1,18 3,18 4,18 6,18 0,19 1,19 4,19 6,19 0,20 4,20 5,20 6,20 0,21 3,21 4,21 5,21 6,21 0,22 1,22 2,22 4,22 5,22 6,22 0,23 1,23 3,23 4,23 5,23 6,23 0,24 2,24 3,24 4,24 5,24 6,24 0,25 1,25 2,25 4,25 5,25 0,26 1,26 4,26 5,26 6,26.
+Front-end, drawn 94 of 189.
+Never drawn (95): 0,0 4,0 6,0 0,1 2,1 5,1 6,1 0,2 1,2 3,2 4,2 0,3 1,3 2,3 4,3 5,3 0,4 3,4 4,4 6,4 0,5 1,5 5,5 6,5 0,6 4,6 5,6 1,7 4,7 6,7 0,8 1,8 4,8 0,9 1,9 4,9 5,9 0,10 0,11 1,11 0,12 4,12 0,13 4,13 0,14 4,14 0,15 0,16 4,16 0,17 1,17 4,17 0,18 1,18 3,18 4,18 0,19 1,19 4,19 6,19 0,20 4,20 5,20 6,20 0,21 3,21 4,21 5,21 6,21 0,22 1,22 2,22 4,22 5,22 6,22 0,23 1,23 3,23 4,23 5,23 6,23 0,24 2,24 3,24 4,24 5,24 6,24 0,25 1,25 2,25 4,25 5,25 0,26 1,26 6,26.
 Columns 0 and 1 lie over the three data SRAMs (72 to 89% covered) and column 4 over the bank 3 SRAM and the tag SRAMs; the upper rows 21 to 26 hold little logic.
 
 What was not drawn, and why
 ---------------------------
 
-The undrawn windows are those the weighted draw seldom picks: each further seed added fewer (slice 25, 19, 17, 11; front-end 24, 13, 10), and among 36 slice probes the best remaining seed adds 7 windows.
-A full run costs 67 to 93 s of one core per window (about 50 to 60 core minutes a run); covering all windows this way needs many more seeds than the afternoon's 8-core budget allowed, so 84 slice and 104 front-end windows, mostly over macros, remain unchecked by the deck.
+The undrawn windows are those the weighted draw seldom picks: each further seed added fewer (slice 25, 19, 17, 11; front-end 24, 13, 10, 9), and among 36 slice probes the best remaining seed adds 7 windows.
+A full run costs 67 to 93 s of one core per window (about 50 to 60 core minutes a run); covering all windows this way needs many more seeds than the afternoon's 8-core budget allowed, so 84 slice and 95 front-end windows, mostly over macros, remain unchecked by the deck.
 They were not checked by any other means.
+A fifth slice draw, seed 16 (7 new windows), was stopped at 28 of its 40 windows to finish by the day's deadline; it has no report and is not counted.
