@@ -79,18 +79,23 @@ proc spare_nearest_site {point sites} {
 # Sites are taken at registers, which stand where the level's logic is placed. A site is the
 # register of the anchor group nearest the group's median, then registers picked to cover the
 # rest within the reach, then registers farthest from every site until the count is reached.
-proc place_spares {anchors count} {
+# Anchors listed as lanes may take a site beside a macro halo, for logic that the floorplan
+# keeps in a lane narrower than the halo's margin; legalization puts the cells in the lane's rows.
+proc place_spares {anchors count {lanes {}}} {
   set reach $::env(SPARE_PLACE_REACH)
   set block [ord::get_db_block]
   set blocked [spare_blocked_boxes]
   set margin 1.5
 
   set registers {}
+  set lane_registers {}
   foreach inst [$block getInsts] {
     if {[spare_is_register $inst]} {
       lassign [spare_centre $inst] x y
+      set register [list [string map {\\ ""} [$inst getName]] [list $x $y] $inst]
+      lappend lane_registers $register
       if {![spare_inside $x $y $blocked $margin]} {
-        lappend registers [list [string map {\\ ""} [$inst getName]] [list $x $y] $inst]
+        lappend registers $register
       }
     }
   }
@@ -100,9 +105,13 @@ proc place_spares {anchors count} {
 
   # one site for each anchor group
   set sites {}
-  foreach {name patterns} $anchors {
+  foreach {name patterns} [concat $anchors $lanes] {
+    set candidates $registers
+    if {[dict exists $lanes $name]} {
+      set candidates $lane_registers
+    }
     set members {}
-    foreach register $registers {
+    foreach register $candidates {
       foreach pattern $patterns {
         if {[string match $pattern [lindex $register 0]]} {
           lappend members $register

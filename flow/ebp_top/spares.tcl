@@ -12,5 +12,11 @@ set anchors {
   registers {u_regs.* u_ahb.*}
 }
 
-# 14 clusters give 140 spare gates, 1.34% of the 10,500 cells of the routed top with its spares
-place_spares $anchors 14
+# the reset synchronizers and the port gate, in the lane between the west edge and the front-end
+set lanes {
+  reset {u_reset.u_axi_reset.* u_reset.u_release_sync.* u_reset.port_open$*}
+}
+
+# at least 14 clusters (140 spare gates, 1.34% of the 10,500 cells of the routed top with its
+# spares); covering every register adds more
+place_spares $anchors 14 $lanes
