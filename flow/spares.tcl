@@ -80,7 +80,8 @@ proc spare_nearest_site {point sites} {
 # register of the anchor group nearest the group's median, then registers picked to cover the
 # rest within the reach, then registers farthest from every site until the count is reached.
 # Anchors listed as lanes may take a site beside a macro halo, for logic that the floorplan
-# keeps in a lane narrower than the halo's margin; legalization puts the cells in the lane's rows.
+# keeps in a lane narrower than the halo's margin, and with lanes the registers there are
+# covered too; legalization puts the cells in the lane's rows.
 proc place_spares {anchors count {lanes {}}} {
   set reach $::env(SPARE_PLACE_REACH)
   set block [ord::get_db_block]
@@ -139,9 +140,14 @@ proc place_spares {anchors count {lanes {}}} {
   }
 
   # registers in bins of 4 um, the first register of a bin standing for it
+  # With lanes, every register is covered, those beside a macro halo too.
+  set covered $registers
+  if {[llength $lanes]} {
+    set covered $lane_registers
+  }
   set bin 4.0
   set bins {}
-  foreach register $registers {
+  foreach register $covered {
     lassign [lindex $register 1] x y
     set key [list [expr {int($x / $bin)}] [expr {int($y / $bin)}]]
     if {[dict exists $bins $key]} {
@@ -197,19 +203,26 @@ proc place_spares {anchors count {lanes {}}} {
     incr index
   }
 
-  set clock [spare_clock_net]
+  # the flip-flops take the clock port that clocks the site's register, core_clk unless that is another
   set number 0
   foreach site $sites {
     lassign $site name point anchor
+    set clock [spare_clock_net $anchor]
     spare_cluster $number $point $anchor $clock
-    puts [format "spares: cluster %d (%s) at (%.2f, %.2f) um by %s" $number $name {*}$point [$anchor getName]]
+    puts [format "spares: cluster %d (%s) at (%.2f, %.2f) um by %s, flip-flops on %s" $number $name {*}$point [$anchor getName] [$clock getName]]
     incr number
   }
   global_connect
   puts "spares: [llength $sites] clusters of [expr {[llength $::spare_cells] / 3}] cells and two tie cells"
 }
 
-proc spare_clock_net {} {
+proc spare_clock_net {anchor} {
+  set net [[$anchor findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return $net
+    }
+  }
   set bterm [[ord::get_db_block] findBTerm core_clk]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "spares: no core_clk net"

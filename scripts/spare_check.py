@@ -17,6 +17,11 @@ CONTENT = {
     "xor": ("XOR2x", 1), "buf": ("BUFx4_", 1), "flop": ("SDFH", 2), "tie_low": ("TIELO", 1), "tie_high": ("TIEHI", 1),
 }
 GATES = ("nand", "nor", "inv", "aoi", "oai", "xor", "buf")
+INPUTS = {
+    "nand": ("A", "B"), "nor": ("A", "B"), "inv": ("A",), "aoi": ("A1", "A2", "B1", "B2"), "oai": ("A1", "A2", "B1", "B2"),
+    "xor": ("A", "B"), "buf": ("A",), "flop": ("CLK", "D", "SE", "SI"), "tie_low": (), "tie_high": (),
+}
+TIED_HIGH = ("nor", "oai")
 OUTPUTS = {"Y", "QN", "Q"}
 PHYSICAL = ("TAPCELL", "FILLER", "FILLCELL", "DECAP")
 SPARE = re.compile(r"spare_(\d+)_([a-z_]+?)(\d*)$")
@@ -91,6 +96,17 @@ def main():
             if pin in ("L", "H"):
                 drivers[net] = instance
 
+    for net, driver in drivers.items():
+        owner = SPARE.match(driver)
+        if not owner:
+            continue
+        for instance, pin in design.nets[net]:
+            if re.fullmatch(r"-?\d+|\*", instance):
+                continue
+            other = SPARE.match(instance)
+            if not other or other.group(1) != owner.group(1):
+                problems.append(f"tie net {net} of cluster {owner.group(1)} also drives {instance}/{pin}")
+
     gates = 0
     centres = {}
     for number, cells in sorted(clusters.items()):
@@ -101,20 +117,27 @@ def main():
                 problems.append(f"cluster {number}: {name} ({component['master']}) is not a cluster cell")
                 continue
             counts[kind] += 1
+            for pin in INPUTS[kind]:
+                if pin not in pins_of.get(name, {}):
+                    problems.append(f"cluster {number}: input {name}/{pin} is open")
             for pin, net in pins_of.get(name, {}).items():
                 if pin in OUTPUTS and kind not in ("tie_low", "tie_high"):
                     problems.append(f"cluster {number}: output {name}/{pin} is connected to {net}")
                 elif pin in ("L", "H"):
                     continue
                 elif pin == "CLK":
-                    if net in drivers:
-                        problems.append(f"cluster {number}: {name}/CLK is tied")
+                    if net in drivers or not re.search(r"(core_clk|ahb_hclk)$", net):
+                        problems.append(f"cluster {number}: {name}/CLK is on {net}, not a clock")
                 elif not SPARE.match(drivers.get(net, "")) or int(SPARE.match(drivers[net]).group(1)) != number:
                     problems.append(f"cluster {number}: {name}/{pin} is not tied by the cluster's tie cells")
+                else:
+                    level = "tie_high" if kind in TIED_HIGH else "tie_low"
+                    if SPARE.match(drivers[net]).group(2) != level:
+                        problems.append(f"cluster {number}: {name}/{pin} is tied by {drivers[net]}, expected its {level}")
             if kind == "flop" and "CLK" not in pins_of.get(name, {}):
                 problems.append(f"cluster {number}: {name}/CLK is open")
         for kind, (_, count) in CONTENT.items():
-            if counts[kind] < count:
+            if counts[kind] != count:
                 problems.append(f"cluster {number}: {counts[kind]} {kind} cells, expected {count}")
         gates += sum(counts[kind] for kind in GATES)
         boxes = [box_of(component) for component in cells.values()]

@@ -17,14 +17,16 @@ CLUSTER = [("nand0", "NAND2x1_ASAP7_75t_R"), ("nand1", "NAND2x1_ASAP7_75t_R"), (
            ("buf", "BUFx4_ASAP7_75t_R"), ("flop0", "SDFHx1_ASAP7_75t_R"), ("flop1", "SDFHx1_ASAP7_75t_R")]
 
 
-def write_case(folder, register_x=20.0, drop=None, output_net=False, foreign_tie=False, extra_cells=0):
+def write_case(folder, register_x=20.0, drop=None, output_net=False, foreign_tie=False, extra_cells=0,
+               extra_spare=False, open_input=False, wrong_polarity=False, tie_load=False, clock_net="core_clk"):
     lef = os.path.join(folder, "cells.lef")
     with open(lef, "w") as handle:
         for master in list(CELLS) + ["TIELOx1_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R", "INVx2_ASAP7_75t_R"]:
             handle.write(f"MACRO {master}\n  SIZE 0.5 BY 0.27 ;\nEND {master}\n")
     components = []
     nets = {"spare_0_low": [("spare_0_tie_low", "L")], "spare_0_high": [("spare_0_tie_high", "H")],
-            "clk": [("PIN", "clk"), ("reg0", "CLK")], "other_low": [("other_tie", "L")]}
+            "core_clk": [("PIN", "core_clk"), ("reg0", "CLK")], "other_low": [("other_tie", "L")],
+            "data": [("reg0", "QN")]}
     components.append(("spare_0_tie_low", "TIELOx1_ASAP7_75t_R", 10.0))
     components.append(("spare_0_tie_high", "TIEHIx1_ASAP7_75t_R", 10.5))
     components.append(("other_tie", "TIELOx1_ASAP7_75t_R", 60.0))
@@ -36,12 +38,21 @@ def write_case(folder, register_x=20.0, drop=None, output_net=False, foreign_tie
         tie = "spare_0_high" if suffix.startswith(("nor", "oai")) else "spare_0_low"
         if foreign_tie and suffix == "nand0":
             tie = "other_low"
+        if wrong_polarity and suffix == "oai":
+            tie = "spare_0_low"
         for pin in CELLS[master]:
+            if open_input and suffix == "aoi" and pin == "B2":
+                continue
             nets[tie].append((name, pin))
         if master.startswith("SDFH"):
-            nets["clk"].append((name, "CLK"))
+            nets.setdefault(clock_net, []).append((name, "CLK"))
         if output_net and suffix == "xor":
             nets["used"] = [(name, "Y"), ("reg0", "D")]
+    if extra_spare:
+        components.append(("spare_0_nand2", "NAND2x1_ASAP7_75t_R", 17.0))
+        nets["spare_0_low"] += [("spare_0_nand2", "A"), ("spare_0_nand2", "B")]
+    if tie_load:
+        nets["spare_0_low"].append(("reg0", "SE"))
     components.append(("reg0", "SDFHx1_ASAP7_75t_R", register_x))
     for index in range(extra_cells):
         components.append((f"cell{index}", "INVx2_ASAP7_75t_R", 30.0))
@@ -93,6 +104,31 @@ class SpareCheck(unittest.TestCase):
         result = self.run_check(foreign_tie=True)
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("spare_0_nand0/A is not tied by the cluster's tie cells", result.stdout)
+
+    def test_extra_cell_fails(self):
+        result = self.run_check(extra_spare=True)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("3 nand cells, expected 2", result.stdout)
+
+    def test_open_input_fails(self):
+        result = self.run_check(open_input=True)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("input spare_0_aoi/B2 is open", result.stdout)
+
+    def test_wrong_polarity_fails(self):
+        result = self.run_check(wrong_polarity=True)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("spare_0_oai/A1 is tied by spare_0_tie_low, expected its tie_high", result.stdout)
+
+    def test_tie_net_load_fails(self):
+        result = self.run_check(tie_load=True)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("also drives reg0/SE", result.stdout)
+
+    def test_flop_clock_on_data_fails(self):
+        result = self.run_check(clock_net="data")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("spare_0_flop0/CLK is on data, not a clock", result.stdout)
 
     def test_small_share_fails(self):
         result = self.run_check(extra_cells=1000)

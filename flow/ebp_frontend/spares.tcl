@@ -11,5 +11,5 @@ set anchors {
   input {u_input.* u_admit.* u_bags.*}
 }
 
-# 22 clusters give 220 spare gates, 1.18% of the 18,600 cells of the routed front-end with its spares
+# 22 clusters give 220 spare gates, 1.25% of the 17,600 cells of the routed front-end with its spares
 place_spares $anchors 22

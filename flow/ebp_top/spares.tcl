@@ -14,9 +14,10 @@ set anchors {
 
 # the reset synchronizers and the port gate, in the lane between the west edge and the front-end
 set lanes {
-  reset {u_reset.u_axi_reset.* u_reset.u_release_sync.* u_reset.port_open$*}
+  reset {u_reset.u_axi_reset.* u_reset.u_release_sync.*}
+  port_gate {u_reset.port_open$*}
 }
 
-# at least 14 clusters (140 spare gates, 1.34% of the 10,500 cells of the routed top with its
-# spares); covering every register adds more
+# at least 14 clusters, whose 140 spare gates are over 1% of the top's 11,100 routed cells;
+# covering every register within the reach adds more
 place_spares $anchors 14 $lanes
