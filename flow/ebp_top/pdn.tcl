@@ -27,6 +27,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # as wide as the kit allows, so the straps are made denser rather than wider.
 # The straps are centred on the span that the M6 pins share in every orientation of the
 # partition, and only as many as fit there are drawn, so that no strap ends beside the pins.
+# The grid draws one strap more than -number_of_straps gives.
 set strap_width 0.544
 set strap_spacing 0.806
 set strap_pitch 2.7
@@ -65,7 +66,7 @@ foreach cell {ebp_frontend ebp_slice} {
   puts [format "pdn: %s M6 pins from %.3f to %.3f um, %d M7 strap pairs from %.3f um" $cell $low $high $pairs $offset]
   define_pdn_grid -name partition_$cell -macro -cells $cell -voltage_domains CORE
   add_pdn_stripe -grid partition_$cell -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-    -offset $offset -number_of_straps [expr {2 * $pairs}]
+    -offset $offset -number_of_straps [expr {2 * $pairs - 1}]
   add_pdn_connect -grid partition_$cell -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid partition_$cell -layers {M7 M8}
 }

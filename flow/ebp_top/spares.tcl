@@ -1,9 +1,8 @@
 source $::env(FLOW_DIR)/spares.tcl
 
-# broadcast station, the gather's cross, arms and output strip, and the register block
+# broadcast station with the codebook write, the gather's cross, arms and output strip, and the register block
 set anchors {
-  station {u_station.*}
-  codebook_write {u_regs.cbw_*}
+  station {u_station.* u_regs.cbw_*}
   cross {u_gather.cross_* u_gather.slice_select* u_gather.granted*}
   queue {u_gather.g_entry*}
   south_arm {u_gather.south_*}
