@@ -206,3 +206,114 @@ LR-01 is closed by the release run of run 44, whose ir check reads 1.32% on VDD 
 LR-02, LR-03, LR-04 (in part: the copies that set each rail are named, the M7 run is not derived), LR-06, LR-08 and LR-12 are corrected in the chapters Specification and Port budgets.
 LR-09 and LR-10 are closed by the flat timing of the release layouts, from which the Port budget sheet is generated again.
 LR-05, LR-07 and LR-11 stand as listed: the edge straps and the vias beside the SRAM clock pins cause no fault in the release layouts, and the comments of the front-end's constraints are corrected at its next constraint change, because any edit of a partition's constraints lays it out again.
+
+Review of the spare cells
+-------------------------
+
+The spare cells of commit ``3093cea`` were read once, independently of the work that placed them, against their requirement and the chapters Integration (Spare cells) and Specification (Floorplan, Resets).
+The reading covered the common placement hook and each level's anchors, the ``SPARE_*`` settings, ``scripts/spare_check.py`` with its test, the placement logs, and the final DEFs and netlists of the release 1.1 candidate layouts, with the kit's cell LEF views and its typical RVT Liberty views.
+Every figure below was computed from the final DEFs by a short script written for this reading, which shares no code with ``scripts/spare_check.py``.
+That check was then run on the same DEFs for comparison.
+No layout or sign-off job was run, and the dont_touch marks were not checked, because neither the DEF nor the netlist carries them.
+During the reading the top's result folder was rewritten by a layout that already holds commit ``231b9b0``, which gives the reset synchronizers a cluster (its placement log names the cluster ``reset`` that only this commit defines).
+The top's figures are therefore given for the candidate DEF (dated 13:17) and for the rewritten DEF (dated 15:22).
+
+Every cluster at every level holds exactly the intended cells: two each of ``NAND2x1``, ``NOR2x1``, ``INVx1`` and ``SDFHx1``, one each of ``AOI22x1``, ``OAI22x1``, ``XOR2x2`` and ``BUFx4``, and one ``TIELOx1`` and one ``TIEHIx1``, all of the R flavour.
+The slice has 40 such clusters, the front-end 22 and the top 21 in both of its DEFs.
+The top places four instances of the one slice master, so the slice's clusters are in every copy.
+Every input of every spare gate, and ``D``, ``SE`` and ``SI`` of every spare flip-flop, is on its own cluster's tie net with the polarity of the table in the chapter Integration.
+The tie nets load nothing outside their cluster, and every spare output is open.
+Every spare flip-flop clock is on a ``core_clk`` net of the tree, driven by a tree buffer at the same depth as the level's registers (6 buffers in the slice, 4 in the front-end, 10 or 11 at the top against 10 to 12 for its ``core_clk`` registers).
+No spare flip-flop is in the scan chains of the slice, the front-end or the rewritten top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare gates in standard cells
+     - worst register, distance to a cluster's centre
+     - ``scripts/spare_check.py``
+   * - ``ebp_slice``
+     - 40
+     - 400 of 34,697 (1.15%)
+     - ``u_recon.g_lane[2].u_lane.acc_carry``, 12.9 um
+     - PASS, same figures
+   * - ``ebp_frontend``
+     - 22
+     - 220 of 17,600 (1.25%)
+     - ``u_merge.queue_codes[15][17]``, 16.8 um
+     - PASS, same figures
+   * - ``ebp_top`` (candidate)
+     - 21
+     - 210 of 12,850 (1.63%)
+     - ``u_reset.port_open``, 80.3 um
+     - not run (folder rewritten)
+   * - ``ebp_top`` (rewritten)
+     - 21
+     - 210 of 11,202 (1.87%)
+     - ``u_reset.port_open``, 70.3 um
+     - FAIL, 70.3 um
+
+The standard cells exclude tap, filler and decap cells and include the spares.
+No spare cell overlaps a macro's 2 um halo, the slice's soft placement blockage over its macro columns or the top's monitor keep-out.
+The nearest is the top's cluster ``cover8``, whose east edge stands 0.13 um clear of the front-end's halo.
+In the candidate DEF every top cluster has between 56 and 716 of the top's own cells within 10 um of its centre, and the two west channel segments that hold almost no top logic (7 and 19 cells) have no cluster.
+Every group named in the requirement has a cluster at the register nearest its median, and the final clusters lie within 0.9 um of the points logged at placement in the slice and the front-end.
+
+``SDFHx1`` fits the design's control registers.
+Every register of the three levels is an ``SDFH`` flip-flop, except the two ``DFFASRHQNx1`` of the top's AXI4 reset synchronizer, and the synchronous reset is a gate in front of ``D``, which the cluster can supply.
+The tie scheme gives the lowest leakage state of the kit's Liberty views for ``NAND2x1`` (54.0 pW with both inputs low), ``NOR2x1`` (31.2 pW, high) and ``OAI22x1`` (68.5 pW, high), but not for ``AOI22x1`` (SR-04).
+Joining the spare clocks to the tree is a stated choice with its reason, and it holds except beside the AHB slave (SR-05).
+
+The top misses the 25 um reach (SR-01).
+``place_spares`` drops every register within 3.5 um of a macro (the 2 um clearance and a 1.5 um margin) from the registers that it covers, and at the top these are 853 of 2,801 registers in the candidate's final positions, among them the reset and register-block logic in the 8 um margins.
+Commit ``231b9b0`` adds the reset lane only as an anchor.
+Its median lands on a synchronizer at the south-west corner, and the coverage step still leaves out the lane registers, so ``u_reset.port_open``, by the west edge at mid-height, stays 70.3 um from a cluster.
+``scripts/spare_check.py`` is run by ``make checks-layout``, but no run on the release layouts is recorded, and the README holds none of the figures that the chapter Integration places there (SR-02).
+The check would also pass several faulty clusters (SR-03).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - proposed fix
+     - check
+   * - SR-01
+     - The top breaks the 25 um reach. In the candidate DEF ``u_reset.port_open`` is 80.3 um, ``u_regs.write_codebook_low`` 28.1 um and ``u_reset.register_srst_n`` 27.3 um from a cluster, and 23 registers exceed the 20 um placement reach. In the DEF written with ``231b9b0`` ``u_reset.port_open`` is 70.3 um and ``u_regs.write_codebook_low`` 28.2 um away.
+     - high
+     - Cover every register in the coverage step, and move a site that falls beside a macro out of the halo into the register's own rows. Then lay the top out again.
+     - ``scripts/spare_check.py`` on the next top DEF
+   * - SR-02
+     - No run of ``scripts/spare_check.py`` on the release layouts is recorded. No log is in the build cache, and neither the run record of the checks nor the README gives spare figures, although the chapter Integration says that the README holds them. The top's failure went unseen.
+     - medium
+     - Run ``make checks-layout`` on the release layouts, and enter each level's verdict, share and worst register in the README.
+     - Check log of the release layouts
+   * - SR-03
+     - ``scripts/spare_check.py`` passes a cluster with an extra cell of a known kind (it asks only for minimum counts), an input left unconnected (only connected pins are read), an input on the wrong tie polarity, a functional cell loading a cluster's tie net (only spare pins are read), and a flip-flop clock on any net that no tie cell drives, a data net included. Its test has no case for any of these.
+     - medium
+     - Ask for exact counts, every input of the LEF view connected, the polarity of each cell kind, tie nets that load only their own cluster, and a clock net of ``core_clk``'s tree. Add a failing test case for each.
+     - ``tests/test_spare_check.py``
+   * - SR-04
+     - The kit's typical RVT Liberty views give ``AOI22x1`` 109.4 pW with every input low and 68.5 pW with every input high, so the reason given in the chapter Integration does not hold for it. On the chip's 203 spare ``AOI22x1`` the difference is about 8 nW.
+     - low
+     - Tie ``AOI22`` inputs high, or give leakage only as the reason for ``NAND``, ``NOR`` and ``OAI``.
+     - Reading of the Liberty views
+   * - SR-05
+     - The top's clusters ``cover8`` and ``cover10`` stand in the west margin among the AHB slave's registers, which are on ``ahb_hclk`` (86 registers), but their flip-flops are on ``core_clk``. A change in the AHB slave cannot use them without moving a clock connection after the tree, which the scheme sets out to avoid.
+     - low
+     - Connect each cluster's flip-flops to the clock of its anchor register.
+     - Clock net of each spare flip-flop against its anchor's
+   * - SR-06
+     - The anchor comments give stale figures. At the top they give 14 clusters, 140 gates and 1.34% of 10,500 cells, against 21 clusters, 210 gates and 1.63% of 12,850 in the candidate DEF. In the front-end they give 1.18% of 18,600 cells, against 1.25% of 17,600.
+     - low
+     - Give the minimum count only, and take the figures from the check's log.
+     - Reading of the hooks
+   * - SR-07
+     - The top's ``station`` and ``codebook_write`` clusters stand 1.5 um apart, because the codebook write registers are placed with the broadcast station. One cluster is spent twice.
+     - low
+     - Drop the ``codebook_write`` anchor, or merge it into ``station``.
+     - Placement log of the next top layout
