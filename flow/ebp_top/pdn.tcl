@@ -25,9 +25,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # partitions: M7 straps at half the pitch of their M6 supply pins, each crossing joined
 # The partitions' current reaches the top's grid only through these crossings, and M7 is
 # as wide as the kit allows, so the straps are made denser rather than wider.
-# The straps are centred on the span that the M6 pins share in every orientation of the
-# partition, and only as many as fit there are drawn, so that no strap ends beside the pins.
-# The grid draws one strap more than -number_of_straps gives.
+# The straps are centred on the span that the M6 pins share in every orientation, and only
+# the pairs that fit there are drawn, since the grid otherwise fills the partition's outline.
 set strap_width 0.544
 set strap_spacing 0.806
 set strap_pitch 2.7
@@ -63,10 +62,11 @@ foreach cell {ebp_frontend ebp_slice} {
   set pairs [expr {int(floor(($high - $low - $pair) / $strap_pitch)) + 1}]
   set spare [expr {$high - $low - $pair - ($pairs - 1) * $strap_pitch}]
   set offset [expr {round(($low + $strap_width / 2 + $spare / 2) * 1000) / 1000.0}]
-  puts [format "pdn: %s M6 pins from %.3f to %.3f um, %d M7 strap pairs from %.3f um" $cell $low $high $pairs $offset]
+  puts [format "pdn: %s M6 pins from %.3f to %.3f um, %d M7 strap pairs from %.3f um" \
+    $cell $low $high $pairs $offset]
   define_pdn_grid -name partition_$cell -macro -cells $cell -voltage_domains CORE
   add_pdn_stripe -grid partition_$cell -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-    -offset $offset -number_of_straps [expr {2 * $pairs - 1}]
+    -offset $offset -number_of_straps $pairs
   add_pdn_connect -grid partition_$cell -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid partition_$cell -layers {M7 M8}
 }
