@@ -230,7 +230,7 @@ They are placed in clusters, and each cluster holds the cells that a small chang
      - low
    * - ``SDFHx1_ASAP7_75t_R``
      - 2
-     - low (``D``, ``SI``, ``SE``); ``CLK`` on ``core_clk``
+     - low (``D``, ``SI``, ``SE``); ``CLK`` on the site's clock
    * - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
      - 1 each
      - the cluster's own tie cells
@@ -238,11 +238,11 @@ They are placed in clusters, and each cluster holds the cells that a small chang
 The gates are of single drive and the regular threshold voltage, like most of the logic around them, so that a change does not move a path's timing far from what was signed off, and the buffer is the x4 that the layout flow uses for ports and long wires.
 The flip-flop is the scan flip-flop that every register of the design uses.
 The design's registers have a synchronous reset (chapter Specification, Resets), so a spare flip-flop that takes a control bit gets its reset from a spare gate in front of ``D``, and it has no reset pin to tie.
-NAND and AOI inputs are tied low and NOR and OAI inputs high, which leaves the stacked transistors off and the leakage lowest; outputs are left open.
+NAND inputs are tied low and NOR and OAI inputs high, the state of lowest leakage in the kit's views. AOI22 inputs are tied low with the NANDs, although AOI22x1 leaks 109 pW so against 69 pW tied high, about 8 nW over the chip's spares. Outputs are left open.
 Each cluster has its own tie cells, so a change that uses one of its cells cuts only wires inside the cluster.
 
 The gates and tie cells are marked dont_touch for the layout flow.
-The spare flip-flops are left free, and their clock pins are connected to ``core_clk`` before the clock tree is built, so the tree builder balances them with the other registers.
+The spare flip-flops are left free, and their clock pins are connected before the clock tree is built to the clock port of the register at the cluster's site (``core_clk``, or ``ahb_hclk`` among the top's AHB slave), so the tree builder balances them with the other registers.
 A change then needs no new clock branch and no clock route, which is the riskiest part of a metal-only change; the cost is the clock power of two flip-flops a cluster.
 The spare flip-flops are on no scan chain.
 A register made from one is neither loaded nor observed by scan, so the stuck-at faults of the logic that feeds it are observed only through functional paths, and the logic that it drives sees an uncontrolled value in capture.
@@ -251,6 +251,7 @@ The change can restore it by reconnecting ``SI``, ``SE`` and the neighbouring re
 
 Clusters are placed after global placement, by a query of each level's registers.
 One cluster goes to the register nearest the middle of each named group, then clusters are added where registers are still more than 20 um from one, and then where registers are farthest from any, until the count is reached.
+At the top, the reset synchronizers and the port gate in the 8 um lane by the west edge are named as lanes: their clusters may stand beside the front-end's halo, and every register, those in the lanes too, is covered.
 No cluster stands in a macro halo, a placement blockage or the monitor keep-out, and at the top they stand with the top's own logic in the channels, so no channel that only carries wires gets one.
 
 .. list-table::
@@ -269,7 +270,7 @@ No cluster stands in a macro halo, a placement blockage or the monitor keep-out,
      - 22
      - 220
    * - ``ebp_top``
-     - broadcast station, codebook write, the gather's cross, queue, south and north arms and output strip, register block
+     - broadcast station with the codebook write, the gather's cross, queue, south and north arms and output strip, register block, reset synchronizers, port gate
      - 21
      - 210
 
