@@ -206,6 +206,7 @@ LR-01 is closed by the release run of run 44, whose ir check reads 1.32% on VDD 
 LR-02, LR-03, LR-04 (in part: the copies that set each rail are named, the M7 run is not derived), LR-06, LR-08 and LR-12 are corrected in the chapters Specification and Port budgets.
 LR-09 and LR-10 are closed by the flat timing of the release layouts, from which the Port budget sheet is generated again.
 LR-05, LR-07 and LR-11 stand as listed: the edge straps and the vias beside the SRAM clock pins cause no fault in the release layouts, and the comments of the front-end's constraints are corrected at its next constraint change, because any edit of a partition's constraints lays it out again.
+In release 1.1 they are closed (run record Release 1.1 layouts): every M7 strap over a partition lies over its pins in layout run 51, the hook clears and reports the vias beside every SRAM pin that is not a supply (none left in runs 45 and 46), and the comments give round 2's rule.
 
 Review of the spare cells
 -------------------------
@@ -317,3 +318,12 @@ The check would also pass several faulty clusters (SR-03).
      - low
      - Drop the ``codebook_write`` anchor, or merge it into ``station``.
      - Placement log of the next top layout
+
+The findings were then taken up as follows, in the layouts of ``make signoff`` at ``85bb15a`` (runs 45, 46 and 51).
+SR-01 is closed: the reset synchronizers and the port gate are lanes of the top's hook, with lanes every register is covered, and the top's worst register is 21.5 um from a cluster (``u_gather.south_data[76]`` in run 49 read 19.7 um).
+SR-02 is closed by the check's run in that ``make signoff`` (PASS at all three levels) and the figures in the README.
+SR-03 is closed: the check asks for exact counts, every input connected, each kind's polarity, tie nets that load only their own cluster and a clock net on the flip-flops, with a failing test case for each.
+SR-04 is answered in the chapter Integration, which gives leakage as the reason for NAND, NOR and OAI only; the AOI22 ties were kept, at about 8 nW.
+SR-05 is closed: a cluster's flip-flops take the clock of its site's register, and three top clusters among the AHB slave are on ``ahb_hclk``.
+SR-06 is closed by comments that give the minimum count with the figures of the 1.1 layouts, and SR-07 by one cluster for the station and the codebook write.
+The clusters of run 51 were not read again independently.

@@ -271,8 +271,8 @@ No cluster stands in a macro halo, a placement blockage or the monitor keep-out,
      - 220
    * - ``ebp_top``
      - broadcast station with the codebook write, the gather's cross, queue, south and north arms and output strip, register block, reset synchronizers, port gate
-     - 21
-     - 210
+     - 26
+     - 260
 
 The spares of the slice are in every one of its four copies.
 ``scripts/spare_check.py`` reads each level's final DEF and holds every cluster to this content and tie scheme, the spare gates to at least 1% of the level's standard cells, and every register of the level to within 25 um of a cluster's centre; the figures of the release are in the README.

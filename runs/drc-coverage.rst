@@ -1,15 +1,15 @@
 DRC window coverage of the release 1.0 layouts
 ==============================================
 
-Layouts read: release 1.0, layout run 43 (``ebp_slice``) and layout run 42 (``ebp_frontend``), built by ``make signoff`` at commit ``b485ec2`` into ``/var/cache/ebp/release_build`` (GDS sha256 ``273a9e87bb27…`` for the slice and ``0fa458977b2e…`` for the front-end; every run below read the same file, which ``scripts/drc_windows.py`` checks).
+Layouts read: release 1.0, layout run 43 (``ebp_slice``) and layout run 42 (``ebp_frontend``), built by ``make signoff`` at commit ``b485ec2`` (GDS sha256 ``273a9e87bb27…`` for the slice and ``0fa458977b2e…`` for the front-end; every run below read the same file, which ``scripts/drc_windows.py`` checks).
 The sign-off (1.6d) runs the kit's KLayout deck on a draw of 10 um windows only: 40 of the slice's 196 (14 x 14, pitch 9.627 x 9.643 um) and 38 of the front-end's 189 (7 x 27, pitch 9.874 x 9.720 um).
 The draw is weighted by the signal wires in each window, so windows over the SRAMs and register files, with few wires, are seldom drawn.
 
 Method
 ------
 
-Every run was ``cd /work/release && signoff run signoff/LEVEL.toml --only drc --seed N -j J --out /var/cache/ebp/drc/LEVEL/seedN``.
-Seeds were chosen by probe: a run at ``-j 1`` (``--out /var/cache/ebp/drc/probe/LEVEL/seedN``) was stopped once its ``drc/window*.gds`` files were written, its windows were mapped, and the seed adding most undrawn windows was run in full.
+Every run was ``signoff run signoff/LEVEL.toml --only drc --seed N -j J --out DRC/LEVEL/seedN``, from a checkout whose build/ held those layouts, with DRC a folder outside the build.
+Seeds were chosen by probe: a run at ``-j 1`` (``--out DRC/probe/LEVEL/seedN``) was stopped once its ``drc/window*.gds`` files were written, its windows were mapped, and the seed adding most undrawn windows was run in full.
 Probed: slice seeds 1 to 36, front-end seeds 1 to 20; a full run drew exactly the windows of its probe (checked for slice seed 4 and front-end seed 2).
 
 ``scripts/drc_windows.py FOLDER...`` writes the record of this page.
@@ -22,7 +22,7 @@ Results
 
 No run found a judged marker: drc passed with ``drc_violations`` 0 in every run.
 All markers lie in the kit's stock rules, which the sign-off counts as ``drc_stock_markers`` and does not judge (``STOCK`` in the tool: the kit's cells and their abutment, GATE.S.1, LIG.*, M1.S.2, V0.S.1; M4/M5 spacing rules that the technology LEF does not give the router, M4.S.3 to .5, M5.S.5; the supply grid's via arrays, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2).
-Their counts by rule and window are in the script's output (``/var/cache/ebp/drc/LEVEL/record.txt``).
+Their counts by rule and window are in the script's output (``DRC/LEVEL/record.txt``, not committed).
 The stock rules seen beyond the release draws are GATE.S.1 (slice windows 5,10 and 6,5; front-end 5,11) and LIG.LISD.S.7 (slice 7,4; front-end 3,19, 1,0, 3,1 and 5,26): both are rules inside the kit's cells, found in windows whose rows hold the same cells as elsewhere; they were not read further, being stock.
 
 Columns and rows count from the die's lower left corner (column = x).
@@ -134,3 +134,33 @@ The undrawn windows are those the weighted draw seldom picks: each further seed 
 A full run costs 67 to 93 s of one core per window (about 50 to 60 core minutes a run); covering all windows this way needs many more seeds than the afternoon's 8-core budget allowed, so 84 slice and 95 front-end windows, mostly over macros, remain unchecked by the deck.
 They were not checked by any other means.
 A fifth slice draw, seed 16 (7 new windows), was stopped at 28 of its 40 windows to finish by the day's deadline; it has no report and is not counted.
+
+Release 1.1
+-----------
+
+The 1.1 layouts (runs 45 and 46, from ``make signoff`` at ``85bb15a``) were drawn by their own sign-off runs and by one further seed each, the seed that had added most windows on release 1.0: ``--seed 4 -j 3`` for the slice and ``--seed 2 -j 2`` for the front-end, while the top's sign-off and the release runs took the rest of the machine.
+``scripts/drc_windows.py`` read the make run's drc folder and the seed's folder of each level, which read the same GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - runs
+     - windows drawn
+     - judged markers
+   * - ``ebp_slice``
+     - default draw, seed 4
+     - 65 of 196
+     - 0
+   * - ``ebp_frontend``
+     - default draw, seed 2
+     - 62 of 189
+     - 0
+   * - ``ebp_top``
+     - default draw (the make run and the release run draw the same windows)
+     - 246 of 1,230
+     - 0
+
+The 1.1 draws were not extended further, and the windows of the top that hold its own cells or a partition's outline were not listed against the top's draw, because the mapping of the top's 246 window files did not finish within an hour and was stopped.
+So neither the partitions nor the top's channels, cross, east strip, monitor corner and outline rings have been checked window by window in 1.1, and this coverage stays open.
+The 1.1 layouts differ from 1.0 by the spare clusters and by legalization around them; the M4 pin-edge geometry, the only judged fault found in any draw so far, is cleared by the same hook in both.

@@ -1,8 +1,37 @@
 Flat timing of the top
 ======================
 
-Release layouts
----------------
+Release 1.1 layouts
+-------------------
+
+``make signoff`` from a clean checkout at ``85bb15a`` ran the flat timing on the 1.1 layouts, which carry the spare cells (the slice of layout run 45 in all four places, the front-end of run 46 and the top of run 51).
+Every session met setup and hold, and the chapter Port budget sheet was generated again from these reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ns)
+     - hold (ns)
+   * - func, slow
+     - +0.0081
+     - +0.0209
+   * - func, fast
+     -
+     - +0.0090
+   * - shift, slow
+     - +6.8720
+     - +0.0209
+   * - shift, fast
+     -
+     - +0.0090
+
+Setup fell from +0.021 ns in release 1.0 to +0.008 ns, on the slices' ``scan_out`` paths to the top's ports, whose clock-to-output in the slice's view grew by 32 ps with the spares (run record Release 1.1 layouts).
+The port budgets were not changed.
+The per-context tables below are those of release 1.0 and were not written again for 1.1.
+
+Release 1.0 layouts
+-------------------
 
 ``make signoff`` from a clean checkout ran the flat timing on the release layouts (the slice of layout run 43 in all four places, the front-end of run 42 and the top of run 44, rebuilt at commit ``b485ec2``; the clean run at ``56516ed`` gave the same figures), with each level's SPEF of the corner (``LEVEL_slow.spef``, ``LEVEL_fast.spef``).
 Every session met setup and hold, and the chapter Port budget sheet was generated from these reports.

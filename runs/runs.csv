@@ -43,3 +43,10 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 42,ebp_frontend,released,routed,0.025,0,0.014,,0,,,partition-fixes.rst
 43,ebp_slice,released,routed,0.024,0,0.004,,0,,,partition-fixes.rst
 44,ebp_top,released,routed,0.029,0,0.014,,0,,,top-ir.rst
+45,ebp_slice,released,routed,0.037,0,0.009,,0,,,release-1.1.rst
+46,ebp_frontend,released,routed,0.027,0,0.017,,0,,,release-1.1.rst
+47,ebp_top,released,routed,0.001,0,0.022,,0,,,release-1.1.rst
+48,ebp_top,released,routed,-0.007,-0.01,0.016,,0,,,release-1.1.rst
+49,ebp_top,released,routed,0.009,0,0.016,,0,,,release-1.1.rst
+50,ebp_top,released,routed,0.003,0,0.016,,0,,,release-1.1.rst
+51,ebp_top,released,routed,-0.005,-0.005,0.009,,0,,,release-1.1.rst
