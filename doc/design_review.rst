@@ -320,7 +320,7 @@ The check would also pass several faulty clusters (SR-03).
      - Placement log of the next top layout
 
 The findings were then taken up as follows, in the layouts of ``make signoff`` at ``85bb15a`` (runs 45, 46 and 51).
-SR-01 is closed: the reset synchronizers and the port gate are lanes of the top's hook, with lanes every register is covered, and the top's worst register is 21.5 um from a cluster (``u_gather.south_data[76]`` in run 49 read 19.7 um).
+SR-01 is closed: the reset synchronizers and the port gate are lanes of the top's hook, with lanes every register is covered, and the top's worst register, ``u_gather.north_data[254]``, is 21.5 um from a cluster.
 SR-02 is closed by the check's run in that ``make signoff`` (PASS at all three levels) and the figures in the README.
 SR-03 is closed: the check asks for exact counts, every input connected, each kind's polarity, tie nets that load only their own cluster and a clock net on the flip-flops, with a failing test case for each.
 SR-04 is answered in the chapter Integration, which gives leakage as the reason for NAND, NOR and OAI only; the AOI22 ties were kept, at about 8 nW.

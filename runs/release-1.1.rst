@@ -47,7 +47,7 @@ Layout runs 45 and 46 are the slice and the front-end, and runs 47 to 51 the top
      - top
      - partition straps counted in pairs
      - -0.005, +0.009
-     - spare check PASS (19.7 um), every M7 strap over the pins
+     - spare check PASS (21.5 um), every M7 strap over the pins
 
 The flow's setup figure at the top is that of the slices' ``scan_out`` paths to the top's ports, which the flow times about 40 ps harder than sign-off (run 47: +0.001 ns in the flow, +0.044 ns in sign-off's timing of the same path).
 

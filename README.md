@@ -7,30 +7,33 @@ The top level `ebp_top` holds a front-end partition `ebp_frontend` and one slice
 
 ![routed top level](runs/ebp_top_routed.png)
 
-All three levels are signed off: `make signoff` from a clean checkout laid out every level and gave SIGNOFF PASS at the slice, the front-end and the top, and its own checks and hand-off views passed.
-The release runs of the sign-off command (`--release`) gave SIGNOFF PASS at all three levels on the same layouts; they are listed under Release 1.0.
+All three levels are signed off with spare cells in their base layers for later metal-only changes: `make signoff` from a clean checkout laid out every level and gave SIGNOFF PASS at the slice, the front-end and the top, and its own checks and hand-off views passed.
+The release runs of the sign-off command (`--release`) on those layouts are listed under Release 1.1, and release 1.0, without spares, under Release 1.0.
 
 ## Targets and results
 
-Figures come from `make signoff` run from a clean checkout with an empty build/ at commit `b485ec2` (`make -j3 signoff SIGNOFF_FLAGS=--record`; it exited 0).
-It rebuilt layouts runs 43 (slice), 42 (front-end) and 44 (top) of runs/runs.csv from the same inputs, and every figure that it recorded in runs/signoff.csv equals that of an earlier clean run at `56516ed`; the sign-off excerpts in runs/signoff-*.txt are those of the release runs below.
+Figures come from `make signoff` run from a clean checkout with an empty build/ at commit `85bb15a` (`make -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6`), which built layout runs 45 (slice), 46 (front-end) and 51 (top) of runs/runs.csv and recorded runs/signoff.csv.
 
 | target | specification | result | source |
 |---|---|---|---|
-| clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.937 ns | slice +0.033 ns, front-end +0.035 ns, top +0.023 ns | sign-off runs |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | slice +0.002 ns, front-end +0.016 ns, top +0.013 ns | sign-off runs |
-| flat timing, four slice contexts, func and shift | >= 0 | setup +0.021 ns (SS), hold +0.021 ns (SS) and +0.009 ns (FF) | runs/flat-timing.rst |
-| static IR drop | 1% in a partition, 2% at the top | slice 0.48%, front-end 0.96%, top 1.33% (VDD) and 1.09% (VSS) | sign-off runs; runs/top-ir.rst |
+| clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.937 ns | slice +0.043 ns, front-end +0.035 ns, top +0.031 ns | sign-off runs |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | slice +0.009 ns, front-end +0.016 ns, top +0.012 ns | sign-off runs |
+| flat timing, four slice contexts, func and shift | >= 0 | setup +0.008 ns (SS), hold +0.021 ns (SS) and +0.009 ns (FF) | runs/flat-timing.rst |
+| static IR drop | 1% in a partition, 2% at the top | slice 0.48%, front-end 0.96%, top 1.25% (VDD) and 1.25% (VSS) | sign-off runs; runs/top-ir.rst |
 | die area | slice 18,300, front-end 18,250, top 121,900 um2 | 18,196, 18,140 and 121,302 um2 | sign-off runs |
-| SLVT share of cells | <= 28% at each level | slice 3.0%, front-end 8.4%, top 3.6% | `scripts/vt_share.py` on the final layouts |
+| SLVT share of cells | <= 28% at each level | slice 3.5%, front-end 4.2%, top 3.5% | `scripts/vt_share.py` on the final layouts |
 | starting utilization | slice 52%, front-end 54% | 51.9%, 53.7% at the floorplan | `scripts/check_floorplan.py` |
 | channels between partitions | <= 12 um | 12.000 um, and 11.976 um in the cross | `scripts/check_floorplan.py` |
+| spare gates, and reach to every register | >= 1% of each level's standard cells, about 25 um | slice 400 (1.15%), 12.9 um; front-end 220 (1.25%), 16.8 um; top 260 (2.40%), 21.5 um | `scripts/spare_check.py` on the final DEFs |
 | cache hit to every slice's count read | <= 7 cycles | 6 cycles | `scripts/rtl_check.py latency` |
 | throughput, 2,048 to 4,096-index bags, 90% hits, 64-cycle latency | >= 0.95 index a clock | 1.0000 at 89.51% hits and 71.8 cycles mean latency | testbench `+test=workload` in the top's sign-off |
 | back-to-back 1,024-index bags | one index a clock | 1.0000 | testbench `+test=rate_1024` |
 | coverage of lines and branches | >= 90% | 100% and 100% at every level | sign-off runs |
 | mutants caught | 85% of all, 70% in control | top 30 of 30 and 19 of 20, front-end 29 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | sign-off runs |
 | planned size | 124,000 cells | 6,500 top + 13,400 front-end + 4 x 29,700 slice in synthesis (139,000) | runs/signoff.csv |
+
+The planned size counts the synthesized logic only.
+The spare cells come on top of it: 40 clusters of 14 cells in each slice, 22 in the front-end and 26 at the top, 2,912 cells in all with the four slice copies (chapter Integration, Spare cells).
 
 ## Closed
 
@@ -39,16 +42,33 @@ It rebuilt layouts runs 43 (slice), 42 (front-end) and 44 (top) of runs/runs.csv
 - The top signs off flat with one slice layout in all four places and the front-end (runs/flat-timing.rst).
 - Fixed since the first top run, each at its cause: the top's IR drop by denser M7 over the partitions and M8 at 5.4 um (runs/top-ir.rst, 5.5% to 1.33%); the M4 spacing markers at the SRAM pins inside both partitions and the front-end's shared tie nets (runs/partition-fixes.rst).
 - Port budgets in two rounds, with a generated per-port sheet (doc/budgets.rst, doc/budget_sheet.rst); the front-end moved five groups in round 2, the slice keeps round 1.
-- An ECO stage after detailed routing (runs/eco-stage.rst); it found nothing to repair on the release layouts.
+- An ECO stage after detailed routing (runs/eco-stage.rst), which repairs hold below 5 ps of its own extraction; it repaired setup at the 1.1 top.
+- Spare clusters at every level, placed by a query of each level's registers, with their check (chapter Integration, Spare cells; runs/release-1.1.rst), read once by an independent review whose seven findings were taken up (doc/design_review.rst, Review of the spare cells).
+- LR-05 (every M7 strap of the top's grid over the partitions' pins), LR-07 (no supply via left within 0.1 um of any SRAM pin, clock pins included) and LR-11 (comments of the front-end's constraints), and the traces of the top's setup and the slice's hold (runs/release-1.1.rst).
 - Hand-off views of every level and their check against what the top was built on (`make views`, doc/integration.rst).
 - Own checks: latency, four-state reset, SLVT share, scan shift through every chain at every level, flat timing, channel widths, views (runs/checks.rst).
 
 ## Open
 
 - Mutant 106 (the front-end's all-free flag stuck at 1) survives the top's bench: the flag reaches only `sts_idle`, where both banks being free already implies every miss entry free (doc/verification.rst, Mutants). It is a listed survivor, within the bar.
-- Findings LR-05, LR-07 and LR-11 of the review of the layout changes stand as listed (doc/design_review.rst): edge straps of the top's grid beyond the partitions' pins, supply vias beside the SRAM clock pins, and two comments of the front-end's constraints.
-- The slice's hold margin at its own sign-off is +2.3 ps at FF; flat, inside each copy, it reads +9.2 ps.
-- The sign-off's DRC checks a sample of each die's windows (38 of 189 at a partition, 246 of 1,230 at the top); the M4.S.2 geometry was found and removed by reading the layout, not by a full-die run.
+- Flat timing of the 1.1 layouts keeps +8 ps of setup, against +21 ps in release 1.0, on the slices' `scan_out` paths, whose clock-to-output in the slice's view grew by 32 ps with the spares; the slice's own budget still covers it (runs/release-1.1.rst).
+- The top's hold at FF is +12 ps at sign-off (+13 ps in release 1.0), and the front-end's is +15.8 ps (+15.5).
+- DRC windows: each sign-off run checks a sample (40 of 196 at the slice, 38 of 189 at the front-end, 246 of 1,230 at the top). Extra draws (runs/drc-coverage.rst) brought release 1.0 to 112 of 196 slice and 94 of 189 front-end windows, and the 1.1 layouts to 65 of 196 slice and 62 of 189 front-end windows, all without a judged marker; the rest, mostly over the SRAMs, and the top's windows beyond its own draw were not checked, for lack of machine time.
+
+## Release 1.1
+
+Release 1.1 is the layouts that `make signoff` built from a clean checkout at commit `85bb15a`, with spare cells at every level: the slice of layout run 45, the front-end of run 46 and the top of run 51, with the views in build/views.
+The release runs of the sign-off command (version 1.6d) then read those layouts in the same build/, each into a folder of its own.
+The commits after `85bb15a` change records, documents and CI, and no input of a layout or of a sign-off run.
+
+| run | commit | command | verdict |
+|---|---|---|---|
+| `make signoff`, clean checkout, empty build/ | `85bb15a` | `make -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` | SIGNOFF PASS at `ebp_slice` (28 passed), `ebp_frontend` (28 passed) and `ebp_top` (29 passed); views 30 items, own layout checks 10 of 10 (the spare check among them), flat timing of every session passing |
+| release, slice | `85bb15a` | `signoff run signoff/ebp_slice.toml --release -j 4 --out build/signoff/ebp_slice.release` | SIGNOFF PASS, 29 passed (runs/signoff-ebp_slice.txt) |
+| release, front-end | `85bb15a` | `signoff run signoff/ebp_frontend.toml --release -j 4 --out build/signoff/ebp_frontend.release` | SIGNOFF PASS, 29 passed (runs/signoff-ebp_frontend.txt) |
+| release, top | `85bb15a` | `signoff run signoff/ebp_top.toml --release -j 13 --out build/signoff/ebp_top.release` | TOP_RELEASE |
+
+The spare cells, their count, places and tie scheme are in the chapter Integration, Spare cells, and the layout runs in runs/release-1.1.rst.
 
 ## Release 1.0
 
@@ -59,9 +79,9 @@ The commits between `b485ec2` and the release runs change the view check, its te
 | run | commit | command | verdict |
 |---|---|---|---|
 | `make signoff`, clean checkout, empty build/ | `b485ec2` | `make -j3 signoff SIGNOFF_FLAGS=--record` | exit 0: SIGNOFF PASS at `ebp_slice` (28 passed), `ebp_frontend` (28 passed) and `ebp_top` (29 passed); views 27 items, own layout checks 7 of 7, flat timing 12 of 12 sessions |
-| release, slice | `396738d` | `signoff run signoff/ebp_slice.toml --release -j 7` | SIGNOFF PASS, 29 passed (runs/signoff-ebp_slice.txt) |
-| release, front-end | `396738d` | `signoff run signoff/ebp_frontend.toml --release -j 7` | SIGNOFF PASS, 29 passed (runs/signoff-ebp_frontend.txt) |
-| release, top | `0d1ae64` | `signoff run signoff/ebp_top.toml --release -j 12` | SIGNOFF PASS, 30 passed, `levels` among them (runs/signoff-ebp_top.txt) |
+| release, slice | `396738d` | `signoff run signoff/ebp_slice.toml --release -j 7` | SIGNOFF PASS, 29 passed (log at `0331280`, runs/signoff-ebp_slice.txt) |
+| release, front-end | `396738d` | `signoff run signoff/ebp_frontend.toml --release -j 7` | SIGNOFF PASS, 29 passed (log at `0331280`, runs/signoff-ebp_frontend.txt) |
+| release, top | `0d1ae64` | `signoff run signoff/ebp_top.toml --release -j 12` | SIGNOFF PASS, 30 passed, `levels` among them (log at `0331280`, runs/signoff-ebp_top.txt) |
 | view check with the Liberty corner order | `8c66a79` | `python3 scripts/check_views.py build/views build/ebp_top/flow --signoff signoff/ebp_top.toml` | 30 items pass on the released views |
 | CI, fresh clone, empty HOME | `0d1ae64` | `bash .ci/run`, pinned to 4 cores beside the top's release run | 12 passed, 0 failed, in 19 minutes |
 
