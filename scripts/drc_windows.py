@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
 """Record which DRC windows sign-off runs of one level drew, and the markers they found.
 
-Usage: drc_windows.py [--stock] FOLDER [FOLDER ...]
+Usage: drc_windows.py [--stock] [--def TOP.def --lef PART.lef ...] FOLDER [FOLDER ...]
 
 Each FOLDER is the --out folder of a finished `signoff run ... --only drc` of one level.
 Every drc/window<K>.gds is mapped to its (column, row) in the die's grid of 10 um windows;
 report.json gives the window note, the drc status and drc_violations; drc/violations.txt gives
 the markers. Markers of the rules that the report fails (drc_violations) are printed one by
 one, those of the stock rules (not judged) as counts by rule, or one by one with --stock.
+With --def (a top's DEF) and --lef (the abstract LEF of each partition it places), the windows of
+the top are split into those over a partition's interior (the window lies strictly inside one
+outline) and the wanted rest (the top's own area, or a partition's edge through the window); the
+union is then given for the wanted windows and for each partition's interior.
 Exits 1 if any folder cannot be read completely: the script does not judge geometry.
 """
 
@@ -81,9 +85,68 @@ def map_window(path):
     return die, overlap[-1][1], how
 
 
+def partition_outlines(def_path, lef_paths):
+    """(die, {instance: (master, (x1, y1, x2, y2))}) of the partitions that a DEF places; raises Unreadable."""
+    sizes = {}
+    for path in lef_paths:
+        macro = None
+        try:
+            with open(path) as file:
+                for line in file:
+                    words = line.split()
+                    if words[:1] == ["MACRO"]:
+                        macro = words[1]
+                    elif words[:1] == ["SIZE"] and macro and len(words) >= 4:
+                        sizes[macro] = (float(words[1]), float(words[3]))
+        except OSError as error:
+            raise Unreadable(f"{path}: {error}")
+    if len(sizes) != len(lef_paths):
+        raise Unreadable(f"{' '.join(lef_paths)}: not one MACRO with a SIZE in each LEF")
+    units, die, outlines = None, None, {}
+    place = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    try:
+        with open(def_path) as file:
+            for line in file:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units = float(line.split()[3])
+                elif line.startswith("DIEAREA"):
+                    die = [float(v) for v in re.findall(r"-?\d+", line)]
+                elif (m := place.match(line)) and m.group(2) in sizes:
+                    if units is None:
+                        raise Unreadable(f"{def_path}: a component before UNITS")
+                    width, height = sizes[m.group(2)]
+                    if m.group(5) in ("E", "W", "FE", "FW"):
+                        width, height = height, width
+                    x, y = int(m.group(3)) / units, int(m.group(4)) / units
+                    outlines[m.group(1)] = (m.group(2), (x, y, x + width, y + height))
+    except OSError as error:
+        raise Unreadable(f"{def_path}: {error}")
+    if units is None or die is None or len(die) != 4:
+        raise Unreadable(f"{def_path}: no UNITS or no rectangular DIEAREA")
+    if set(master for master, _ in outlines.values()) != set(sizes):
+        raise Unreadable(f"{def_path}: places {sorted(set(m for m, _ in outlines.values()))}, "
+                         f"the LEFs give {sorted(sizes)}")
+    return db.DBox(*(v / units for v in die)), outlines
+
+
+def split_windows(die, outlines):
+    """(wanted, {instance: interior windows}) of a top's grid of windows."""
+    columns, rows, xs, ys = grid(die)
+    wanted, interior = set(), {name: set() for name in outlines}
+    for i in range(columns):
+        for j in range(rows):
+            inside = [name for name, (_, (x1, y1, x2, y2)) in outlines.items()
+                      if x1 < xs[i] and xs[i + 1] < x2 and y1 < ys[j] and ys[j + 1] < y2]
+            if inside:
+                interior[inside[0]].add((i, j))
+            else:
+                wanted.add((i, j))
+    return wanted, interior
+
+
 def touches(run, square, box):
     """Whether a marker's box touches a window (the sign-off keeps the markers that do)."""
-    columns, rows, xs, ys = grid(run["die"])
+    xs, ys = run["xs"], run["ys"]
     c, r = square
     return box[0] <= xs[c + 1] and box[2] >= xs[c] and box[1] <= ys[r + 1] and box[3] >= ys[r]
 
@@ -124,7 +187,7 @@ def read_folder(folder):
     if len(dies) != 1:
         raise Unreadable(f"{folder}: the windows give different dies {sorted(dies)}")
     die = db.DBox(*dies.pop())
-    columns, rows, _, _ = grid(die)
+    columns, rows, xs, ys = grid(die)
     note = next((n for n in notes if NOTE.search(n)), None)
     drawn, total = map(int, NOTE.search(note).groups()) if note else (columns * rows, columns * rows)
     if total != columns * rows or drawn != len(files):
@@ -135,7 +198,7 @@ def read_folder(folder):
         raise Unreadable(f"{folder}: violations.txt holds {in_judged} judged and {len(markers) - in_judged} stock "
                          f"markers; the report says {violations} and {stock}")
     return {"name": report.get("name"), "inputs": report.get("inputs", {}), "status": status, "note": note,
-            "violations": violations, "stock": stock, "grid": (columns, rows), "die": die,
+            "violations": violations, "stock": stock, "grid": (columns, rows), "die": die, "xs": xs, "ys": ys,
             "windows": windows, "markers": markers, "judged": judged}
 
 
@@ -143,7 +206,11 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folders", nargs="+")
     parser.add_argument("--stock", action="store_true", help="list every stock marker too")
+    parser.add_argument("--def", dest="def_file", help="a top's DEF: split its windows by its partitions")
+    parser.add_argument("--lef", action="append", default=[], help="a partition's abstract LEF, with --def")
     args = parser.parse_args(argv)
+    if bool(args.def_file) != bool(args.lef):
+        parser.error("--def and --lef go together")
     runs, failed = {}, []
     for folder in args.folders:
         print(f"== {folder}")
@@ -186,6 +253,24 @@ def main(argv=None):
         print(f"  never drawn ({columns * rows - len(union)}): "
               + " ".join(f"{c},{r}" for r in range(rows) for c in range(columns) if (c, r) not in union))
         print(f"  judged markers: {len(judged)} distinct")
+        if args.def_file:
+            try:
+                die, outlines = partition_outlines(args.def_file, args.lef)
+                run_die = next(iter(runs.values()))["die"]
+                if max(abs(a - b) for a, b in zip((die.left, die.bottom, die.right, die.top), (
+                        run_die.left, run_die.bottom, run_die.right, run_die.top))) > 1e-3:
+                    raise Unreadable(f"{args.def_file}: die {die} is not the windows' die {run_die}")
+            except Unreadable as error:
+                print(f"  ERROR {error}")
+                failed.append("def")
+            else:
+                wanted, interior = split_windows(die, outlines)
+                print(f"  wanted (the top's own area and the partitions' edges): drawn {len(wanted & union)} "
+                      f"of {len(wanted)}")
+                print(f"  wanted, never drawn ({len(wanted - union)}): "
+                      + " ".join(f"{c},{r}" for r in range(rows) for c in range(columns) if (c, r) in wanted - union))
+                for name, squares in sorted(interior.items()):
+                    print(f"  interior of {name} ({outlines[name][0]}): drawn {len(squares & union)} of {len(squares)}")
     print(f"{len(runs)} folders read, {len(failed)} failed")
     return 1 if failed else 0
 
