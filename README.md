@@ -50,8 +50,7 @@ The spare cells come on top of it: 40 clusters of 14 cells in each slice, 22 in 
 
 ## Open
 
-- The top's release run of 1.1 (`--release`) had passed every check before drc, and drawn 94 of its 246 drc windows without a verdict, when this record was written; it is to be run to its end on the same layouts.
-- CI of release 1.1 took 22 minutes on 4 cores of a machine shared with that run, over the 20-minute bar; it took 9 minutes alone at release 1.0.
+- CI of release 1.1 took 22 minutes on 4 cores of a machine shared with the top's release run, over the 20-minute bar; the CI service's run of `653f107` took 18 minutes (1,095 s).
 - Mutant 106 (the front-end's all-free flag stuck at 1) survives the top's bench: the flag reaches only `sts_idle`, where both banks being free already implies every miss entry free (doc/verification.rst, Mutants). It is a listed survivor, within the bar.
 - Flat timing of the 1.1 layouts keeps +8 ps of setup, against +21 ps in release 1.0, on the slices' `scan_out` paths, whose clock-to-output in the slice's view grew by 32 ps with the spares; the slice's own budget still covers it (runs/release-1.1.rst).
 - The top's hold at FF is +12 ps at sign-off (+13 ps in release 1.0), and the front-end's is +15.8 ps (+15.5).
@@ -68,8 +67,11 @@ The commits after `85bb15a` change records, documents and CI, and no input of a 
 | `make signoff`, clean checkout, empty build/ | `85bb15a` | `make -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` | SIGNOFF PASS at `ebp_slice` (28 passed), `ebp_frontend` (28 passed) and `ebp_top` (29 passed); views 30 items, own layout checks 10 of 10 (the spare check among them), flat timing of every session passing |
 | release, slice | `85bb15a` | `signoff run signoff/ebp_slice.toml --release -j 4 --out build/signoff/ebp_slice.release` | SIGNOFF PASS, 29 passed (runs/signoff-ebp_slice.txt) |
 | release, front-end | `85bb15a` | `signoff run signoff/ebp_frontend.toml --release -j 4 --out build/signoff/ebp_frontend.release` | SIGNOFF PASS, 29 passed (runs/signoff-ebp_frontend.txt) |
-| release, top | `85bb15a` | `signoff run signoff/ebp_top.toml --release -j 13 --out build/signoff/ebp_top.release` | started after the top's `make signoff` run and not finished when this record was written (its drc had drawn 94 of 246 windows, every check before it passing); it stays to be run to its verdict |
+| release, top | `85bb15a` | `signoff run signoff/ebp_top.toml --release -j 11 --out build/signoff/ebp_top.release` | SIGNOFF PASS, 30 passed, `levels` among them (runs/signoff-ebp_top.txt); run again to its end after a first run at 13 cores was stopped in its drc |
 | CI, fresh clone, empty HOME | `118f6ec` | `bash .ci/run`, pinned to 4 cores beside the top's release run at 13 cores | 12 passed, 0 failed, in 22 minutes, over the 20-minute bar on the shared machine (9 minutes unloaded at release 1.0) |
+| CI of the repository | `653f107` | `.ci/run` as the CI service runs it | passed, in 1,095 s |
+
+The release runs gave the same setup and hold slack and power as `make signoff` (runs/signoff.csv).
 
 The spare cells, their count, places and tie scheme are in the chapter Integration, Spare cells, and the layout runs in runs/release-1.1.rst.
 
