@@ -11,7 +11,9 @@ one, those of the stock rules (not judged) as counts by rule, or one by one with
 With --def (a top's DEF) and --lef (the abstract LEF of each partition it places), the windows of
 the top are split into those over a partition's interior (the window lies strictly inside one
 outline) and the wanted rest (the top's own area, or a partition's edge through the window); the
-union is then given for the wanted windows and for each partition's interior.
+union is then given for the wanted windows and for each partition's interior. With --cover, the
+LEFs name blocks (a level's SRAMs, say) and each window never drawn is listed instead with the share
+of its area under their outlines.
 Exits 1 if any folder cannot be read completely: the script does not judge geometry.
 """
 
@@ -208,6 +210,8 @@ def main(argv=None):
     parser.add_argument("--stock", action="store_true", help="list every stock marker too")
     parser.add_argument("--def", dest="def_file", help="a top's DEF: split its windows by its partitions")
     parser.add_argument("--lef", action="append", default=[], help="a partition's abstract LEF, with --def")
+    parser.add_argument("--cover", action="store_true",
+                        help="with --def: list each window never drawn with its share under the LEFs' blocks")
     args = parser.parse_args(argv)
     if bool(args.def_file) != bool(args.lef):
         parser.error("--def and --lef go together")
@@ -264,13 +268,31 @@ def main(argv=None):
                 print(f"  ERROR {error}")
                 failed.append("def")
             else:
-                wanted, interior = split_windows(die, outlines)
-                print(f"  wanted (the top's own area and the partitions' edges): drawn {len(wanted & union)} "
-                      f"of {len(wanted)}")
-                print(f"  wanted, never drawn ({len(wanted - union)}): "
-                      + " ".join(f"{c},{r}" for r in range(rows) for c in range(columns) if (c, r) in wanted - union))
-                for name, squares in sorted(interior.items()):
-                    print(f"  interior of {name} ({outlines[name][0]}): drawn {len(squares & union)} of {len(squares)}")
+                if args.cover:
+                    _, _, xs, ys = grid(die)
+                    share = {}
+                    for c, r in (square for square in ((c, r) for r in range(rows) for c in range(columns))
+                                 if square not in union):
+                        window = db.DBox(xs[c], ys[r], xs[c + 1], ys[r + 1])
+                        covered = db.Region()
+                        for _, box in outlines.values():
+                            part = db.DBox(*box) & window
+                            if not part.empty():
+                                covered.insert(part.to_itype(0.001))
+                        share[(c, r)] = covered.merged().area() * 1e-6 / window.area()
+                    bands = [(0.9, 1.01, "90% or more"), (0.5, 0.9, "50 to 90%"), (1e-9, 0.5, "under 50%"), (-1, 1e-9, "none")]
+                    print("  never drawn, by the share under " + ", ".join(sorted(set(m for m, _ in outlines.values())))
+                          + ": " + ", ".join(f"{label} {sum(low <= v < high for v in share.values())}"
+                                             for low, high, label in bands))
+                    print("  never drawn, share: " + " ".join(f"{c},{r}:{100 * v:.0f}%" for (c, r), v in share.items()))
+                else:
+                    wanted, interior = split_windows(die, outlines)
+                    print(f"  wanted (the top's own area and the partitions' edges): drawn {len(wanted & union)} "
+                          f"of {len(wanted)}")
+                    print(f"  wanted, never drawn ({len(wanted - union)}): "
+                          + " ".join(f"{c},{r}" for r in range(rows) for c in range(columns) if (c, r) in wanted - union))
+                    for name, squares in sorted(interior.items()):
+                        print(f"  interior of {name} ({outlines[name][0]}): drawn {len(squares & union)} of {len(squares)}")
     print(f"{len(runs)} folders read, {len(failed)} failed")
     return 1 if failed else 0
 

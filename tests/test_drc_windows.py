@@ -87,6 +87,15 @@ class DrcWindows(unittest.TestCase):
         self.assertIn("wanted (the top's own area and the partitions' edges): drawn 0 of 12", result.stdout)
         self.assertIn("interior of u_part (part): drawn 1 of 4", result.stdout)
 
+    def test_cover(self):
+        # window (0,0) lies 9 x 9 um under the block, window (1,2) wholly
+        folder = self.folder("top", cuts=((10.5, 10.5), (19.4, 19.2)), size=40)
+        result = run_script("--cover", *top_files(self.temp.name), folder)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn(" 0,0:81% ", result.stdout)
+        self.assertIn(" 1,2:100% ", result.stdout)
+        self.assertNotIn(" 1,1:", result.stdout.split("never drawn, share:")[1])
+
     def test_top_other_die(self):
         # a DEF whose die is not the windows' die
         folder = self.folder("top", cuts=((10.5, 10.5), (19.4, 19.2)), size=40)
