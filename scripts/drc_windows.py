@@ -18,6 +18,7 @@ Exits 1 if any folder cannot be read completely: the script does not judge geome
 """
 
 import argparse
+import bisect
 import json
 import math
 import os
@@ -87,8 +88,12 @@ def map_window(path):
     return die, overlap[-1][1], how
 
 
-def partition_outlines(def_path, lef_paths):
-    """(die, {instance: (master, (x1, y1, x2, y2))}) of the partitions that a DEF places; raises Unreadable."""
+PHYSICAL = re.compile(r"(FILLER|TAPCELL|DECAP)")  # cells that carry no logic: fill, taps and decaps
+
+
+def partition_outlines(def_path, lef_paths, logic=None):
+    """(die, {instance: (master, (x1, y1, x2, y2))}) of the partitions that a DEF places; raises Unreadable.
+    The origins of the DEF's other cells that carry logic are appended to the list logic, if given."""
     sizes = {}
     for path in lef_paths:
         macro = None
@@ -121,6 +126,8 @@ def partition_outlines(def_path, lef_paths):
                         width, height = height, width
                     x, y = int(m.group(3)) / units, int(m.group(4)) / units
                     outlines[m.group(1)] = (m.group(2), (x, y, x + width, y + height))
+                elif m and logic is not None and not PHYSICAL.match(m.group(2)):
+                    logic.append((int(m.group(3)) / units, int(m.group(4)) / units))
     except OSError as error:
         raise Unreadable(f"{def_path}: {error}")
     if units is None or die is None or len(die) != 4:
@@ -259,7 +266,8 @@ def main(argv=None):
         print(f"  judged markers: {len(judged)} distinct")
         if args.def_file:
             try:
-                die, outlines = partition_outlines(args.def_file, args.lef)
+                logic = []
+                die, outlines = partition_outlines(args.def_file, args.lef, logic)
                 run_die = next(iter(runs.values()))["die"]
                 if max(abs(a - b) for a, b in zip((die.left, die.bottom, die.right, die.top), (
                         run_die.left, run_die.bottom, run_die.right, run_die.top))) > 1e-3:
@@ -291,6 +299,18 @@ def main(argv=None):
                           f"of {len(wanted)}")
                     print(f"  wanted, never drawn ({len(wanted - union)}): "
                           + " ".join(f"{c},{r}" for r in range(rows) for c in range(columns) if (c, r) in wanted - union))
+                    _, _, xs, ys = grid(die)
+                    count = {}
+                    for x, y in logic:
+                        square = (min(bisect.bisect_right(xs, x), columns) - 1, min(bisect.bisect_right(ys, y), rows) - 1)
+                        count[square] = count.get(square, 0) + 1
+                    undrawn = sorted(wanted - union, key=lambda square: (square[1], square[0]))
+                    print(f"  wanted, never drawn, by the top's logic cells (fill, taps and decaps not counted) at "
+                          f"their origin: none in {sum(not count.get(square) for square in undrawn)}, "
+                          f"1 to 9 in {sum(0 < count.get(square, 0) < 10 for square in undrawn)}, "
+                          f"10 or more in {sum(count.get(square, 0) >= 10 for square in undrawn)}")
+                    print("  wanted, never drawn, logic cells: "
+                          + " ".join(f"{c},{r}:{count.get((c, r), 0)}" for c, r in undrawn))
                     for name, squares in sorted(interior.items()):
                         print(f"  interior of {name} ({outlines[name][0]}): drawn {len(squares & union)} of {len(squares)}")
     print(f"{len(runs)} folders read, {len(failed)} failed")

@@ -46,8 +46,9 @@ def top_files(folder, die=40000):
     def_path, lef_path = os.path.join(folder, "top.def"), os.path.join(folder, "part.lef")
     with open(def_path, "w") as file:
         file.write(f"VERSION 5.8 ;\nDESIGN tiny ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( {die} {die} ) ;\n"
-                   "COMPONENTS 2 ;\n    - u_part part + FIXED ( 1000 1000 ) N ;\n"
-                   "    - u_fill FILLERxp5 + PLACED ( 500 500 ) N ;\nEND COMPONENTS\nEND DESIGN\n")
+                   "COMPONENTS 3 ;\n    - u_part part + FIXED ( 1000 1000 ) N ;\n"
+                   "    - u_fill FILLERxp5 + PLACED ( 500 500 ) N ;\n"
+                   "    - u_nand NAND2xp33 + PLACED ( 39500 39500 ) N ;\nEND COMPONENTS\nEND DESIGN\n")
     with open(lef_path, "w") as file:
         file.write("MACRO part\n  CLASS BLOCK ;\n  SIZE 38 BY 38 ;\nEND part\n")
     return ["--def", def_path, "--lef", lef_path]
@@ -86,6 +87,10 @@ class DrcWindows(unittest.TestCase):
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertIn("wanted (the top's own area and the partitions' edges): drawn 0 of 12", result.stdout)
         self.assertIn("interior of u_part (part): drawn 1 of 4", result.stdout)
+        # the filler in window (0,0) is not logic, the NAND in window (3,3) is
+        self.assertIn("none in 11, 1 to 9 in 1, 10 or more in 0", result.stdout)
+        self.assertIn(" 0,0:0 ", result.stdout)
+        self.assertIn(" 3,3:1", result.stdout)
 
     def test_cover(self):
         # window (0,0) lies 9 x 9 um under the block, window (1,2) wholly
