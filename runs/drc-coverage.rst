@@ -138,29 +138,307 @@ A fifth slice draw, seed 16 (7 new windows), was stopped at 28 of its 40 windows
 Release 1.1
 -----------
 
-The 1.1 layouts (runs 45 and 46, from ``make signoff`` at ``85bb15a``) were drawn by their own sign-off runs and by one further seed each, the seed that had added most windows on release 1.0: ``--seed 4 -j 3`` for the slice and ``--seed 2 -j 2`` for the front-end, while the top's sign-off and the release runs took the rest of the machine.
-``scripts/drc_windows.py`` read the make run's drc folder and the seed's folder of each level, which read the same GDS.
+Layouts read: release 1.1, layout runs 45 (slice), 46 (front-end) and 51 (top), built by ``make signoff`` at ``85bb15a`` (GDS sha256 ``63cae3a575a1…``, ``7c16df24f887…`` and ``0f242571f2c8…``; every run below read the same files, which ``scripts/drc_windows.py`` checks).
+Every seed run was ``signoff run signoff/LEVEL.toml --only drc --seed N -j J --out FOLDER`` in that build.
+Slice and front-end seeds were chosen by probe as for 1.0 (seeds 1 to 96 of the slice and 1 to 96 of the front-end probed at ``-j 1`` and stopped once their windows were written), each time the seed adding most undrawn windows; the top's seeds 1 and 2 were not probed, since a top run takes 16 minutes before it writes its windows.
+The windows each run drew, the union, the windows never drawn and the markers by rule are in runs/drc-windows-1.1/ (the script's output, generated).
+No run found a judged marker: drc passed with ``drc_violations`` 0 in every run; all markers lie in the stock rules listed above.
 
-.. list-table::
+.. list-table:: ebp_slice (196 windows), in the order the runs finished
    :header-rows: 1
 
-   * - level
-     - runs
-     - windows drawn
-     - judged markers
-   * - ``ebp_slice``
-     - default draw, seed 4
-     - 65 of 196
-     - 0
-   * - ``ebp_frontend``
-     - default draw, seed 2
-     - 62 of 189
-     - 0
-   * - ``ebp_top``
-     - default draw (the make run and the release run draw the same windows)
-     - 246 of 1,230
-     - 0
+   * - run
+     - -j
+     - wall s
+     - new windows
+     - union
+     - markers
+   * - sign-off run of ``make signoff`` (default seed)
+     - 
+     - 
+     - 40
+     - 40
+     - 0 judged, 24,796 stock
+   * - seed 4
+     - 3
+     - not timed
+     - 25
+     - 65
+     - 0 judged, 22,136 stock
+   * - seed 14
+     - 1
+     - 3,438
+     - 22
+     - 87
+     - 0 judged, 23,159 stock
+   * - seed 49
+     - 1
+     - 3,416
+     - 12
+     - 99
+     - 0 judged, 22,622 stock
+   * - seed 16
+     - 1
+     - 2,766
+     - 9
+     - 108
+     - 0 judged, 22,798 stock
+   * - seed 41
+     - 1
+     - 3,266
+     - 8
+     - 116
+     - 0 judged, 22,460 stock
+   * - seed 19
+     - 1
+     - 3,106
+     - 6
+     - 122
+     - 0 judged, 22,375 stock
+   * - seed 32
+     - 1
+     - 3,219
+     - 4
+     - 126
+     - 0 judged, 23,121 stock
+   * - seed 31
+     - 1
+     - 3,054
+     - 2
+     - 128
+     - 0 judged, 22,639 stock
+   * - seed 2
+     - 1
+     - 2,968
+     - 2
+     - 130
+     - 0 judged, 24,365 stock
+   * - seed 26
+     - 1
+     - 2,937
+     - 2
+     - 132
+     - 0 judged, 23,122 stock
+   * - seed 54
+     - 1
+     - 2,868
+     - 3
+     - 135
+     - 0 judged, 22,429 stock
+   * - seed 59
+     - 1
+     - 2,995
+     - 2
+     - 137
+     - 0 judged, 22,163 stock
+   * - seed 5
+     - 1
+     - 3,044
+     - 2
+     - 139
+     - 0 judged, 23,763 stock
+   * - seed 40
+     - 1
+     - 2,785
+     - 2
+     - 141
+     - 0 judged, 24,704 stock
+   * - seed 13
+     - 1
+     - 2,521
+     - 2
+     - 143
+     - 0 judged, 22,993 stock
+   * - seed 3
+     - 1
+     - 2,817
+     - 1
+     - 144
+     - 0 judged, 24,417 stock
+   * - seed 10
+     - 1
+     - 2,867
+     - 1
+     - 145
+     - 0 judged, 24,006 stock
+   * - seed 96
+     - 1
+     - 2,595
+     - 3
+     - 148
+     - 0 judged, 21,867 stock
+   * - seed 63
+     - 1
+     - 2,612
+     - 2
+     - 150
+     - 0 judged, 22,639 stock
+   * - seed 62
+     - 1
+     - 2,765
+     - 2
+     - 152
+     - 0 judged, 23,402 stock
 
-The 1.1 draws were not extended further, and the windows of the top that hold its own cells or a partition's outline were not listed against the top's draw, because the mapping of the top's 246 window files did not finish within an hour and was stopped.
-So neither the partitions nor the top's channels, cross, east strip, monitor corner and outline rings have been checked window by window in 1.1, and this coverage stays open.
-The 1.1 layouts differ from 1.0 by the spare clusters and by legalization around them; the M4 pin-edge geometry, the only judged fault found in any draw so far, is cleared by the same hook in both.
+Slice, drawn 152 of 196.
+Of the 44 never drawn, 34 lie at least half under the codebook SRAMs and bank register files (4 of them 90% or more), 6 partly, and 4 (die-edge windows 7,0 12,0 13,0 13,1) under none.
+
+.. list-table:: ebp_frontend (189 windows), in the order the runs finished
+   :header-rows: 1
+
+   * - run
+     - -j
+     - wall s
+     - new windows
+     - union
+     - markers
+   * - sign-off run of ``make signoff`` (default seed)
+     - 
+     - 
+     - 38
+     - 38
+     - 0 judged, 23,342 stock
+   * - seed 2
+     - 2
+     - not timed
+     - 24
+     - 62
+     - 0 judged, 23,012 stock
+   * - seed 23
+     - 1
+     - 2,722
+     - 16
+     - 78
+     - 0 judged, 24,122 stock
+   * - seed 40
+     - 1
+     - 2,229
+     - 11
+     - 89
+     - 0 judged, 21,626 stock
+   * - seed 22
+     - 1
+     - 2,430
+     - 6
+     - 95
+     - 0 judged, 22,610 stock
+   * - seed 10
+     - 1
+     - 2,722
+     - 8
+     - 103
+     - 0 judged, 23,835 stock
+   * - seed 1
+     - 1
+     - 2,641
+     - 5
+     - 108
+     - 0 judged, 24,053 stock
+   * - seed 39
+     - 1
+     - 2,338
+     - 6
+     - 114
+     - 0 judged, 23,908 stock
+   * - seed 43
+     - 1
+     - 2,463
+     - 6
+     - 120
+     - 0 judged, 23,602 stock
+   * - seed 25
+     - 1
+     - 2,632
+     - 4
+     - 124
+     - 0 judged, 25,283 stock
+   * - seed 57
+     - 1
+     - 2,333
+     - 3
+     - 127
+     - 0 judged, 23,929 stock
+   * - seed 38
+     - 1
+     - 2,364
+     - 4
+     - 131
+     - 0 judged, 24,613 stock
+   * - seed 41
+     - 1
+     - 2,133
+     - 4
+     - 135
+     - 0 judged, 23,534 stock
+   * - seed 32
+     - 1
+     - 2,404
+     - 3
+     - 138
+     - 0 judged, 23,303 stock
+   * - seed 42
+     - 1
+     - 2,436
+     - 3
+     - 141
+     - 0 judged, 24,036 stock
+   * - seed 60
+     - 1
+     - 2,080
+     - 4
+     - 145
+     - 0 judged, 23,151 stock
+   * - seed 50
+     - 1
+     - 2,146
+     - 2
+     - 147
+     - 0 judged, 24,731 stock
+   * - seed 33
+     - 1
+     - 2,254
+     - 2
+     - 149
+     - 0 judged, 23,595 stock
+   * - seed 3
+     - 1
+     - 2,235
+     - 2
+     - 151
+     - 0 judged, 24,588 stock
+   * - seed 7
+     - 1
+     - 2,412
+     - 1
+     - 152
+     - 0 judged, 26,058 stock
+   * - seed 13
+     - 1
+     - 2,205
+     - 1
+     - 153
+     - 0 judged, 25,598 stock
+   * - seed 64
+     - 1
+     - 2,231
+     - 3
+     - 156
+     - 0 judged, 25,454 stock
+   * - seed 89
+     - 1
+     - 2,245
+     - 4
+     - 160
+     - 0 judged, 24,784 stock
+
+Front-end, drawn 160 of 189.
+Of the 29 never drawn, 19 lie at least half under the SRAMs (column 0 over the data SRAMs, 89%), 3 partly, and 7 (upper rows 20 to 24, little logic) under none.
+
+Top (1,230 windows): the release run's draw (the same 246 windows as the make run's) and seeds 1 and 2 (``-j 4``, 7,133 s and 7,081 s) drew 467 windows.
+Of the 398 wanted windows (those that hold the top's own area or a partition's edge: channels, the cross, the east strip, the monitor corner and each partition's outline ring), 223 were drawn (150 by the release draw, 42 and 31 more by the seeds).
+Of the 175 never drawn, 135 hold no logic cell of the top (only fill, taps, decaps and the grid), 35 hold 1 to 9 and 5 hold 10 or more (12,15; 37,16; 8,18; 40,18; 8,24); most are the bottom row, columns 7 and 8 (channel by the front-end), 37 to 40 (east strip) and the top row.
+Each partition's interior was drawn in 45 to 54 windows of the top's grid (at least one was asked).
+A third top seed was stopped after its first 46 windows for machine time, and is not counted.
+
+Open: 44 slice windows, 29 front-end windows and 175 wanted top windows were never drawn; every further seed adds one to three windows, most over SRAMs, and a top seed costs about four core-hours.
+They were not checked by any other means.

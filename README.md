@@ -54,7 +54,7 @@ The spare cells come on top of it: 40 clusters of 14 cells in each slice, 22 in 
 - Mutant 106 (the front-end's all-free flag stuck at 1) survives the top's bench: the flag reaches only `sts_idle`, where both banks being free already implies every miss entry free (doc/verification.rst, Mutants). It is a listed survivor, within the bar.
 - Flat timing of the 1.1 layouts keeps +8 ps of setup, against +21 ps in release 1.0, on the slices' `scan_out` paths, whose clock-to-output in the slice's view grew by 32 ps with the spares; the slice's own budget still covers it (runs/release-1.1.rst).
 - The top's hold at FF is +12 ps at sign-off (+13 ps in release 1.0), and the front-end's is +15.8 ps (+15.5).
-- DRC windows: each sign-off run checks a sample (40 of 196 at the slice, 38 of 189 at the front-end, 246 of 1,230 at the top). Extra draws (runs/drc-coverage.rst) brought release 1.0 to 112 of 196 slice and 94 of 189 front-end windows, and the 1.1 layouts to 65 of 196 slice and 62 of 189 front-end windows, all without a judged marker; the rest, mostly over the SRAMs, and the top's windows beyond its own draw were not checked, for lack of machine time.
+- DRC windows: each sign-off run checks a sample (40 of 196 at the slice, 38 of 189 at the front-end, 246 of 1,230 at the top). Further seeds on the 1.1 layouts drew 152 of 196 slice windows, 160 of 189 front-end windows and, at the top, 223 of the 398 windows that hold its own area or a partition's edge, all without a judged marker (runs/drc-coverage.rst); the rest, mostly over the SRAMs or holding only fill at the top, were not checked, for lack of machine time.
 
 ## Release 1.1
 
