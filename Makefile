@@ -85,7 +85,8 @@ checks-rtl: synth
 	bash scripts/run_checks.sh rtl
 
 checks-test:
-	python3 -m unittest tests/test_checks.py tests/test_budget_sheet.py tests/test_check_views.py tests/test_spare_check.py tests/test_drc_windows.py
+	python3 -m unittest tests/test_checks.py tests/test_budget_sheet.py tests/test_check_views.py tests/test_spare_check.py tests/test_drc_windows.py \
+	  tests/test_drc_undrawn.py
 
 checks-layout: $(addprefix route-,$(LEVELS))
 	bash scripts/run_checks.sh layout
@@ -94,6 +95,22 @@ checks-layout-test: route-ebp_slice
 	python3 -m unittest tests/test_flat_check.py
 
 checks: checks-rtl checks-test checks-layout checks-layout-test flat-timing
+
+# the kit's DRC deck on the 10 um windows that no sign-off drc run of release 1.1 drew
+# (the window records in runs/drc-windows-1.1/); at the top, the windows that hold its own
+# area or a partition's edge
+DRC_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_JOBS ?= 4
+undrawn_set = never drawn
+undrawn_set_ebp_top = wanted, never drawn
+.PHONY: drc-undrawn $(addprefix drc-undrawn-,$(LEVELS))
+drc-undrawn: $(addprefix drc-undrawn-,$(LEVELS))
+
+$(foreach level,$(LEVELS),drc-undrawn-$(level)): drc-undrawn-%: route-%
+	mkdir -p build/drc-undrawn
+	python3 scripts/drc_undrawn.py --gds $(call pnr_results,$*)/6_final.gds --record runs/drc-windows-1.1/$*.txt \
+	  --set "$(or $(undrawn_set_$*),$(undrawn_set))" --deck $(DRC_DECK) --out build/drc-undrawn/$* -j $(DRC_JOBS) \
+	  > build/drc-undrawn/$*.txt; status=$$?; cat build/drc-undrawn/$*.txt; exit $$status
 
 # flat timing of the top in every context, and the port budget sheet generated from it
 .PHONY: flat-timing

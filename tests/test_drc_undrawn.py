@@ -1,0 +1,93 @@
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+import klayout.db as db
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT = os.path.join(ROOT, "scripts", "drc_undrawn.py")
+DECK = os.path.join(os.environ.get("FLOW_HOME", "/nonexistent"), "platforms", "asap7", "drc", "asap7.lydrc")
+
+RECORD = """# a record as scripts/drc_windows.py writes it
+== tiny/seed1
+  level tiny, grid 2 x 2, drc pass, drc_violations 0, stock markers 1
+  rule M1.S.2 (stock, not judged): 1,1:1
+== union of 1 runs
+  never drawn (2): 0,0 1,1
+  judged markers: 0 distinct
+"""
+
+
+def tiny_gds(path, gap_um):
+    """A 20 x 20 um die (2 x 2 windows) with two parallel M2 wires in window 0,0, gap_um apart,
+    and one M2 wire in window 1,1."""
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("tiny")
+    top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 20, 20))
+    m2 = layout.layer(20, 0)
+    top.shapes(m2).insert(db.DBox(2.0, 4.0, 6.0, 4.054))  # 54 nm wide: the deck's spacing rules skip
+    top.shapes(m2).insert(db.DBox(2.0, 4.054 + gap_um, 6.0, 4.108 + gap_um))  # edges of 36 nm or less
+    top.shapes(m2).insert(db.DBox(12.0, 14.0, 16.0, 14.054))
+    layout.write(path)
+
+
+def run(folder, gap_um, record=RECORD, label="never drawn"):
+    gds, rec = os.path.join(folder, "tiny.gds"), os.path.join(folder, "record.txt")
+    tiny_gds(gds, gap_um)
+    with open(rec, "w") as file:
+        file.write(record)
+    done = subprocess.run([sys.executable, SCRIPT, "--gds", gds, "--record", rec, "--set", label, "--deck", DECK,
+                           "--out", os.path.join(folder, "out"), "-j", "2", "--per-chunk", "1", "--timeout", "600"],
+                          capture_output=True, text=True)
+    return done.returncode, done.stdout + done.stderr
+
+
+class DrcUndrawnTest(unittest.TestCase):
+    def test_deck_present(self):
+        self.assertTrue(os.path.isfile(DECK), f"the kit's deck is missing: {DECK}")
+
+    def test_clean_windows_pass(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, out = run(folder, 0.054)
+            self.assertEqual(code, 0, out)
+            self.assertIn("PASS: 2 windows, 0 markers of judged rules", out)
+
+    def test_spacing_marker_fails(self):
+        # the bad input: two M2 wires 5 nm apart, against the kit's 18 nm
+        with tempfile.TemporaryDirectory() as folder:
+            code, out = run(folder, 0.005)
+            self.assertEqual(code, 1, out)
+            self.assertRegex(out, r"FAIL M2\.S\.\S+ in window 0,0")
+            self.assertNotIn("in window 1,1", "\n".join(l for l in out.splitlines() if l.startswith("FAIL")))
+
+    def test_missing_record_line_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, out = run(folder, 0.054, label="wanted, never drawn")
+            self.assertEqual(code, 1, out)
+            self.assertIn("ERROR", out)
+
+    def test_judged_record_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, out = run(folder, 0.054, record=RECORD + "  rule M2.S.1: 0,0:1\n")
+            self.assertEqual(code, 1, out)
+            self.assertIn("judged markers of ['M2.S.1']", out)
+
+    def test_missing_deck_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            gds = os.path.join(folder, "tiny.gds")
+            tiny_gds(gds, 0.054)
+            rec = os.path.join(folder, "record.txt")
+            with open(rec, "w") as file:
+                file.write(RECORD)
+            done = subprocess.run([sys.executable, SCRIPT, "--gds", gds, "--record", rec, "--set", "never drawn",
+                                   "--deck", os.path.join(folder, "none.lydrc"), "--out", os.path.join(folder, "o")],
+                                  capture_output=True, text=True)
+            self.assertEqual(done.returncode, 1, done.stdout)
+            self.assertIn("no such file", done.stdout)
+
+
+if __name__ == "__main__":
+    unittest.main()
