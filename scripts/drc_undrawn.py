@@ -89,8 +89,10 @@ def read_record(path, label):
 
 
 def rule_name(category):
-    """A category's rule: its name without quotes and description (some names come doubled)."""
-    name = category.path().strip("'").split(" : ")[0].strip()
+    """A category's rule: its name without quotes and description. In the kit's deck one name is blank
+    (the rule stands at the head of its description) and one comes doubled, run into its description."""
+    name = category.name().strip().strip("'").strip() or category.description.strip()
+    name = name.split(" : ")[0].strip()
     half = len(name) // 2
     return name[:half] if len(name) % 2 == 0 and name[:half] == name[half:] else name
 
@@ -227,6 +229,8 @@ def main(argv=None):
             print(f"== {os.path.basename(path)}: windows {' '.join(f'{c},{r}' for (c, r), _ in part)}, "
                   f"{len(found)} markers, {seconds:.0f} s")
             for rule, box in found:
+                if not rule:
+                    raise Unreadable(f"{report}: a marker of a rule with no name")
                 at = [w for w, square in part if box.touches(square)]
                 if not at:
                     margin_only += 1

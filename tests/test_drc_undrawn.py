@@ -14,6 +14,7 @@ RECORD = """# a record as scripts/drc_windows.py writes it
 == tiny/seed1
   level tiny, grid 2 x 2, drc pass, drc_violations 0, stock markers 1
   rule M1.S.2 (stock, not judged): 1,1:1
+  rule M1.S.3 (stock, not judged): 1,1:1
 == union of 1 runs
   never drawn (2): 0,0 1,1
   judged markers: 0 distinct
@@ -22,7 +23,7 @@ RECORD = """# a record as scripts/drc_windows.py writes it
 
 def tiny_gds(path, gap_um):
     """A 20 x 20 um die (2 x 2 windows) with two parallel M2 wires in window 0,0, gap_um apart,
-    and one M2 wire in window 1,1."""
+    and one M2 wire and two M1 squares with stock markers in window 1,1."""
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("tiny")
@@ -31,6 +32,9 @@ def tiny_gds(path, gap_um):
     top.shapes(m2).insert(db.DBox(2.0, 4.0, 6.0, 4.054))  # 54 nm wide: the deck's spacing rules skip
     top.shapes(m2).insert(db.DBox(2.0, 4.054 + gap_um, 6.0, 4.108 + gap_um))  # edges of 36 nm or less
     top.shapes(m2).insert(db.DBox(12.0, 14.0, 16.0, 14.054))
+    m1 = layout.layer(19, 0)  # two M1 squares 22 nm apart: M1.S.2, a rule that the deck names in
+    top.shapes(m1).insert(db.DBox(13.0, 16.0, 13.03, 16.03))  # its description only, and M1.S.3
+    top.shapes(m1).insert(db.DBox(13.052, 16.0, 13.082, 16.03))
     layout.write(path)
 
 
@@ -54,6 +58,7 @@ class DrcUndrawnTest(unittest.TestCase):
             code, out = run(folder, 0.054)
             self.assertEqual(code, 0, out)
             self.assertIn("PASS: 2 windows, 0 markers of judged rules", out)
+            self.assertRegex(out, r"window 1,1: M1\.S\.2 1, M1\.S\.3 1\n")
 
     def test_spacing_marker_fails(self):
         # the bad input: two M2 wires 5 nm apart, against the kit's 18 nm
