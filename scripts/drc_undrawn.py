@@ -134,6 +134,7 @@ def clip_chunks(gds, windows, grid_size, margin, folder, per_chunk):
 
 def run_deck(klayout, deck, path, timeout):
     """Run the deck on one chunk; returns (report path, seconds); raises Unreadable."""
+    path = os.path.abspath(path)  # the deck takes a relative report path from the GDS's folder
     report, log = path[:-4] + ".lyrdb", path[:-4] + ".log"
     start = time.time()
     try:
@@ -142,8 +143,10 @@ def run_deck(klayout, deck, path, timeout):
                                   stdout=file, stderr=subprocess.STDOUT, timeout=timeout)
     except (OSError, subprocess.TimeoutExpired) as error:
         raise Unreadable(f"{path}: the deck did not finish: {error}")
-    if done.returncode != 0 or not os.path.isfile(report):
+    if done.returncode != 0:
         raise Unreadable(f"{path}: the deck exited {done.returncode} (log {log})")
+    if not os.path.isfile(report):
+        raise Unreadable(f"{path}: the deck wrote no report (log {log})")
     return report, time.time() - start
 
 

@@ -68,6 +68,18 @@ class DrcUndrawnTest(unittest.TestCase):
             self.assertRegex(out, r"FAIL M2\.S\.\S+ in window 0,0")
             self.assertNotIn("in window 1,1", "\n".join(l for l in out.splitlines() if l.startswith("FAIL")))
 
+    def test_relative_paths(self):
+        # the deck reads a relative report path from the GDS's folder: the script must not pass one
+        with tempfile.TemporaryDirectory() as folder:
+            tiny_gds(os.path.join(folder, "tiny.gds"), 0.005)
+            with open(os.path.join(folder, "record.txt"), "w") as file:
+                file.write(RECORD)
+            done = subprocess.run([sys.executable, SCRIPT, "--gds", "tiny.gds", "--record", "record.txt", "--set",
+                                   "never drawn", "--deck", DECK, "--out", "out/run", "--per-chunk", "2"],
+                                  capture_output=True, text=True, cwd=folder)
+            self.assertEqual(done.returncode, 1, done.stdout)
+            self.assertRegex(done.stdout, r"FAIL M2\.S\.\S+ in window 0,0")
+
     def test_missing_record_line_fails(self):
         with tempfile.TemporaryDirectory() as folder:
             code, out = run(folder, 0.054, label="wanted, never drawn")
