@@ -110,6 +110,7 @@ $(foreach level,$(LEVELS),drc-undrawn-$(level)): drc-undrawn-%: route-%
 	mkdir -p build/drc-undrawn
 	python3 scripts/drc_undrawn.py --gds $(call pnr_results,$*)/6_final.gds --record runs/drc-windows-1.1/$*.txt \
 	  --set "$(or $(undrawn_set_$*),$(undrawn_set))" --deck $(DRC_DECK) --out build/drc-undrawn/$* -j $(DRC_JOBS) \
+	  --def $(call pnr_results,$*)/6_final.def \
 	  > build/drc-undrawn/$*.txt; status=$$?; cat build/drc-undrawn/$*.txt; exit $$status
 
 # flat timing of the top in every context, and the port budget sheet generated from it

@@ -15,7 +15,8 @@ written in chunks of a few windows, and the deck runs on each chunk. A marker co
 when it touches the window itself; markers in the margin only come from the clip's cut edges and
 count for no window. A marker in a window fails the check unless its rule is one the sign-off
 reported as stock, or one of NOT_JUDGED below, whose reach is longer than any margin; those are
-listed by count.
+listed by count. With --def, each ACTIVE.LUP.1 marker is given with the distance from its centre to
+the nearest tap cell that the level's DEF places (at a top, its own taps only); that is not judged.
 
 Exits 1 if a window holds a marker of any other rule, or if anything cannot be read or run: a
 missing GDS, deck or record line, a deck run that fails or times out, a report database that
@@ -195,6 +196,26 @@ def markers(report, top_name):
     return found
 
 
+def tap_origins(def_path):
+    """The origins, in um, of the tap cells that a DEF places; raises Unreadable."""
+    units, taps = None, []
+    place = re.compile(r"^\s*-\s+\S+\s+(\S+)\s.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    try:
+        with open(def_path) as file:
+            for line in file:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units = float(line.split()[3])
+                elif (m := place.match(line)) and "TAPCELL" in m.group(1):
+                    if units is None:
+                        raise Unreadable(f"{def_path}: a component before UNITS")
+                    taps.append((int(m.group(2)) / units, int(m.group(3)) / units))
+    except OSError as error:
+        raise Unreadable(f"{def_path}: {error}")
+    if not taps:
+        raise Unreadable(f"{def_path}: no tap cell placed")
+    return taps
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--gds", required=True, help="the level's final GDS")
@@ -207,6 +228,8 @@ def main(argv=None):
     parser.add_argument("-j", "--jobs", type=int, default=4, help="deck runs side by side")
     parser.add_argument("--timeout", type=float, default=3600, help="seconds a deck run may take")
     parser.add_argument("--klayout", default="klayout")
+    parser.add_argument("--def", dest="def_file",
+                        help="the level's DEF: give each ACTIVE.LUP.1 marker's distance to the nearest tap cell")
     args = parser.parse_args(argv)
     try:
         for path in (args.gds, args.deck):
@@ -226,7 +249,8 @@ def main(argv=None):
         chunks = clip_chunks(args.gds, windows, grid_size, args.margin, args.out, args.per_chunk)
         with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
             runs = list(pool.map(lambda chunk: run_deck(args.klayout, args.deck, chunk[0], args.timeout), chunks))
-        failing, counts, margin_only = [], {}, 0
+        taps = tap_origins(args.def_file) if args.def_file else None
+        failing, counts, margin_only, latchup = [], {}, 0, []
         for number, ((path, part), (report, seconds)) in enumerate(zip(chunks, runs)):
             found = markers(report, f"UNDRAWN{number}")
             print(f"== {os.path.basename(path)}: windows {' '.join(f'{c},{r}' for (c, r), _ in part)}, "
@@ -237,6 +261,8 @@ def main(argv=None):
                 at = [w for w, square in part if box.touches(square)]
                 if not at:
                     margin_only += 1
+                elif rule == "ACTIVE.LUP.1":
+                    latchup.append((at, box))
                 for window in at:
                     counts.setdefault(window, {}).setdefault(rule, 0)
                     counts[window][rule] += 1
@@ -252,6 +278,14 @@ def main(argv=None):
             total = sum(where.get(rule, 0) for where in counts.values())
             kind = "stock" if rule in stock else "not judged here" if rule in NOT_JUDGED else "JUDGED"
             print(f"rule {rule} ({kind}): {total} in {sum(rule in where for where in counts.values())} windows")
+        for at, box in latchup:
+            where = f"ACTIVE.LUP.1 in window {' '.join(f'{c},{r}' for c, r in at)} at {box.left:.2f} {box.bottom:.2f} " \
+                    f"{box.right:.2f} {box.top:.2f}"
+            if taps:
+                centre = box.center()
+                near = min(math.hypot(x - centre.x, y - centre.y) for x, y in taps)
+                where += f": the nearest tap cell of the DEF lies {near:.2f} um from its centre"
+            print(where)
         for rule, (c, r), box in failing:
             print(f"FAIL {rule} in window {c},{r} at {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f}")
     except Unreadable as error:

@@ -92,6 +92,20 @@ class DrcUndrawnTest(unittest.TestCase):
             self.assertEqual(code, 1, out)
             self.assertIn("judged markers of ['M2.S.1']", out)
 
+    def test_def_without_taps_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            gds, rec, def_file = (os.path.join(folder, name) for name in ("tiny.gds", "record.txt", "tiny.def"))
+            tiny_gds(gds, 0.054)
+            with open(rec, "w") as file:
+                file.write(RECORD)
+            with open(def_file, "w") as file:
+                file.write("UNITS DISTANCE MICRONS 1000 ;\nCOMPONENTS 1 ;\n - u1 INVx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;\n")
+            done = subprocess.run([sys.executable, SCRIPT, "--gds", gds, "--record", rec, "--set", "never drawn",
+                                   "--deck", DECK, "--out", os.path.join(folder, "o"), "--def", def_file],
+                                  capture_output=True, text=True)
+            self.assertEqual(done.returncode, 1, done.stdout)
+            self.assertIn("no tap cell placed", done.stdout)
+
     def test_missing_deck_fails(self):
         with tempfile.TemporaryDirectory() as folder:
             gds = os.path.join(folder, "tiny.gds")
