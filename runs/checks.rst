@@ -38,4 +38,6 @@ The checks that the sign-off command does not make were run by ``make signoff`` 
      - ``scripts/budget_sheet.py`` (``make flat-timing``)
      - 57 ports
 
+One check was added after that run: the kit's DRC deck on the windows that no sign-off draw reached (``scripts/drc_undrawn.py``, ``make drc-undrawn``), run on the same layouts built again at commit ``58be621``; its result and its limits are in runs/drc-coverage.rst, section Release 1.1: the windows that no seed draws.
+
 The flat timing reads each level's SPEF of the corner from the views step; the kit's extraction rules hold one model, so the corners' SPEF hold the same values (chapter Integration), and they are not the parasitics that the sign-off command extracts itself.

@@ -440,5 +440,67 @@ Of the 175 never drawn, 135 hold no logic cell of the top (only fill, taps, deca
 Each partition's interior was drawn in 45 to 54 windows of the top's grid (at least one was asked).
 A third top seed was stopped after its first 46 windows for machine time, and is not counted.
 
-Open: 44 slice windows, 29 front-end windows and 175 wanted top windows were never drawn; every further seed adds one to three windows, most over SRAMs, and a top seed costs about four core-hours.
-They were not checked by any other means.
+After these draws, 44 slice windows, 29 front-end windows and 175 wanted top windows were never drawn; every further seed added one to three windows, most over SRAMs, and a top seed costs about four core-hours.
+
+Release 1.1: the windows that no seed draws
+-------------------------------------------
+
+The sign-off's draw is weighted by the signal wiring in a window, and seeds 1 to 96 of the slice and of the front-end left the same windows undrawn: windows under the SRAMs and register files, and windows that hold only fill, taps and the grid, are practically never drawn, so no choice of seeds draws every window.
+That is listed in signoff/pending as a 'tool:' row (``ebp_*:drc-windows``), and the smallest own check stands in for those windows only: ``make drc-undrawn`` runs ``scripts/drc_undrawn.py``, which clips each window named in the level's window record above (``never drawn`` at a partition, ``wanted, never drawn`` at the top) from the level's final GDS with 1 um of context, the hierarchy kept, and runs the kit's KLayout deck (the flow's ``asap7.lydrc``, unchanged) on the clips, four windows a run.
+A marker counts for a window when it touches the window itself; those in the 1 um margin come from the clip's cut edges and count for no window.
+The deck's counts of via-array markers differed by under 1% between two runs on the same clips; its verdicts did not.
+The check fails on any marker in a window whose rule is not one that the sign-off's own runs of the level reported as stock (the ``(stock, not judged)`` rules of the level's window record), and on anything it cannot run or read.
+Its test (``tests/test_drc_undrawn.py``, in ``make test``) was seen to fail on two M2 wires 5 nm apart, and twice more on faults that its first full runs met: a rule that the deck names only in its description (M1.S.2, which the top's first run judged as 41 markers of an unnamed rule), and a relative report path.
+
+One rule is not judged by this check: ACTIVE.LUP.1, every device within 30 um of a tap, reaches further than the margin, so a clip cuts off the taps of its rows.
+Its markers (2 in slice window 7,0; 2 each in top windows 38,1, 38,6 and 36,29) span the clip's full width, and the nearest tap cell to each marker's centre in the level's DEF lies 6.9 um (slice) and 9.3 to 9.7 um (top) away, outside the clip (the script's lines ``ACTIVE.LUP.1 in window ...``, from ``--def``).
+The sign-off's drc check, which includes that a row cell is placed between taps, passed at every level.
+The SRAMs and register files are black boxes with no layout in this kit (the lvs check's note), so a window over them holds the wiring, grid and fill over the macro and not its array.
+
+The layouts were built again for this, since the build that held the release layouts was not kept: ``make route-ebp_slice route-ebp_frontend`` and then ``make route-ebp_top`` at commit ``58be621``, whose layout inputs are those of ``85bb15a``, with the flow pinned at 4 threads.
+The GDS files carry the date they were written, so their sha256 differs from the release's; that they hold the same layouts was read from the sign-off command's figures on the rebuilt files, which equal those of runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run on the rebuilt layout
+     - figures equal to the release's
+   * - ``ebp_slice``
+     - ``signoff run signoff/ebp_slice.toml -j 4`` (its drc and lvs read the GDS while the top's make wrote it again, and stopped on an unreadable file), then ``--only drc,lvs -j 2``: both passed
+     - setup +0.042867 ns, hold +0.008778 ns, wire length 246,576 um, power 107.64 mW; drc drew the release run's 40 windows with 24,796 stock markers
+   * - ``ebp_frontend``
+     - ``signoff run signoff/ebp_frontend.toml -j 4``: SIGNOFF PASS, 29 passed
+     - setup +0.035168 ns, hold +0.015812 ns, wire length 215,010 um, power 79.076 mW; drc drew the release run's 38 windows with 23,342 stock markers
+   * - ``ebp_top``
+     - ``signoff run signoff/ebp_top.toml --only`` every check but bench, coverage, mutants, gatesim, drc and faults, ``-j 3``: 23 passed; levels and goals failed for want of the bench figures that the run left out
+     - setup +0.030674 ns, hold +0.0119 ns, wire length 225,060 um, power 513.37 mW
+
+``make drc-undrawn-LEVEL -o route-LEVEL`` then read those files (GDS sha256 ``1a10d67fc514…``, ``5373015c5d95…`` and ``83bedff134f2…``); its output is in runs/drc-undrawn-1.1/ (generated).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - windows
+     - deck runs, -j, deck time
+     - markers in the windows
+     - verdict
+   * - ``ebp_slice``
+     - the 44 never drawn
+     - 11, 3, 353 s
+     - 0 of judged rules; stock M4.S.5 8, M5.S.5 26, V2.M3.AUX.2 2, V4.M5.AUX.2 1,054, V5.M6.AUX.2 39; ACTIVE.LUP.1 2 (not judged)
+     - PASS
+   * - ``ebp_frontend``
+     - the 29 never drawn
+     - 8, 2, 316 s
+     - 0 of judged rules; stock M4.S.5 2, M5.S.5 4, V2.M3.AUX.2 394, V4.M5.AUX.2 2,306, V5.M6.AUX.2 19
+     - PASS
+   * - ``ebp_top``
+     - the 175 wanted never drawn
+     - 44, 9, 4,815 s
+     - 0 of judged rules; stock rules of the kit's cells (LIG.*, M1.S.2, V0.S.1), M4.S.3/.5, M5.S.5 and the grid's via arrays V2 to V7 (18,555 in all); ACTIVE.LUP.1 6 (not judged)
+     - PASS
+
+With these, every window of the slice (152 drawn by the sign-off, 44 by this check) and of the front-end (160 and 29), and every wanted window of the top (223 and 175), has been through the kit's deck with no marker of a judged rule; each partition's interior was drawn by the top's own runs in 45 to 54 windows.
+Left open: ACTIVE.LUP.1 is not judged in the 248 windows of this check, and 588 of the top's 832 windows over the partitions' interiors, which its draws missed, were not run, as they hold the partitions' own layouts, which their own levels cover.

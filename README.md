@@ -47,6 +47,7 @@ The spare cells come on top of it: 40 clusters of 14 cells in each slice, 22 in 
 - LR-05 (every M7 strap of the top's grid over the partitions' pins), LR-07 (no supply via left within 0.1 um of any SRAM pin, clock pins included) and LR-11 (comments of the front-end's constraints), and the traces of the top's setup and the slice's hold (runs/release-1.1.rst).
 - Hand-off views of every level and their check against what the top was built on (`make views`, doc/integration.rst).
 - Own checks: latency, four-state reset, SLVT share, scan shift through every chain at every level, flat timing, channel widths, views (runs/checks.rst).
+- DRC of every slice and front-end window, and of every top window with the top's own area or a partition's edge: sign-off draws over seeds, and the kit's deck by `make drc-undrawn` on the windows that no draw reached, with no marker of a judged rule (runs/drc-coverage.rst, with the limits under Open).
 
 ## Open
 
@@ -54,7 +55,9 @@ The spare cells come on top of it: 40 clusters of 14 cells in each slice, 22 in 
 - Mutant 106 (the front-end's all-free flag stuck at 1) survives the top's bench: the flag reaches only `sts_idle`, where both banks being free already implies every miss entry free (doc/verification.rst, Mutants). It is a listed survivor, within the bar.
 - Flat timing of the 1.1 layouts keeps +8 ps of setup, against +21 ps in release 1.0, on the slices' `scan_out` paths, whose clock-to-output in the slice's view grew by 32 ps with the spares; the slice's own budget still covers it (runs/release-1.1.rst).
 - The top's hold at FF is +12 ps at sign-off (+13 ps in release 1.0), and the front-end's is +15.8 ps (+15.5).
-- DRC windows: each sign-off run checks a sample (40 of 196 at the slice, 38 of 189 at the front-end, 246 of 1,230 at the top). Further seeds on the 1.1 layouts drew 152 of 196 slice windows, 160 of 189 front-end windows and, at the top, 223 of the 398 windows that hold its own area or a partition's edge, all without a judged marker (runs/drc-coverage.rst); the rest, mostly over the SRAMs or holding only fill at the top, were not checked, for lack of machine time.
+- DRC windows: each sign-off run checks a sample (40 of 196 at the slice, 38 of 189 at the front-end, 246 of 1,230 at the top), drawn by the signal wiring in each window, so that no choice of seeds draws the windows over the SRAMs or holding only fill.
+  Seeds on the 1.1 layouts drew 152 of 196 slice windows, 160 of 189 front-end windows and 223 of the top's 398 windows with its own area or a partition's edge; the rest (44, 29 and 175) passed the kit's deck run by the project's own check, `make drc-undrawn`, which stands in for them (runs/drc-coverage.rst).
+  This stays a 'tool:' row in signoff/pending (`ebp_*:drc-windows`), since only the sign-off command's drc signs off; the own check does not judge the latch-up rule ACTIVE.LUP.1, whose 30 um reach is longer than its clips' margin, and the top's windows over the partitions' interiors that its draws missed (588 of 832) were left to the partitions' own levels.
 
 ## Release 1.1
 
@@ -104,6 +107,7 @@ The project needs the sign-off command `signoff` (version 1.6d), OpenROAD, Veril
 | `make route-ebp_slice`, `route-ebp_frontend`, `route-ebp_top` | each layout to GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level (the partitions side by side while the top is laid out), the views and the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make views` | the hand-off views of every level into build/views, and their check |
+| `make drc-undrawn` | the kit's DRC deck on the windows of each level that no sign-off draw of release 1.1 reached (runs/drc-windows-1.1/), into build/drc-undrawn |
 | `make flat-timing` | flat timing of the top in every context, and the port budget sheet |
 | `make model` | the Murphi models (needs Rumur from Debian) |
 | `make sim TEST=workload` | one testbench run in the simulator |
