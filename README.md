@@ -51,7 +51,7 @@ The spare cells come on top of it: 40 clusters of 14 cells in each slice, 22 in 
 
 ## Open
 
-- CI of release 1.1 took 22 minutes on 4 cores of a machine shared with the top's release run, over the 20-minute bar; the CI service's run of `653f107` took 18 minutes (1,095 s).
+- CI of release 1.1 took 22 minutes on 4 cores of a machine shared with the top's release run, over the 20-minute bar; the CI service's run of `653f107` took 18 minutes (1,095 s), and `HOME= bash .ci/run` on a fresh clone of `b292fe3`, on an otherwise idle machine, passed its 12 steps in 13.5 minutes (810 s).
 - Mutant 106 (the front-end's all-free flag stuck at 1) survives the top's bench: the flag reaches only `sts_idle`, where both banks being free already implies every miss entry free (doc/verification.rst, Mutants). It is a listed survivor, within the bar.
 - Flat timing of the 1.1 layouts keeps +8 ps of setup, against +21 ps in release 1.0, on the slices' `scan_out` paths, whose clock-to-output in the slice's view grew by 32 ps with the spares; the slice's own budget still covers it (runs/release-1.1.rst).
 - The top's hold at FF is +12 ps at sign-off (+13 ps in release 1.0), and the front-end's is +15.8 ps (+15.5).
@@ -72,6 +72,7 @@ The commits after `85bb15a` change records, documents and CI, and no input of a 
 | release, front-end | `85bb15a` | `signoff run signoff/ebp_frontend.toml --release -j 4 --out build/signoff/ebp_frontend.release` | SIGNOFF PASS, 29 passed (runs/signoff-ebp_frontend.txt) |
 | release, top | `85bb15a` | `signoff run signoff/ebp_top.toml --release -j 11 --out build/signoff/ebp_top.release` | SIGNOFF PASS, 30 passed, `levels` among them (runs/signoff-ebp_top.txt); run again to its end after a first run at 13 cores was stopped in its drc |
 | CI, fresh clone, empty HOME | `118f6ec` | `bash .ci/run`, pinned to 4 cores beside the top's release run at 13 cores | 12 passed, 0 failed, in 22 minutes, over the 20-minute bar on the shared machine (9 minutes unloaded at release 1.0) |
+| CI, fresh clone, empty HOME, after the DRC of the undrawn windows | `b292fe3` | `HOME= bash .ci/run` on an otherwise idle machine | 12 passed, 0 failed, in 810 s |
 | CI of the repository | `653f107` | `.ci/run` as the CI service runs it | passed, in 1,095 s |
 
 The release runs gave the same setup and hold slack and power as `make signoff` (runs/signoff.csv).
