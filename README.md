@@ -72,8 +72,8 @@ The commits after `85bb15a` change records, documents and CI, and no input of a 
 | release, front-end | `85bb15a` | `signoff run signoff/ebp_frontend.toml --release -j 4 --out build/signoff/ebp_frontend.release` | SIGNOFF PASS, 29 passed (runs/signoff-ebp_frontend.txt) |
 | release, top | `85bb15a` | `signoff run signoff/ebp_top.toml --release -j 11 --out build/signoff/ebp_top.release` | SIGNOFF PASS, 30 passed, `levels` among them (runs/signoff-ebp_top.txt); run again to its end after a first run at 13 cores was stopped in its drc |
 | CI, fresh clone, empty HOME | `118f6ec` | `bash .ci/run`, pinned to 4 cores beside the top's release run at 13 cores | 12 passed, 0 failed, in 22 minutes, over the 20-minute bar on the shared machine (9 minutes unloaded at release 1.0) |
-| CI, fresh clone, empty HOME, after the DRC of the undrawn windows | `b292fe3` | `HOME= bash .ci/run` on an otherwise idle machine | 12 passed, 0 failed, in 810 s |
 | CI of the repository | `653f107` | `.ci/run` as the CI service runs it | passed, in 1,095 s |
+| CI, fresh clone, empty HOME, after the DRC of the undrawn windows | `b292fe3` | `HOME= bash .ci/run` on an otherwise idle machine | 12 passed, 0 failed, in 810 s |
 
 The release runs gave the same setup and hold slack and power as `make signoff` (runs/signoff.csv).
 
