@@ -63,7 +63,7 @@ The spare cells come on top of it: 40 clusters of 14 cells in each slice, 22 in 
 
 Release 1.1 is the layouts that `make signoff` built from a clean checkout at commit `85bb15a`, with spare cells at every level: the slice of layout run 45, the front-end of run 46 and the top of run 51, with the views in build/views.
 The release runs of the sign-off command (version 1.6d) then read those layouts in the same build/, each into a folder of its own.
-The commits after `85bb15a` change records, documents and CI, and no input of a layout or of a sign-off run.
+The commits after `85bb15a` change records, documents, own checks and CI, and no input of a layout; of the sign-off runs' inputs only signoff/pending changed, by one row whose key (`ebp_*:drc-windows`) names no check of the sign-off command.
 
 | run | commit | command | verdict |
 |---|---|---|---|
