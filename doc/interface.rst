@@ -261,8 +261,15 @@ AHB-Lite slave and registers
 The slave decodes ``ahb_haddr[11:0]`` when ``ahb_hsel`` is high and ``ahb_htrans`` is NONSEQ or SEQ with ``ahb_hready`` high.
 IDLE and BUSY transfers get a zero-wait OKAY response.
 ``ahb_hburst`` and ``ahb_hprot`` are ignored.
-Only aligned 32-bit transfers (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0) are served, and any other size or alignment gets an ERROR response.
+Which sizes and alignments are served depends on the release:
+
+- Release 1.2 serves every aligned 32-bit transfer (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0), and also narrow reads: a read with ``ahb_hsize`` = 0 (a byte) at any address, and a read with ``ahb_hsize`` = 1 (a halfword) at an even address (``ahb_haddr[0]`` = 0).
+  A narrow read of a register is served exactly as the 32-bit read of the word at ``ahb_haddr[11:2]``: with the same wait states, the same crossing and the same rules (``SYS.core_ready``, the unmapped range), and it returns the whole word on ``ahb_hrdata``, so that the byte or halfword stands on the byte lanes that AHB-Lite gives its address.
+  Writes stay 32-bit only: a byte or halfword write, a halfword read or write at an odd address, any transfer with ``ahb_hsize`` of 3 or more, and a 32-bit transfer that is not aligned get an ERROR response.
+- Releases 1.0 and 1.1 serve only aligned 32-bit transfers, and any other size or alignment, narrow reads included, gets an ERROR response.
+
 An ERROR response takes two cycles, as AHB-Lite requires, and a refused write has no effect.
+Release 1.2 changes nothing else: the register map, the reset values, the crossings and the core domain are those of release 1.1.
 
 ``ID`` and ``SYS`` are in the AHB domain and answer with no wait state.
 Every other register is in the core domain, and a transfer to it crosses to ``core_clk`` and back with ``ahb_hreadyout`` low meanwhile.
@@ -336,7 +343,7 @@ Every other register is in the core domain, and a transfer to it crosses to ``co
      - bags whose end has been sent to the slices, wrapping
      - 0
 
-A transfer to an offset from 0x030 to 0xFFC, a write to ``ID``, ``SYS``, ``HITS``, ``MISSES`` or ``BAGS``, and any transfer to a core-domain register while ``SYS.core_ready`` is 0 get an ERROR response.
+A transfer of a size or alignment that the release does not serve (above), a transfer to an offset from 0x030 to 0xFFC, a write to ``ID``, ``SYS``, ``HITS``, ``MISSES`` or ``BAGS``, and any transfer to a core-domain register while ``SYS.core_ready`` is 0 get an ERROR response.
 
 The engine is *stopped and idle* when ``CTRL.run`` is clear, no bag is open, no read is outstanding, both banks have been drained by every slice, and no invalidation is running (``STATUS.idle`` = 1).
 A write of ``CTRL`` with both ``run`` and ``invalidate`` set is served while stopped and idle and does both.
