@@ -168,3 +168,24 @@ views-test:
 signoff-ebp_top: $(addprefix signoff-,$(PARTITIONS))
 
 signoff: $(addprefix signoff-,$(LEVELS)) views checks
+
+# Release 1.2: narrow AHB reads, made as a metal-only ECO of the release 1.1 top.
+# The frozen sources stay as they are; the patches in eco/ apply to a copy in build/eco/src,
+# which is made again only when a patch or a copied file changes in content.
+ECO_SRC = build/eco/src
+ECO_COPIED = rtl tb model sim tests/cases
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/inputs.sha256
+
+$(ECO_SRC)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f | LC_ALL=C sort) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  echo "eco: patching a copy of the frozen sources"; \
+	  find $(ECO_SRC) -mindepth 1 -maxdepth 1 ! -name inputs.sha256.new -exec rm -rf {} + && \
+	  cp -r --parents $(ECO_COPIED) $(ECO_SRC)/ && \
+	  for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	  done && mv $@.new $@; \
+	fi
