@@ -130,3 +130,50 @@ SRAM pin-edge vias (LR-07)
 
 The hook now clears supply vias beside every SRAM pin that is not a supply, and reports what stays within 0.1 um on the pin's layer.
 It removed 144 vias in the slice (143 in release 1.0) and 472 in the front-end (470), and reports none left in either.
+
+Release runs
+------------
+
+Release 1.1 is the layouts that ``make signoff`` built from a clean checkout at commit ``85bb15a``, with spare cells at every level: the slice of layout run 45, the front-end of run 46 and the top of run 51, with the views in build/views.
+The release runs of the sign-off command (version 1.6d) then read those layouts in the same build/, each into a folder of its own.
+The commits after ``85bb15a`` change records, documents, own checks and CI, and no input of a layout.
+Of the sign-off runs' inputs only signoff/pending changed, by one row whose key (``ebp_*:drc-windows``) names no check of the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - verdict
+   * - ``make signoff``, clean checkout, empty build/
+     - ``85bb15a``
+     - ``make -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6``
+     - SIGNOFF PASS at ``ebp_slice`` (28 passed), ``ebp_frontend`` (28 passed) and ``ebp_top`` (29 passed); views 30 items, own layout checks 10 of 10 (the spare check among them), flat timing of every session passing
+   * - release, slice
+     - ``85bb15a``
+     - ``signoff run signoff/ebp_slice.toml --release -j 4 --out build/signoff/ebp_slice.release``
+     - SIGNOFF PASS, 29 passed (runs/signoff-ebp_slice.txt)
+   * - release, front-end
+     - ``85bb15a``
+     - ``signoff run signoff/ebp_frontend.toml --release -j 4 --out build/signoff/ebp_frontend.release``
+     - SIGNOFF PASS, 29 passed (runs/signoff-ebp_frontend.txt)
+   * - release, top
+     - ``85bb15a``
+     - ``signoff run signoff/ebp_top.toml --release -j 11 --out build/signoff/ebp_top.release``
+     - SIGNOFF PASS, 30 passed, ``levels`` among them (runs/signoff-ebp_top.txt); run again to its end after a first run at 13 cores was stopped in its drc
+   * - CI, fresh clone, empty HOME
+     - ``118f6ec``
+     - ``bash .ci/run``, pinned to 4 cores beside the top's release run at 13 cores
+     - 12 passed, 0 failed, in 22 minutes, over the 20-minute bar on the shared machine (9 minutes unloaded at release 1.0)
+   * - CI of the repository
+     - ``653f107``
+     - ``.ci/run`` as the CI service runs it
+     - passed, in 1,095 s (18 minutes)
+   * - CI, fresh clone, empty HOME, after the DRC of the undrawn windows
+     - ``b292fe3``
+     - ``HOME= bash .ci/run`` on an otherwise idle machine
+     - 12 passed, 0 failed, in 810 s (13.5 minutes)
+
+The release runs gave the same setup and hold slack and power as ``make signoff`` (runs/signoff.csv).
+The spare cells, their count, places and tie scheme are in the chapter Integration, Spare cells, and the layout runs are listed at the head of this record.

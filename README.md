@@ -8,7 +8,7 @@ The top level `ebp_top` holds a front-end partition `ebp_frontend` and one slice
 ![routed top level](runs/ebp_top_routed.png)
 
 All three levels are signed off with spare cells in their base layers for later metal-only changes: `make signoff` from a clean checkout laid out every level and gave SIGNOFF PASS at the slice, the front-end and the top, and its own checks and hand-off views passed.
-The release runs of the sign-off command (`--release`) on those layouts are listed under Release 1.1, and release 1.0, without spares, under Release 1.0.
+The release runs of the sign-off command (`--release`) on those layouts are listed under Releases, with those of release 1.0, without spares.
 
 ## Targets and results
 
@@ -40,62 +40,30 @@ The spare cells come on top of it: 40 clusters of 14 cells in each slice, 22 in 
 - Specification (doc/), reference model (model/), Murphi models of the miss and bag protocol (`make model`), RTL of all three levels, frozen at `9b04c7d`, and the self-checking testbench, whose twelve runs pass on the RTL and on the synthesized and final netlists.
 - SIGNOFF PASS at `ebp_slice`, `ebp_frontend` and `ebp_top`, each with scan stitched, GDS, LVS, the kit's DRC deck and static IR drop, from one `make signoff` of a clean checkout.
 - The top signs off flat with one slice layout in all four places and the front-end (runs/flat-timing.rst).
-- Fixed since the first top run, each at its cause: the top's IR drop by denser M7 over the partitions and M8 at 5.4 um (runs/top-ir.rst, 5.5% to 1.33%); the M4 spacing markers at the SRAM pins inside both partitions and the front-end's shared tie nets (runs/partition-fixes.rst).
+- Fixed at their cause since the first top run: the top's IR drop, 5.5% to 1.33% (runs/top-ir.rst), and the M4 spacing markers at the SRAM pins and the front-end's shared tie nets (runs/partition-fixes.rst).
 - Port budgets in two rounds, with a generated per-port sheet (doc/budgets.rst, doc/budget_sheet.rst); the front-end moved five groups in round 2, the slice keeps round 1.
 - An ECO stage after detailed routing (runs/eco-stage.rst), which repairs hold below 5 ps of its own extraction; it repaired setup at the 1.1 top.
-- Spare clusters at every level, placed by a query of each level's registers, with their check (chapter Integration, Spare cells; runs/release-1.1.rst), read once by an independent review whose seven findings were taken up (doc/design_review.rst, Review of the spare cells).
-- LR-05 (every M7 strap of the top's grid over the partitions' pins), LR-07 (no supply via left within 0.1 um of any SRAM pin, clock pins included) and LR-11 (comments of the front-end's constraints), and the traces of the top's setup and the slice's hold (runs/release-1.1.rst).
+- Spare clusters at every level with their check (chapter Integration, Spare cells; runs/release-1.1.rst), read once by an independent review whose seven findings were taken up (doc/design_review.rst, Review of the spare cells).
+- Layout findings LR-05, LR-07 and LR-11 (doc/design_review.rst, Review of the layout changes), and the traces of the top's setup and the slice's hold (runs/release-1.1.rst).
 - Hand-off views of every level and their check against what the top was built on (`make views`, doc/integration.rst).
-- Own checks: latency, four-state reset, SLVT share, scan shift through every chain at every level, flat timing, channel widths, views (runs/checks.rst).
-- DRC of every slice and front-end window, and of every top window with the top's own area or a partition's edge: sign-off draws over seeds, and the kit's deck by `make drc-undrawn` on the windows that no draw reached, with no marker of a judged rule (runs/drc-coverage.rst, with the limits under Open).
+- Own checks of what the sign-off command does not cover (runs/checks.rst).
+- DRC of every slice and front-end window, and of every top window with the top's own area or a partition's edge, with no marker of a judged rule (runs/drc-coverage.rst, with the limits under Open).
 
 ## Open
 
-- CI of release 1.1 took 22 minutes on 4 cores of a machine shared with the top's release run, over the 20-minute bar; the CI service's run of `653f107` took 18 minutes (1,095 s), and `HOME= bash .ci/run` on a fresh clone of `b292fe3`, on an otherwise idle machine, passed its 12 steps in 13.5 minutes (810 s).
+- CI of release 1.1 took 22 minutes on a machine shared with the top's release run, over the 20-minute bar.
+  Two later runs passed in 18 and 13.5 minutes (runs/release-1.1.rst, Release runs).
 - Mutant 106 (the front-end's all-free flag stuck at 1) survives the top's bench: the flag reaches only `sts_idle`, where both banks being free already implies every miss entry free (doc/verification.rst, Mutants). It is a listed survivor, within the bar.
-- Flat timing of the 1.1 layouts keeps +8 ps of setup, against +21 ps in release 1.0, on the slices' `scan_out` paths, whose clock-to-output in the slice's view grew by 32 ps with the spares; the slice's own budget still covers it (runs/release-1.1.rst).
+- Flat timing of the 1.1 layouts keeps +8 ps of setup, against +21 ps in release 1.0, on the slices' `scan_out` paths, whose clock-to-output grew with the spares and is still covered by the slice's own budget (runs/release-1.1.rst).
 - The top's hold at FF is +12 ps at sign-off (+13 ps in release 1.0), and the front-end's is +15.8 ps (+15.5).
 - DRC windows: each sign-off run checks a sample (40 of 196 at the slice, 38 of 189 at the front-end, 246 of 1,230 at the top), drawn by the signal wiring in each window, so that no choice of seeds draws the windows over the SRAMs or holding only fill.
-  Seeds on the 1.1 layouts drew 152 of 196 slice windows, 160 of 189 front-end windows and 223 of the top's 398 windows with its own area or a partition's edge; the rest (44, 29 and 175) passed the kit's deck run by the project's own check, `make drc-undrawn`, which stands in for them (runs/drc-coverage.rst).
-  This stays a 'tool:' row in signoff/pending (`ebp_*:drc-windows`), since only the sign-off command's drc signs off; the own check does not judge the latch-up rule ACTIVE.LUP.1, whose 30 um reach is longer than its clips' margin, and the top's windows over the partitions' interiors that its draws missed (588 of 832) were left to the partitions' own levels.
+  The 44 slice, 29 front-end and 175 top windows that seeds on the 1.1 layouts never drew passed the kit's deck in the project's own check, `make drc-undrawn`, which stands in for them (runs/drc-coverage.rst).
+  This stays a 'tool:' row in signoff/pending (`ebp_*:drc-windows`), since only the sign-off command's drc signs off; the own check does not judge the latch-up rule ACTIVE.LUP.1, and 588 of the top's 832 windows over the partitions' interiors were left to the partitions' own levels.
 
-## Release 1.1
+## Releases
 
-Release 1.1 is the layouts that `make signoff` built from a clean checkout at commit `85bb15a`, with spare cells at every level: the slice of layout run 45, the front-end of run 46 and the top of run 51, with the views in build/views.
-The release runs of the sign-off command (version 1.6d) then read those layouts in the same build/, each into a folder of its own.
-The commits after `85bb15a` change records, documents, own checks and CI, and no input of a layout; of the sign-off runs' inputs only signoff/pending changed, by one row whose key (`ebp_*:drc-windows`) names no check of the sign-off command.
-
-| run | commit | command | verdict |
-|---|---|---|---|
-| `make signoff`, clean checkout, empty build/ | `85bb15a` | `make -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` | SIGNOFF PASS at `ebp_slice` (28 passed), `ebp_frontend` (28 passed) and `ebp_top` (29 passed); views 30 items, own layout checks 10 of 10 (the spare check among them), flat timing of every session passing |
-| release, slice | `85bb15a` | `signoff run signoff/ebp_slice.toml --release -j 4 --out build/signoff/ebp_slice.release` | SIGNOFF PASS, 29 passed (runs/signoff-ebp_slice.txt) |
-| release, front-end | `85bb15a` | `signoff run signoff/ebp_frontend.toml --release -j 4 --out build/signoff/ebp_frontend.release` | SIGNOFF PASS, 29 passed (runs/signoff-ebp_frontend.txt) |
-| release, top | `85bb15a` | `signoff run signoff/ebp_top.toml --release -j 11 --out build/signoff/ebp_top.release` | SIGNOFF PASS, 30 passed, `levels` among them (runs/signoff-ebp_top.txt); run again to its end after a first run at 13 cores was stopped in its drc |
-| CI, fresh clone, empty HOME | `118f6ec` | `bash .ci/run`, pinned to 4 cores beside the top's release run at 13 cores | 12 passed, 0 failed, in 22 minutes, over the 20-minute bar on the shared machine (9 minutes unloaded at release 1.0) |
-| CI of the repository | `653f107` | `.ci/run` as the CI service runs it | passed, in 1,095 s |
-| CI, fresh clone, empty HOME, after the DRC of the undrawn windows | `b292fe3` | `HOME= bash .ci/run` on an otherwise idle machine | 12 passed, 0 failed, in 810 s |
-
-The release runs gave the same setup and hold slack and power as `make signoff` (runs/signoff.csv).
-
-The spare cells, their count, places and tie scheme are in the chapter Integration, Spare cells, and the layout runs in runs/release-1.1.rst.
-
-## Release 1.0
-
-Release 1.0 is the layouts that `make signoff` built from a clean checkout at commit `b485ec2`: the slice of layout run 43, the front-end of run 42 and the top of run 44, with the views in build/views.
-The release runs of the sign-off command (version 1.6d) then read those layouts in the same build/.
-The commits between `b485ec2` and the release runs change the view check, its tests and the documents, and no input of a layout or of a sign-off run.
-
-| run | commit | command | verdict |
-|---|---|---|---|
-| `make signoff`, clean checkout, empty build/ | `b485ec2` | `make -j3 signoff SIGNOFF_FLAGS=--record` | exit 0: SIGNOFF PASS at `ebp_slice` (28 passed), `ebp_frontend` (28 passed) and `ebp_top` (29 passed); views 27 items, own layout checks 7 of 7, flat timing 12 of 12 sessions |
-| release, slice | `396738d` | `signoff run signoff/ebp_slice.toml --release -j 7` | SIGNOFF PASS, 29 passed (log at `0331280`, runs/signoff-ebp_slice.txt) |
-| release, front-end | `396738d` | `signoff run signoff/ebp_frontend.toml --release -j 7` | SIGNOFF PASS, 29 passed (log at `0331280`, runs/signoff-ebp_frontend.txt) |
-| release, top | `0d1ae64` | `signoff run signoff/ebp_top.toml --release -j 12` | SIGNOFF PASS, 30 passed, `levels` among them (log at `0331280`, runs/signoff-ebp_top.txt) |
-| view check with the Liberty corner order | `8c66a79` | `python3 scripts/check_views.py build/views build/ebp_top/flow --signoff signoff/ebp_top.toml` | 30 items pass on the released views |
-| CI, fresh clone, empty HOME | `0d1ae64` | `bash .ci/run`, pinned to 4 cores beside the top's release run | 12 passed, 0 failed, in 19 minutes |
-
-The release runs gave the same slack, IR drop, area and power as `make signoff` (the table above).
-Nothing is open under the release bars; the thin margins and listed survivors are under Open.
+- 1.1: layouts of `make signoff` at commit `85bb15a`, with spare cells, release runs all SIGNOFF PASS ([runs/release-1.1.rst](runs/release-1.1.rst))
+- 1.0: layouts of `make signoff` at commit `b485ec2`, without spares, release runs all SIGNOFF PASS ([runs/release-1.0.rst](runs/release-1.0.rst))
 
 ## Use
 
