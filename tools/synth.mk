@@ -4,7 +4,7 @@ SYNTH_EXE ?= gatesyn
 EQUIV_EXE ?= eqcheck
 SYNTH_THREADS ?= 4
 SYNTH_FLAVOURS ?= RVT LVT
-SYNTH_LEVELS = ebp_slice ebp_frontend ebp_top
+SYNTH_LEVELS = ebp_slice ebp_frontend ebp_top ebp_top_eco
 export FLOW_HOME ?= /opt/orfs/flow
 nldm = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -17,13 +17,22 @@ synth_sources_ebp_slice = $(rtl_common) $(rtl_slice)
 synth_sources_ebp_frontend = $(rtl_common) $(rtl_frontend)
 synth_sources_ebp_top = $(rtl_common) $(rtl_frontend) $(rtl_slice) $(rtl_top)
 
+# release 1.2: the top from the patched copy of the sources (make eco-src)
+synth_sources_ebp_top_eco = $(addprefix build/eco/src/,$(synth_sources_ebp_top))
+synth_top_ebp_top_eco = ebp_top
+synth_needs_ebp_top_eco = eco-src
+synth_top = $(or $(synth_top_$(1)),$(1))
+
 synth_macros_ebp_slice = fakeregfile_128x64 fakeram_256x64
 synth_macros_ebp_frontend = fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
 synth_macros_ebp_top =
+synth_macros_ebp_top_eco =
 
 # the top's partitions stay boxes in its reference as in its netlist
 equiv_boxes_ebp_top = --blackbox ebp_frontend --blackbox ebp_slice
+equiv_boxes_ebp_top_eco = $(equiv_boxes_ebp_top)
 equiv_clocks_ebp_top = 'core_clk', 'ahb_hclk'
+equiv_clocks_ebp_top_eco = $(equiv_clocks_ebp_top)
 equiv_clocks_ebp_slice = 'core_clk'
 equiv_clocks_ebp_frontend = 'core_clk'
 
@@ -40,37 +49,37 @@ equiv_cell_libs = $(foreach flavour,RVT LVT SLVT,\
 define synth_level
 # The stamp holds the sums of everything that the netlist depends on, and is rewritten
 # only when one of them changes, so that a fresh checkout does not synthesize again.
-build/$(1)/synth/inputs.sha256: FORCE
+build/$(1)/synth/inputs.sha256: FORCE $(synth_needs_$(1))
 	@mkdir -p $$(@D)
 	@{ $(SYNTH_EXE) --version; echo "$(FLOW_HOME) $(SYNTH_FLAVOURS) $(synth_macros_$(1))"; \
-	   sha256sum tools/synth.tcl tools/synth.mk constraints/$(1).sdc $(synth_sources_$(1)); } > $$@.new
+	   sha256sum tools/synth.tcl tools/synth.mk constraints/$(call synth_top,$(1)).sdc $(synth_sources_$(1)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
+build/$(1)/synth/$(call synth_top,$(1)).v: build/$(1)/synth/inputs.sha256
 	rm -rf build/$(1)/synth/stages $$@
-	$(SYNTH_EXE) tools/synth.tcl $(1) build/$(1)/synth $(SYNTH_THREADS) "$(SYNTH_FLAVOURS)" "$(synth_macros_$(1))" \
+	$(SYNTH_EXE) tools/synth.tcl $(call synth_top,$(1)) build/$(1)/synth $(SYNTH_THREADS) "$(SYNTH_FLAVOURS)" "$(synth_macros_$(1))" \
 	  $(synth_sources_$(1)) > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040|FLOW-042' build/$(1)/synth/synth.log
 	awk -f tools/cell_counts.awk build/$(1)/synth/cells.txt > build/$(1)/synth/counts.txt
 	cat build/$(1)/synth/counts.txt
 
-synth-$(1): build/$(1)/synth/$(1).v
+synth-$(1): build/$(1)/synth/$(call synth_top,$(1)).v
 
 # Proves EQUIV_NETLIST (the synthesized one unless given) against the RTL. The checker
 # refuses links and inputs in its own folder, so it runs in the real synth folder with
 # its inputs below, and the scan outputs, which the RTL ties low, are left out of both.
-equiv-$(1): build/$(1)/synth/$(1).v
+equiv-$(1): build/$(1)/synth/$(call synth_top,$(1)).v
 	rm -rf build/$(1)/synth/equiv
 	mkdir -p build/$(1)/synth/equiv/ref build/$(1)/synth/equiv/net
-	$(SYNTH_EXE) ref --top $(1) $(equiv_boxes_$(1)) $(foreach lib,$(equiv_cell_libs) $(foreach macro,$(synth_macros_$(1)),$(nldm)/$(macro).lib),--lib $(lib)) \
+	$(SYNTH_EXE) ref --top $(call synth_top,$(1)) $(equiv_boxes_$(1)) $(foreach lib,$(equiv_cell_libs) $(foreach macro,$(synth_macros_$(1)),$(nldm)/$(macro).lib),--lib $(lib)) \
 	  --remove-port scan_out --findings build/$(1)/synth/equiv/ref/findings.txt -o build/$(1)/synth/equiv/ref/ref.v \
 	  $(synth_sources_$(1)) > build/$(1)/synth/equiv/ref.log 2>&1 || { cat build/$(1)/synth/equiv/ref.log; exit 1; }
-	python3 tools/drop_outputs.py $$(or $$(EQUIV_NETLIST),build/$(1)/synth/$(1).v) build/$(1)/synth/equiv/net/net.v scan_out
+	python3 tools/drop_outputs.py $$(or $$(EQUIV_NETLIST),build/$(1)/synth/$(call synth_top,$(1)).v) build/$(1)/synth/equiv/net/net.v scan_out
 	@{ echo "input_paths:"; \
 	  echo "  - ['equiv/ref/ref.v', 'equiv/ref/ref.v.boxes']"; \
 	  echo "  - ['equiv/net/net.v', 'equiv/ref/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "verilog_design1_top: '$(call synth_top,$(1))'"; \
+	  echo "verilog_design2_top: '$(call synth_top,$(1))'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(equiv_cell_libs) $(foreach macro,$(synth_macros_$(1)),$(nldm)/$(macro).lib),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
@@ -83,7 +92,7 @@ equiv-$(1): build/$(1)/synth/$(1).v
 	  echo "budget_wall_s: 1200"; \
 	  echo "report_json: 'equiv/report.json'"; \
 	  echo "log_file: 'equiv/eqcheck.log'"; \
-	  $(if $(filter ebp_top,$(1)),echo "control_rule: off";) } > build/$(1)/synth/equiv/job.yaml
+	  $(if $(filter ebp_top,$(call synth_top,$(1))),echo "control_rule: off";) } > build/$(1)/synth/equiv/job.yaml
 	cd $$$$(realpath build/$(1)/synth) && $(EQUIV_EXE) --config equiv/job.yaml > equiv/verdict.txt 2>&1; \
 	  status=$$$$?; tail -3 equiv/verdict.txt; exit $$$$status
 endef
