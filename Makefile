@@ -189,3 +189,74 @@ $(ECO_SRC)/inputs.sha256: FORCE
 	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	  done && mv $@.new $@; \
 	fi
+
+# the spare cells that the change puts to use (flow/ebp_top/eco_narrow_reads.tcl)
+ECO_SPARES = spare_20_aoi,spare_20_nor0,spare_20_inv0,spare_20_nor1,spare_20_oai,spare_20_tie_low
+
+.PHONY: eco signoff-ebp_top_eco bench-ebp_top_eco checks-eco flat-timing-eco views-eco views-eco-check
+eco: pnr-ebp_top-eco
+
+# the patched top's sign-off: the release 1.1 partitions with the top after the change
+signoff-ebp_top_eco: pnr-ebp_top-eco synth-ebp_top_eco eco-src
+	$(SIGNOFF) run signoff/ebp_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# bench, coverage and mutants of the patched RTL, as CI runs them in place of the frozen top's
+bench-ebp_top_eco: eco-src
+	$(SIGNOFF) run signoff/ebp_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ebp_top_eco.bench
+
+# own layout checks and flat timing with the top after the change
+checks-eco: pnr-ebp_top-eco $(addprefix route-,$(PARTITIONS))
+	CHECK_LOGS=build/checks-eco/logs LAYOUT_VARIANT_ebp_top=$(ECO_VARIANT) SPARES_USED_ebp_top=$(ECO_SPARES) \
+	  bash scripts/run_checks.sh layout
+
+flat-timing-eco: pnr-ebp_top-eco $(addprefix route-,$(PARTITIONS))
+	FLAT_RUN="the layouts of commit $$(git rev-parse --short HEAD), the top after the change of release 1.2" \
+	  FLAT_SHEET=build/flat/eco/budget_sheet.rst LAYOUT_VARIANT_ebp_top=$(ECO_VARIANT) \
+	  bash scripts/flat_all.sh build/flat/eco $(foreach level,$(LEVELS),$(call pnr_work,$(level)))
+
+# hand-off views of release 1.2: the partitions' of release 1.1 and the top's after the change
+ECO_VIEWS = build/views-1.2
+eco_abstract = $(eco_results)/ebp_top.lef $(foreach corner,$(VIEW_CORNERS),$(eco_results)/ebp_top_$(corner).lib)
+eco_spef = $(foreach corner,$(VIEW_CORNERS),$(eco_results)/ebp_top_$(corner).spef)
+ECO_VIEW_CHECK = python3 scripts/check_views.py $(ECO_VIEWS) $(call pnr_work,ebp_top) --variant $(ECO_VARIANT) \
+  --signoff signoff/ebp_top_eco.toml
+
+$(eco_results)/6_final.odb: | pnr-ebp_top-eco
+
+$(eco_abstract) &: $(eco_results)/6_final.odb $(foreach part,$(PARTITIONS),$(call level_abstract,$(part)))
+	for corner in $(VIEW_CORNERS); do \
+	  $(eco_make) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_CORNER=$$corner ALL_CORNERS="$(VIEW_CORNERS)" ABSTRACT_STAGE=final || exit 1; \
+	done
+
+$(eco_spef) &: $(eco_results)/6_final.odb
+	for corner in $(VIEW_CORNERS); do \
+	  $(eco_make) run RUN_SCRIPT=$(CURDIR)/flow/spef.tcl RUN_LOG_NAME_STEM=spef_$$corner \
+	    CORNERS=$$corner SPEF_CORNER=$$corner ABSTRACT_STAGE=final || exit 1; \
+	done
+
+views-eco: $(eco_abstract) $(eco_spef) $(addprefix views-,$(PARTITIONS))
+	rm -rf $(ECO_VIEWS)
+	mkdir -p $(ECO_VIEWS)/ebp_top
+	cp -r $(foreach part,$(PARTITIONS),build/views/$(part)) $(ECO_VIEWS)/
+	cp $(eco_results)/6_final.gds $(ECO_VIEWS)/ebp_top/ebp_top.gds
+	cp $(eco_results)/6_final.v $(ECO_VIEWS)/ebp_top/ebp_top.v
+	cp $(eco_abstract) $(eco_spef) $(ECO_VIEWS)/ebp_top/
+	cp constraints/ebp_top.sdc constraints/ebp_top.func.sdc constraints/ebp_top.shift.sdc $(ECO_VIEWS)/ebp_top/
+	$(ECO_VIEW_CHECK)
+
+views-eco-check:
+	$(ECO_VIEW_CHECK)
+
+# the ECO's sign-off runs after the top's own, and its checks after the top's
+signoff-ebp_top_eco: | signoff-ebp_top
+checks-eco: | checks
+views-eco: | views
+signoff: signoff-ebp_top_eco views-eco checks-eco flat-timing-eco
+
+# stages of the slice's scan_out paths at the slow corner, on the routed layout as it stands
+# (runs/scan-out-trace.rst); no prerequisite, so that the routed slice is read and not touched
+.PHONY: trace-scan-out
+trace-scan-out:
+	$(call pnr_make,ebp_slice) run RUN_SCRIPT=$(CURDIR)/scripts/trace_scan_out.tcl RUN_LOG_NAME_STEM=trace_scan_out CORNERS=slow
