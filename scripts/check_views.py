@@ -310,11 +310,11 @@ class Report:
 
 
 class Views:
-    def __init__(self, views, top_flow, signoff, root):
+    def __init__(self, views, top_flow, signoff, root, variant=VARIANT):
         self.views = views
-        self.results = os.path.join(top_flow, "results", PLATFORM, TOP, VARIANT)
-        self.logs = os.path.join(top_flow, "logs", PLATFORM, TOP, VARIANT)
-        self.objects = os.path.join(top_flow, "objects", PLATFORM, TOP, VARIANT)
+        self.results = os.path.join(top_flow, "results", PLATFORM, TOP, variant)
+        self.logs = os.path.join(top_flow, "logs", PLATFORM, TOP, variant)
+        self.objects = os.path.join(top_flow, "objects", PLATFORM, TOP, variant)
         self.signoff = signoff
         self.root = root
         self.report = Report()
@@ -583,8 +583,9 @@ def main():
     parser.add_argument("top_flow", help="layout folder of the top (its results, logs and objects)")
     parser.add_argument("--signoff", help="sign-off configuration of the top, whose partition views are compared too")
     parser.add_argument("--root", default=os.getcwd(), help="folder that the sign-off configuration's paths count from")
+    parser.add_argument("--variant", default=VARIANT, help="flow variant of the top's layout (eco for release 1.2)")
     arguments = parser.parse_args()
-    return Views(arguments.views, arguments.top_flow, arguments.signoff, arguments.root).run()
+    return Views(arguments.views, arguments.top_flow, arguments.signoff, arguments.root, arguments.variant).run()
 
 
 if __name__ == "__main__":

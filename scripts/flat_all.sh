@@ -21,7 +21,8 @@ if [ -z "${CHECK_STA:-}" ]; then
 fi
 for level in ebp_slice ebp_frontend ebp_top; do
   for name in 6_final.v 6_final.spef; do
-    file=${flows[$level]}/results/asap7/$level/base/$name
+    variant=LAYOUT_VARIANT_$level
+    file=${flows[$level]}/results/asap7/$level/${!variant:-base}/$name
     if [ ! -f "$file" ]; then
       echo "FAIL flat: cannot run, no $file"
       exit 1

@@ -15,7 +15,7 @@ SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fa
 
 def results(level):
     flow = os.environ.get("FLAT_FLOW_" + level) or os.path.join(ROOT, "build", level, "flow")
-    return os.path.join(flow, "results", "asap7", level, "base")
+    return os.path.join(flow, "results", "asap7", level, os.environ.get("LAYOUT_VARIANT_" + level) or "base")
 
 
 def main():

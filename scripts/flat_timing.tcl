@@ -8,9 +8,10 @@ proc setting {name default} {
   return $default
 }
 
-# a level's layout folder is FLAT_FLOW_<level>, or the flow's own
+# a level's layout folder is FLAT_FLOW_<level>, or the flow's own, and its flow variant
+# LAYOUT_VARIANT_<level> (eco for the top of release 1.2), or base
 proc results {level} {
-  return [setting FLAT_FLOW_$level build/$level/flow]/results/asap7/$level/base
+  return [setting FLAT_FLOW_$level build/$level/flow]/results/asap7/$level/[setting LAYOUT_VARIANT_$level base]
 }
 
 set level [setting FLAT_LEVEL ebp_top]

@@ -8,7 +8,7 @@ case "$group" in
   *) echo "usage: $0 [rtl|layout|all]"; exit 2 ;;
 esac
 
-logs=build/checks/logs
+logs=${CHECK_LOGS:-build/checks/logs}
 mkdir -p "$logs"
 passed=0
 failed=0
@@ -35,8 +35,10 @@ check() {
   fi
 }
 
+# a level's flow variant is LAYOUT_VARIANT_<level>, or base
 final_def() {
-  echo "build/$1/flow/results/asap7/$1/base/6_final.odb.def"
+  local variant=LAYOUT_VARIANT_$1
+  echo "build/$1/flow/results/asap7/$1/${!variant:-base}/6_final.odb.def"
 }
 
 if [ "$group" != layout ]; then
@@ -57,9 +59,11 @@ if [ "$group" != rtl ]; then
   partition_lefs="--lef build/ebp_slice/flow/results/asap7/ebp_slice/base/ebp_slice.lef"
   partition_lefs="$partition_lefs --lef build/ebp_frontend/flow/results/asap7/ebp_frontend/base/ebp_frontend.lef"
   for level in $levels; do
-    check "spares_$level" python3 scripts/spare_check.py --level "$level" --def "$(final_def "$level")" $partition_lefs
+    used=SPARES_USED_$level
+    check "spares_$level" python3 scripts/spare_check.py --level "$level" --def "$(final_def "$level")" $partition_lefs \
+      ${!used:+--used "${!used}"}
   done
-  check flat_ebp_top python3 scripts/flat_check.py --level ebp_top
+  check flat_ebp_top python3 scripts/flat_check.py --level ebp_top --out "$(dirname "$logs")/flat/ebp_top"
 fi
 
 echo "$passed passed, $failed failed"

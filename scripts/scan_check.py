@@ -19,7 +19,8 @@ NETLISTS = {"final": "6_final.v", "place": "3_place.v"}
 
 
 def results(level):
-    return os.path.join(ROOT, "build", level, "flow", "results", "asap7", level, "base")
+    variant = os.environ.get("LAYOUT_VARIANT_" + level) or "base"
+    return os.path.join(ROOT, "build", level, "flow", "results", "asap7", level, variant)
 
 
 def chain_lengths(path, chains):
