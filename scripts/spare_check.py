@@ -39,7 +39,10 @@ def main():
     parser.add_argument("--reach", type=float, default=25.0, help="um from a register to the nearest cluster")
     parser.add_argument("--share", type=float, default=1.0, help="spare gates in percent of the standard cells")
     parser.add_argument("--clearance", type=float, default=2.0, help="um kept from every macro")
+    parser.add_argument("--used", action="append", default=[],
+                        help="spare cells that a metal-only change has put to use, comma-separated")
     args = parser.parse_args()
+    used = {name for names in args.used for name in names.split(",") if name}
 
     problems = []
     design = Def(args.design)
@@ -98,7 +101,7 @@ def main():
 
     for net, driver in drivers.items():
         owner = SPARE.match(driver)
-        if not owner:
+        if not owner or driver in used:
             continue
         for instance, pin in design.nets[net]:
             if re.fullmatch(r"-?\d+|\*", instance):
@@ -109,6 +112,8 @@ def main():
 
     gates = 0
     centres = {}
+    spare_names = set()
+    left = defaultdict(list)
     for number, cells in sorted(clusters.items()):
         counts = defaultdict(int)
         for name, component in cells.items():
@@ -117,9 +122,24 @@ def main():
                 problems.append(f"cluster {number}: {name} ({component['master']}) is not a cluster cell")
                 continue
             counts[kind] += 1
+            spare_names.add(name)
             for pin in INPUTS[kind]:
                 if pin not in pins_of.get(name, {}):
                     problems.append(f"cluster {number}: input {name}/{pin} is open")
+
+            # a cell in use drives logic, and its inputs are no longer the cluster's ties
+            if name in used:
+                if kind in ("tie_low", "tie_high"):
+                    net = next((net for pin, net in pins_of.get(name, {}).items() if pin in ("L", "H")), None)
+                    loads = [instance for instance, pin in design.nets.get(net, []) if instance != name
+                             and not re.fullmatch(r"-?\d+|\*", instance) and not SPARE.match(instance)]
+                    if not loads:
+                        problems.append(f"cluster {number}: {name} is listed as used but ties no logic")
+                elif not any(pin in OUTPUTS for pin in pins_of.get(name, {})):
+                    problems.append(f"cluster {number}: {name} is listed as used but its output is open")
+                continue
+            if kind in GATES or kind == "flop":
+                left[kind].append(centre(box_of(component)))
             for pin, net in pins_of.get(name, {}).items():
                 if pin in OUTPUTS and kind not in ("tie_low", "tie_high"):
                     problems.append(f"cluster {number}: output {name}/{pin} is connected to {net}")
@@ -139,7 +159,8 @@ def main():
         for kind, (_, count) in CONTENT.items():
             if counts[kind] != count:
                 problems.append(f"cluster {number}: {counts[kind]} {kind} cells, expected {count}")
-        gates += sum(counts[kind] for kind in GATES)
+        gates += sum(counts[kind] for kind in GATES) - sum(
+            1 for name in cells if name in used and kind_of(SPARE.match(name).group(2)) in GATES)
         boxes = [box_of(component) for component in cells.values()]
         centres[number] = (sum(centre(box)[0] for box in boxes) / len(boxes), sum(centre(box)[1] for box in boxes) / len(boxes))
 
@@ -152,8 +173,13 @@ def main():
                     problems.append(f"cluster {number}: {name} lies in a macro halo or a placement blockage")
                     break
 
+    for name in sorted(used - spare_names):
+        problems.append(f"{name} is listed as used but is no spare cell")
+    if used:
+        print(f"{args.level}: {len(used)} spare cells in use: {', '.join(sorted(used))}")
+
     share = 100.0 * gates / standard if standard else 0.0
-    print(f"{args.level}: {len(clusters)} clusters, {gates} spare gates in {standard} standard cells ({share:.2f}%)")
+    print(f"{args.level}: {len(clusters)} clusters, {gates} spare gates left in {standard} standard cells ({share:.2f}%)")
     if share < args.share:
         problems.append(f"{gates} spare gates are {share:.2f}% of {standard} standard cells, under {args.share}%")
 
@@ -166,6 +192,14 @@ def main():
         print(f"{args.level}: worst register {worst_name}, {worst_distance:.1f} um from the nearest cluster, of {len(registers)}")
         if worst_distance > args.reach:
             problems.append(f"register {worst_name} is {worst_distance:.1f} um from the nearest cluster, over {args.reach} um")
+
+    # reach of each kind of cell that is left, for the registers farthest from one
+    for kind in GATES + ("flop",):
+        if not registers:
+            break
+        far = max((min((math.dist(point, other) for other in left[kind]), default=math.inf), name)
+                  for name, point in registers)
+        print(f"{args.level}: {kind} cells left {len(left[kind])}, worst register {far[1]} at {far[0]:.1f} um")
 
     for problem in problems[:40]:
         print(f"  {problem}")

@@ -72,13 +72,14 @@ def write_case(folder, register_x=20.0, drop=None, output_net=False, foreign_tie
 
 
 class SpareCheck(unittest.TestCase):
-    def run_check(self, **case):
+    def run_check(self, used=None, **case):
         with tempfile.TemporaryDirectory() as folder:
             design, lef = write_case(folder, **case)
             environment = dict(os.environ, FLOW_HOME=folder)
             return subprocess.run(
                 [sys.executable, os.path.join(ROOT, "scripts", "spare_check.py"), "--level", "test",
-                 "--def", design, "--lef", lef], capture_output=True, text=True, env=environment)
+                 "--def", design, "--lef", lef] + (["--used", used] if used else []),
+                capture_output=True, text=True, env=environment)
 
     def test_good_cluster_passes(self):
         result = self.run_check()
@@ -129,6 +130,31 @@ class SpareCheck(unittest.TestCase):
         result = self.run_check(clock_net="data")
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("spare_0_flop0/CLK is on data, not a clock", result.stdout)
+
+    def test_listed_use_passes(self):
+        result = self.run_check(used="spare_0_xor", output_net=True)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("1 spare cells in use: spare_0_xor", result.stdout)
+        self.assertIn("xor cells left 0", result.stdout)
+
+    def test_listed_tie_in_use_passes(self):
+        result = self.run_check(used="spare_0_tie_low", tie_load=True)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+    def test_listed_but_unused_fails(self):
+        result = self.run_check(used="spare_0_xor")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("spare_0_xor is listed as used but its output is open", result.stdout)
+
+    def test_listed_tie_without_load_fails(self):
+        result = self.run_check(used="spare_0_tie_low")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("spare_0_tie_low is listed as used but ties no logic", result.stdout)
+
+    def test_listed_name_that_is_no_spare_fails(self):
+        result = self.run_check(used="reg0")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("reg0 is listed as used but is no spare cell", result.stdout)
 
     def test_small_share_fails(self):
         result = self.run_check(extra_cells=1000)
