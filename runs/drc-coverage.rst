@@ -446,7 +446,7 @@ Release 1.1: the windows that no seed draws
 -------------------------------------------
 
 The sign-off's draw is weighted by the signal wiring in a window, and seeds 1 to 96 of the slice and of the front-end left the same windows undrawn: windows under the SRAMs and register files, and windows that hold only fill, taps and the grid, are practically never drawn, so no choice of seeds draws every window.
-That is listed in signoff/pending as a 'tool:' row (``ebp_*:drc-windows``), and the smallest own check stands in for those windows only: ``make drc-undrawn`` runs ``scripts/drc_undrawn.py``, which clips each window named in the level's window record above (``never drawn`` at a partition, ``wanted, never drawn`` at the top) from the level's final GDS with 1 um of context, the hierarchy kept, and runs the kit's KLayout deck (the flow's ``asap7.lydrc``, unchanged) on the clips, four windows a run.
+That is listed in signoff/pending as a 'tool:' row (``drc-windows``; release 1.1 wrote it ``ebp_*:drc-windows``, see below), and the smallest own check stands in for those windows only: ``make drc-undrawn`` runs ``scripts/drc_undrawn.py``, which clips each window named in the level's window record above (``never drawn`` at a partition, ``wanted, never drawn`` at the top) from the level's final GDS with 1 um of context, the hierarchy kept, and runs the kit's KLayout deck (the flow's ``asap7.lydrc``, unchanged) on the clips, four windows a run.
 A marker counts for a window when it touches the window itself; those in the 1 um margin come from the clip's cut edges and count for no window.
 The deck's counts of via-array markers differed by under 1% between two runs on the same clips; its verdicts did not.
 The check fails on any marker in a window whose rule is not one that the sign-off's own runs of the level reported as stock (the ``(stock, not judged)`` rules of the level's window record), and on anything it cannot run or read.
@@ -504,3 +504,12 @@ The GDS files carry the date they were written, so their sha256 differs from the
 
 With these, every window of the slice (152 drawn by the sign-off, 44 by this check) and of the front-end (160 and 29), and every wanted window of the top (223 and 175), has been through the kit's deck with no marker of a judged rule; each partition's interior was drawn by the top's own runs in 45 to 54 windows.
 Left open: ACTIVE.LUP.1 is not judged in the 248 windows of this check, and 588 of the top's 832 windows over the partitions' interiors, which its draws missed, were not run, as they hold the partitions' own layouts, which their own levels cover.
+
+The key of the pending row
+--------------------------
+
+Release 1.1 entered the row as ``ebp_*:drc-windows``.
+That has the form NAME:CHECK of a sign-off check, and the sign-off command has no check called ``drc-windows``, while its specification keeps rows of any other key as the project's own (Open items, in the command's overview).
+The command's own ``drc`` check passes at every level, so no failing check is waived by this row: it records that an own check stands in for windows that the command's draw does not reach.
+Release 1.2 therefore keys it ``drc-windows``, with no colon, and keeps its reason, which starts with 'tool:'.
+The release 1.2 runs read signoff/pending as committed (runs/release-1.2.rst).

@@ -137,7 +137,7 @@ Release runs
 Release 1.1 is the layouts that ``make signoff`` built from a clean checkout at commit ``85bb15a``, with spare cells at every level: the slice of layout run 45, the front-end of run 46 and the top of run 51, with the views in build/views.
 The release runs of the sign-off command (version 1.6d) then read those layouts in the same build/, each into a folder of its own.
 The commits after ``85bb15a`` change records, documents, own checks and CI, and no input of a layout.
-Of the sign-off runs' inputs only signoff/pending changed, by one row whose key (``ebp_*:drc-windows``) names no check of the sign-off command.
+Of the sign-off runs' inputs only signoff/pending changed, by one row whose key (``ebp_*:drc-windows``) names no check of the sign-off command; release 1.2 renamed it ``drc-windows`` (runs/drc-coverage.rst, The key of the pending row).
 
 .. list-table::
    :header-rows: 1

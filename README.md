@@ -58,7 +58,7 @@ The spare cells come on top of it: 40 clusters of 14 cells in each slice, 22 in 
 - The top's hold at FF is +12 ps at sign-off (+13 ps in release 1.0), and the front-end's is +15.8 ps (+15.5).
 - DRC windows: each sign-off run checks a sample (40 of 196 at the slice, 38 of 189 at the front-end, 246 of 1,230 at the top), drawn by the signal wiring in each window, so that no choice of seeds draws the windows over the SRAMs or holding only fill.
   The 44 slice, 29 front-end and 175 top windows that seeds on the 1.1 layouts never drew passed the kit's deck in the project's own check, `make drc-undrawn`, which stands in for them (runs/drc-coverage.rst).
-  This stays a 'tool:' row in signoff/pending (`ebp_*:drc-windows`), since only the sign-off command's drc signs off; the own check does not judge the latch-up rule ACTIVE.LUP.1, and 588 of the top's 832 windows over the partitions' interiors were left to the partitions' own levels.
+  This stays a 'tool:' row in signoff/pending (`drc-windows`, a key of the project's own), since only the sign-off command's drc signs off; the own check does not judge the latch-up rule ACTIVE.LUP.1, and 588 of the top's 832 windows over the partitions' interiors were left to the partitions' own levels.
 
 ## Releases
 
