@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 4
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-.PHONY: all synth bench model model-test test signoff bench-steps flow-steps
+.PHONY: all synth bench model model-test model-test-eco test signoff bench-steps flow-steps
 .PHONY: $(foreach level,$(LEVELS),bench-$(level) early-$(level) signoff-$(level) place-$(level) route-$(level))
 
 all: synth
@@ -50,6 +50,10 @@ model:
 model-test:
 	python3 -m pytest -q model/test_model.py
 
+# the reference model with the AHB size rule of release 1.2
+model-test-eco: eco-src
+	cd build/eco/src && python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
 # constraints and taps before routing: the slice on its placed layout, the others on their netlists
 early-ebp_slice: place-ebp_slice
 	$(SIGNOFF) run signoff/ebp_slice.toml --early $(call pnr_results,ebp_slice)/3_place.odb.def
@@ -65,8 +69,11 @@ equiv-placed-ebp_slice: place-ebp_slice
 	$(MAKE) --no-print-directory equiv-ebp_slice EQUIV_NETLIST=$(call pnr_results,ebp_slice)/3_place.v
 
 # what CI runs, a step at a time
-BENCH_STEPS = $(addprefix bench-,$(LEVELS))
-FLOW_STEPS = place-ebp_slice pnr-test equiv-placed-ebp_slice $(addprefix early-,$(LEVELS)) checks-rtl checks-test model-test
+# From release 1.2 the top's bench groups run on the patched RTL in place of the frozen one:
+# the top that is delivered is the patched one, both benches together would take CI past 20
+# minutes, and the frozen top's bench still runs in its sign-off in make signoff.
+BENCH_STEPS = bench-ebp_slice bench-ebp_frontend bench-ebp_top_eco
+FLOW_STEPS = place-ebp_slice pnr-test equiv-placed-ebp_slice $(addprefix early-,$(LEVELS)) checks-rtl checks-test model-test model-test-eco
 
 bench-steps:
 	@echo $(BENCH_STEPS)
@@ -249,10 +256,12 @@ views-eco: $(eco_abstract) $(eco_spef) $(addprefix views-,$(PARTITIONS))
 views-eco-check:
 	$(ECO_VIEW_CHECK)
 
-# the ECO's sign-off runs after the top's own, and its checks after the top's
+# in make signoff the ECO's sign-off runs after the top's own, and its checks after the top's
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-ebp_top_eco: | signoff-ebp_top
-checks-eco: | checks
+checks-eco flat-timing-eco: | checks
 views-eco: | views
+endif
 signoff: signoff-ebp_top_eco views-eco checks-eco flat-timing-eco
 
 # stages of the slice's scan_out paths at the slow corner, on the routed layout as it stands
