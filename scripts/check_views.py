@@ -315,6 +315,8 @@ class Views:
         self.results = os.path.join(top_flow, "results", PLATFORM, TOP, variant)
         self.logs = os.path.join(top_flow, "logs", PLATFORM, TOP, variant)
         self.objects = os.path.join(top_flow, "objects", PLATFORM, TOP, variant)
+        # a variant that changes the routed layout in metal reads its LEFs with the base layout
+        self.lef_logs = [self.logs] + ([os.path.join(top_flow, "logs", PLATFORM, TOP, VARIANT)] if variant != VARIANT else [])
         self.signoff = signoff
         self.root = root
         self.report = Report()
@@ -350,7 +352,10 @@ class Views:
 
     def logged_lefs(self):
         reads = {}
-        for log in self.layout_logs():
+        logs = [log for folder in self.lef_logs for log in sorted(glob.glob(os.path.join(folder, "[0-9]*.log")))]
+        if not logs:
+            raise ValueError(f"no logs of the layout's steps in {', '.join(self.lef_logs)}")
+        for log in logs:
             for line in open(log, errors="replace"):
                 match = re.search(r"LEF file: (\S+?),", line)
                 if match:
