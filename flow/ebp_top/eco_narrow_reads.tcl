@@ -111,6 +111,21 @@ foreach iterm [[$block findInst $or4] getITerms] {
 if {$size1_inverse eq "" || [llength $or4_size0] != 1 || [llength $or5_addr] != 2} {
   error "eco: $or4 and $or5 do not have the expected inputs"
 }
+
+# the OR5 must feed the OR4 alone, and the OR4's last inputs be hsize[2] and the OR5
+set or5_out ""
+foreach iterm [[$block findInst $or5] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set or5_out [$iterm getNet]
+  }
+}
+set or5_loads [lmap iterm [$or5_out getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+set or4_inputs [lsort [lmap iterm [[$block findInst $or4] getITerms] {
+  expr {[$iterm isInputSignal] ? [[$iterm getNet] getName] : [continue]}}]]
+set expected [lsort [list [$size0 getName] [$size1_inverse getName] [$size2 getName] [$or5_out getName]]]
+if {$or5_loads ne [list $or4] || $or4_inputs ne $expected} {
+  error "eco: $or5 drives $or5_loads, and $or4 reads $or4_inputs, not $expected"
+}
 note "size term enters at $or4 ([lindex $or4_size0 0] hsize\[0\], $or4_size1 ~hsize\[1\]) and $or5 ([join $or5_addr {, }] haddr\[1\], haddr\[0\])"
 
 # constraints and parasitics for the timing of the touched paths
@@ -192,10 +207,20 @@ foreach {pin net} $connections {
   dict set touched $net 1
 }
 
+# each spare still as placed: inputs on the cluster's ties, output open
 foreach gate $gates {
   set inst [$block findInst $gate]
   if {$inst eq "NULL"} {
     error "eco: no spare $gate"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni [list $low_net $high_net])} {
+      error "eco: [$inst getName]/[[$iterm getMTerm] getName] is not tied by its cluster"
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      error "eco: [$inst getName] already drives [$net getName]"
+    }
   }
   $inst setDoNotTouch 0
 }
@@ -216,6 +241,14 @@ foreach {pin net} $connections {
   }
   connect_pin $net $pin
   note "[format %-24s $pin] [expr {$old eq "NULL" ? "(open)" : [$old getName]}] -> $net"
+}
+
+# the used cells and the tie nets stay out of reach of later repairs
+foreach gate $gates {
+  [$block findInst $gate] setDoNotTouch 1
+}
+foreach name [list $low_net $high_net] {
+  [$block findNet $name] setDoNotTouch 1
 }
 
 # no cell may change, so the placement is checked before anything is routed
