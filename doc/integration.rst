@@ -277,6 +277,37 @@ No cluster stands in a macro halo, a placement blockage or the monitor keep-out,
 The spares of the slice are in every one of its four copies.
 ``scripts/spare_check.py`` reads each level's final DEF and holds every cluster to this content and tie scheme, the spare gates to at least 1% of the level's standard cells, and every register of the level to within 25 um of a cluster's centre; the figures of the release are in the README.
 
+Spare cells used by release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (narrow AHB reads, chapter Interface, AHB-Lite slave and registers) is a metal-only change of the release 1.1 top that uses six cells of cluster 20, which stands among the AHB slave's registers on ``ahb_hclk`` at about (8, 274) um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - function in the change
+   * - ``spare_20_aoi``
+     - not (hsize[0] and haddr[0], or hwrite)
+   * - ``spare_20_nor0``, ``spare_20_inv0``
+     - hsize[0] or haddr[1]
+   * - ``spare_20_nor1``
+     - neither of those nor haddr[0]
+   * - ``spare_20_oai``
+     - the new size term, which drives two inputs of the size decode's OR4
+   * - ``spare_20_tie_low``
+     - ties the two inputs of the unmapped-offset OR5 that took haddr[1] and haddr[0]
+
+No spare flip-flop is used, so every scan chain is as it was and the change has no scan cost in registers.
+By reasoning on the netlist, and without a fault simulation, six stuck-at faults of the changed logic can no longer be detected, because their pins now share a net or a tie with another pin of the same gate: the two OR5 inputs stuck at 0, the two OR4 inputs on the new size term stuck at 0, and the two AOI22 inputs on ``hwrite`` stuck at 1.
+The tie net ``spare_20_low`` now also drives the two OR5 inputs, about 15 um outside the cluster, so a later change in cluster 20 that cuts that net must keep them tied.
+The used cells and both tie nets are marked dont_touch again after the change.
+The top keeps 255 spare gates (2.35% of its standard cells), and every register is still within 21.5 um of a cluster.
+The AHB slave's registers now reach the next AOI22 and OAI22 in clusters 19 and 23, up to 28.4 um away, while every other kind of gate stays within 23.2 um of them.
+``make checks-eco`` runs the spare check with these cells listed as used: each must drive logic, and every other spare cell keeps its ties.
+
+The hand-off views of release 1.2 are those of release 1.1 for the partitions and those of the changed top, written by ``make views-eco`` into ``build/views-1.2`` and checked as above.
+
 Clocks and resets
 -----------------
 

@@ -269,6 +269,7 @@ Which sizes and alignments are served depends on the release:
 - Releases 1.0 and 1.1 serve only aligned 32-bit transfers, and any other size or alignment, narrow reads included, gets an ERROR response.
 
 An ERROR response takes two cycles, as AHB-Lite requires, and a refused write has no effect.
+``ID`` reads the same in every release, so software that needs to know whether narrow reads are served reads ``ID`` as a byte once: it gets OKAY from release 1.2 and ERROR before.
 Release 1.2 changes nothing else: the register map, the reset values, the crossings and the core domain are those of release 1.1.
 
 ``ID`` and ``SYS`` are in the AHB domain and answer with no wait state.
