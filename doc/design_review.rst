@@ -327,3 +327,60 @@ SR-04 is answered in the chapter Integration, which gives leakage as the reason 
 SR-05 is closed: a cluster's flip-flops take the clock of its site's register, and three top clusters among the AHB slave are on ``ahb_hclk``.
 SR-06 is closed by comments that give the minimum count with the figures of the 1.1 layouts, and SR-07 by one cluster for the station and the codebook write.
 The clusters of run 51 were not read again independently.
+
+Review of release 1.2
+---------------------
+
+The change of release 1.2 (narrow AHB reads) was read once, independently of the work that specified, patched, mapped and proved it.
+The reading covered the specification change in the chapter Interface, the RTL patch against every combination of ``ahb_hwrite``, ``ahb_hsize`` and ``ahb_haddr[1:0]``, the ECO script and its record, the timing reports of the touched paths before and after, both netlists, the equivalence verdicts with their job files, the sign-off configuration of the changed top and the checks of its first partial sign-off run (``--only`` without the bench and DRC), and the logs of the own layout checks.
+A truth table of the reading's own, computed from both netlists with the cells' functions over ``ahb_hwrite``, ``ahb_hsize``, ``ahb_haddr[1:0]`` and ``ahb_haddr[11:6]`` (4,096 rows), gave no mismatch of the changed netlist against the patched size term or of the 1.1 netlist against the old one, and six mismatches each with the references swapped.
+The testbench and model patches, the DRC windows, the SPEF and the GDS were not read, and no tool run was repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - id
+     - finding
+     - kind
+     - how it was taken up
+   * - ER-01
+     - The RTL patch serves exactly the sizes and alignments that the chapter Interface gives, and changes nothing but ``refused``.
+     - correct
+     - none needed
+   * - ER-02
+     - The rewired cone of the OR4 ``_08167_`` computes the patched term, the OR5 ``_08165_`` loads only the OR4, no net is left undriven and no spare output stayed on an old net.
+     - correct
+     - none needed
+   * - ER-03
+     - The low tie net of cluster 20 now drives two OR5 inputs about 15 um outside the cluster, against the chapter Integration's statement that a change cuts only wires inside a cluster, and the script left dont_touch cleared on the used cells and tie nets.
+     - risk
+     - The script sets dont_touch again on the five gates and both tie nets, and the chapter Integration (Spare cells used by release 1.2) names the tie net and what a later change must keep.
+   * - ER-04
+     - The text said the change costs no scan coverage, but six stuck-at faults of the new cone become undetectable, because their pins share a net or a tie with another pin of the same gate.
+     - remark
+     - The chapter Integration now says the chains are unchanged and names the six faults; no fault simulation was run.
+   * - ER-05
+     - The touched paths keep 532.9 ps of setup (657.9 before) and 24.9 ps of hold (19.0 before), because the size bits now go to cluster 20 and back.
+     - correct
+     - none needed
+   * - ER-06
+     - The script looks up the ports' nets, the inverse of ``hsize[1]`` and the two gates, but assumed the OR4's other inputs and the OR5's fanout, and the cluster by name.
+     - remark
+     - The script now stops unless the OR4 reads exactly ``hsize[0]``, the inverse of ``hsize[1]``, ``hsize[2]`` and the OR5, the OR5 loads the OR4 alone, and every used spare is still tied and open. The cluster is still chosen by name, and its distance is judged by the timing lines of the record.
+   * - ER-07
+     - The proof covers functional mode only (``scan_en`` and ``test_mode`` at 0, no glitch search, the partitions at their pins), and the negative run was kept only in a scratch folder.
+     - remark
+     - The run record of release 1.2 quotes both verdicts and these limits.
+   * - ER-08
+     - The partial sign-off run read is not a sign-off: ``levels``, ``goals`` and ``record`` failed for want of the partitions' runs, the bench figures and a recorded row, and the bench and DRC were not run.
+     - risk
+     - The changed top was signed off in ``make signoff`` of a clean checkout, with the bench and ``--record`` (runs/release-1.2.rst).
+   * - ER-09
+     - The frozen table, the goals and the bound of 13 rerouted nets are right, and equal the ECO record and the sign-off's figure.
+     - correct
+     - none needed
+   * - ER-10
+     - ``ID`` is the same in 1.1 and 1.2, so software can tell the releases apart only by trying a narrow read.
+     - remark
+     - The chapter Interface says that a byte read of ``ID`` answers OKAY from release 1.2 and ERROR before.
