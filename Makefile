@@ -256,13 +256,29 @@ views-eco: $(eco_abstract) $(eco_spef) $(addprefix views-,$(PARTITIONS))
 views-eco-check:
 	$(ECO_VIEW_CHECK)
 
+# DRC of the windows that the change's rerouted wires cross: the sign-off drc of the changed top
+# draws some of them, and the kit's deck runs on the rest
+ECO_DRC_RUNS ?= build/signoff/ebp_top_eco
+.PHONY: drc-eco
+drc-eco: pnr-ebp_top-eco
+	mkdir -p build/drc-eco
+	python3 scripts/drc_windows.py --def $(eco_results)/6_final.odb.def \
+	  $(foreach part,$(PARTITIONS),--lef $(call pnr_results,$(part))/$(part).lef) $(ECO_DRC_RUNS) > build/drc-eco/runs.txt
+	python3 scripts/eco_windows.py build/drc-eco/runs.txt --def $(eco_results)/6_final.odb.def \
+	  --eco-record $(call pnr_work,ebp_top)/reports/asap7/ebp_top/$(ECO_VARIANT)/6_0_eco.txt > build/drc-eco/ebp_top_eco.txt
+	grep '^  rerouted' build/drc-eco/ebp_top_eco.txt
+	python3 scripts/drc_undrawn.py --gds $(eco_results)/6_final.gds --record build/drc-eco/ebp_top_eco.txt \
+	  --set "rerouted, never drawn" --deck $(DRC_DECK) --out build/drc-eco/undrawn -j $(DRC_JOBS) \
+	  --def $(eco_results)/6_final.def > build/drc-eco/undrawn.txt; status=$$?; cat build/drc-eco/undrawn.txt; exit $$status
+
 # in make signoff the ECO's sign-off runs after the top's own, and its checks after the top's
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-ebp_top_eco: | signoff-ebp_top
 checks-eco flat-timing-eco: | checks
 views-eco: | views
+drc-eco: | signoff-ebp_top_eco
 endif
-signoff: signoff-ebp_top_eco views-eco checks-eco flat-timing-eco
+signoff: signoff-ebp_top_eco views-eco checks-eco flat-timing-eco drc-eco
 
 # stages of the slice's scan_out paths at the slow corner, on the routed layout as it stands
 # (runs/scan-out-trace.rst); no prerequisite, so that the routed slice is read and not touched

@@ -38,6 +38,7 @@ def touched_nets(path):
 def net_boxes(path, names):
     """(die, {net: [(x1, y1, x2, y2), ...]}) of the routed segments and via points of the named nets, in um."""
     units, die, boxes = None, None, {name: [] for name in names}
+    pins = {}
     with open(path) as file:
         text = file.read()
     m = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
@@ -52,6 +53,7 @@ def net_boxes(path, names):
         if not head or head.group(1).replace("\\", "") not in boxes:
             continue
         name = head.group(1).replace("\\", "")
+        pins[name] = len(re.findall(r"\(\s*\S+\s+\S+\s*\)", statement.split("+")[0]))
         for route in re.split(r"\+\s*ROUTED|\bNEW\b", statement)[1:]:
             x = y = None
             points = []
@@ -65,10 +67,11 @@ def net_boxes(path, names):
                 points.append(points[0])
             for (x1, y1), (x2, y2) in zip(points, points[1:]):
                 boxes[name].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
-    bare = [name for name, found in boxes.items() if not found]
+    # a net left with one pin, such as a tie net whose loads were all taken, has no wire
+    bare = [name for name, found in boxes.items() if not found and pins.get(name, 0) > 1]
     if bare:
         raise Unreadable(f"{path}: no routed wire on {', '.join(bare)}")
-    return die, boxes
+    return die, boxes, sorted(name for name, found in boxes.items() if not found)
 
 
 def main():
@@ -89,7 +92,7 @@ def main():
         if len(grids) != 1 or not drawn:
             raise Unreadable(f"{args.record}: {len(grids)} grids and {len(drawn)} drawn windows")
         names = touched_nets(args.eco_record)
-        die, boxes = net_boxes(args.def_file, names)
+        die, boxes, single = net_boxes(args.def_file, names)
         columns, rows, xs, ys = grid(die)
         if (str(columns), str(rows)) != grids.pop():
             raise Unreadable(f"the DEF's die gives a {columns} x {rows} grid, unlike the record's")
@@ -112,6 +115,8 @@ def main():
     for text in record:
         print(text)
     print(f"== rerouted nets ({len(names)}): {', '.join(names)}")
+    if single:
+        print(f"  with one pin and no wire: {', '.join(single)}")
     print(line("rerouted", crossed))
     print(line("rerouted, drawn", crossed & drawn))
     print(line("rerouted, never drawn", crossed - drawn))
