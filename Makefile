@@ -285,3 +285,10 @@ signoff: signoff-ebp_top_eco views-eco checks-eco flat-timing-eco drc-eco
 .PHONY: trace-scan-out
 trace-scan-out:
 	$(call pnr_make,ebp_slice) run RUN_SCRIPT=$(CURDIR)/scripts/trace_scan_out.tcl RUN_LOG_NAME_STEM=trace_scan_out CORNERS=slow
+
+# picture of the change's area: its cells, the spare cells used (ringed) and the rerouted wires
+.PHONY: eco-picture
+eco-picture:
+	python3 scripts/eco_picture.py --def $(eco_results)/6_final.odb.def \
+	  --eco-record $(call pnr_work,ebp_top)/reports/asap7/ebp_top/$(ECO_VARIANT)/6_0_eco.txt \
+	  --used $(ECO_SPARES) --box 0,238,20,296 --png runs/eco-1.2.png --width 300
