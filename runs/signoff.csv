@@ -54,3 +54,22 @@ ebp_top,setup_slack_ns,0.030674
 ebp_top,synth_cells,6492
 ebp_top,timed_endpoints,13459
 ebp_top,wire_length_um,225062
+ebp_top_eco,bench_hit_percent,89.51
+ebp_top_eco,bench_indices_per_clock,1
+ebp_top_eco,bench_memory_latency_cycles,71.84
+ebp_top_eco,bench_rate_1024,1
+ebp_top_eco,bench_window_end_ns,22784.6
+ebp_top_eco,bench_window_start_ns,14150.1
+ebp_top_eco,cell_area_um2,1815.28
+ebp_top_eco,core_area_um2,119784
+ebp_top_eco,die_area_um2,121302
+ebp_top_eco,excepted_endpoints,788
+ebp_top_eco,exceptions,16
+ebp_top_eco,hold_slack_ns,0.0119
+ebp_top_eco,max_delays_ns,10.937
+ebp_top_eco,period_ns,0.937
+ebp_top_eco,power_mw,513.394
+ebp_top_eco,setup_slack_ns,0.030736
+ebp_top_eco,synth_cells,6492
+ebp_top_eco,timed_endpoints,13459
+ebp_top_eco,wire_length_um,225258
