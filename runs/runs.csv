@@ -50,3 +50,4 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 49,ebp_top,released,routed,0.009,0,0.016,,0,,,release-1.1.rst
 50,ebp_top,released,routed,0.003,0,0.016,,0,,,release-1.1.rst
 51,ebp_top,released,routed,-0.005,-0.005,0.009,,0,,,release-1.1.rst
+52,ebp_top,release 1.2 change on run 51,routed,0.0016,0,0.0114,,0,,,release-1.2.rst
