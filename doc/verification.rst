@@ -345,6 +345,42 @@ A probe in a scratch copy of the testbench counted, over the twelve runs, 77,057
 An assertion on the flag itself would have to reach inside the design, which the sign-off's bench rules exclude, and the mutant check simulates a flattened netlist in which the front-end's hierarchy does not exist.
 The mutant is not proved equivalent, because the sign-off's proof ended undecided at its time limit.
 
+Release 1.2
+-----------
+
+Release 1.2 serves narrow AHB reads (chapter Interface, AHB-Lite slave and registers).
+The frozen testbench and model stay as they are, and their release 1.2 versions are patches (``eco/tb.patch``, ``eco/model.patch``) that ``make eco-src`` applies, with the RTL patch, to a copy in ``build/eco/src``.
+The design description ``eco/ebp_top.json`` and the sign-off configuration of the changed top (``signoff/ebp_top_eco.toml``) point at that copy.
+
+The model gains the size rule of each release (``ahb_size_served``), the response of a transfer with the register map, the read-only registers and ``SYS.core_ready`` (``ahb_response``), and the value on a narrow read's byte lanes.
+Its tests check the rule of 1.2 and of 1.1 against a table written from the chapter Interface, and one test shows that the table catches five wrong rules.
+
+The sign-off takes at most twelve bench runs, and the design already has twelve, so the narrow-read checks run inside existing runs.
+
+* ``test=registers`` sends every ``ahb_hsize`` at every alignment, as reads of ``ID`` and writes of ``CB_ADDR``, and checks each against the rule of 1.2; each write carries its own value, so only the served write may reach ``CB_ADDR``.
+  It then reads every register as each of its four bytes and both halfwords, each against a word read of the same register started at the same phase of ``ahb_hclk`` against ``core_clk`` with the crossing at rest: the whole word, OKAY and the same wait states, and none for ``ID`` and ``SYS``.
+  Narrow reads of unmapped offsets, and every refused size and alignment to ``CB_ADDR``, ``CTRL``, ``BASE_LO`` and ``ID``, read and write, must get the two-cycle ERROR with ``ahb_hrdata`` and the register unchanged.
+  An AHB reset alone cuts a narrow read at each cycle of the crossing, and a narrow read follows in the first cycle after the reset; a core reset alone is held while ``SYS`` is read by byte and halfword, every narrow lane of every core register must get ERROR while ``SYS.core_ready`` reads 0, and a narrow read follows in the first cycle after the release.
+  The same task also runs alone as ``+test=narrow_reads``, which is not in the sign-off's list.
+* ``test=workload`` runs random AHB traffic through its measured window: reads of every served size at any lane, word writes of ``CB_ADDR``, refused sizes and alignments both ways (a refused write of 0 to ``CTRL`` would stop the engine), and narrow reads of unmapped offsets, each checked against the rule.
+  The run fails with fewer than 100 transfers, 20 narrow reads or 20 refusals; it made 521, 191 and 189.
+  The master draws this traffic from a random stream of its own, so the workload's other draws, and its figures, are those of release 1.1.
+
+The patched testbench fails on the release 1.1 RTL in ``test=registers`` and ``test=workload`` (and in ``+test=narrow_reads``), and the frozen testbench fails on the patched RTL in ``test=registers`` (``read of ID with hsize 0: OKAY``), each as expected.
+A copy of the model without the odd-halfword condition fails its rule test.
+
+CI runs the sign-off's bench, coverage and mutant checks of the top on the patched RTL (``make bench-ebp_top_eco``) in place of the frozen top's.
+The top that is delivered is the patched one, both together would take CI past 20 minutes, and the frozen top's bench still runs in its own sign-off in ``make signoff``.
+The partitions' bench groups are unchanged, because their RTL is.
+The figures of the patched bench, its coverage and its mutants are in runs/release-1.2.rst.
+
+Where the chapter Interface leaves room on narrow reads, the testbench takes these readings.
+
+* A refused size to a core-domain register is checked for its ERROR and the ERROR's two-cycle form, not for any wait states before it.
+* Narrow and word reads of a core register are compared for wait states only when they start at the same phase of ``ahb_hclk`` with the crossing at rest.
+* A narrow read at an offset from 0x030 to 0xFFF falls in the unmapped word range and gets ERROR.
+* The first core-domain read after a core reset must end, and is required to be ERROR only if ``SYS`` still reads 0 after it, since the chapter does not bound when ``SYS.core_ready`` rises.
+
 Decisions
 ---------
 
