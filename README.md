@@ -7,29 +7,31 @@ The top level `ebp_top` holds a front-end partition `ebp_frontend` and one slice
 
 ![routed top level](runs/ebp_top_routed.png)
 
-All three levels are signed off with spare cells in their base layers for later metal-only changes: `make signoff` from a clean checkout laid out every level and gave SIGNOFF PASS at the slice, the front-end and the top, and its own checks and hand-off views passed.
-The release runs of the sign-off command (`--release`) on those layouts are listed under Releases, with those of release 1.0, without spares.
+All three levels are signed off with spare cells in their base layers for later metal-only changes.
+Release 1.2 adds narrow AHB reads to the top by such a change: five spare gates and a tie cell of the release 1.1 top are rewired and 13 nets rerouted, with no cell added, removed, moved or resized, and the slice and the front-end of release 1.1 are kept.
+`make signoff` from a clean checkout lays out every level of release 1.1, makes the change, and gives SIGNOFF PASS at the slice, the front-end, the 1.1 top and the changed top (`ebp_top_eco`), with the own checks and hand-off views passing; the release runs are listed under Releases.
 
 ## Targets and results
 
-Figures come from `make signoff` run from a clean checkout with an empty build/ at commit `85bb15a` (`make -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6`), which built layout runs 45 (slice), 46 (front-end) and 51 (top) of runs/runs.csv and recorded runs/signoff.csv.
+Figures come from `make signoff` run from a clean checkout with an empty build/ at commit `2ad740e` (`make -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6`), which laid out the release 1.1 levels again (layout runs 45, 46 and 51 of runs/runs.csv, with the figures recorded at `85bb15a`), made the release 1.2 change on the 1.1 top (run 52) and recorded runs/signoff.csv.
+Where the two tops differ, both are given.
 
 | target | specification | result | source |
 |---|---|---|---|
-| clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.937 ns | slice +0.043 ns, front-end +0.035 ns, top +0.031 ns | sign-off runs |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | slice +0.009 ns, front-end +0.016 ns, top +0.012 ns | sign-off runs |
-| flat timing, four slice contexts, func and shift | >= 0 | setup +0.008 ns (SS), hold +0.021 ns (SS) and +0.009 ns (FF) | runs/flat-timing.rst |
-| static IR drop | 1% in a partition, 2% at the top | slice 0.48%, front-end 0.96%, top 1.25% (VDD) and 1.25% (VSS) | sign-off runs; runs/top-ir.rst |
+| clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.937 ns | slice +0.043 ns, front-end +0.035 ns, top +0.031 ns (1.1 and 1.2) | sign-off runs |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | slice +0.009 ns, front-end +0.016 ns, top +0.012 ns (1.1 and 1.2) | sign-off runs |
+| flat timing, four slice contexts, func and shift | >= 0 | setup +0.008 ns (SS), hold +0.021 ns (SS) and +0.009 ns (FF), with either top | runs/flat-timing.rst, runs/release-1.2.rst |
+| static IR drop | 1% in a partition, 2% at the top | slice 0.48%, front-end 0.96%, top 1.25% (VDD) and 1.25% (VSS), both tops | sign-off runs; runs/top-ir.rst |
 | die area | slice 18,300, front-end 18,250, top 121,900 um2 | 18,196, 18,140 and 121,302 um2 | sign-off runs |
 | SLVT share of cells | <= 28% at each level | slice 3.5%, front-end 4.2%, top 3.5% | `scripts/vt_share.py` on the final layouts |
 | starting utilization | slice 52%, front-end 54% | 51.9%, 53.7% at the floorplan | `scripts/check_floorplan.py` |
 | channels between partitions | <= 12 um | 12.000 um, and 11.976 um in the cross | `scripts/check_floorplan.py` |
-| spare gates, and reach to every register | >= 1% of each level's standard cells, about 25 um | slice 400 (1.15%), 12.9 um; front-end 220 (1.25%), 16.8 um; top 260 (2.40%), 21.5 um | `scripts/spare_check.py` on the final DEFs |
+| spare gates, and reach to every register | >= 1% of each level's standard cells, about 25 um | slice 400 (1.15%), 12.9 um; front-end 220 (1.25%), 16.8 um; top 260 (2.40%), 21.5 um, and 255 left (2.35%) after release 1.2, 21.5 um | `scripts/spare_check.py` on the final DEFs |
 | cache hit to every slice's count read | <= 7 cycles | 6 cycles | `scripts/rtl_check.py latency` |
 | throughput, 2,048 to 4,096-index bags, 90% hits, 64-cycle latency | >= 0.95 index a clock | 1.0000 at 89.51% hits and 71.8 cycles mean latency | testbench `+test=workload` in the top's sign-off |
 | back-to-back 1,024-index bags | one index a clock | 1.0000 | testbench `+test=rate_1024` |
 | coverage of lines and branches | >= 90% | 100% and 100% at every level | sign-off runs |
-| mutants caught | 85% of all, 70% in control | top 30 of 30 and 19 of 20, front-end 29 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | sign-off runs |
+| mutants caught | 85% of all, 70% in control | top 30 of 30 and 19 of 20 (frozen and patched RTL), front-end 29 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | sign-off runs |
 | planned size | 124,000 cells | 6,500 top + 13,400 front-end + 4 x 29,700 slice in synthesis (139,000) | runs/signoff.csv |
 
 The planned size counts the synthesized logic only.
@@ -48,13 +50,16 @@ The spare cells come on top of it: 40 clusters of 14 cells in each slice, 22 in 
 - Hand-off views of every level and their check against what the top was built on (`make views`, doc/integration.rst).
 - Own checks of what the sign-off command does not cover (runs/checks.rst).
 - DRC of every slice and front-end window, and of every top window with the top's own area or a partition's edge, with no marker of a judged rule (runs/drc-coverage.rst, with the limits under Open).
+- Release 1.2, narrow AHB reads as a metal-only change of the 1.1 top (runs/release-1.2.rst): the rule in the chapter Interface, patches of the RTL, testbench and model in eco/, the spare mapping proved equal to the patched RTL by the equivalence checker and by the sign-off's equiv, rtl and frozen checks, every window that a rerouted wire crosses checked for DRC, and an independent reading whose ten findings were taken up (doc/design_review.rst, Review of release 1.2).
+- The trace of the slice's `scan_out` clock-to-output, which sets the flat setup margin (runs/scan-out-trace.rst).
 
 ## Open
 
-- CI of release 1.1 took 22 minutes on a machine shared with the top's release run, over the 20-minute bar.
-  Two later runs passed in 18 and 13.5 minutes (runs/release-1.1.rst, Release runs).
-- Mutant 106 (the front-end's all-free flag stuck at 1) survives the top's bench: the flag reaches only `sts_idle`, where both banks being free already implies every miss entry free (doc/verification.rst, Mutants). It is a listed survivor, within the bar.
-- Flat timing of the 1.1 layouts keeps +8 ps of setup, against +21 ps in release 1.0, on the slices' `scan_out` paths, whose clock-to-output grew with the spares and is still covered by the slice's own budget (runs/release-1.1.rst).
+- CI of release 1.1 took 22 minutes once on a machine shared with the top's release run, over the 20-minute bar; later runs passed in 18 and 13.5 minutes (runs/release-1.1.rst, Release runs), and CI of release 1.2, with the patched top's bench, in 13.7 minutes beside a sign-off run (runs/release-1.2.rst).
+- Mutant 106 (the front-end's all-free flag stuck at 1, numbered 107 in the patched RTL's draw) survives the top's bench: the flag reaches only `sts_idle`, where both banks being free already implies every miss entry free (doc/verification.rst, Mutants). It is a listed survivor, within the bar.
+- Flat timing keeps +8 ps of setup, against +21 ps in release 1.0, on the slices' `scan_out` paths, and release 1.2 does not change it.
+  The slice's clock-to-output grew by 32 ps because the repair after the clock tree left a three-cell fanout tree before the port buffer where release 1.0 had one buffer (runs/scan-out-trace.rst); recovering it needs a change of the routed slice, with new views and sign-off of the slice, which is listed here and not made.
+- The spare gates of the top's AHB slave: after release 1.2 the registers there reach the next AOI22 and OAI22 at up to 28.4 um, over the 25 um that every other kind of spare keeps (chapter Integration, Spare cells used by release 1.2).
 - The top's hold at FF is +12 ps at sign-off (+13 ps in release 1.0), and the front-end's is +15.8 ps (+15.5).
 - DRC windows: each sign-off run checks a sample (40 of 196 at the slice, 38 of 189 at the front-end, 246 of 1,230 at the top), drawn by the signal wiring in each window, so that no choice of seeds draws the windows over the SRAMs or holding only fill.
   The 44 slice, 29 front-end and 175 top windows that seeds on the 1.1 layouts never drew passed the kit's deck in the project's own check, `make drc-undrawn`, which stands in for them (runs/drc-coverage.rst).
@@ -62,6 +67,7 @@ The spare cells come on top of it: 40 clusters of 14 cells in each slice, 22 in 
 
 ## Releases
 
+- 1.2: the 1.1 partitions and the 1.1 top after the metal-only change for narrow AHB reads, from `make signoff` at commit `2ad740e`, SIGNOFF PASS at all four configurations and in the release run of the changed top ([runs/release-1.2.rst](runs/release-1.2.rst)); release 1.1 stays buildable, since `make` builds the frozen sources and `make route-ebp_top` the 1.1 top
 - 1.1: layouts of `make signoff` at commit `85bb15a`, with spare cells, release runs all SIGNOFF PASS ([runs/release-1.1.rst](runs/release-1.1.rst))
 - 1.0: layouts of `make signoff` at commit `b485ec2`, without spares, release runs all SIGNOFF PASS ([runs/release-1.0.rst](runs/release-1.0.rst))
 
@@ -71,13 +77,18 @@ The project needs the sign-off command `signoff` (version 1.6d), OpenROAD, Veril
 
 | command | result |
 |---|---|
-| `make test` | what CI runs (`bash .ci/run` installs and then calls it): the sign-off bench groups of every level, with coverage and mutants at the top, the slice through placement with its floorplan check, equivalence of its placed netlist, the early sign-off of every level, the own RTL checks and the model's tests |
+| `make test` | what CI runs (`bash .ci/run` installs and then calls it): the sign-off bench groups of the partitions and of the patched top, with coverage and mutants at the top, the slice through placement with its floorplan check, equivalence of its placed netlist, the early sign-off of every level, the own RTL checks and the tests of the model and of the patched model |
 | `make synth` | synthesis of the three levels into build/ |
 | `make route-ebp_slice`, `route-ebp_frontend`, `route-ebp_top` | each layout to GDS |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level (the partitions side by side while the top is laid out), the views and the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | every level from a clean checkout to GDS and the release 1.2 change, the sign-off command at each level and at the changed top (the partitions side by side while the top is laid out), the views and the own checks of both tops; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make views` | the hand-off views of every level into build/views, and their check |
 | `make drc-undrawn` | the kit's DRC deck on the windows of each level that no sign-off draw of release 1.1 reached (runs/drc-windows-1.1/), into build/drc-undrawn |
 | `make flat-timing` | flat timing of the top in every context, and the port budget sheet |
+| `make eco-src` | the sources of release 1.2: the frozen RTL, testbench and model with the patches of eco/ applied, in build/eco/src |
+| `make eco` | the release 1.2 change on the routed 1.1 top, as the flow variant `eco` of the top |
+| `make signoff-ebp_top_eco`, `bench-ebp_top_eco` | the sign-off of the changed top, or its bench, coverage and mutants alone (what CI runs in place of the frozen top's) |
+| `make checks-eco`, `flat-timing-eco`, `views-eco`, `drc-eco` | the own layout checks, flat timing, hand-off views (build/views-1.2) and the DRC of the rerouted wires' windows with the changed top |
+| `make trace-scan-out` | the stages of the slice's `scan_out` paths at the slow corner |
 | `make model` | the Murphi models (needs Rumur from Debian) |
 | `make sim TEST=workload` | one testbench run in the simulator |
 
