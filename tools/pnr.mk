@@ -97,30 +97,3 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
 # the top places its partitions from their views
 pnr-ebp_top-place: pnr-ebp_frontend-abstract pnr-ebp_slice-abstract
-
-# Release 1.2: the metal-only change on the routed release 1.1 top, as the flow variant eco.
-# It starts from the top's final database and runs again only when what it reads changes in content.
-ECO_VARIANT = eco
-eco_results = $(call pnr_work,ebp_top)/results/asap7/ebp_top/$(ECO_VARIANT)
-eco_stamp = $(eco_results)/inputs.sha256
-eco_inputs = $(call pnr_results,ebp_top)/6_final.odb $(call pnr_results,ebp_top)/6_final.sdc $(call pnr_sdc,ebp_top) \
-  $(call pnr_results,ebp_top)/scan_chains.tsv \
-  flow/ebp_top/eco_narrow_reads.tcl flow/common.mk flow/ebp_top/config.mk flow/layer_rc.tcl tools/pnr.mk \
-  $(foreach lef,$(call pnr_abstract_lefs,ebp_top),$(lef) $(lef:.lef=_slow.lib) $(lef:.lef=_fast.lib) $(lef:.lef=_typical.lib)) \
-  $(foreach part,ebp_frontend ebp_slice,$(call pnr_results,$(part))/6_final.gds)
-eco_make = $(call pnr_make,ebp_top) FLOW_VARIANT=$(ECO_VARIANT)
-
-.PHONY: pnr-ebp_top-eco
-pnr-ebp_top-eco: pnr-ebp_top-route
-	if ! sha256sum --status -c $(eco_stamp) 2>/dev/null; then \
-	  rm -rf $(eco_results) $(call pnr_work,ebp_top)/logs/asap7/ebp_top/$(ECO_VARIANT) \
-	    $(call pnr_work,ebp_top)/reports/asap7/ebp_top/$(ECO_VARIANT) $(call pnr_work,ebp_top)/objects/asap7/ebp_top/$(ECO_VARIANT) && \
-	  $(eco_make) run RUN_SCRIPT=$(CURDIR)/flow/ebp_top/eco_narrow_reads.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_START_DB=$(call pnr_results,ebp_top)/6_final.odb ECO_START_SDC=$(call pnr_results,ebp_top)/6_final.sdc && \
-	  test -f $(eco_results)/6_1_fill.odb && \
-	  cp $(call pnr_results,ebp_top)/scan_chains.tsv $(eco_results)/ && \
-	  $(eco_make) do-6_final.sdc do-6_report do-gds && \
-	  $(eco_make) 6_final.odb.def 6_final.odb.v && \
-	  sha256sum $(eco_inputs) > $(eco_stamp); \
-	fi
-	test -f $(eco_stamp)

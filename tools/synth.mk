@@ -4,7 +4,7 @@ SYNTH_EXE ?= gatesyn
 EQUIV_EXE ?= eqcheck
 SYNTH_THREADS ?= 4
 SYNTH_FLAVOURS ?= RVT LVT
-SYNTH_LEVELS = ebp_slice ebp_frontend ebp_top ebp_top_eco
+SYNTH_LEVELS = ebp_slice ebp_frontend ebp_top
 export FLOW_HOME ?= /opt/orfs/flow
 nldm = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -17,22 +17,15 @@ synth_sources_ebp_slice = $(rtl_common) $(rtl_slice)
 synth_sources_ebp_frontend = $(rtl_common) $(rtl_frontend)
 synth_sources_ebp_top = $(rtl_common) $(rtl_frontend) $(rtl_slice) $(rtl_top)
 
-# release 1.2: the top from the patched copy of the sources (make eco-src)
-synth_sources_ebp_top_eco = $(addprefix build/eco/src/,$(synth_sources_ebp_top))
-synth_top_ebp_top_eco = ebp_top
-synth_needs_ebp_top_eco = eco-src
 synth_top = $(or $(synth_top_$(1)),$(1))
 
 synth_macros_ebp_slice = fakeregfile_128x64 fakeram_256x64
 synth_macros_ebp_frontend = fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
 synth_macros_ebp_top =
-synth_macros_ebp_top_eco =
 
 # the top's partitions stay boxes in its reference as in its netlist
 equiv_boxes_ebp_top = --blackbox ebp_frontend --blackbox ebp_slice
-equiv_boxes_ebp_top_eco = $(equiv_boxes_ebp_top)
 equiv_clocks_ebp_top = 'core_clk', 'ahb_hclk'
-equiv_clocks_ebp_top_eco = $(equiv_clocks_ebp_top)
 equiv_clocks_ebp_slice = 'core_clk'
 equiv_clocks_ebp_frontend = 'core_clk'
 
