@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 4
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-.PHONY: all synth bench model model-test model-test-eco test signoff bench-steps flow-steps
+.PHONY: all synth bench model model-test test signoff bench-steps flow-steps
 .PHONY: $(foreach level,$(LEVELS),bench-$(level) early-$(level) signoff-$(level) place-$(level) route-$(level))
 
 all: synth
@@ -50,10 +50,6 @@ model:
 model-test:
 	python3 -m pytest -q model/test_model.py
 
-# the reference model with the AHB size rule of release 1.2
-model-test-eco: eco-src
-	cd build/eco/src && python3 -m pytest -q -p no:cacheprovider model/test_model.py
-
 # constraints and taps before routing: the slice on its placed layout, the others on their netlists
 early-ebp_slice: place-ebp_slice
 	$(SIGNOFF) run signoff/ebp_slice.toml --early $(call pnr_results,ebp_slice)/3_place.odb.def
@@ -69,11 +65,8 @@ equiv-placed-ebp_slice: place-ebp_slice
 	$(MAKE) --no-print-directory equiv-ebp_slice EQUIV_NETLIST=$(call pnr_results,ebp_slice)/3_place.v
 
 # what CI runs, a step at a time
-# From release 1.2 the top's bench groups run on the patched RTL in place of the frozen one:
-# the top that is delivered is the patched one, both benches together would take CI past 20
-# minutes, and the frozen top's bench still runs in its sign-off in make signoff.
-BENCH_STEPS = bench-ebp_slice bench-ebp_frontend bench-ebp_top_eco
-FLOW_STEPS = place-ebp_slice pnr-test equiv-placed-ebp_slice $(addprefix early-,$(LEVELS)) checks-rtl checks-test model-test model-test-eco
+BENCH_STEPS = $(addprefix bench-,$(LEVELS))
+FLOW_STEPS = place-ebp_slice pnr-test equiv-placed-ebp_slice $(addprefix early-,$(LEVELS)) checks-rtl checks-test model-test
 
 bench-steps:
 	@echo $(BENCH_STEPS)
@@ -93,7 +86,7 @@ checks-rtl: synth
 
 checks-test:
 	python3 -m unittest tests/test_checks.py tests/test_budget_sheet.py tests/test_check_views.py tests/test_spare_check.py tests/test_drc_windows.py \
-	  tests/test_drc_undrawn.py tests/test_eco_windows.py
+	  tests/test_drc_undrawn.py
 
 checks-layout: $(addprefix route-,$(LEVELS))
 	bash scripts/run_checks.sh layout
@@ -176,119 +169,8 @@ signoff-ebp_top: $(addprefix signoff-,$(PARTITIONS))
 
 signoff: $(addprefix signoff-,$(LEVELS)) views checks
 
-# Release 1.2: narrow AHB reads, made as a metal-only ECO of the release 1.1 top.
-# The frozen sources stay as they are; the patches in eco/ apply to a copy in build/eco/src,
-# which is made again only when a patch or a copied file changes in content.
-ECO_SRC = build/eco/src
-ECO_COPIED = rtl tb model sim tests/cases
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/inputs.sha256
-
-$(ECO_SRC)/inputs.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f | LC_ALL=C sort) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
-	  echo "eco: patching a copy of the frozen sources"; \
-	  find $(ECO_SRC) -mindepth 1 -maxdepth 1 ! -name inputs.sha256.new -exec rm -rf {} + && \
-	  cp -r --parents $(ECO_COPIED) $(ECO_SRC)/ && \
-	  for patch in $(ECO_PATCHES); do \
-	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	  done && mv $@.new $@; \
-	fi
-
-# the spare cells that the change puts to use (flow/ebp_top/eco_narrow_reads.tcl)
-ECO_SPARES = spare_20_aoi,spare_20_nor0,spare_20_inv0,spare_20_nor1,spare_20_oai,spare_20_tie_low
-
-.PHONY: eco signoff-ebp_top_eco bench-ebp_top_eco checks-eco flat-timing-eco views-eco views-eco-check
-eco: pnr-ebp_top-eco
-
-# the patched top's sign-off: the release 1.1 partitions with the top after the change
-signoff-ebp_top_eco: pnr-ebp_top-eco synth-ebp_top_eco eco-src
-	$(SIGNOFF) run signoff/ebp_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# bench, coverage and mutants of the patched RTL, as CI runs them in place of the frozen top's
-bench-ebp_top_eco: eco-src
-	$(SIGNOFF) run signoff/ebp_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
-	  --out build/signoff/ebp_top_eco.bench
-
-# own layout checks and flat timing with the top after the change
-checks-eco: pnr-ebp_top-eco $(addprefix route-,$(PARTITIONS))
-	CHECK_LOGS=build/checks-eco/logs LAYOUT_VARIANT_ebp_top=$(ECO_VARIANT) SPARES_USED_ebp_top=$(ECO_SPARES) \
-	  bash scripts/run_checks.sh layout
-
-flat-timing-eco: pnr-ebp_top-eco $(addprefix route-,$(PARTITIONS))
-	FLAT_RUN="the layouts of commit $$(git rev-parse --short HEAD), the top after the change of release 1.2" \
-	  FLAT_SHEET=build/flat/eco/budget_sheet.rst LAYOUT_VARIANT_ebp_top=$(ECO_VARIANT) \
-	  bash scripts/flat_all.sh build/flat/eco $(foreach level,$(LEVELS),$(call pnr_work,$(level)))
-
-# hand-off views of release 1.2: the partitions' of release 1.1 and the top's after the change
-ECO_VIEWS = build/views-1.2
-eco_abstract = $(eco_results)/ebp_top.lef $(foreach corner,$(VIEW_CORNERS),$(eco_results)/ebp_top_$(corner).lib)
-eco_spef = $(foreach corner,$(VIEW_CORNERS),$(eco_results)/ebp_top_$(corner).spef)
-ECO_VIEW_CHECK = python3 scripts/check_views.py $(ECO_VIEWS) $(call pnr_work,ebp_top) --variant $(ECO_VARIANT) \
-  --signoff signoff/ebp_top_eco.toml
-
-$(eco_results)/6_final.odb: | pnr-ebp_top-eco
-
-$(eco_abstract) &: $(eco_results)/6_final.odb $(foreach part,$(PARTITIONS),$(call level_abstract,$(part)))
-	for corner in $(VIEW_CORNERS); do \
-	  $(eco_make) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_CORNER=$$corner ALL_CORNERS="$(VIEW_CORNERS)" ABSTRACT_STAGE=final || exit 1; \
-	done
-
-$(eco_spef) &: $(eco_results)/6_final.odb
-	for corner in $(VIEW_CORNERS); do \
-	  $(eco_make) run RUN_SCRIPT=$(CURDIR)/flow/spef.tcl RUN_LOG_NAME_STEM=spef_$$corner \
-	    CORNERS=$$corner SPEF_CORNER=$$corner ABSTRACT_STAGE=final || exit 1; \
-	done
-
-views-eco: $(eco_abstract) $(eco_spef) $(addprefix views-,$(PARTITIONS))
-	rm -rf $(ECO_VIEWS)
-	mkdir -p $(ECO_VIEWS)/ebp_top
-	cp -r $(foreach part,$(PARTITIONS),build/views/$(part)) $(ECO_VIEWS)/
-	cp $(eco_results)/6_final.gds $(ECO_VIEWS)/ebp_top/ebp_top.gds
-	cp $(eco_results)/6_final.v $(ECO_VIEWS)/ebp_top/ebp_top.v
-	cp $(eco_abstract) $(eco_spef) $(ECO_VIEWS)/ebp_top/
-	cp constraints/ebp_top.sdc constraints/ebp_top.func.sdc constraints/ebp_top.shift.sdc $(ECO_VIEWS)/ebp_top/
-	$(ECO_VIEW_CHECK)
-
-views-eco-check:
-	$(ECO_VIEW_CHECK)
-
-# DRC of the windows that the change's rerouted wires cross: the sign-off drc of the changed top
-# draws some of them, and the kit's deck runs on the rest
-ECO_DRC_RUNS ?= build/signoff/ebp_top_eco
-.PHONY: drc-eco
-drc-eco: pnr-ebp_top-eco
-	mkdir -p build/drc-eco
-	python3 scripts/drc_windows.py --def $(eco_results)/6_final.odb.def \
-	  $(foreach part,$(PARTITIONS),--lef $(call pnr_results,$(part))/$(part).lef) $(ECO_DRC_RUNS) > build/drc-eco/runs.txt
-	python3 scripts/eco_windows.py build/drc-eco/runs.txt --def $(eco_results)/6_final.odb.def \
-	  --eco-record $(call pnr_work,ebp_top)/reports/asap7/ebp_top/$(ECO_VARIANT)/6_0_eco.txt > build/drc-eco/ebp_top_eco.txt
-	grep '^  rerouted' build/drc-eco/ebp_top_eco.txt
-	python3 scripts/drc_undrawn.py --gds $(eco_results)/6_final.gds --record build/drc-eco/ebp_top_eco.txt \
-	  --set "rerouted, never drawn" --deck $(DRC_DECK) --out build/drc-eco/undrawn -j $(DRC_JOBS) \
-	  --def $(eco_results)/6_final.def > build/drc-eco/undrawn.txt; status=$$?; cat build/drc-eco/undrawn.txt; exit $$status
-
-# in make signoff the ECO's sign-off runs after the top's own, and its checks after the top's
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-signoff-ebp_top_eco: | signoff-ebp_top
-checks-eco flat-timing-eco: | checks
-views-eco: | views
-drc-eco: | signoff-ebp_top_eco
-endif
-signoff: signoff-ebp_top_eco views-eco checks-eco flat-timing-eco drc-eco
-
 # stages of the slice's scan_out paths at the slow corner, on the routed layout as it stands
 # (runs/scan-out-trace.rst); no prerequisite, so that the routed slice is read and not touched
 .PHONY: trace-scan-out
 trace-scan-out:
 	$(call pnr_make,ebp_slice) run RUN_SCRIPT=$(CURDIR)/scripts/trace_scan_out.tcl RUN_LOG_NAME_STEM=trace_scan_out CORNERS=slow
-
-# picture of the change's area: its cells, the spare cells used (ringed) and the rerouted wires
-.PHONY: eco-picture
-eco-picture:
-	python3 scripts/eco_picture.py --def $(eco_results)/6_final.odb.def \
-	  --eco-record $(call pnr_work,ebp_top)/reports/asap7/ebp_top/$(ECO_VARIANT)/6_0_eco.txt \
-	  --used $(ECO_SPARES) --box 0,238,20,296 --png runs/eco-1.2.png --width 300

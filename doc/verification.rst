@@ -349,8 +349,8 @@ Release 1.2
 -----------
 
 Release 1.2 serves narrow AHB reads (chapter Interface, AHB-Lite slave and registers).
-The frozen testbench and model stay as they are, and their release 1.2 versions are patches (``eco/tb.patch``, ``eco/model.patch``) that ``make eco-src`` applies, with the RTL patch, to a copy in ``build/eco/src``.
-The design description ``eco/ebp_top.json`` and the sign-off configuration of the changed top (``signoff/ebp_top_eco.toml``) point at that copy.
+Release 1.2 was made as a metal-only change of the release 1.1 top, with the RTL, testbench and model changes kept as patches beside the frozen sources.
+From release 1.3 the sources carry the change, and the release 1.2 testbench is the one held unchanged for the power work of release 1.3.
 
 The model gains the size rule of each release (``ahb_size_served``), the response of a transfer with the register map, the read-only registers and ``SYS.core_ready`` (``ahb_response``), and the value on a narrow read's byte lanes.
 Its tests check the rule of 1.2 and of 1.1 against a table written from the chapter Interface, and one test shows that the table catches five wrong rules.
@@ -369,10 +369,7 @@ The sign-off takes at most twelve bench runs, and the design already has twelve,
 The patched testbench fails on the release 1.1 RTL in ``test=registers`` and ``test=workload`` (and in ``+test=narrow_reads``), and the frozen testbench fails on the patched RTL in ``test=registers`` (``read of ID with hsize 0: OKAY``), each as expected.
 A copy of the model without the odd-halfword condition fails its rule test.
 
-CI runs the sign-off's bench, coverage and mutant checks of the top on the patched RTL (``make bench-ebp_top_eco``) in place of the frozen top's.
-The top that is delivered is the patched one, both together would take CI past 20 minutes, and the frozen top's bench still runs in its own sign-off in ``make signoff``.
-The partitions' bench groups are unchanged, because their RTL is.
-The figures of the patched bench, its coverage and its mutants are in runs/release-1.2.rst.
+The figures of the release 1.2 bench, its coverage and its mutants are in runs/release-1.2.rst.
 
 Where the chapter Interface leaves room on narrow reads, the testbench takes these readings.
 

@@ -4,6 +4,9 @@ For every bag the engine returns result[s][d], the sum over the bag's indices
 of weight times the centroid value of the row's code in subspace s, as INT32
 with wrap-around modulo 2^32. An index whose table read returns an error
 response adds nothing.
+
+The AHB-Lite slave's rule of which transfers are served or answered with
+ERROR is modelled for each release, with the word that a narrow read returns.
 """
 
 import numpy as np
@@ -104,3 +107,80 @@ def pool_bag_by_counts(bag, rows, codebooks, error_rows=frozenset()):
 def pool(bags, rows, codebooks, error_rows=frozenset()):
     """Results of every bag, in bag order."""
     return [pool_bag(bag, rows, codebooks, error_rows) for bag in bags]
+
+
+# AHB-Lite slave
+
+REGISTERS = {
+    0x000: "ID",
+    0x004: "SYS",
+    0x008: "CTRL",
+    0x00C: "STATUS",
+    0x010: "BASE_LO",
+    0x014: "BASE_HI",
+    0x018: "CB_ADDR",
+    0x01C: "CB_DATA_LO",
+    0x020: "CB_DATA_HI",
+    0x024: "HITS",
+    0x028: "MISSES",
+    0x02C: "BAGS",
+}
+AHB_DOMAIN = frozenset({"ID", "SYS"})
+READ_ONLY = frozenset({"ID", "SYS", "HITS", "MISSES", "BAGS"})
+RELEASES = ("1.0", "1.1", "1.2")
+
+
+def check_transfer(hsize, haddr, release):
+    if release not in RELEASES:
+        raise ValueError(f"no release {release}")
+    if not 0 <= hsize <= 7:
+        raise ValueError(f"hsize {hsize} is not a 3-bit value")
+    if not 0 <= haddr <= MASK32:
+        raise ValueError(f"haddr {haddr:#x} is not a 32-bit address")
+
+
+def ahb_size_served(write, hsize, haddr, release="1.2"):
+    """Whether the size and alignment of a transfer are served; any other gets ERROR.
+
+    Every release serves aligned words. Release 1.2 also serves byte reads at
+    any address and halfword reads at even addresses; writes stay words only.
+    """
+    check_transfer(hsize, haddr, release)
+    low = haddr & 3
+    if hsize == 2:
+        return low == 0
+    if write or release != "1.2":
+        return False
+    if hsize == 0:
+        return True
+    return hsize == 1 and low & 1 == 0
+
+
+def ahb_register(haddr):
+    """Name of the register whose word holds haddr, or None in the unmapped range."""
+    return REGISTERS.get(haddr & 0xFFC)
+
+
+def ahb_response(write, hsize, haddr, core_ready=True, release="1.2"):
+    """OKAY or ERROR for a transfer.
+
+    The writes that are refused while the engine is not stopped and idle are
+    left to the caller, because they depend on the engine's state.
+    """
+    if not ahb_size_served(write, hsize, haddr, release):
+        return "ERROR"
+    name = ahb_register(haddr)
+    if name is None or (write and name in READ_ONLY):
+        return "ERROR"
+    if name not in AHB_DOMAIN and not core_ready:
+        return "ERROR"
+    return "OKAY"
+
+
+def ahb_read_lanes(hrdata, hsize, haddr):
+    """The byte, halfword or word that a master takes from the whole word on ahb_hrdata."""
+    if not 0 <= hsize <= 2:
+        raise ValueError(f"hsize {hsize} is wider than the bus")
+    width = 8 << hsize
+    shift = 8 * (haddr & 3 & ~((1 << hsize) - 1))
+    return (hrdata >> shift) & ((1 << width) - 1)

@@ -134,3 +134,85 @@ def test_pool_keeps_bag_order():
 def test_weight_out_of_range_is_refused():
     with pytest.raises(ValueError):
         m.pool_bag([(0, 32768)], {0: [0] * 16}, blank_codebooks())
+
+
+# (write, hsize, haddr[1:0]) of every transfer that release 1.2 serves
+SERVED_1_2 = {(False, 0, 0), (False, 0, 1), (False, 0, 2), (False, 0, 3), (False, 1, 0), (False, 1, 2),
+              (False, 2, 0), (True, 2, 0)}
+SERVED_1_1 = {(False, 2, 0), (True, 2, 0)}
+
+
+def rule_misses(rule, served):
+    """Transfers on which a size rule and a table of served transfers disagree."""
+    misses = []
+    for write in (False, True):
+        for hsize in range(8):
+            for low in range(4):
+                # the bits above [1:0] take no part in the rule
+                for haddr in (low, 0xABCD_E010 | low, 0xFFFF_FFFC | low):
+                    if rule(write, hsize, haddr) != ((write, hsize, low) in served):
+                        misses.append((write, hsize, haddr))
+    return misses
+
+
+def test_size_rule_of_release_1_2():
+    assert rule_misses(m.ahb_size_served, SERVED_1_2) == []
+
+
+def test_size_rule_of_releases_1_0_and_1_1():
+    for release in ("1.0", "1.1"):
+        assert rule_misses(lambda w, s, a: m.ahb_size_served(w, s, a, release), SERVED_1_1) == []
+
+
+def test_table_catches_a_wrong_rule():
+    def narrow_writes_too(write, hsize, haddr):
+        return m.ahb_size_served(False, hsize, haddr)
+
+    def odd_halfwords_too(write, hsize, haddr):
+        return m.ahb_size_served(write, hsize, haddr) or (not write and hsize == 1)
+
+    def unaligned_words_too(write, hsize, haddr):
+        return m.ahb_size_served(write, hsize, haddr) or hsize == 2
+
+    def doublewords_too(write, hsize, haddr):
+        return m.ahb_size_served(write, hsize, haddr) or (not write and hsize == 3 and haddr & 7 == 0)
+
+    wrong = [narrow_writes_too, odd_halfwords_too, unaligned_words_too, doublewords_too,
+             lambda w, s, a: m.ahb_size_served(w, s, a, "1.1")]
+    for rule in wrong:
+        assert rule_misses(rule, SERVED_1_2), rule
+    assert rule_misses(m.ahb_size_served, SERVED_1_1)
+
+
+def test_responses_follow_the_register_map():
+    assert m.ahb_response(False, 0, 0x003) == "OKAY"
+    assert m.ahb_response(False, 1, 0x02E) == "OKAY"
+    assert m.ahb_response(False, 0, 0x030) == "ERROR"
+    assert m.ahb_response(False, 1, 0xFFE) == "ERROR"
+    assert m.ahb_response(True, 2, 0x018) == "OKAY"
+    assert m.ahb_response(True, 2, 0x024) == "ERROR"
+    assert m.ahb_response(True, 0, 0x018) == "ERROR"
+    assert m.ahb_response(False, 0, 0x005, core_ready=False) == "OKAY"
+    assert m.ahb_response(False, 0, 0x00D, core_ready=False) == "ERROR"
+    assert m.ahb_response(False, 1, 0x00A, core_ready=False) == "ERROR"
+    assert m.ahb_response(False, 0, 0x001, release="1.1") == "ERROR"
+    assert m.ahb_response(False, 2, 0x1234_5000) == "OKAY"
+
+
+def test_narrow_read_takes_its_lanes():
+    # ID is 0x45425031, byte 0 on bits 7 to 0
+    word = 0x45425031
+    assert [m.ahb_read_lanes(word, 0, a) for a in range(4)] == [0x31, 0x50, 0x42, 0x45]
+    assert [m.ahb_read_lanes(word, 1, a) for a in (0, 2)] == [0x5031, 0x4542]
+    assert m.ahb_read_lanes(word, 2, 0) == word
+
+
+def test_transfer_out_of_range_is_refused():
+    with pytest.raises(ValueError):
+        m.ahb_size_served(False, 8, 0)
+    with pytest.raises(ValueError):
+        m.ahb_size_served(False, 0, 1 << 32)
+    with pytest.raises(ValueError):
+        m.ahb_size_served(False, 0, 0, release="2.0")
+    with pytest.raises(ValueError):
+        m.ahb_read_lanes(0, 3, 0)

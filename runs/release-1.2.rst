@@ -205,3 +205,11 @@ Not checked
 - Scan shift and capture through the changed cone were not proved, and no fault simulation was run: six stuck-at faults of the new cone are undetectable by reasoning (chapter Integration).
 - The cluster is chosen by name in the ECO script; its distance to the decode is judged only by the timing of the touched paths.
 - The slice's ``scan_out`` clock-to-output, which sets the flat setup margin, is unchanged from release 1.1 (runs/scan-out-trace.rst); recovering it needs a change of the routed slice, which this release does not make.
+
+Known faults
+------------
+
+- The guard message of the change script prints empty gate names when the size term is not found where the 1.1 netlist has it (``eco: the size term enters at  and , not at one gate each``, quoted above).
+  The guard itself stops the script as intended; only the message is wrong.
+  The script left main with release 1.3, whose sources carry the change, so the fault is recorded here and not fixed.
+  It is rebuilt with the release, as listed in the README.

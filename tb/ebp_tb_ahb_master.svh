@@ -27,8 +27,8 @@ module ebp_tb_ahb_master
     htrans = 2'b10;
     hwrite = write;
     hsize = size;
-    hburst = 3'(bench::next_random());
-    hprot = 4'(bench::next_random());
+    hburst = 3'(bench::bus_random());
+    hprot = 4'(bench::bus_random());
   endtask
 
   task automatic drive_idle();
@@ -83,7 +83,7 @@ module ebp_tb_ahb_master
     address_edge();
     #(AHB_DRIVE_NS);
     drive_idle();
-    hwdata = ahb_request_write ? ahb_request_wdata : 32'(bench::next_random());
+    hwdata = ahb_request_write ? ahb_request_wdata : 32'(bench::bus_random());
     data_phase();
   endtask
 

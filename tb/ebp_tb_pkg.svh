@@ -55,6 +55,10 @@ package ebp_tb_pkg;
   // random numbers, the same sequence in every simulator
   longint unsigned random_state = 64'h2545F4914F6CDD1D;
 
+  // register traffic beside other work draws from its own sequence, so the draws of that work stay as they were
+  longint unsigned bus_random_state = 64'h9E3779B97F4A7C15;
+  bit bus_random_own = 0;
+
   // table in memory
   logic [39:0] table_base = 40'h0;
   longint unsigned table_salt = 64'h6A09E667F3BCC908;
@@ -139,6 +143,19 @@ package ebp_tb_pkg;
     static function int random_below(input int limit);
       if (limit <= 1) return 0;
       return int'(next_random() % longint'(limit));
+    endfunction
+
+    static function longint unsigned bus_random();
+      if (!bus_random_own) return next_random();
+      bus_random_state = bus_random_state ^ (bus_random_state << 13);
+      bus_random_state = bus_random_state ^ (bus_random_state >> 7);
+      bus_random_state = bus_random_state ^ (bus_random_state << 17);
+      return bus_random_state;
+    endfunction
+
+    static function int bus_below(input int limit);
+      if (limit <= 1) return 0;
+      return int'(bus_random() % longint'(limit));
     endfunction
 
     static function bit chance(input int percent);
@@ -334,6 +351,28 @@ package ebp_tb_pkg;
         AHB_ERROR: return "ERROR";
         default: return "aborted by reset";
       endcase
+    endfunction
+
+    // release 1.2: aligned words, byte reads at any address and halfword reads at even addresses
+    static function bit size_served(input bit write, input logic [2:0] size, input logic [1:0] low);
+      case (size)
+        3'd0: return !write;
+        3'd1: return !write && !low[0];
+        3'd2: return low == 2'b00;
+        default: return 0;
+      endcase
+    endfunction
+
+    static function bit offset_mapped(input logic [11:0] offset);
+      return offset < 12'h030;
+    endfunction
+
+    static function bit offset_read_only(input logic [11:0] offset);
+      return offset == REG_ID || offset == REG_SYS || offset == REG_HITS || offset == REG_MISSES || offset == REG_BAGS;
+    endfunction
+
+    static function bit offset_core(input logic [11:0] offset);
+      return offset_mapped(offset) && offset[11:2] > 10'd1;
     endfunction
 
     // with immediate set, the caller stands just after an edge and the address goes out in this cycle

@@ -1,91 +1,0 @@
-{
-  "top": "ebp_top",
-  "files": [
-    "build/eco/src/rtl/ebp_pkg.sv",
-    "build/eco/src/rtl/lib/*.sv",
-    "build/eco/src/rtl/mem/*.sv",
-    "build/eco/src/rtl/frontend/*.sv",
-    "build/eco/src/rtl/slice/*.sv",
-    "build/eco/src/rtl/top/*.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 0.937,
-      "target_ns": 0.937
-    },
-    {
-      "port": "ahb_hclk",
-      "period_ns": 2.5,
-      "target_ns": 2.5
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "ahb_hresetn",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "ebp_tb",
-    "files": [
-      "build/eco/src/tb/ebp_tb.sv"
-    ],
-    "inc": [
-      "build/eco/src/tb"
-    ],
-    "data": [
-      "tests/cases/model_case.hex"
-    ],
-    "plusargs": [
-      "+test=workload",
-      "+test=rate_1024",
-      "+test=forward",
-      "+test=order",
-      "+test=axi_error",
-      "+test=core_reset",
-      "+test=ahb_reset",
-      "+test=both_resets",
-      "+test=pressure",
-      "+test=registers",
-      "+test=model_case",
-      "+test=reset_phase"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/ebp_model.py",
-  "macros": [
-    "ebp_frontend",
-    "ebp_slice",
-    "fakeram_256x128",
-    "fakeram7_256x32",
-    "fakeregfile_64x64",
-    "fakeregfile_128x64",
-    "fakeram_256x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/ebp_top/config.mk",
-    "sdc": [
-      "constraints/ebp_top.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "area",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "Implementing a Modified Booth Encoder in Verilog",
-      "Array, Wallace and Booth multiplier structures"
-    ]
-  }
-}

@@ -1,127 +1,0 @@
-# release 1.2: the release 1.1 top after the metal-only change for narrow AHB reads
-include = "signoff/ebp_top.limits.toml"
-design = "eco/ebp_top.json"
-
-# the patched RTL synthesized again, and the layout of the ECO on the routed 1.1 top
-[files]
-synth = "build/ebp_top_eco/synth/ebp_top.v"
-def = "build/ebp_top/flow/results/asap7/ebp_top/eco/6_final.odb.def"
-gds = "build/ebp_top/flow/results/asap7/ebp_top/eco/6_final.gds"
-
-[frozen]
-start = "build/ebp_top/flow/results/asap7/ebp_top/base/6_final.odb.def"
-keep = ["base_layers", "pins", "outline", "clock_tree"]
-reason = "a metal-only change on the spare cells of release 1.1: no cell is added, removed, moved or resized, fill included"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# the change touches 13 nets: the five outputs of the spare gates used, the six signal nets that
-# gain or lose a pin (hsize[0], hsize[1] and its inverse, haddr[0], haddr[1], hwrite after their
-# input buffers) and the two tie nets of the cluster
-[[goal]]
-figure = "nets_rerouted"
-max = 13
-
-# hardened partitions, with a timing view of each corner from their own layouts
-[[macro]]
-name = "ebp_frontend"
-lef = "build/ebp_frontend/flow/results/asap7/ebp_frontend/base/ebp_frontend.lef"
-gds = "build/ebp_frontend/flow/results/asap7/ebp_frontend/base/6_final.gds"
-lib = { slow = "build/ebp_frontend/flow/results/asap7/ebp_frontend/base/ebp_frontend_slow.lib", typical = "build/ebp_frontend/flow/results/asap7/ebp_frontend/base/ebp_frontend_typical.lib", fast = "build/ebp_frontend/flow/results/asap7/ebp_frontend/base/ebp_frontend_fast.lib" }
-
-[[macro]]
-name = "ebp_slice"
-lef = "build/ebp_slice/flow/results/asap7/ebp_slice/base/ebp_slice.lef"
-gds = "build/ebp_slice/flow/results/asap7/ebp_slice/base/6_final.gds"
-lib = { slow = "build/ebp_slice/flow/results/asap7/ebp_slice/base/ebp_slice_slow.lib", typical = "build/ebp_slice/flow/results/asap7/ebp_slice/base/ebp_slice_typical.lib", fast = "build/ebp_slice/flow/results/asap7/ebp_slice/base/ebp_slice_fast.lib" }
-
-# memories inside the partitions
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/macros/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/macros/fakeram7_256x32.v"]
-
-# the kit's fakeregfile models have other ports than their views
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["sim/macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/macros/fakeram_256x64.v"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ebp_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ebp_top.shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement, so the RTL ties scan_out low"
-
-# register crossing
-# The payload entry comes first, because the first entry whose names match takes a crossing.
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.request_*", "u_regs.response_*"]
-reason = "payload of the handshake, loaded before the request rises and held until the acknowledge falls"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.request*", "u_regs.acknowledge*", "u_regs.core_ready*"]
-reason = "four-phase request and acknowledge, and the core reset state, each through a two-flop synchronizer"
-
-# core reset
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "asynchronous core reset into the asynchronous-assert synchronizer and the two-flop synchronizer of both edges"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "in shift test_mode holds both synchronizer outputs inactive, so the reset reaches no shifting register"
-
-[power]
-workload = "test=workload"
-# the sustained part of the workload, after the cache is warm
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-
-[[allow]]
-what = "constant_output"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arlen", "axi_arsize", "axi_arburst"]
-reason = "every read is one aligned beat of 16 bytes, so the low address bits, the length, size and burst type are fixed"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
-reason = "the slave decodes haddr[11:0] only, as selected by hsel; hburst and hprot are ignored; htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which the slave serves alike"
