@@ -17,6 +17,12 @@ pnr_view = $(call pnr_results,$(1))/$(1)$(if $(filter final,$(ABSTRACT_STAGE)),,
 pnr_abstract_lefs = $(if $(filter ebp_top,$(1)),$(foreach part,ebp_frontend ebp_slice,$(call pnr_view,$(part)).lef))
 pnr_sdc = $(firstword $(wildcard constraints/$(1).sdc) build/$(1)/synth_tmp/$(1).sdc)
 
+# scripts that only report or write views change no layout
+pnr_report_scripts = flow/abstract.tcl flow/spef.tcl flow/check_placed.tcl flow/check_routed.tcl flow/power_report.tcl
+pnr_inputs = $(call pnr_netlist,$(1)) $(call pnr_sdc,$(1)) \
+  $(filter-out $(pnr_report_scripts),$(sort $(wildcard flow/*.tcl flow/*.mk flow/$(1)/*))) \
+  $(foreach lef,$(call pnr_abstract_lefs,$(1)),$(lef) $(lef:.lef=_slow.lib) $(lef:.lef=_typical.lib) $(lef:.lef=_fast.lib))
+
 # the ECO after routing runs again only when what it reads changes in content
 pnr_eco_inputs = $(call pnr_results,$(1))/5_3_fillcell.odb $(call pnr_sdc,$(1)) flow/eco.tcl flow/common.mk flow/$(1)/config.mk tools/pnr.mk \
   $(foreach lef,$(call pnr_abstract_lefs,$(1)),$(lef) $(lef:.lef=_slow.lib) $(lef:.lef=_fast.lib))
@@ -40,14 +46,18 @@ pnr-test:
 	python3 -m unittest tests/test_check_floorplan.py
 
 define pnr_level
-# a new netlist or SDC starts the level afresh
+# a change in content of the netlist, the SDC, the flow's scripts and settings, or a partition's
+# views starts the level afresh
 pnr-$(1)-netlist:
-	if ! cmp -s $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v || \
-	   ! cmp -s $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc; then \
-	  rm -rf $(call pnr_work,$(1)) && mkdir -p $(call pnr_results,$(1)) && \
+	mkdir -p $(call pnr_work,$(1))
+	{ echo "$(PNR_EXE) $(PNR_THREADS) $(PNR_DONT_USE) $(FLOW_HOME)"; sha256sum $(call pnr_inputs,$(1)); } > $(call pnr_work,$(1))/inputs.sha256.new
+	if ! cmp -s $(call pnr_work,$(1))/inputs.sha256.new $(call pnr_work,$(1))/inputs.sha256; then \
+	  find $(call pnr_work,$(1)) -mindepth 1 -maxdepth 1 ! -name inputs.sha256.new -exec rm -rf {} + && \
+	  mkdir -p $(call pnr_results,$(1)) && \
 	  cp $(call pnr_netlist,$(1)) $(call pnr_results,$(1))/1_2_yosys.v && \
-	  cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc; \
-	fi
+	  cp $(call pnr_sdc,$(1)) $(call pnr_results,$(1))/1_2_yosys.sdc && \
+	  mv $(call pnr_work,$(1))/inputs.sha256.new $(call pnr_work,$(1))/inputs.sha256; \
+	else rm $(call pnr_work,$(1))/inputs.sha256.new; fi
 
 pnr-$(1)-place: pnr-$(1)-netlist
 	$(call pnr_make,$(1)) place
@@ -97,3 +107,22 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
 # the top places its partitions from their views
 pnr-ebp_top-place: pnr-ebp_frontend-abstract pnr-ebp_slice-abstract
+
+# power of a routed level at the activity of a sign-off run folder (POWER_RUN), with its parasitics and
+# port loads; POWER_ODB gives another database of the level, and the top reads its partitions' timing
+# models from the same run
+POWER_OUT ?= build/power
+
+define power_level
+.PHONY: power-report-$(1)
+power-report-$(1):
+	@test -n "$(POWER_RUN)" || (echo "power: POWER_RUN names no sign-off run" && false)
+	mkdir -p $(POWER_OUT)/$(1)
+	POWER_DESIGN=$(1) POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_OUT)/$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  POWER_ODB=$(or $(POWER_ODB),$(call pnr_results,$(1))/6_final.odb) \
+	  POWER_EXTRA_LIBS="$$$$(grep -l '^library (ebp_' $(POWER_RUN)/power/macro*.lib)" \
+	  $(PNR_EXE) -no_init -no_splash -exit flow/power_report.tcl > $(POWER_OUT)/$(1)/power_report.log 2>&1 || \
+	  (tail -20 $(POWER_OUT)/$(1)/power_report.log && false)
+	@grep -m1 -A10 '^Group' $(POWER_OUT)/$(1)/power_report.log
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call power_level,$(level))))
