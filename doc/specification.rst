@@ -239,6 +239,63 @@ Register transfers use a four-phase request and acknowledge handshake, each thro
 The state of the core reset reaches the AHB side through a two-flop synchronizer.
 
 Clock gates are the kit's integrated clock gate with its test enable on ``scan_en``, behind a wrapper whose enable is forced on while its domain is in reset, so that gated registers take their reset.
+
+Clock-gate domains
+~~~~~~~~~~~~~~~~~~
+
+The SRAM macros draw most of the engine's power, and the larger part of it is taken at their clock pins in every cycle, whether the macro is selected or not.
+From release 1.3 every macro's clock therefore comes through a gate of its own inside the macro's wrapper, enabled only in the cycles in which the macro is read or written.
+A two-port macro has one gate for its read clock and one for its write clock.
+The enable is the select that the macro already takes (``ce_in``, ``ren_in`` or ``wen_in``), so a gated macro sees exactly the edges at which it was selected before, and its output holds the last word read where the macro would otherwise have driven an unknown value.
+No logic reads a macro's output in a cycle after an edge at which it was not selected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gated clock
+     - gates
+     - enable
+   * - slice
+     - read clock of a bin bank
+     - 8
+     - an update of that bank at E5 (``upd_valid`` and ``upd_bank``), or a drain read of that bank at D0
+   * - slice
+     - write clock of a bin bank
+     - 8
+     - the written update of that bank at E7 (``sum_valid`` and ``sum_bank``)
+   * - slice
+     - codebook
+     - 4
+     - a codebook write from the register port, or a drain read of the subspace at D0
+   * - front-end
+     - tag bank
+     - 4
+     - a lookup whose row selects the bank, a line fill of the bank, or invalidation
+   * - front-end
+     - data bank
+     - 4
+     - a lookup whose row selects the bank, or a line fill of the bank
+   * - front-end
+     - read clock of the miss table
+     - 1
+     - a read return that reads its entry
+   * - front-end
+     - write clock of the miss table
+     - 1
+     - a miss that allocates an entry
+
+In the workload each update reads one of a subspace's two bin banks and writes it two cycles later, while the other bank is read only by the drain, about one cycle in six.
+A codebook is read only by the drain, and a lookup reads one of the four tag and data banks.
+The expected share of cycles with each gate open is listed with the measured figures in the power record of release 1.3.
+
+Each enable is formed from the registers that already drive the macro's address, through at most two gates, and reaches the gate beside the macro in the same cycle.
+The gate's clock pin is timed at its own position in the tree, ahead of the macro's clock pin by the gate's delay, and the enable path is timed to it by the layout's clock-gating check.
+``scan_en`` opens every gate in shift, and the gates hold no scan register, so the chains keep their count and length.
+The hit, miss and bag counters read over AHB are ordinary registers on the free-running clock, and no gate stands in their path.
+
+Two further changes were weighed and not made.
+A bin bank read whose data the count pipeline will not use (a bin not yet touched, or a code that the forward will take from the sum or written register) could be suppressed, but its enable would pass through the 256-to-1 select of the touched map, which does not fit ahead of the gate at 1.067 GHz.
 The ``core_clk`` tree of the top is tapped at the centre of the cross between the slices, equally far from every slice, and the slice's clock pin is at its inner corner.
 
 Resets
