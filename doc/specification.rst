@@ -296,6 +296,7 @@ The hit, miss and bag counters read over AHB are ordinary registers on the free-
 
 Two further changes were weighed and not made.
 A bin bank read whose data the count pipeline will not use (a bin not yet touched, or a code that the forward will take from the sum or written register) could be suppressed, but its enable would pass through the 256-to-1 select of the touched map, which does not fit ahead of the gate at 1.067 GHz.
+A gate on the reconstruction lanes, which are busy only while a bag drains, would save less than their whole power, 1.0 mW of a slice's 107.6 mW in release 1.2, and its enable would have to keep the carry that the split carry-propagate add holds between accumulations.
 The ``core_clk`` tree of the top is tapped at the centre of the cross between the slices, equally far from every slice, and the slice's clock pin is at its inner corner.
 
 Resets
