@@ -153,6 +153,41 @@ proc split_even {items count} {
   return $parts
 }
 
+# functional loads on a flop's output
+proc load_count {flop} {
+  set count 0
+  foreach pin {QN Q} {
+    set iterm [$flop findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        incr count
+      }
+    }
+    incr count [llength [[$iterm getNet] getBTerms]]
+  }
+  return $count
+}
+
+# a port's pin centre, or the die's centre where the pin is not placed yet
+proc port_point {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set die [$block getDieArea]
+  return [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
+}
+
+proc distance {inst point} {
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+}
+
 set ::chain_rows {}
 
 proc stitch {chain flops} {
@@ -160,17 +195,33 @@ proc stitch {chain flops} {
     error "scan stitch: chain $chain has no flops"
   }
 
-  # a synchronizer's first stage never ends a chain
+  # The chain ends on the flop with the fewest functional loads among its last ones, nearest
+  # the port: a heavily loaded end flop gets a fanout tree from the repair, which put the
+  # slice's scan_out port three cells deep. A synchronizer's first stage never ends a chain.
   set last [expr {[llength $flops] - 1}]
-  for {set index $last} {$index >= 0 && [first_stage [lindex $flops $index]]} {incr index -1} {}
-  if {$index < 0} {
-    error "scan stitch: chain $chain holds only synchronizer first stages"
+  set port_point [port_point "scan_out\[$chain\]"]
+  set best -1
+  for {set index $last} {$index >= 0 && $index > $last - 32} {incr index -1} {
+    set flop [lindex $flops $index]
+    if {[first_stage $flop]} {
+      continue
+    }
+    set key [list [load_count $flop] [distance $flop $port_point]]
+    if {$best < 0 || [lindex $key 0] < [lindex $best_key 0] ||
+        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $index
+      set best_key $key
+    }
   }
-  if {$index != $last} {
-    set keep [lindex $flops $index]
-    set flops [lreplace $flops $index $index]
+  if {$best < 0} {
+    error "scan stitch: chain $chain ends in synchronizer first stages only"
+  }
+  if {$best != $last} {
+    set keep [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
     lappend flops $keep
   }
+  puts "scan stitch: chain $chain ends on [[lindex $flops end] getName], [lindex $best_key 0] loads, [format %.1f [expr {[lindex $best_key 1] / 1000.0}]] um from its port"
 
   set net [port_net "scan_in\[$chain\]"]
   set inversions 0
