@@ -384,3 +384,80 @@ The testbench and model patches, the DRC windows, the SPEF and the GDS were not 
      - ``ID`` is the same in 1.1 and 1.2, so software can tell the releases apart only by trying a narrow read.
      - remark
      - The chapter Interface says that a byte read of ``ID`` answers OKAY from release 1.2 and ERROR before.
+
+Review of the power plan of release 1.3
+---------------------------------------
+
+The plan of release 1.3 was read once, independently of the work that wrote it: the subsection Clock-gate domains of the chapter Specification, with the rest of that chapter and the chapter Interface where a case needed them, and the uncommitted RTL change (``git diff -- rtl/``), that is ``rtl/lib/ebp_clock_gate.sv`` as used by the five wrappers in ``rtl/mem/``, ``ebp_slice_subspace.sv``, ``ebp_frontend.sv``, ``ebp_frontend_lookup.sv`` and ``ebp_frontend_table.sv``.
+These were read against the unchanged RTL of the slice, the front-end and the top, the models in ``sim/macros/`` and ``sim/cells/``, ``flow/scan_swap.tcl``, ``flow/scan_stitch.tcl``, the constraints, and the kit's SS and FF Liberty views of the clock gates and the macros.
+Other files that changed in the working tree during the reading (the end-flop choice in ``flow/scan_stitch.tcl``, the power goals in ``signoff/``, ``flow/power_report.tcl``) are not part of the plan and were not reviewed.
+
+No layout or sign-off job was run for this reading.
+On the changed RTL the twelve bench runs passed in Verilator, with ``workload`` and ``order`` also from random and all-ones starts, and in the four-state simulator, and ``scripts/rtl_check.py`` gave 0 unknown control samples (``reset_x``) and 6 cycles (``latency``).
+A slice bench written for the reading and not kept in the repository ran seven bags against a reference sum: dense repeats of a few codes, idle slots that hold their codes as the update merge does, a one-index bag and a bag of error returns only.
+It monitored every bank's read clock, and ran on the changed slice and on two copies of ``ebp_slice_lane.sv`` gated as case PR-01 describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - PR-01
+     - Lanes. Neither the subsection nor the diff touches ``ebp_slice_lane.sv`` or ``ebp_slice_recon.sv``, and the lanes stay on ``core_clk``. At an edge with ``valid`` low the Booth digits are zero, so ``acc_carry`` is added into ``acc_high`` once and cleared, and at ``first`` it is dropped: the held carry is neither lost nor repeated. Gated on ``valid`` alone, the accumulator (D3) would load at the digits' edge (D2) with the previous bin's digits and a stale ``operand_count``, and close before the last bin: in a copy, the one-index bag was wrong in all four beats (144 of 224 words wrong). With the digits gated on ``valid`` and the accumulator on the delayed ``valid`` or ``first``, the held digits were added again at ``first``: the bag of error returns gave the previous bag's last products instead of four beats of zeros. No fault found in the plan.
+     - none
+     - None needed. A later lane gate must zero the digits, or mask the partial products, at every edge where the accumulator opens without a valid bin, and must open the accumulator at ``first``.
+     - ``test=forward``, ``test=order``; the reading's slice bench
+   * - PR-02
+     - Bin banks at the swap. The read clock of ``u_bank0`` opens for ``upd_valid & ~upd_bank`` (E5 registers) for the update read at E6, and for ``bin_valid & ~drain_bank`` (D0) for the drain read at D1. ``drain_bank`` changes at the edge after ``start``, at the earliest the D1 edge of the old bag's last bin, because ``busy`` falls at the edge that registers that bin. The bank is therefore selected with the old bank, ``drain_read_bank`` takes the old bank at D1, and the new bag's first ``bin_valid`` comes three edges after the change (``search_load``, ``search_fill``, ``advance``). The first update read of bag N+2 comes at least ten edges after the last drain read of bag N in the same bank: the slice's ``bank_free``, the top's join (two registers), the front-end's ``free_pulse`` and ``go``, then E1 to E6. No fault found.
+     - none
+     - None needed.
+     - ``test=order``, ``test=rate_1024``; the reading's slice bench
+   * - PR-03
+     - Forward and unselected reads. The merge holds ``upd_codes`` while it sends no update. After an update of code c in bank 0, the third idle slot with ``upd_bank`` 0 finds neither forward (``read_valid`` and ``sum_valid`` low) and c touched. It sets ``take_bank0_*`` for an edge at which bank 0 was not read, and ``operand`` takes the bank's last word, where release 1.2 gave X. ``sum_valid`` is low for that slot, so nothing is written or forwarded. ``drain_count`` is taken every cycle but reaches a product only with ``drain_valid``. The reading's bench saw 1,046 such slots, none with ``read_valid``, and no drained count from an unread bank. So no result uses such a word, but the plan's sentence that no logic reads one is wrong. The models' X branch is now reached only in reset and shift, so the four-state runs can no longer show such a read. The forward also means that no result depends on which of the now separate ``rclk`` and ``wclk`` gates of a bank comes first.
+     - low
+     - State that no write, forward or result uses a macro's output after an edge at which it was not selected. Add bench assertions: ``read_valid`` with a ``take_bank*``, and ``drain_valid``, each need a read of that bank at the last edge, and the lookup's and the return's ``stage_valid`` need their banks' enables.
+     - the reading's slice bench; the proposed assertions in every bench run
+   * - PR-04
+     - Enable timing. The subsection says that each enable passes at most two gates. In the slice the read enable is ``(bin_valid & ~drain_bank) | (upd_valid & ~upd_bank)`` and the wrapper's OR with ``~srst_n``, three levels. Its sources are the input registers by the north-east pins and one ``drain_bank`` for all four subspaces, and the banks stand in the west columns. In the front-end the tag enable is ``accept & (row[1:0] == b)``, with ``accept = head_valid & go`` and ``row`` through the skid buffer's 4-to-1 and 2-to-1 selects, then the fill term, which needs ``~lookup_bank``, the OR with ``invalidating`` and the wrapper's OR. That is about eight levels from 23 register bits, to gates beside banks spread over 262 um. Each gate adds its delay before the macro's 25 fF clock pin (0.025 pF in the macros' Liberty). At SS, ``ICGx1`` drives that pin in 185 ps with a 357 ps rise, and ``ICGx4`` in 78 ps, against the tree's 70 ps limit at a sink. If the tree moves the gate that much earlier, the enable loses that time and must also meet the gate's setup of about 60 ps. If it does not, the macro launches that much later. That delay falls on the slice's worst path in the flat timing record (bank read to ``sum_value``; the slice has +43 ps at sign-off) and on the tag compare. Every macro input then needs as much more hold, and at the slice's bank pins hold buffers already broke routing at margins of 15 and 20 ps (``flow/ebp_slice/config.mk``). The plan names neither the gate's drive nor which path pays.
+     - high
+     - Before layout: choose a gate drive (or a buffer after the gate) for the macro pin, decide where the tree places the gates, and time the enables and the macro read paths in placed runs of both partitions. Where an earlier stage exists, register the enable beside its gate (the drain read from the search's ``advance``). Budget the update read from the input registers, and in the front-end spend the hit path's spare edge on a registered bank select or budget the path.
+     - setup of every gate's ``ENA`` and of the macro read paths at SS, and hold at the macro pins at FF, in placed runs of the slice and the front-end
+   * - PR-05
+     - Scan. Each new gate takes ``SE`` from ``scan_en``, which is now passed into ``u_lookup`` and ``u_table``, and forces ``ENA`` in reset. In mode ``shift`` the constraints set ``scan_en`` to 1, so the macros are clocked in shift as in release 1.2. The gates drive macro clock pins only, so no flop changes clock, and ``clock_root`` in ``scan_stitch.tcl`` traces through ``ICG*`` to ``core_clk`` anyway. ``scan_swap.tcl`` swaps only ``DFFHQN``, so no scan flop is added or removed, and the four chains of each partition keep their count and length. No fault found.
+     - none
+     - None needed.
+     - chain lengths in ``scan_chains.tsv`` and the scan shift check of the next layouts
+   * - PR-06
+     - Counters. ``sts_hits``, ``sts_misses`` and ``sts_bags`` are registers of ``ebp_frontend_control`` on ``core_clk`` with no gate. They count ``lookup_hit`` and ``lookup_miss`` (E2, qualified by ``stage_valid``, from a tag bank that ``lookup_bank`` clocked at E1) and ``upd_end``, and ``ebp_top_regs`` reads them on ``core_clk``. No fault found.
+     - none
+     - None needed.
+     - ``test=workload`` (checks the counters)
+   * - PR-07
+     - Miss table. ``lookup_miss`` opens the write clock at the edge that writes ``entry``. The return's ``pin_valid`` opens the read clock at the edge that samples the entry of ``axi_rid``, and ``done_row``, ``done_weight`` and ``done_bag`` take the data at the next edge and are used only with ``done``. A read and a write of one entry cannot meet, because the read follows the read address, which follows the allocation. No fault found.
+     - none
+     - None needed.
+     - ``test=pressure``, ``test=axi_error``
+   * - PR-08
+     - Codebook write, invalidation and fills. The codebook enable includes ``cbw_valid``, whose write is served only while the engine is stopped and idle, so it never meets a drain read. The tag enable includes ``invalidating`` in all four banks. A fill that meets a lookup on its bank is dropped from ``fill_bank``, so enable and write follow the lookup, as the chapter Interface gives. No fault found.
+     - none
+     - None needed.
+     - ``test=registers``, ``test=core_reset``, ``test=order`` (4 of 4 fills met a lookup)
+   * - PR-09
+     - Reset in mid-traffic and a random start. A gate is forced open by its partition's registered reset (``srst_n`` in the slice, ``reset_n`` in the front-end), the signal that resets the registers, and the partitions leave reset at one edge. In reset every macro is clocked as in release 1.2. From a random start the gate latches and the macro outputs are unknown until the reset opens every gate, and no macro holds state that a reset must set. No fault found.
+     - none
+     - None needed.
+     - ``test=core_reset``, ``test=reset_phase``, ``reset_x``, and the reading's runs from random and all-ones starts; the sign-off's gate-level check was not run
+   * - PR-10
+     - Text of the subsection. "Two further changes were weighed and not made" gives one. The insertion moved the sentence about the top's ``core_clk`` tree from the paragraph on clock gates to the end of the new subsection, where it reads as the second change. "The other bank is read only by the drain, about one cycle in six" overstates the share. A drain reads at most 256 bins of a subspace in each bag, and the bags of ``test=workload`` take 2,048 to 4,096 cycles, so the drained bank's read gate opens in at most 1/8 to 1/16 of them.
+     - low
+     - Move the clock tree sentence back and name the second change, or say "one further change". Derive each gate's share from the bag length in the power record.
+     - reading of the chapter
+
+The findings were then taken up as follows.
+PR-10 and the wording of PR-03 and PR-04 are corrected in the subsection Clock-gate domains, which now names both changes weighed, states that a held word can reach the operand select but no write, forward or result, and gives the enables' real sources and depth.
+PR-04 was judged on routed layouts of both partitions with the enables as planned (layout runs 53 and 54): the sign-off's slack check, which includes the clock-gating checks, passed at every corner with setup +30 ps and hold +11 ps in the slice, and +13 ps and +17 ps in the front-end, and its clocks check passed the slew at every macro clock pin, so no enable was registered.
+The assertions proposed under PR-03 were not added, because the release 1.2 testbench is held unchanged in this release and a further bench of the top cannot reach inside the design, so PR-03 stays covered only by the reading's own bench, which is not kept.

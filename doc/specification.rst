@@ -239,6 +239,7 @@ Register transfers use a four-phase request and acknowledge handshake, each thro
 The state of the core reset reaches the AHB side through a two-flop synchronizer.
 
 Clock gates are the kit's integrated clock gate with its test enable on ``scan_en``, behind a wrapper whose enable is forced on while its domain is in reset, so that gated registers take their reset.
+The ``core_clk`` tree of the top is tapped at the centre of the cross between the slices, equally far from every slice, and the slice's clock pin is at its inner corner.
 
 Clock-gate domains
 ~~~~~~~~~~~~~~~~~~
@@ -247,7 +248,8 @@ The SRAM macros draw most of the engine's power, and the larger part of it is ta
 From release 1.3 every macro's clock therefore comes through a gate of its own inside the macro's wrapper, enabled only in the cycles in which the macro is read or written.
 A two-port macro has one gate for its read clock and one for its write clock.
 The enable is the select that the macro already takes (``ce_in``, ``ren_in`` or ``wen_in``), so a gated macro sees exactly the edges at which it was selected before, and its output holds the last word read where the macro would otherwise have driven an unknown value.
-No logic reads a macro's output in a cycle after an edge at which it was not selected.
+No write, forward or result uses a macro's output after an edge at which it was not selected.
+The count pipeline's operand select can still take a bin bank's held word in a slot without an update, where ``sum_valid`` is low and the value is dropped.
 
 .. list-table::
    :header-rows: 1
@@ -285,19 +287,21 @@ No logic reads a macro's output in a cycle after an edge at which it was not sel
      - 1
      - a miss that allocates an entry
 
-In the workload each update reads one of a subspace's two bin banks and writes it two cycles later, while the other bank is read only by the drain, about one cycle in six.
+In the workload each update reads one of a subspace's two bin banks and writes it two cycles later, while the other bank is read only by the drain, at most 256 reads in a bag of 2,048 to 4,096 cycles.
 A codebook is read only by the drain, and a lookup reads one of the four tag and data banks.
-The expected share of cycles with each gate open is listed with the measured figures in the power record of release 1.3.
+The measured share of cycles with each gate open is listed in the power record of release 1.3.
 
-Each enable is formed from the registers that already drive the macro's address, through at most two gates, and reaches the gate beside the macro in the same cycle.
-The gate's clock pin is timed at its own position in the tree, ahead of the macro's clock pin by the gate's delay, and the enable path is timed to it by the layout's clock-gating check.
+Each enable is formed from the registers that already drive the macro's address and select, and reaches the gate in the same cycle.
+In the slice these are the input registers by the north-east pins and the drain search, three gate levels with the reset term.
+In the front-end the tag and data enables come from the input's skid buffer, the accept and the fill term, about eight levels from 23 register bits.
+The gate's clock pin is timed at its own place in the tree, ahead of the macro's clock pin by the gate and the buffers that the tree builder puts after it, and the clock-gating check times the enable to it at every corner.
+No enable is registered beside its gate, because both partitions meet the clock-gating and macro read paths at sign-off with the enables as they stand (power record of release 1.3).
 ``scan_en`` opens every gate in shift, and the gates hold no scan register, so the chains keep their count and length.
 The hit, miss and bag counters read over AHB are ordinary registers on the free-running clock, and no gate stands in their path.
 
 Two further changes were weighed and not made.
 A bin bank read whose data the count pipeline will not use (a bin not yet touched, or a code that the forward will take from the sum or written register) could be suppressed, but its enable would pass through the 256-to-1 select of the touched map, which does not fit ahead of the gate at 1.067 GHz.
 A gate on the reconstruction lanes, which are busy only while a bag drains, would save less than their whole power, 1.0 mW of a slice's 107.6 mW in release 1.2, and its enable would have to keep the carry that the split carry-propagate add holds between accumulations.
-The ``core_clk`` tree of the top is tapped at the centre of the cross between the slices, equally far from every slice, and the slice's clock pin is at its inner corner.
 
 Resets
 ------
