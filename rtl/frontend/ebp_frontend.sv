@@ -211,6 +211,7 @@ module ebp_frontend
   ebp_frontend_lookup u_lookup (
     .clk           (core_clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .table_base    (table_base),
     .accept        (accept),
     .row           (head_data[31:0]),
@@ -237,6 +238,7 @@ module ebp_frontend
   ebp_frontend_table u_table (
     .clk         (core_clk),
     .reset_n     (reset_n),
+    .scan_en     (scan_en),
     .allocate    (lookup_miss),
     .row         (lookup_row),
     .weight      (lookup_weight),

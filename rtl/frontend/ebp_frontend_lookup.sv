@@ -1,6 +1,7 @@
 module ebp_frontend_lookup (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_en,
   input  logic [35:0]  table_base,
 
   // accepted index
@@ -68,21 +69,25 @@ module ebp_frontend_lookup (
     assign data_address[bank] = lookup_bank[bank] ? row[9:2] : fill_row[9:2];
 
     ebp_ram_256x32 u_tag (
-      .clk   (clk),
-      .enable(tag_enable[bank]),
-      .write (tag_write[bank]),
-      .addr  (tag_address[bank]),
-      .wdata (tag_wdata),
-      .rdata (tag_rdata[bank])
+      .clk    (clk),
+      .srst_n (reset_n),
+      .scan_en(scan_en),
+      .enable (tag_enable[bank]),
+      .write  (tag_write[bank]),
+      .addr   (tag_address[bank]),
+      .wdata  (tag_wdata),
+      .rdata  (tag_rdata[bank])
     );
 
     ebp_ram_256x128 u_data (
-      .clk   (clk),
-      .enable(data_enable[bank]),
-      .write (fill_bank[bank]),
-      .addr  (data_address[bank]),
-      .wdata (fill_codes),
-      .rdata (data_rdata[bank])
+      .clk    (clk),
+      .srst_n (reset_n),
+      .scan_en(scan_en),
+      .enable (data_enable[bank]),
+      .write  (fill_bank[bank]),
+      .addr   (data_address[bank]),
+      .wdata  (fill_codes),
+      .rdata  (data_rdata[bank])
     );
   end
 

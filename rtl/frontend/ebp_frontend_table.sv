@@ -3,6 +3,7 @@ module ebp_frontend_table
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // allocation on a miss
   input  logic        allocate,
@@ -91,14 +92,16 @@ module ebp_frontend_table
 
   // entry contents
   ebp_regfile_64x64 u_table (
-    .clk  (clk),
-    .read (read),
-    .raddr(read_entry),
-    .rdata(table_rdata),
-    .write(allocate),
-    .waddr(entry),
-    .wdata({15'd0, bag, weight, row}),
-    .wmask({15'd0, {49{1'b1}}})
+    .clk    (clk),
+    .srst_n (reset_n),
+    .scan_en(scan_en),
+    .read   (read),
+    .raddr  (read_entry),
+    .rdata  (table_rdata),
+    .write  (allocate),
+    .waddr  (entry),
+    .wdata  ({15'd0, bag, weight, row}),
+    .wmask  ({15'd0, {49{1'b1}}})
   );
 
   assign read_row = table_rdata[31:0];

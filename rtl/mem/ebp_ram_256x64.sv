@@ -1,5 +1,7 @@
 module ebp_ram_256x64 (
   input  logic         clk,
+  input  logic         srst_n,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   addr,
@@ -7,8 +9,19 @@ module ebp_ram_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 u_macro (
+  logic macro_clock;
+
+  // the macro takes most of its power at its clock pin, so it is clocked only when selected
+  ebp_clock_gate u_macro_gate (
     .clk    (clk),
+    .enable (enable),
+    .srst_n (srst_n),
+    .scan_en(scan_en),
+    .gclk   (macro_clock)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk    (macro_clock),
     .ce_in  (enable),
     .we_in  (write),
     .addr_in(addr),

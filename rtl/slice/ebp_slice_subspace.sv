@@ -180,25 +180,29 @@ module ebp_slice_subspace (
   assign write_mask = sum_code[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   ebp_regfile_128x64 u_bank0 (
-    .clk  (clk),
-    .read (bank0_read),
-    .raddr(bank0_raddr),
-    .rdata(bank0_rdata),
-    .write(bank0_write),
-    .waddr(sum_code[7:1]),
-    .wdata({sum_value, sum_value}),
-    .wmask(write_mask)
+    .clk    (clk),
+    .srst_n (srst_n),
+    .scan_en(scan_en),
+    .read   (bank0_read),
+    .raddr  (bank0_raddr),
+    .rdata  (bank0_rdata),
+    .write  (bank0_write),
+    .waddr  (sum_code[7:1]),
+    .wdata  ({sum_value, sum_value}),
+    .wmask  (write_mask)
   );
 
   ebp_regfile_128x64 u_bank1 (
-    .clk  (clk),
-    .read (bank1_read),
-    .raddr(bank1_raddr),
-    .rdata(bank1_rdata),
-    .write(bank1_write),
-    .waddr(sum_code[7:1]),
-    .wdata({sum_value, sum_value}),
-    .wmask(write_mask)
+    .clk    (clk),
+    .srst_n (srst_n),
+    .scan_en(scan_en),
+    .read   (bank1_read),
+    .raddr  (bank1_raddr),
+    .rdata  (bank1_rdata),
+    .write  (bank1_write),
+    .waddr  (sum_code[7:1]),
+    .wdata  ({sum_value, sum_value}),
+    .wmask  (write_mask)
   );
 
   // drain
@@ -244,12 +248,14 @@ module ebp_slice_subspace (
   assign codebook_addr = cbw_valid ? cbw_index : bin_code;
 
   ebp_ram_256x64 u_codebook (
-    .clk   (clk),
-    .enable(codebook_enable),
-    .write (cbw_valid),
-    .addr  (codebook_addr),
-    .wdata (cbw_data),
-    .rdata (drain_centroid)
+    .clk    (clk),
+    .srst_n (srst_n),
+    .scan_en(scan_en),
+    .enable (codebook_enable),
+    .write  (cbw_valid),
+    .addr   (codebook_addr),
+    .wdata  (cbw_data),
+    .rdata  (drain_centroid)
   );
 
 endmodule
