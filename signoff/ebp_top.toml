@@ -80,6 +80,12 @@ from = ["core_rst_n"]
 modes = ["shift"]
 reason = "in shift test_mode holds both synchronizer outputs inactive, so the reset reaches no shifting register"
 
+# release 1.3: at least 10% below release 1.2's 513.4 mW at the workload, each partition
+# counted with its own run
+[[goal]]
+figure = "power_mw"
+max = 462.0
+
 [power]
 workload = "test=workload"
 # the sustained part of the workload, after the cache is warm
