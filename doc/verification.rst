@@ -345,6 +345,12 @@ A probe in a scratch copy of the testbench counted, over the twelve runs, 77,057
 An assertion on the flag itself would have to reach inside the design, which the sign-off's bench rules exclude, and the mutant check simulates a flattened netlist in which the front-end's hierarchy does not exist.
 The mutant is not proved equivalent, because the sign-off's proof ended undecided at its time limit.
 
+In release 1.3 the same mutant is numbered 107, and the macro clock gates add a second survivor, 109, the reset term of the read-clock gate of one bin bank (``u_slice_3``, subspace 1, bank 1) stuck at 1.
+The gate then passes every clock edge, so the bank is clocked while it is not selected and reads nothing (``ren_in`` low), which changes only the power.
+No port can show it, because the bank's output is used only after a selected read, and the simulator runs with two states, so the model's unknown word on an unselected read does not reach an output either.
+The bench is held unchanged in this release and a further bench cannot reach inside the design, so no test was added, and the mutant is listed here as a survivor.
+The run (``make bench-ebp_top`` on the release 1.3 RTL, 670 s on four threads) caught 30 of 30 over all modules and 18 of 20 in control logic, within both bars. Two more were proved equivalent, and five drawn mutants that change only a RAM's idle pins, unused reads or scan mode were set aside and drawn again.
+
 Release 1.2
 -----------
 
