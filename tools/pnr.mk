@@ -105,8 +105,8 @@ pnr-$(1)-clean:
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
-# the top places its partitions from their views
-pnr-ebp_top-place: pnr-ebp_frontend-abstract pnr-ebp_slice-abstract
+# the top places its partitions from their views, which its rebuild rule also reads
+pnr-ebp_top-netlist: pnr-ebp_frontend-abstract pnr-ebp_slice-abstract
 
 # power of a routed level at the activity of a sign-off run folder (POWER_RUN), with its parasitics and
 # port loads; POWER_ODB gives another database of the level, and the top reads its partitions' timing
