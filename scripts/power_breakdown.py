@@ -6,12 +6,13 @@ import re
 import sys
 import tomllib
 from collections import defaultdict
+from types import SimpleNamespace
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOLERANCE = 0.001
 
-# units by instance name, first match wins; a memory unit holds SRAM macros only, and the logic
-# in front of them goes to the unit named beside it
+# units by instance name, first match wins; a memory unit holds SRAM macros and their clock gates only, and
+# the logic in front of them goes to the unit named beside it
 UNITS = {
     "ebp_slice": [
         (r"g_subspace\[\d\]\.u_subspace\.u_bank[01]\.u_macro", "bin banks", "count pipelines"),
@@ -350,6 +351,29 @@ def attribute(level, rows, groups, netlist, partitions, path):
     for name, cell in cells.items():
         owner[name] = classify(level, name, cell)[1]
 
+    # a clock gate goes with the macros on its gated clock, whatever its name, and the logic at its enable with
+    # the logic at their selects
+    served = {}
+    for name, cell in cells.items():
+        if not cell.startswith("ICG"):
+            continue
+        macros = set()
+        seen = {name}
+        stack = [name]
+        while stack:
+            for load in outputs.get(stack.pop(), []):
+                if cells[load].startswith("fake"):
+                    macros.add(load)
+                elif owner[load] == ("other", "clock tree") and load not in seen:
+                    seen.add(load)
+                    stack.append(load)
+        found = {classify(level, macro, cells[macro]) for macro in macros}
+        if len(found) > 1:
+            raise BreakdownError(f"{path}: clock gate {name} clocks macros of several units: {', '.join(sorted(macros))}")
+        if found:
+            served[name] = found.pop()
+            owner[name] = served[name][1]
+
     def endpoint(name):
         cell = cells[name]
         return groups.get(name) == "sequential" or cell.startswith(("ICG", "fake")) or cell in partitions
@@ -398,7 +422,7 @@ def attribute(level, rows, groups, netlist, partitions, path):
 
     shares = {}
     for row in rows:
-        unit = classify(level, row["name"], row["cell"])[0]
+        unit = served[row["name"]][0] if row["name"] in served else classify(level, row["name"], row["cell"])[0]
         if unit == ("other", "logic"):
             units = fanout_units(row["name"]) or fanin_units(row["name"])
             if units:
@@ -445,37 +469,35 @@ def percent(value):
     return f"{value * 100:.2f} %" if value is not None else "not in activity.tcl"
 
 
-def breakdown(args):
-    level = args.level
+def measure(level, run, limits, part_options, option, layout_folder=None):
     if level not in UNITS:
         raise BreakdownError(f"no units are known for level {level}")
-    run = args.run
     figures, window = read_report(run)
     rows = read_instances(os.path.join(run, "power", "instances.tsv"))
     activity = read_activity(os.path.join(run, "activity", "activity.tcl"))
     groups = read_groups(os.path.join(run, "power", "clocks.log"))
     netlist = read_netlist(os.path.join(run, "layout", "final.v"))
-    fixed_by_cell = read_limits(args.limits or os.path.join(ROOT, "signoff", f"{level}.limits.toml"))
+    fixed_by_cell = read_limits(limits or os.path.join(ROOT, "signoff", f"{level}.limits.toml"))
     parts = {}
-    for part in args.part:
+    for part in part_options:
         cell, _, path = part.partition("=")
         parts[cell] = (read_report(path)[0]["power_mw"] / 1e3, path)
     partitions = {row["cell"] for row in rows if row["cell"].startswith("ebp_")}
     if partitions - set(parts):
-        raise BreakdownError(f"no power given for the partitions {', '.join(sorted(partitions - set(parts)))} (--part CELL=RUN)")
-    layout = clock_only = layout_groups = layout_total = None
-    if args.layout:
-        layout = read_layout_instances(os.path.join(args.layout, "instances.json"))
-        clock_only = read_layout_instances(os.path.join(args.layout, "clock_instances.json"))
-        with open(need(os.path.join(args.layout, "groups.json"))) as handle:
+        raise BreakdownError(f"no power given for the partitions {', '.join(sorted(partitions - set(parts)))} of {run} ({option} CELL=RUN)")
+    layout = clock_only = layout_groups = None
+    if layout_folder:
+        layout = read_layout_instances(os.path.join(layout_folder, "instances.json"))
+        clock_only = read_layout_instances(os.path.join(layout_folder, "clock_instances.json"))
+        with open(need(os.path.join(layout_folder, "groups.json"))) as handle:
             layout_groups = json.load(handle)
         if set(layout) != {row["name"] for row in rows}:
-            raise BreakdownError(f"{args.layout}/instances.json does not list the instances of the power table")
+            raise BreakdownError(f"{layout_folder}/instances.json does not list the instances of the power table")
 
     shares = attribute(level, rows, groups, netlist, partitions, os.path.join(run, "layout", "final.v"))
     clock_rate = activity.get("core_clk", (None, None))[0]
     if not clock_rate:
-        raise BreakdownError("activity.tcl gives no toggle rate of core_clk")
+        raise BreakdownError(f"{run}/activity/activity.tcl gives no toggle rate of core_clk")
 
     # groups
     total = 0.0
@@ -530,20 +552,24 @@ def breakdown(args):
             record["flops"] += share * (groups.get(row["name"]) == "sequential" and not cell.startswith("fake"))
             if pins is not None and not cell.startswith("fake"):
                 record["pins"] += share * pins
+    memory_units = defaultdict(list)
+    for row, _, _ in memories:
+        memory_units[next(iter(shares[row["name"]]))].append(row)
 
     # a top's figure counts its partitions where its run was given theirs
-    measure = figures["power_mw"] / 1e3
+    power = figures["power_mw"] / 1e3
     counts = defaultdict(int)
+    partition_units = defaultdict(float)
     for row in rows:
         if row["cell"] in partitions:
             counts[row["cell"]] += 1
-    whole = total + sum(count * parts[cell][0] for cell, count in counts.items())
-    if partitions and abs(whole - measure) <= TOLERANCE * measure < abs(total - measure):
-        checks = [("total with the partitions' own runs", whole, measure, (whole - measure) / measure)]
-        measure = total
+            partition_units[classify(level, row["name"], row["cell"])[0]] += parts[row["cell"]][0]
+    whole = total + sum(partition_units.values())
+    inclusive = bool(partitions) and abs(whole - power) <= TOLERANCE * power < abs(total - power)
+    if inclusive:
+        checks = [("total with the partitions' own runs", whole, power, (whole - power) / power)]
     else:
-        checks = [("total", total, measure, (total - measure) / measure)]
-    out = []
+        checks = [("total", total, power, (total - power) / power)]
     for name in ("clock", "sequential", "combinational", "macro"):
         value = figures[f"{name}_power_mw"] / 1e3
         if value:
@@ -552,9 +578,34 @@ def breakdown(args):
             error = 0.0 if abs(signoff_groups[name]) < 1e-12 else float("inf")
         checks.append((f"{name} group", signoff_groups[name], value, error))
 
-    start, end, length = window
-    out.append(f"Sign-off power check of {level} ({run}): {figures['power_mw']:.2f} mW at TT, "
-               f"activity from {start} to {end} ns of the run's {length} ns ({figures['workload_ns']:.1f} ns).\n")
+    return SimpleNamespace(
+        level=level, run=run, figures=figures, window=window, rows=rows, activity=activity, groups=groups,
+        layout=layout, clock_only=clock_only, layout_groups=layout_groups, parts=parts, partitions=partitions,
+        shares=shares, clock_rate=clock_rate, total=total, sums=sums, memories=memories, units=units,
+        memory_units=memory_units, counts=counts, partition_units=partition_units, whole=whole,
+        inclusive=inclusive, measure=total if inclusive else power, checks=checks)
+
+
+def heading(measured, release=None):
+    start, end, length = measured.window
+    lead = f"{release}, sign-off" if release else "Sign-off"
+    return (f"{lead} power check of {measured.level} ({measured.run}): {measured.figures['power_mw']:.2f} mW at TT, "
+            f"activity from {start} to {end} ns of the run's {length} ns ({measured.figures['workload_ns']:.1f} ns).\n")
+
+
+def tables(measured):
+    level = measured.level
+    rows = measured.rows
+    activity = measured.activity
+    shares = measured.shares
+    sums = measured.sums
+    units = measured.units
+    memories = measured.memories
+    memory_units = measured.memory_units
+    clock_only = measured.clock_only
+    layout = measured.layout
+    measure = measured.measure
+    out = [heading(measured)]
 
     # by group
     group_rows = []
@@ -601,14 +652,11 @@ def breakdown(args):
             clock = activity.get(f"{row['name']}.GCLK")
             unit = next(iter(shares[row["name"]]))
             gates.append([row["name"], unit_label(unit), percent(enable[1]) if enable else "not in activity.tcl",
-                          percent(clock[0] / clock_rate) if clock else "not in activity.tcl"])
+                          percent(clock[0] / measured.clock_rate) if clock else "not in activity.tcl"])
             if enable:
                 enables[unit].append(enable[1])
     for unit, values in enables.items():
         work[unit].append(mean(values, "clock gate enable"))
-    memory_units = defaultdict(list)
-    for row, _, _ in memories:
-        memory_units[next(iter(shares[row["name"]]))].append(row)
     for unit, members in memory_units.items():
         selects = [activity.get(f"{row['name']}.{'ce_in' if row['cell'].startswith('fakeram') else 'ren_in'}") for row in members]
         if None in selects:
@@ -642,12 +690,12 @@ def breakdown(args):
     out.append(table(["unit", "flip-flops", "mW", "share", "flip-flop clock pins mW (layout tool)", "layout tool mW", "useful work"], unit_rows))
 
     # whole design
-    if partitions:
-        whole_rows = [[f"own cells of {level}", "", mw(total)]]
-        for cell, count in sorted(counts.items()):
-            power, path = parts[cell]
+    if measured.partitions:
+        whole_rows = [[f"own cells of {level}", "", mw(measured.total)]]
+        for cell, count in sorted(measured.counts.items()):
+            power, path = measured.parts[cell]
             whole_rows.append([f"{cell}, at power_mw of {path}", str(count), mw(count * power)])
-        whole_rows.append(["total", "", mw(whole)])
+        whole_rows.append(["total", "", mw(measured.whole)])
         out.append("Whole design, each partition at its own run's figure:\n")
         out.append(table(["part", "instances", "mW"], whole_rows))
 
@@ -689,30 +737,180 @@ def breakdown(args):
         out.append(table(["instance", "unit", "enable duty", "gated clock toggles over core_clk's"], gates))
 
     # layout tool
-    if layout_groups:
+    if measured.layout_groups:
         pairs = [("Sequential", "sequential"), ("Combinational", "combinational"), ("Clock", "clock"), ("Macro", "macro")]
         layout_rows = []
         for name, key in pairs:
-            value = layout_groups[name]["total"]
-            signoff = figures[f"{key}_power_mw"] / 1e3 - (sums["memories, fixed"] if key == "macro" else 0.0)
+            value = measured.layout_groups[name]["total"]
+            signoff = measured.figures[f"{key}_power_mw"] / 1e3 - (sums["memories, fixed"] if key == "macro" else 0.0)
             layout_rows.append([name, mw(value), mw(signoff), mw(value - signoff)])
-        value = layout_groups["Total"]["total"] + sums["memories, fixed"]
+        value = measured.layout_groups["Total"]["total"] + sums["memories, fixed"]
         layout_rows.append(["Total with the fixed parts", mw(value), mw(measure), mw(value - measure)])
         out.append("Layout tool against the sign-off (memories without their fixed part):\n")
         out.append(table(["group", "layout tool mW", "sign-off mW", "difference mW"], layout_rows))
-        layout_total = (value, measure)
+        measured.checks.append(("layout tool total", value, measure, None))
+    return out
+
+
+# rows of the comparison by group, the layout tool's clock pins folded back into sign-off parts
+COMPARED_GROUPS = [
+    ("clock network, tree buffers and inverters", ["clock tree"]),
+    ("clock network, clock gates", ["clock gates"]),
+    ("sequential, flip-flops (clock pins inside)", ["flip-flops", "flip-flop clock pins", "flip-flops, data"]),
+    ("combinational, logic and buffers", ["combinational"]),
+    ("memories (estimate), Liberty", ["memories, Liberty", "memory clock pins", "memories, other pins"]),
+    ("memories (estimate), fixed power.macro_mw", ["memories, fixed"]),
+    ("leakage, every cell", ["leakage"]),
+]
+MACRO_CLOCKS = {"fakeram": [("clk", "ce_in")], "fakeregfile": [("rclk", "ren_in"), ("wclk", "wen_in")]}
+
+
+def change(before, after):
+    # a percentage of a figure that prints as 0.000 mW says nothing
+    if abs(before) >= 0.5e-6:
+        return f"{(after - before) / before * 100:+.2f} %"
+    return "new" if before == 0 and after else ""
+
+
+def clock_open(measured, members):
+    # share of cycles in which each clock pin of the macros pulses, from the pin's toggles or else the select's duty
+    family = "fakeram" if members[0]["cell"].startswith("fakeram") else "fakeregfile"
+    texts = []
+    for clock, select in MACRO_CLOCKS[family]:
+        values = []
+        from_select = 0
+        for row in members:
+            found = measured.activity.get(f"{row['name']}.{clock}")
+            if found:
+                values.append(found[0] / measured.clock_rate)
+                continue
+            found = measured.activity.get(f"{row['name']}.{select}")
+            if not found:
+                break
+            values.append(found[1])
+            from_select += 1
+        if len(values) < len(members):
+            texts.append(f"{clock} not in activity.tcl")
+        elif from_select == len(members):
+            texts.append(f"{clock} {percent(sum(values) / len(values))} ({select} duty)")
+        elif from_select:
+            texts.append(f"{clock} {percent(sum(values) / len(values))} ({select} duty for {from_select} of {len(members)})")
+        else:
+            texts.append(f"{clock} {percent(sum(values) / len(values))}")
+    return ", ".join(texts)
+
+
+def comparison(before, after, names):
+    out = [heading(before, names[0].capitalize()), heading(after, names[1].capitalize())]
+    header = ["row", f"{names[0]} mW", f"{names[1]} mW", "change mW", "change %"]
+    checks = []
+
+    def row_of(label, old, new):
+        return [label, mw(old), mw(new), mw(new - old), change(old, new)]
+
+    def check(name, value, reference):
+        checks.append((name, value, reference, (value - reference) / reference))
+
+    # by group
+    group_rows = []
+    columns = [0.0, 0.0]
+    for label, keys in COMPARED_GROUPS:
+        if not any(key in measured.sums for measured in (before, after) for key in keys):
+            continue
+        values = [sum(measured.sums.get(key, 0.0) for key in keys) for measured in (before, after)]
+        columns = [column + value for column, value in zip(columns, values)]
+        group_rows.append(row_of(label, *values))
+    group_rows.append(row_of("total", *columns))
+    for name, measured, column in zip(names, (before, after), columns):
+        extra = sum(measured.partition_units.values()) if measured.inclusive else 0.0
+        check(f"by group, {name} column", column + extra, measured.figures["power_mw"] / 1e3)
+    own = ", its own cells" if before.partitions or after.partitions else ""
+    out.append(f"By group of {before.level}{own}:\n")
+    out.append(table(header, group_rows))
+
+    # by unit
+    memory_units = set(before.memory_units) | set(after.memory_units)
+    every = set(before.units) | set(after.units) | set(before.partition_units) | set(after.partition_units)
+
+    def power_of(measured, unit):
+        return measured.units[unit]["power"] if unit in measured.units else measured.partition_units.get(unit, 0.0)
+
+    def order(unit):
+        return (isinstance(unit, tuple), -power_of(after, unit), -power_of(before, unit), unit_label(unit))
+
+    unit_rows = []
+    columns = [0.0, 0.0]
+    for unit in sorted(every, key=order):
+        values = [power_of(measured, unit) for measured in (before, after)]
+        columns = [column + value for column, value in zip(columns, values)]
+        unit_rows.append(row_of(unit_label(unit) + (" (estimate)" if unit in memory_units else ""), *values))
+    unit_rows.append(row_of("total", *columns))
+    for name, measured, column in zip(names, (before, after), columns):
+        extra = 0.0 if measured.inclusive else sum(measured.partition_units.values())
+        check(f"by unit, {name} column", column, measured.figures["power_mw"] / 1e3 + extra)
+    sources = []
+    for name, measured in zip(names, (before, after)):
+        used = [f"{cell} at {path}" for cell, (_, path) in sorted(measured.parts.items()) if cell in measured.counts]
+        if used:
+            sources.append(" and ".join(used) + f" for {name}")
+    if sources:
+        out.append(f"By unit of {before.level}, each partition at the power_mw of its own run: {', '.join(sources)}.\n")
+    else:
+        out.append(f"By unit of {before.level}:\n")
+    out.append(table(header, unit_rows))
+
+    # memories by macro type
+    if before.memories or after.memories:
+        types = defaultdict(lambda: [[], []])
+        for side, measured in enumerate((before, after)):
+            for row, fixed, _ in measured.memories:
+                types[row["cell"]][side].append((row, fixed))
+        memory_rows = []
+        columns = [0, 0, 0.0, 0.0, 0.0, 0.0]
+        for cell in sorted(types):
+            old, new = types[cell]
+            counts = [len(old), len(new)]
+            values = [sum(row["total"] for row, _ in old), sum(row["total"] for row, _ in new),
+                      sum(fixed for _, fixed in old), sum(fixed for _, fixed in new)]
+            columns = [column + value for column, value in zip(columns, counts + values)]
+            memory_rows.append([cell, str(counts[1]) if counts[0] == counts[1] else f"{counts[0]}, now {counts[1]}",
+                                *(mw(value) for value in values),
+                                clock_open(after, [row for row, _ in new]) if new else ""])
+        memory_rows.append(["total", str(columns[1]) if columns[0] == columns[1] else f"{columns[0]}, now {columns[1]}",
+                            *(mw(value) for value in columns[2:]), ""])
+        for name, measured, liberty, fixed in zip(names, (before, after), columns[2:4], columns[4:6]):
+            check(f"memories, {name} Liberty and fixed", liberty + fixed, measured.figures["macro_power_mw"] / 1e3)
+        out.append("Memories by macro type, Liberty power with the macros' leakage, every figure an estimate:\n")
+        out.append(table(["type", "count", f"Liberty mW, {names[0]}", f"Liberty mW, {names[1]}",
+                          f"fixed mW, {names[0]}", f"fixed mW, {names[1]}", f"clock open, {names[1]}"], memory_rows))
+
+    for name, measured in zip(names, (before, after)):
+        checks.extend((f"{name}, {label}", value, reference, error) for label, value, reference, error in measured.checks)
+    return out, checks
+
+
+def breakdown(args):
+    if args.before and args.layout:
+        raise BreakdownError("--layout is not used with --before, whose tables take the sign-off figures alone")
+    after = measure(args.level, args.run, args.limits, args.part, "--part", args.layout)
+    if args.before:
+        before = measure(args.level, args.before, args.limits, args.before_part, "--before-part")
+        out, checks = comparison(before, after, [f"release {name}" for name in args.releases])
+    else:
+        out = tables(after)
+        checks = after.checks
 
     failed = False
     out.append("Checks:\n")
     for name, value, reference, error in checks:
+        if error is None:
+            out.append(f"- {name}, compared only: {value * 1e3:.4f} mW against {reference * 1e3:.4f} mW, "
+                       f"{(value - reference) * 100 / reference:+.4f} %")
+            continue
         verdict = "pass" if abs(error) <= TOLERANCE else "FAIL"
         failed |= verdict == "FAIL"
         out.append(f"- {name}: {value * 1e3:.4f} mW against {reference * 1e3:.4f} mW, {error * 100:+.4f} % "
                    f"(within {TOLERANCE * 100:.1f} %): {verdict}")
-    if layout_total:
-        value, reference = layout_total
-        out.append(f"- layout tool total, compared only: {value * 1e3:.4f} mW against {reference * 1e3:.4f} mW, "
-                   f"{(value - reference) * 100 / reference:+.4f} %")
     print("\n".join(out))
     return 1 if failed else 0
 
@@ -721,10 +919,19 @@ def main():
     parser = argparse.ArgumentParser(description="power of a level by group, unit and memory from a sign-off run")
     parser.add_argument("run", help="sign-off run folder")
     parser.add_argument("level", help="design name of the level")
-    parser.add_argument("--limits", help="limits file with power.macro_mw, by default signoff/LEVEL.limits.toml")
+    parser.add_argument("--limits", help="limits file with power.macro_mw, by default signoff/LEVEL.limits.toml, "
+                                         "and with --before for both runs")
     parser.add_argument("--layout", help="folder of the layout tool's power report (flow/power_report.tcl)")
     parser.add_argument("--part", action="append", default=[], metavar="CELL=RUN",
                         help="sign-off run of a partition cell, whose power_mw each instance counts")
+    parser.add_argument("--before", metavar="RUN",
+                        help="sign-off run of the same level from the release before, whose tables by group, unit and "
+                             "macro type are printed beside those of RUN in place of RUN's own tables (the checks of "
+                             "both runs follow)")
+    parser.add_argument("--before-part", action="append", default=[], metavar="CELL=RUN",
+                        help="as --part, for the partitions of the --before run")
+    parser.add_argument("--releases", nargs=2, default=["1.2", "1.3"], metavar=("BEFORE", "AFTER"),
+                        help="release names of the --before run and of RUN in the column headers (1.2 and 1.3)")
     args = parser.parse_args()
     try:
         return breakdown(args)

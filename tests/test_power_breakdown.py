@@ -89,41 +89,45 @@ class PowerBreakdownTest(unittest.TestCase):
     def setUp(self):
         self.folder = tempfile.mkdtemp()
         self.run_folder = os.path.join(self.folder, "run")
-        for sub in ("power", "activity", "layout"):
-            os.makedirs(os.path.join(self.run_folder, sub))
-        total = sum(internal + switching + leakage for _, _, internal, switching, leakage in INSTANCES)
-        groups = {"clock": 0.0, "sequential": 0.0, "combinational": 0.0, "macro": 3e-3}
-        lines = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
-        for name, cell, internal, switching, leakage in INSTANCES:
-            power = internal + switching + leakage
-            lines.append("\t".join([name, cell] + [repr(value) for value in (internal, switching, leakage, power)]))
-            group = "macro" if cell.startswith("fake") else GROUPS.get(name, "combinational")
-            groups[group] += power
-        self.write("power/instances.tsv", "\n".join(lines) + "\n")
-        self.figures = {"power_mw": (total + 3e-3) * 1e3, "workload_ns": 8634.5}
-        for group, power in groups.items():
-            self.figures[f"{group}_power_mw"] = power * 1e3
-        self.write_report(self.figures)
-        log = [f"GROUP {group} {name}" for name, group in GROUPS.items()]
-        self.write("power/clocks.log", "\n".join(log + ["CLOCK core_clk 9.37e-10 3", "SCRIPT FINISHED"]) + "\n")
-        activity = [f'set "::so::activity({tcl_name(name)})" {{{rate:g} {duty:g}}}' for name, (rate, duty) in ACTIVITY.items()]
-        self.write("activity/activity.tcl", "\n".join(activity) + "\n" + LOOP)
-        self.write("layout/final.v", NETLIST)
+        self.figures = self.make_run(self.run_folder, INSTANCES, GROUPS, NETLIST, ACTIVITY)
         self.limits = os.path.join(self.folder, "limits.toml")
         with open(self.limits, "w") as handle:
             handle.write("[power.macro_mw]\nfakeregfile_128x64 = 3.0\n")
 
+    def make_run(self, run_folder, instances, cell_groups, netlist, activity):
+        for sub in ("power", "activity", "layout"):
+            os.makedirs(os.path.join(run_folder, sub))
+        total = sum(internal + switching + leakage for _, _, internal, switching, leakage in instances)
+        groups = {"clock": 0.0, "sequential": 0.0, "combinational": 0.0, "macro": 3e-3}
+        lines = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
+        for name, cell, internal, switching, leakage in instances:
+            power = internal + switching + leakage
+            lines.append("\t".join([name, cell] + [repr(value) for value in (internal, switching, leakage, power)]))
+            group = "macro" if cell.startswith("fake") else cell_groups.get(name, "combinational")
+            groups[group] += power
+        self.write("power/instances.tsv", "\n".join(lines) + "\n", run_folder)
+        figures = {"power_mw": (total + 3e-3) * 1e3, "workload_ns": 8634.5}
+        for group, power in groups.items():
+            figures[f"{group}_power_mw"] = power * 1e3
+        self.write_report(figures, run_folder)
+        log = [f"GROUP {group} {name}" for name, group in cell_groups.items()]
+        self.write("power/clocks.log", "\n".join(log + ["CLOCK core_clk 9.37e-10 3", "SCRIPT FINISHED"]) + "\n", run_folder)
+        lines = [f'set "::so::activity({tcl_name(name)})" {{{rate:g} {duty:g}}}' for name, (rate, duty) in activity.items()]
+        self.write("activity/activity.tcl", "\n".join(lines) + "\n" + LOOP, run_folder)
+        self.write("layout/final.v", netlist, run_folder)
+        return figures
+
     def tearDown(self):
         shutil.rmtree(self.folder)
 
-    def write(self, name, text):
-        with open(os.path.join(self.run_folder, name), "w") as handle:
+    def write(self, name, text, run_folder=None):
+        with open(os.path.join(run_folder or self.run_folder, name), "w") as handle:
             handle.write(text)
 
-    def write_report(self, figures):
+    def write_report(self, figures, run_folder=None):
         notes = ["activity is counted from 14150.1 to 22784.6 ns of the run's 23051.6"]
         report = {"figures": figures, "checks": {"power": {"status": "pass", "items": [], "notes": notes}}}
-        self.write("report.json", json.dumps(report))
+        self.write("report.json", json.dumps(report), run_folder)
 
     def breakdown(self, *options):
         return subprocess.run([sys.executable, SCRIPT, self.run_folder, "ebp_slice", "--limits", self.limits, *options],
@@ -205,6 +209,87 @@ class PowerBreakdownTest(unittest.TestCase):
         result = self.breakdown()
         self.assertEqual(result.returncode, 1)
         self.assertIn("holds no power_mw", result.stderr)
+
+    # the bank's read clock behind a gate and a tree buffer, as in release 1.3; by its name alone the gate would
+    # go to the count pipelines
+    def make_gated_run(self):
+        gate = "g_subspace[0].u_subspace.u_bank0.u_read_gate.u_icg"
+        instances = [row for row in INSTANCES if not row[1].startswith("fake")]
+        instances += [("g_subspace[0].u_subspace.u_bank0.u_macro", "fakeregfile_128x64", 2.871e-3, 20e-6, 128.9e-6),
+                      (gate, "ICGx1_ASAP7_75t_R", 10e-6, 2e-6, 1e-9),
+                      ("clkbuf_0__8_", "BUFx4_ASAP7_75t_R", 5e-6, 5e-6, 1e-9)]
+        groups = dict(GROUPS, **{gate: "clock", "clkbuf_0__8_": "clock"})
+        netlist = NETLIST.replace(" wire _4_;\n", " wire _4_;\n wire _8_;\n wire clknet_0__8_;\n")
+        netlist = netlist.replace(".rclk(clknet_0_core_clk)", ".rclk(clknet_0__8_)")
+        netlist = netlist.replace("endmodule", f"""ICGx1_ASAP7_75t_R \\{gate}  (.CLK(clknet_0_core_clk),
+    .ENA(_2_),
+    .GCLK(_8_));
+ BUFx4_ASAP7_75t_R clkbuf_0__8_ (.A(_8_),
+    .Y(clknet_0__8_));
+endmodule""")
+        activity = dict(ACTIVITY, **{f"{gate}.ENA": (3.0e8, 0.55), f"{gate}.GCLK": (1.17402e9, 0.275),
+                                     "g_subspace[0].u_subspace.u_bank0.u_macro.rclk": (1.17402e9, 0.275)})
+        after = os.path.join(self.folder, "after")
+        return after, self.make_run(after, instances, groups, netlist, activity)
+
+    def compare(self, after, *options):
+        return subprocess.run([sys.executable, SCRIPT, after, "ebp_slice", "--limits", self.limits,
+                               "--before", self.run_folder, *options], capture_output=True, text=True)
+
+    def test_before_compares_the_releases(self):
+        after, _ = self.make_gated_run()
+        result = self.compare(after)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertNotIn("FAIL", result.stdout)
+        self.assertIn("     - release 1.2 mW\n     - release 1.3 mW\n     - change mW\n     - change %\n", result.stdout)
+        self.assertIn("   * - clock network, clock gates\n     - 0.000\n     - 0.012\n     - 0.012\n     - new\n", result.stdout)
+        # the gate counts with the bank it clocks, the macro at half its clock power and the same fixed figure
+        before_bank = 5.742e-3 + 20e-6 + 128.9e-6 + 3e-3
+        after_bank = 2.871e-3 + 20e-6 + 128.9e-6 + 3e-3 + 12.001e-6
+        self.assertIn(f"   * - bin banks (estimate)\n     - {before_bank * 1e3:.3f}\n     - {after_bank * 1e3:.3f}\n", result.stdout)
+        self.assertIn("   * - count pipelines\n     - 0.028\n     - 0.028\n     - 0.000\n     - +0.00 %\n", result.stdout)
+        self.assertIn("   * - fakeregfile_128x64\n     - 1\n     - 5.891\n     - 3.020\n     - 3.000\n     - 3.000\n"
+                      "     - rclk 55.00 %, wclk 54.00 % (wen_in duty)\n", result.stdout)
+        for name in ("by group, release 1.2 column", "by unit, release 1.3 column", "memories, release 1.3 Liberty and fixed",
+                     "release 1.2, total", "release 1.3, clock group"):
+            self.assertRegex(result.stdout, f"- {name}: .* pass")
+        self.assertNotIn("Memories, every figure an estimate", result.stdout)
+
+    def test_before_that_does_not_add_up_fails(self):
+        after, figures = self.make_gated_run()
+        self.write_report(dict(figures, power_mw=figures["power_mw"] * 1.002), after)
+        result = self.compare(after)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"- by group, release 1\.3 column: .* -0\.1996 % .*: FAIL")
+        self.assertRegex(result.stdout, r"- by unit, release 1\.3 column: .*: FAIL")
+        self.assertRegex(result.stdout, r"- by unit, release 1\.2 column: .*: pass")
+
+    def test_gate_of_two_units_fails(self):
+        after, _ = self.make_gated_run()
+        with open(os.path.join(after, "layout", "final.v")) as handle:
+            netlist = handle.read()
+        codebook = """ fakeram_256x64 \\g_subspace[0].u_subspace.u_codebook.u_macro  (.clk(clknet_0__8_),
+    .ce_in(_2_));
+endmodule"""
+        self.write("layout/final.v", netlist.replace("endmodule", codebook), after)
+        result = self.compare(after)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("clocks macros of several units", result.stderr)
+
+    def test_before_with_an_unparsed_line_fails(self):
+        after, _ = self.make_gated_run()
+        with open(os.path.join(self.run_folder, "power", "clocks.log"), "a") as handle:
+            handle.write("GROUP unknown _100_\n")
+        result = self.compare(after)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("unparsed line: GROUP unknown _100_", result.stderr)
+
+    def test_before_with_a_missing_file_fails(self):
+        after, _ = self.make_gated_run()
+        os.remove(os.path.join(self.run_folder, "layout", "final.v"))
+        result = self.compare(after)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("missing file", result.stderr)
 
 
 if __name__ == "__main__":
