@@ -195,28 +195,29 @@ proc stitch {chain flops} {
     error "scan stitch: chain $chain has no flops"
   }
 
-  # The chain ends on the flop with the fewest functional loads among its last ones, nearest
-  # the port: a heavily loaded end flop gets a fanout tree from the repair, which put the
-  # slice's scan_out port three cells deep. A synchronizer's first stage never ends a chain.
-  set last [expr {[llength $flops] - 1}]
+  # The chain ends on a lightly loaded flop near its port, taken from anywhere in the chain:
+  # a heavily loaded end flop gets a fanout tree from the repair, and a far one a long wire,
+  # and either slows scan_out, which the slices' copies at the top are timed by. Each load
+  # beyond the first counts as 15 um. A synchronizer's first stage never ends a chain.
   set port_point [port_point "scan_out\[$chain\]"]
   set best -1
-  for {set index $last} {$index >= 0 && $index > $last - 32} {incr index -1} {
+  for {set index 0} {$index < [llength $flops]} {incr index} {
     set flop [lindex $flops $index]
     if {[first_stage $flop]} {
       continue
     }
-    set key [list [load_count $flop] [distance $flop $port_point]]
-    if {$best < 0 || [lindex $key 0] < [lindex $best_key 0] ||
-        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+    set loads [load_count $flop]
+    set cost [expr {[distance $flop $port_point] + 15000.0 * max($loads - 1, 0)}]
+    if {$best < 0 || $cost < $best_cost} {
       set best $index
-      set best_key $key
+      set best_cost $cost
+      set best_key [list $loads [distance $flop $port_point]]
     }
   }
   if {$best < 0} {
-    error "scan stitch: chain $chain ends in synchronizer first stages only"
+    error "scan stitch: chain $chain holds only synchronizer first stages"
   }
-  if {$best != $last} {
+  if {$best != [llength $flops] - 1} {
     set keep [lindex $flops $best]
     set flops [lreplace $flops $best $best]
     lappend flops $keep
