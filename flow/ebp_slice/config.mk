@@ -17,7 +17,9 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ebp_slice/spares.tcl
-export PLACE_DENSITY = 0.60
+# A lower density than the front-end's leaves the SRAM pin columns more room: at 0.60 one
+# placement left 11 places at the pins of the third and fourth columns that the router could not clear.
+export PLACE_DENSITY = 0.58
 
 # clock tree and repair
 # Hold is repaired to 10 ps only: at 15 and 20 ps the hold buffers (2,751 at 20 ps) crowded the
