@@ -320,6 +320,10 @@ Both must be held low in functional operation, because the layout flow gives pat
 The index source and the receiver of the pooled output are not reset by ``core_rst_n``.
 What each reset clears and what the other side sees is given in the chapter Interface.
 
+From release 1.3 every SRAM macro inside the partitions is clocked through a clock gate of its own (chapter Specification, Clock-gate domains).
+The gates sit inside the partitions, so no port, budget or view format changes, and the partitions' timing views include the delay of the gated macro branches.
+``scan_en`` opens every gate, so the macros are clocked in every shift cycle as before.
+
 Port budgets
 ------------
 

@@ -383,8 +383,9 @@ Inside a partition, M1 and M2 rails are joined by M5 straps of 0.12 um every 2.7
 M5 straps also reach the SRAMs' M4 supply straps, except within 0.1 um of an SRAM signal pin, where a via on the end of a strap would stand closer than the 40 nm M4 spacing to the wire entering the pin (25 nm on the macros whose straps start 48 nm from the pins).
 
 The top's grid is sized from the current it must take from each partition.
-At the workload's power (TT), a slice draws 107 mW, which is 153 mA at 0.7 V, and the front-end 79 mW, 113 mA.
+At the workload's power (TT) of release 1.2, a slice draws 107 mW, which is 153 mA at 0.7 V, and the front-end 79 mW, 113 mA.
 The top's share of the drop is 14 mV on each rail.
+From release 1.3, with the macro clocks gated, a slice draws about 73 mW and the front-end about 57 mW, so the grid keeps the same straps with more margin.
 
 .. list-table::
    :header-rows: 1
