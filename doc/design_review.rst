@@ -388,9 +388,9 @@ The testbench and model patches, the DRC windows, the SPEF and the GDS were not 
 Review of the power plan of release 1.3
 ---------------------------------------
 
-The plan of release 1.3 was read once, independently of the work that wrote it: the subsection Clock-gate domains of the chapter Specification, with the rest of that chapter and the chapter Interface where a case needed them, and the uncommitted RTL change (``git diff -- rtl/``), that is ``rtl/lib/ebp_clock_gate.sv`` as used by the five wrappers in ``rtl/mem/``, ``ebp_slice_subspace.sv``, ``ebp_frontend.sv``, ``ebp_frontend_lookup.sv`` and ``ebp_frontend_table.sv``.
+The plan of release 1.3 was read once, independently of the work that wrote it: the subsection Clock-gate domains of the chapter Specification, with the rest of that chapter and the chapter Interface where a case needed them, and the RTL change before it was committed (commit ``915f89e``), that is ``rtl/lib/ebp_clock_gate.sv`` as used by the five wrappers in ``rtl/mem/``, ``ebp_slice_subspace.sv``, ``ebp_frontend.sv``, ``ebp_frontend_lookup.sv`` and ``ebp_frontend_table.sv``.
 These were read against the unchanged RTL of the slice, the front-end and the top, the models in ``sim/macros/`` and ``sim/cells/``, ``flow/scan_swap.tcl``, ``flow/scan_stitch.tcl``, the constraints, and the kit's SS and FF Liberty views of the clock gates and the macros.
-Other files that changed in the working tree during the reading (the end-flop choice in ``flow/scan_stitch.tcl``, the power goals in ``signoff/``, ``flow/power_report.tcl``) are not part of the plan and were not reviewed.
+Other changes made at the same time (the end-flop choice in ``flow/scan_stitch.tcl``, the power goals in ``signoff/``, ``flow/power_report.tcl``) are not part of the plan and were not read.
 
 No layout or sign-off job was run for this reading.
 On the changed RTL the twelve bench runs passed in Verilator, with ``workload`` and ``order`` also from random and all-ones starts, and in the four-state simulator, and ``scripts/rtl_check.py`` gave 0 unknown control samples (``reset_x``) and 6 cycles (``latency``).

@@ -51,3 +51,12 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 50,ebp_top,released,routed,0.003,0,0.016,,0,,,release-1.1.rst
 51,ebp_top,released,routed,-0.005,-0.005,0.009,,0,,,release-1.1.rst
 52,ebp_top,release 1.2 change on run 51,routed,0.0016,0,0.0114,,0,,,release-1.2.rst
+53,ebp_frontend,release 1.3 macro clock gates,routed,0.0129,0,0.0165,,0,,,power-1.3.rst
+54,ebp_slice,release 1.3 macro clock gates,routed,0.0301,0,0.0110,,0,,,power-1.3.rst
+55,ebp_frontend,release 1.3 first chain-end rule,routed,0.0192,0,0.0147,,0,,,release-1.3.rst
+56,ebp_slice,release 1.3 first chain-end rule,routed,,,,,0,,,release-1.3.rst
+57,ebp_top,release 1.3 on runs 55 and 56,routed,0.0106,0,0.0076,,0,,,release-1.3.rst
+58,ebp_frontend,release 1.3 chain ends near their ports,routed,,,,,0,,,release-1.3.rst
+59,ebp_slice,release 1.3 chain ends near their ports,routed,,,,,34,,,release-1.3.rst
+60,ebp_slice,release 1.3 density 0.58,routed,0.0284,0,0.0096,,0,,,release-1.3.rst
+61,ebp_top,release 1.3 on runs 58 and 60,routed,,,,,0,,,release-1.3.rst
