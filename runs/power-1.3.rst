@@ -38,19 +38,21 @@ The enables come from the registers that drive the macros' addresses, and no reg
 
 The slice's macros fell from 99.2 to 64.8 mW, of which the fixed 40 mW remain.
 A bin bank's read and write clocks are open in about half the cycles and a codebook's in 0.35% of them, against every cycle before.
+The codebooks' share is low because ``test=workload`` draws 16 codes in each subspace, so a drain reads 16 bins of a subspace; bags that touch up to 256 bins would open the codebook and drained-bank gates in about 5% of the cycles and add about 1.2 mW to a slice, which the goal still allows.
 In the front-end the tag and data banks' clocks are open in 26.9% of the cycles and the miss table's in 10.4%, and the macros fell from 67.4 to 45.1 mW, of which 37 mW are fixed.
-With the top's own 3.8 mW, the four slices and the front-end give about 352 mW at the top, 31% below release 1.2 and under the goal of 462 mW, so no second attempt was needed.
+With the top's own 3.8 mW (the top's partial run on layout run 57), the four slices and the front-end give about 352 mW at the top, 31% below release 1.2 and under the goal of 462 mW, so no second attempt was needed.
 The logic, clock tree and registers moved by less than 0.3 mW at either level.
 
-The sign-off's slack check passed at every corner on both layouts, clock-gating checks included, and its clocks check passed the slew at every gated macro clock pin.
-The layout flow reports setup misses of up to 7 ps from ``scan_en`` to the gates' test enables, because it leaves ``scan_en`` free.
+The sign-off's slack check passed at every corner on both layouts, clock-gating checks included.
+Its clocks check judges the slew at the flip-flops' clock pins only, and the macro clock pins were measured apart by the layout tool at TT, at most 24.4 ps in the slice and 20.3 ps in the front-end against the 60 ps limit.
+The layout flow reports setup misses from ``scan_en`` to the gates' test enables, up to 19 ps on the front-end of layout run 58, because it leaves ``scan_en`` free, and these paths then hide the worst functional path in the layout's own figures.
 The sign-off holds ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, so these paths carry no transition in either mode and are not timed there.
 
 Weighed and not made
 --------------------
 
 A bin bank read whose data the count pipeline will not use (a bin not yet touched, or a code taken from the forward) could be left unclocked, but its enable would pass through the 256-to-1 select of the touched map ahead of the gate.
-A gate on the reconstruction lanes would save at most their 1.05 mW in each slice, and its enable must keep the carry that the split carry-propagate add holds, which the reading of the plan showed two gated copies to get wrong (doc/design_review.rst, PR-01).
+A gate on the reconstruction lanes would save at most their 1.05 mW in each slice, and its enable must keep the carry that the split carry-propagate add holds, which the reading of the plan showed two gated copies to get wrong (chapter Design review, PR-01).
 A clock tree built for power and power recovery in the repair were not tried, because the logic, registers and tree together take under 10 mW of a slice.
 
 Not checked

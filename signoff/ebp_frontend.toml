@@ -82,7 +82,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement, so the RTL ties scan_out low"
 
-# release 1.3: the front-end's share of the top's goal, 10% below release 1.2's 79.1 mW
+# release 1.3: the front-end's share of the top's goal, 9.96% below release 1.2's 79.08 mW
 [[goal]]
 figure = "power_mw"
 max = 71.2

@@ -17,8 +17,9 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ebp_slice/spares.tcl
-# A lower density than the front-end's leaves the SRAM pin columns more room: at 0.60 one
-# placement left 11 places at the pins of the third and fourth columns that the router could not clear.
+# At 0.60 one placement left 34 router faults at the pins of the third and fourth SRAM columns
+# that the ECO stage could not clear; at 0.58 the router left 36 at the same pins and the ECO
+# stage cleared them, so the margin is thin either way.
 export PLACE_DENSITY = 0.58
 
 # clock tree and repair
