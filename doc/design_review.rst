@@ -459,5 +459,98 @@ It monitored every bank's read clock, and ran on the changed slice and on two co
 
 The findings were then taken up as follows.
 PR-10 and the wording of PR-03 and PR-04 are corrected in the subsection Clock-gate domains, which now names both changes weighed, states that a held word can reach the operand select but no write, forward or result, and gives the enables' real sources and depth.
-PR-04 was judged on routed layouts of both partitions with the enables as planned (layout runs 53 and 54): the sign-off's slack check, which includes the clock-gating checks, passed at every corner with setup +30 ps and hold +11 ps in the slice, and +13 ps and +17 ps in the front-end, and its clocks check passed the slew at every macro clock pin, so no enable was registered.
+PR-04 was judged on routed layouts of both partitions with the enables as planned (layout runs 53 and 54): the sign-off's slack check, which includes the clock-gating checks, passed at every corner with setup +30 ps and hold +11 ps in the slice, and +13 ps and +17 ps in the front-end, and the slew at the macro clock pins, which the clocks check does not judge, was measured by the layout tool at most 24.4 ps at TT, so no enable was registered.
 The assertions proposed under PR-03 were not added, because the release 1.2 testbench is held unchanged in this release and a further bench of the top cannot reach inside the design, so PR-03 stays covered only by the reading's own bench, which is not kept.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was read once, independently of the work that made it: the commits after ``2e51f64`` with their diffs, the chapter Specification (Clocking, Clock-gate domains and Power), the chapters Integration and Verification (Mutants), the section Review of the power plan of release 1.3 with its take-up, the run records Power of release 1.2 by group and unit, Power recovery of release 1.3 and the draft Release 1.3, ``signoff/pending``, the power goals, ``flow/scan_stitch.tcl``, ``flow/ebp_slice/config.mk``, ``tools/pnr.mk`` and ``scripts/power_breakdown.py``.
+The layouts in the work tree (slice run 60, front-end run 58, top run 61), the partial sign-off runs ``p12_fe``, ``p12_slice``, ``p12_top``, ``r13a_fe``, ``r13a_slice``, ``r13b_fe``, ``r13d_slice`` and ``r13_top_partial``, and the flat trial ``build/flat/trial2`` were read.
+For the reading, ``scripts/power_breakdown.py --before`` was run on the slice and front-end runs, with the breakdown's unit tests, and ``scripts/check_floorplan.py``, ``scripts/vt_share.py`` and ``scripts/spare_check.py`` on the final layouts.
+Every scan chain and the ``SE`` and ``ENA`` cones of every clock gate were traced in the final netlists with the cells' Liberty functions, and the layout tool reported cell locations in the placement databases and the slew at every macro clock pin.
+The sign-off run of the release from a clean checkout was still in progress, so none of its figures were read.
+The own scan shift simulation, IR drop, DRC and LVS of the new layouts were neither run nor read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - RR-01
+     - Power at the top. The saving comes from the change. In the slice the macros' Liberty power falls from 57.7 to 23.2 mW and the rest moves by under 0.3 mW (``r13d_slice`` against ``p12_slice``), and in the front-end it falls from 30.4 to 8.1 mW (``r13a_fe`` against ``p12_fe``), as 2.87 mW a clock pin times the share of cycles each gate is shut gives. Four slices at 72.95 mW, the front-end at 56.80 mW and the top's own 3.80 mW give 352.4 mW, on the same basis as release 1.2's 513.4 mW (4 x 107.64 + 79.08 + 3.76). Only the partitions' pin loads are counted twice (2.5 fF at a slice's ``core_clk``, and the 5 fF output loads of their own runs), which is microwatts and the same as in release 1.2.
+     - none
+     - None needed.
+     - the breakdown's checks, which agree with ``power_mw`` to 0.1% in every run read
+   * - RR-02
+     - Front-end goal. ``signoff/ebp_frontend.toml`` calls 71.2 mW 10% below release 1.2, but it is 9.96% below 79.08 mW. The top's goal holds either way (4 x 96.7 + 71.2 + 3.8 = 461.8 mW).
+     - low
+     - Set 71.1 mW, or call the figure the front-end's share without the 10%.
+     - goals check of the sign-off
+   * - RR-03
+     - Workload codes. ``test=workload`` draws 16 codes a subspace (``set_codes_uniform(16)``), so each drain reads 16 bins of a subspace and a codebook's clock is open in 0.35% of the cycles (``addr_in[7:4]`` never toggles in the activity of ``r13d_slice``). Bags that touch up to 256 bins, as the subsection Clock-gate domains allows, would open the codebook and drained-bank gates in about 5% of the cycles and add about 1.2 mW a slice, 5 mW at the top. The goal still holds, but the power record gives 0.35% without its reason.
+     - low
+     - Say in the power record that the workload touches 16 codes a subspace, and estimate the drain side for full bags.
+     - reasoning from the activity of ``r13d_slice``
+   * - RR-04
+     - Gates in reset and shift, and chain count. Each of the 32 slice and 10 front-end clock gates in the final netlists takes ``SE`` from ``scan_en`` through buffers alone, and its ``ENA`` is an OR whose cone holds the registered reset (``srst_n$_DFF_P_``, ``reset_n$_DFF_P_``). With that register in reset the cone gave 1 for all values of the other inputs in the slice and for 20,000 random draws of the front-end's 22. The floorplan check gives chains of 1,158 four times in the slice, 1,027, 1,028, 1,028 and 1,028 in the front-end, and 904, 904, 905 and 86 for the top's own chains, equal to ``scan_chains.tsv`` and to the chains of the release 1.2 power runs' netlists.
+     - none
+     - None needed.
+     - the reading's trace and the floorplan check, with no own scan shift simulation of these layouts yet
+   * - RR-05
+     - Chain-end rule. Each chain keeps one end, never a first stage, and the end cell inverts exactly on odd chains (``INVx1`` on the front-end's chain 0 of 1,027, ``INVx2`` on the top's chain 22 of 905). The distance, however, is measured on the placement without ports, and the next global placement moves the cells. The slice's chain 3 ends on ``cbw_data_q[19]``, 23.5 um from ``scan_out[3]`` in ``3_1_place_gp_skip_io.odb`` and 84.5 um in ``3_place`` and the final layout, and its port buffer ``output441`` stands 58.3 um from the port. That wire gives the port's 435 ps clock-to-output, with a least transition of 78.7 ps in ``ebp_slice_slow.lib`` against 11.4 to 11.9 ps on the other chains, and 79 ps in ``output441`` on the flat worst path. The release record and the ``flat-margin`` row put the flop 23 um from its port and blame its functional load. The 15 um a load has no derivation in the record or the script.
+     - medium
+     - Choose or check the end on the final placement, for instance by a bound on each end's distance to its port in the floorplan check of ``3_place``, or keep the end flop and its port buffer beside the port. Correct the record and the pending row.
+     - the floorplan check with that bound, and flat timing of the next slice layout
+   * - RR-06
+     - Flat margin. In ``build/flat/trial2`` (layout runs 58, 60 and 61) flat setup is +10.23 ps on ``scan_out[11]``, and the front-end's own worst path, ``u_lookup.stage_row[0]`` to ``u_lookup.result_address[34]``, is +10.42 ps (26.1 ps in the first trial, 71.0 ps in release 1.0). A stronger drive at the slice's chain end, the next step that the record names, can therefore gain 0.2 ps at most. Neither the record nor the pending row mentions the front-end path, and the +10.2 ps names no run although the record says its figures come from the clean run.
+     - low
+     - Name both paths and the trial in the record and the pending row, and trace the front-end's path before another layout.
+     - flat timing of the clean run
+   * - RR-07
+     - Placement density. At 0.58 the detailed router of run 60 still left 36 violations on M4, 11 end-of-line spacing, 11 spacing, 11 shorts and 3 end-of-line keep-outs (``5_2_route.log``), at x = 50.78 and 63.16 um on the pins of the third and fourth SRAM columns, where run 59 left 34 at 0.60. The ECO stage cleared them by routing 10 nets again over repeated passes (``5_4_eco.log``). The records thus show no effect of the density on the fault, the commit says that the slice then routes with no violation, and the comment in ``flow/ebp_slice/config.mk`` gives a reason that the runs do not bear out. The two scripted repairs (247 and 188 violations) name no run.
+     - medium
+     - Return to 0.60, or keep 0.58 with a comment that the router leaves these faults and the ECO stage clears them. Find the cause at the pin columns, where the router warns of 828 vias standing out of their pins, and list the detailed router's count beside the final one for each layout run.
+     - routing and ECO logs of the next slice layout
+   * - RR-08
+     - Macro clock slew. The power record and the take-up of PR-04 say that the clocks check passed the slew at every gated macro clock pin. Its slew item counts 0 of 4,712 pins in the slice and 0 of 4,155 in the front-end, which are exactly their scan flops, so the macro clock pins are not in it. The layout tool gives at most 24.4 ps at TT at the slice's macro clock pins (``r13d_slice`` parasitics) and 20.3 ps in the front-end with its own parasitics, within the 60 ps limit, so no pin fails.
+     - low
+     - Quote a slew report that lists the macro clock pins, in the power record and in the take-up.
+     - the reading's slew report
+   * - RR-09
+     - ``scan_en`` paths in the layout. The power record puts the layout flow's misses from ``scan_en`` to the gates' test enables at up to 7 ps. On the front-end of run 58 they reach -19.0 ps (``u_table.u_table.u_read_gate.u_icg`` in ``routed_setup.rpt``), all five reported setup paths are of this kind, and the routed figures give -0.019 ns, so the layout's own figures no longer show its worst functional path. The top's constraints give ``scan_en`` and ``test_mode`` a multicycle of ten periods in merged-mode layout runs (``FLOW_MERGED_MODES``), and the partitions' constraints have no such exception.
+     - low
+     - Give the partitions' scan controls the same merged-mode exception with its reason, or record the miss of each run.
+     - routed setup report of the next front-end layout
+   * - RR-10
+     - Runs named in the records. The release record says that the top was laid out on runs 53 and 54 as runs 55 to 57, while the layout run list has 55 and 56 as partitions with the first chain-end rule and 57 as the top on them. That rule (commit ``b5132f0``) came before the RTL change, and run 54's layout (``r13a_slice``) already ends chain 1 on ``u_result.g_entry[0].value[20]``, the flop that the first flat trial names, so what runs 55 and 56 changed is not stated. The top's own 3.8 mW in the power record names no run (``r13_top_partial``, the top of run 57), and the record cites this review by file name.
+     - low
+     - Name the run behind each figure and the partitions under each top, and cite the chapter Design review by title.
+     - reading of the records
+   * - RR-11
+     - Stale figures. The floorplan table of the chapter Specification gives the slice 51.9% at the floorplan, and the floorplan check gives 51.7% on release 1.3. The table in the chapter Integration, Spare cells, gives the top 26 clusters and 260 gates, and ``scripts/spare_check.py`` finds 27 and 270 (2.50%) on the final layout of run 61.
+     - low
+     - Renew both from the clean run.
+     - floorplan and spare checks of the clean run
+   * - RR-12
+     - Survivor 109. The project's rule asks for a better test of every survivor, and none was added. The reason given, that a further bench cannot reach inside the design, holds for the sign-off's bench only. The own checks do reach inside (``tests/latency/ebp_latency_tb.sv`` reads ``bank0_read`` of every subspace), and no port can tell the mutant apart.
+     - low
+     - Add an own check that counts each macro clock's pulses against its select, which fails on a gate left open, and state in the chapter Verification that the mutant changes no port.
+     - the own check, once added
+   * - RR-13
+     - Other targets. No diff breaks a target that the partial runs and the reading's checks reach. SLVT is 4.2%, 5.7% and 4.0% of the final layouts' cells, spare reach 14.0, 16.2 and 21.1 um, channels 12.000 and 11.976 um, starting utilization 51.7% and 53.7%, latency 6 cycles, throughput 1.0000 in ``test=workload`` and ``test=rate_1024``, coverage 100% of lines and branches, and mutants 30 of 30 and 18 of 20. The slice signs off with +28.4 ps of setup and +9.6 ps of hold at FF (``r13d_slice``), and the flat trial gives +10.2 ps of setup and +5.2 ps of hold at FF. The rebuild rule of ``tools/pnr.mk`` hashes ``flow/scan_stitch.tcl`` and the slice's settings, so the release runs take up both changes.
+     - none
+     - None needed. The front-end of run 58 and the top of run 61 were timed by no sign-off run read here, and IR drop was not read.
+     - the clean sign-off run
+
+The findings were then taken up as follows.
+RR-02, RR-03, RR-08, RR-09 (the record of the miss) and RR-10 are corrected in the power goal's comment and in the run records Power recovery of release 1.3 and Release 1.3.
+RR-05 and RR-06 are written into the run record Release 1.3 and the pending row ``flat-margin``: the chain-end rule measures its distance before the final placement, and the flat margin is set by that chain and by a front-end path, so it stays open.
+RR-07 is answered in the slice's configuration and the release record, which now say that the router leaves the faults at the pin columns at either density and that the ECO stage cleared them at 0.58; the cause at those pins was not removed.
+RR-11 is renewed from the sign-off run of the release.
+RR-12 is answered by an own check that counts each macro clock's edges against its select (``clock_gates`` in the own RTL checks), which fails on a gate left open; the mutant stays a survivor of the sign-off's check, since no port can show it.
+The partitions' scan controls were not given the top's merged-mode exception (RR-09), because that changes the layouts of both partitions.

@@ -348,7 +348,10 @@ The mutant is not proved equivalent, because the sign-off's proof ended undecide
 In release 1.3 the same mutant is numbered 107, and the macro clock gates add a second survivor, 109, the reset term of the read-clock gate of one bin bank (``u_slice_3``, subspace 1, bank 1) stuck at 1.
 The gate then passes every clock edge, so the bank is clocked while it is not selected and reads nothing (``ren_in`` low), which changes only the power.
 No port can show it, because the bank's output is used only after a selected read, and the simulator runs with two states, so the model's unknown word on an unselected read does not reach an output either.
-The bench is held unchanged in this release and a further bench cannot reach inside the design, so no test was added, and the mutant is listed here as a survivor.
+The sign-off's bench is held unchanged in this release, and a further bench of the sign-off may not reach inside the design, so the mutant stays a survivor of the sign-off's check.
+The own check ``clock_gates`` (``scripts/rtl_check.py``, in ``make checks-rtl``) covers it instead: it runs a short workload on the top's RTL and counts, for each of the 90 gated macro clocks, the clock's rising edges against the cycles in which the macro is selected, after reset and with ``scan_en`` low.
+It fails on an edge without a select, a selected cycle without exactly one edge, or a gate never selected, and a patch that opens that one read gate (``tests/cases/clock_gate_open.patch``) makes it fail with 7,089 extra edges.
+It runs one seed and leaves scan and the registers' own gates out.
 The run (``make bench-ebp_top`` on the release 1.3 RTL, 670 s on four threads) caught 30 of 30 over all modules and 18 of 20 in control logic, within both bars. Two more were proved equivalent, and five drawn mutants that change only a RAM's idle pins, unused reads or scan mode were set aside and drawn again.
 
 Release 1.2

@@ -15,6 +15,13 @@ BENCHES = {
                 "hit_to_count_read_cycles", 0, 7),
     "reset_x": ("tests/reset_x/ebp_reset_x_tb.sv", "ebp_reset_x_tb", "RESET_X",
                 "unknown_control_samples", 0, 0),
+    "clock_gates": ("tests/clock_gates/ebp_gate_tb.sv", "ebp_gate_tb", "CLOCK_GATES",
+                    "failing_clock_gates", 0, 0),
+}
+
+# further figures that a run must print, given in its verdict line
+COUNTS = {
+    "clock_gates": ("gated_clocks", "selected_cycles", "macro_clock_edges", "extra_edges", "missed_edges"),
 }
 
 RTL_ORDER = ["ebp_pkg.sv", "lib", "mem", "frontend", "slice", "top"]
@@ -99,21 +106,27 @@ def main():
         return verdict(False, f"no end after {args.timeout} s, see {log}")
 
     lines = open(log, errors="replace").read().splitlines()
-    values = [int(match.group(1)) for match in
-              (re.fullmatch(r"FIGURE " + figure + r" (-?\d+)", line.strip()) for line in lines) if match]
+    found = {}
     for line in lines:
+        match = re.fullmatch(r"FIGURE (\w+) (-?\d+)", line.strip())
+        if match:
+            found[match.group(1)] = int(match.group(2))
         if line.startswith("FIGURE "):
             print(line)
-    if not values:
+    if figure not in found:
         return verdict(False, f"no FIGURE {figure} line in {log}")
-    value = values[-1]
+    value = found[figure]
+    missing = [name for name in COUNTS.get(args.bench, ()) if name not in found]
+    if missing:
+        return verdict(False, f"no FIGURE {missing[0]} line in {log}")
+    counts = "".join(f", {name} {found[name]}" for name in COUNTS.get(args.bench, ()))
     if run.returncode != 0:
-        return verdict(False, f"simulator exit {run.returncode}, {figure} {value}, see {log}")
+        return verdict(False, f"simulator exit {run.returncode}, {figure} {value}{counts}, see {log}")
     if word + " PASS" not in (line.strip() for line in lines) or word + " FAIL" in (line.strip() for line in lines):
-        return verdict(False, f"no {word} PASS line, {figure} {value}, see {log}")
+        return verdict(False, f"no {word} PASS line, {figure} {value}{counts}, see {log}")
     if not low <= value <= high:
-        return verdict(False, f"{figure} {value} outside {low} to {high}")
-    return verdict(True, f"{figure} {value}")
+        return verdict(False, f"{figure} {value} outside {low} to {high}{counts}")
+    return verdict(True, f"{figure} {value}{counts}")
 
 
 if __name__ == "__main__":

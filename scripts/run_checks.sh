@@ -44,6 +44,7 @@ final_def() {
 if [ "$group" != layout ]; then
   check latency python3 scripts/rtl_check.py latency
   check reset_x python3 scripts/rtl_check.py reset_x
+  check clock_gates python3 scripts/rtl_check.py clock_gates
   for level in $levels; do
     check "slvt_synth_$level" python3 scripts/vt_share.py "$level=build/$level/synth/$level.v"
   done

@@ -47,6 +47,18 @@ class ResetUnknowns(unittest.TestCase):
             self.assertIn("u_frontend.sts_error is unknown", log.read())
 
 
+class ClockGates(unittest.TestCase):
+
+    def test_open_read_gate_fails(self):
+        out = os.path.join(OUT, "clock_gate_open")
+        status, output = run("rtl_check.py", "clock_gates", "--patch", os.path.join(CASES, "clock_gate_open.patch"),
+                             "--out", out)
+        self.assertEqual(figure(output, "failing_clock_gates"), 1, output)
+        self.assertEqual(status, 1, output)
+        with open(os.path.join(out, "sim.log")) as log:
+            self.assertIn("u_slice_3.g_subspace[1].u_subspace.u_bank1 rclk: edge while not selected", log.read())
+
+
 class SlvtShare(unittest.TestCase):
 
     def test_heavy_netlist_fails(self):
