@@ -10,8 +10,11 @@ set bank_height [expr {[[[ord::get_db] findMaster fakeregfile_128x64] getHeight]
 set column_height [expr {2 * $codebook_height + $bank_height}]
 set side [expr {max(sqrt(($cell_area + $macro_area) / $utilization), $column_height + 4.0)}]
 
-set die_width [snap_up [expr {$side + 2 * $margin}] 0.864]
-set die_height [snap_up [expr {$side + 2 * $margin}] 1.08]
+# Each side goes to the nearest grid line, so the utilization stays within half a step of the
+# target; rounding both up took the die 12 um2 over its outline once the macro clock gates
+# were added.
+set die_width [expr {round(($side + 2 * $margin) / 0.864) * 0.864}]
+set die_height [expr {round(($side + 2 * $margin) / 1.08) * 1.08}]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 
