@@ -60,3 +60,5 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 59,ebp_slice,release 1.3 chain ends near their ports,routed,,,,,34,,,release-1.3.rst
 60,ebp_slice,release 1.3 density 0.58,routed,0.0284,0,0.0096,,0,,,release-1.3.rst
 61,ebp_top,release 1.3 on runs 58 and 60,routed,,,,,0,,,release-1.3.rst
+62,ebp_slice,release 1.3 die at the nearest grid line,routed,,,,,0,,,release-1.3.rst
+63,ebp_top,release 1.3 on runs 58 and 62,routed,,,,,0,,,release-1.3.rst
