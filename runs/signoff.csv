@@ -5,55 +5,55 @@ ebp_frontend,bench_memory_latency_cycles,71.84
 ebp_frontend,bench_rate_1024,1
 ebp_frontend,bench_window_end_ns,22784.6
 ebp_frontend,bench_window_start_ns,14150.1
-ebp_frontend,cell_area_um2,2822.75
+ebp_frontend,cell_area_um2,2882.9
 ebp_frontend,core_area_um2,17428.3
 ebp_frontend,die_area_um2,18139.9
 ebp_frontend,excepted_endpoints,0
 ebp_frontend,exceptions,4
-ebp_frontend,hold_slack_ns,0.015812
+ebp_frontend,hold_slack_ns,0.013802
 ebp_frontend,period_ns,0.937
-ebp_frontend,power_mw,79.0756
-ebp_frontend,setup_slack_ns,0.035168
-ebp_frontend,synth_cells,13382
-ebp_frontend,timed_endpoints,18528
-ebp_frontend,wire_length_um,215010
+ebp_frontend,power_mw,56.8054
+ebp_frontend,setup_slack_ns,0.011466
+ebp_frontend,synth_cells,13317
+ebp_frontend,timed_endpoints,18548
+ebp_frontend,wire_length_um,219847
 ebp_slice,bench_hit_percent,89.51
 ebp_slice,bench_indices_per_clock,1
 ebp_slice,bench_memory_latency_cycles,71.84
 ebp_slice,bench_rate_1024,1
 ebp_slice,bench_window_end_ns,22784.6
 ebp_slice,bench_window_start_ns,14150.1
-ebp_slice,cell_area_um2,4889.88
+ebp_slice,cell_area_um2,4946.7
 ebp_slice,core_area_um2,17617.8
 ebp_slice,die_area_um2,18195.8
 ebp_slice,excepted_endpoints,0
 ebp_slice,exceptions,4
-ebp_slice,hold_slack_ns,0.008778
+ebp_slice,hold_slack_ns,0.011155
 ebp_slice,period_ns,0.937
-ebp_slice,power_mw,107.642
-ebp_slice,setup_slack_ns,0.042867
-ebp_slice,synth_cells,29683
-ebp_slice,timed_endpoints,21974
-ebp_slice,wire_length_um,246576
+ebp_slice,power_mw,72.9822
+ebp_slice,setup_slack_ns,0.035144
+ebp_slice,synth_cells,30027
+ebp_slice,timed_endpoints,22014
+ebp_slice,wire_length_um,254016
 ebp_top,bench_hit_percent,89.51
 ebp_top,bench_indices_per_clock,1
 ebp_top,bench_memory_latency_cycles,71.84
 ebp_top,bench_rate_1024,1
 ebp_top,bench_window_end_ns,22784.6
 ebp_top,bench_window_start_ns,14150.1
-ebp_top,cell_area_um2,1815.28
+ebp_top,cell_area_um2,1832.95
 ebp_top,core_area_um2,119784
 ebp_top,die_area_um2,121302
 ebp_top,excepted_endpoints,788
 ebp_top,exceptions,16
-ebp_top,hold_slack_ns,0.0119
+ebp_top,hold_slack_ns,0.011689
 ebp_top,max_delays_ns,10.937
 ebp_top,period_ns,0.937
-ebp_top,power_mw,513.375
-ebp_top,setup_slack_ns,0.030674
+ebp_top,power_mw,3.76201
+ebp_top,setup_slack_ns,-0.003034
 ebp_top,synth_cells,6492
 ebp_top,timed_endpoints,13459
-ebp_top,wire_length_um,225062
+ebp_top,wire_length_um,224122
 ebp_top_eco,bench_hit_percent,89.51
 ebp_top_eco,bench_indices_per_clock,1
 ebp_top_eco,bench_memory_latency_cycles,71.84

@@ -51,6 +51,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/ebp_top/cts_regions.tcl
 # that no limit asks for, and left the channels overflowing (GRT-0232); timing is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# repair after the tree overfixes setup by 20 ps, because the partitions' scan inputs missed
-# by 4 ps at sign-off when the tree's mean arrival moved from one run to the next
-export SETUP_SLACK_MARGIN = 20
+# repair after the tree overfixes setup by 30 ps, because the partitions' scan inputs missed
+# by 4 ps at sign-off when the tree's mean arrival moved from one run to the next, and in
+# release 1.3 the long scan_in[17] path lost 17 ps from the tree's repair to routing and
+# read 6 ps worse at sign-off than in the flow, missing by 3 ps after a 20 ps margin
+export SETUP_SLACK_MARGIN = 30
