@@ -352,6 +352,10 @@ The sign-off's bench is held unchanged in this release, and a further bench of t
 The own check ``clock_gates`` (``scripts/rtl_check.py``, in ``make checks-rtl``) covers it instead: it runs a short workload on the top's RTL and counts, for each of the 90 gated macro clocks, the clock's rising edges against the cycles in which the macro is selected, after reset and with ``scan_en`` low.
 It fails on an edge without a select, a selected cycle without exactly one edge, or a gate never selected, and a patch that opens that one read gate (``tests/cases/clock_gate_open.patch``) makes it fail with 7,089 extra edges.
 It runs one seed and leaves scan and the registers' own gates out.
+
+The release runs of the slice and the front-end draw their own mutants over the same RTL.
+The slice's run caught 29 of 30 over all modules and 20 of 20 in control logic, and its survivor (number 11) is ``upd_bank`` of subspace 0 stuck at 1 in the select of subspace 1's bank 1 read clock: that bank is then clocked and read in cycles where nothing uses its word, which again changes only the power. The own check ``clock_gates`` does not catch it, because the select and the clock still agree, so it is listed here as a survivor that no port shows.
+The front-end's run caught 29 of 30 and 19 of 20.
 The run (``make bench-ebp_top`` on the release 1.3 RTL, 670 s on four threads) caught 30 of 30 over all modules and 18 of 20 in control logic, within both bars. Two more were proved equivalent, and five drawn mutants that change only a RAM's idle pins, unused reads or scan mode were set aside and drawn again.
 
 Release 1.2

@@ -61,4 +61,5 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 60,ebp_slice,release 1.3 density 0.58,routed,0.0284,0,0.0096,,0,,,release-1.3.rst
 61,ebp_top,release 1.3 on runs 58 and 60,routed,,,,,0,,,release-1.3.rst
 62,ebp_slice,release 1.3 die at the nearest grid line,routed,,,,,0,,,release-1.3.rst
-63,ebp_top,release 1.3 on runs 58 and 62,routed,,,,,0,,,release-1.3.rst
+63,ebp_top,release 1.3 on runs 58 and 62,routed,-0.0030,-0.0030,0.0117,,0,,,release-1.3.rst
+64,ebp_top,release 1.3 on runs 58 and 62 with a 30 ps repair margin,routed,-0.0074,-0.0074,,,0,,,release-1.3.rst
