@@ -41,19 +41,19 @@ ebp_top,bench_memory_latency_cycles,71.84
 ebp_top,bench_rate_1024,1
 ebp_top,bench_window_end_ns,22784.6
 ebp_top,bench_window_start_ns,14150.1
-ebp_top,cell_area_um2,1832.95
+ebp_top,cell_area_um2,1993.13
 ebp_top,core_area_um2,119784
 ebp_top,die_area_um2,121302
 ebp_top,excepted_endpoints,788
 ebp_top,exceptions,16
-ebp_top,hold_slack_ns,0.011689
+ebp_top,hold_slack_ns,0.020755
 ebp_top,max_delays_ns,10.937
 ebp_top,period_ns,0.937
-ebp_top,power_mw,3.76201
-ebp_top,setup_slack_ns,-0.003034
+ebp_top,power_mw,352.563
+ebp_top,setup_slack_ns,-0.007395
 ebp_top,synth_cells,6492
 ebp_top,timed_endpoints,13459
-ebp_top,wire_length_um,224122
+ebp_top,wire_length_um,226183
 ebp_top_eco,bench_hit_percent,89.51
 ebp_top_eco,bench_indices_per_clock,1
 ebp_top_eco,bench_memory_latency_cycles,71.84
