@@ -190,40 +190,59 @@ proc distance {inst point} {
 
 set ::chain_rows {}
 
-proc stitch {chain flops} {
-  if {[llength $flops] == 0} {
-    error "scan stitch: chain $chain has no flops"
-  }
-
-  # The chain ends on a lightly loaded flop near its port, taken from anywhere in the chain:
-  # a heavily loaded end flop gets a fanout tree from the repair, and a far one a long wire,
-  # and either slows scan_out, which the slices' copies at the top are timed by. Each load
-  # beyond the first counts as 15 um. A synchronizer's first stage never ends a chain.
-  set port_point [port_point "scan_out\[$chain\]"]
+# The flop nearest a point, taken out of the pool; with ends set, a lightly loaded one, since
+# a heavily loaded end flop gets a fanout tree from the repair, and a far one a long wire, and
+# either slows scan_out, which the slices' copies at the top are timed by. Each load beyond the
+# first counts as 15 um. A synchronizer's first stage neither starts nor ends a chain.
+proc take_nearest {pool_name point ends} {
+  upvar $pool_name pool
   set best -1
-  for {set index 0} {$index < [llength $flops]} {incr index} {
-    set flop [lindex $flops $index]
+  for {set index 0} {$index < [llength $pool]} {incr index} {
+    set flop [lindex $pool $index]
     if {[first_stage $flop]} {
       continue
     }
-    set loads [load_count $flop]
-    set cost [expr {[distance $flop $port_point] + 15000.0 * max($loads - 1, 0)}]
+    set loads [expr {$ends ? [load_count $flop] : 1}]
+    set cost [expr {[distance $flop $point] + 15000.0 * max($loads - 1, 0)}]
     if {$best < 0 || $cost < $best_cost} {
       set best $index
       set best_cost $cost
-      set best_key [list $loads [distance $flop $port_point]]
+      set best_key [list $loads [distance $flop $point]]
     }
   }
   if {$best < 0} {
-    error "scan stitch: chain $chain holds only synchronizer first stages"
+    error "scan stitch: no flop but synchronizer first stages left for a chain's start or end"
   }
-  if {$best != [llength $flops] - 1} {
-    set keep [lindex $flops $best]
-    set flops [lreplace $flops $best $best]
-    lappend flops $keep
-  }
-  puts "scan stitch: chain $chain ends on [[lindex $flops end] getName], [lindex $best_key 0] loads, [format %.1f [expr {[lindex $best_key 1] / 1000.0}]] um from its port"
+  set flop [lindex $pool $best]
+  set pool [lreplace $pool $best $best]
+  return [list $flop {*}$best_key]
+}
 
+# Chains from first to first + count - 1 over the flops given. Each chain starts on the flop
+# nearest its scan_in port and ends on a lightly loaded flop near its scan_out port, both taken
+# from the whole set, so that the scan ports' arcs in a partition's views hold only a short wire
+# (the arc of scan_in adds to the top's path across the die); the rest go in serpentine order,
+# split evenly.
+proc build_chains {flops first count} {
+  set pool [by_location $flops]
+  for {set chain $first} {$chain < $first + $count} {incr chain} {
+    lassign [take_nearest pool [port_point "scan_in\[$chain\]"] 0] start loads start_distance
+    dict set starts $chain $start
+    puts "scan stitch: chain $chain starts on [$start getName], [format %.1f [expr {$start_distance / 1000.0}]] um from its port"
+  }
+  for {set chain $first} {$chain < $first + $count} {incr chain} {
+    lassign [take_nearest pool [port_point "scan_out\[$chain\]"] 1] end loads end_distance
+    dict set ends $chain $end
+    puts "scan stitch: chain $chain ends on [$end getName], $loads loads, [format %.1f [expr {$end_distance / 1000.0}]] um from its port"
+  }
+  set chain $first
+  foreach part [split_even $pool $count] {
+    stitch $chain [list [dict get $starts $chain] {*}$part [dict get $ends $chain]]
+    incr chain
+  }
+}
+
+proc stitch {chain flops} {
   set net [port_net "scan_in\[$chain\]"]
   set inversions 0
   foreach flop $flops {
@@ -269,11 +288,7 @@ if {[llength $frontends] == 0} {
   if {[dict keys $domains] ne "core_clk"} {
     error "scan stitch: a partition has core_clk only, found [dict keys $domains]"
   }
-  set chain 0
-  foreach part [split_even [by_location $flops] 4] {
-    stitch $chain $part
-    incr chain
-  }
+  build_chains $flops 0 4
 } else {
   for {set index 0} {$index < 4} {incr index} {
     pass_through $index [$block findInst [lindex $frontends 0]] $index
@@ -285,11 +300,8 @@ if {[llength $frontends] == 0} {
       incr chain
     }
   }
-  foreach part [split_even [by_location [dict get $domains core_clk]] 3] {
-    stitch $chain $part
-    incr chain
-  }
-  stitch $chain [by_location [dict get $domains ahb_hclk]]
+  build_chains [dict get $domains core_clk] $chain 3
+  build_chains [dict get $domains ahb_hclk] [expr {$chain + 3}] 1
   if {[llength [dict keys $domains]] != 2} {
     error "scan stitch: clocks other than core_clk and ahb_hclk: [dict keys $domains]"
   }

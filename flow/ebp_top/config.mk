@@ -51,8 +51,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/ebp_top/cts_regions.tcl
 # that no limit asks for, and left the channels overflowing (GRT-0232); timing is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# repair after the tree overfixes setup by 30 ps, because the partitions' scan inputs missed
-# by 4 ps at sign-off when the tree's mean arrival moved from one run to the next, and in
-# release 1.3 the long scan_in[17] path lost 17 ps from the tree's repair to routing and
-# read 6 ps worse at sign-off than in the flow, missing by 3 ps after a 20 ps margin
-export SETUP_SLACK_MARGIN = 30
+# repair after the tree overfixes setup by 20 ps, because the partitions' scan inputs missed
+# by 4 ps at sign-off when the tree's mean arrival moved from one run to the next; 30 ps was
+# tried in release 1.3 and the long scan_in[17] path read -7.4 ps at sign-off against -3.0 ps
+# with 20, since most of that path's delay lay in the slice's hold buffers behind its scan
+# inputs, which the top's repair cannot reach
+export SETUP_SLACK_MARGIN = 20
