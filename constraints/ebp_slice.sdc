@@ -55,12 +55,6 @@ set_input_delay {*}$core -min 0 [get_ports res_ready]
 # scan, from the top's ports with 75 ps for the top's buffers
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -max 450 $scan_inputs
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-# The chains come from the top's west edge to the slices' scan pins at the cross, over 250 um
-# away in every copy, and arrive at least about 75 ps after the slice's mean clock arrival at FF
-# (layout runs 65 to 67). A minimum of 0 made the slice add about 120 ps of hold buffers at SS
-# behind each scan input, which lay on the top's longest scan path; 40 ps keeps half of the
-# top's least delay as margin, and the top and flat timing check hold there in context.
-set_input_delay {*}$core -min 40 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -30,7 +30,5 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set_input_delay {*}$core -max 2500 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
-# the scan inputs come over the top's wiring from its west edge, as in func (ebp_slice.sdc)
-set_input_delay {*}$core -min 40 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 2500 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -194,10 +194,7 @@ The inside margin is the partition's own setup slack on the port, timed alone ag
 The outside margin is the flat slack less the inside margin, which is what the top leaves of the budget, with the clock skew between the levels counted in it.
 A group keeps its round 1 budget where both margins are positive, because a move would only shift spare time from one level to the other.
 Where the top overruns its share and the partition can cover it, the budget moves by half the difference between the two margins of the port with the least flat slack, rounded down to 10 ps, so that both levels keep about the same share of the flat slack.
-Every ``-min`` delay stays at 0 but that of the slice's ``scan_in``, which is 40 ps from release 1.3.
-The top carries the chains from its west edge to the slices' scan pins at the cross, over 250 um in every copy, and they reach the pins at least about 75 ps after the slice's mean clock arrival at FF (layout runs 65 to 67).
-With a minimum of 0 the slice's hold repair put about 120 ps of buffers at SS behind each scan input, and they lay on the top's longest scan path in ``func``, where flat setup was +20.7 ps.
-The top's own timing, through the slice's hold arcs, and flat timing in all four contexts check hold on these ports.
+Every ``-min`` delay stays at 0.
 
 .. list-table::
    :header-rows: 1

@@ -554,3 +554,90 @@ RR-07 is answered in the slice's configuration and the release record, which now
 RR-11 is renewed from the sign-off run of the release.
 RR-12 is answered by an own check that counts each macro clock's edges against its select (``clock_gates`` in the own RTL checks), which fails on a gate left open; the mutant stays a survivor of the sign-off's check, since no port can show it.
 The partitions' scan controls were not given the top's merged-mode exception (RR-09), because that changes the layouts of both partitions.
+
+Review of the scan timing change of release 1.3
+-----------------------------------------------
+
+Commit ``435dfe3`` was read once, independently of the work that made it, with its diff and the layouts that it made: slice run 68, front-end run 66 and top run 69 in the work build (the stitch's messages in ``3_1_place_gp_skip_io.log``, ``scan_chains.tsv``, ``6_final.v``, ``6_final.def`` and ``3_place.odb.def``).
+The partial sign-off runs ``slice_slack`` (run 65), ``slice_slack3`` (run 68), ``fe_slack`` (run 66), ``top_slack`` (run 67) and ``top_slack2`` (run 69), the flat timing of runs 66, 68 and 69 in ``build/flat/run`` and the sign-off runs of runs 66 and 68 in ``build/signoff`` with their logs were read.
+So were the chapters Specification (Clocking, Timing targets), Interface (scan ports), Port budgets and Port budget sheet, ``signoff/ebp_slice.toml``, ``signoff/pending``, the README, the flow's README (Scan chains) and the run record Release 1.3 (Layout runs, Flat timing, Targets), the last in its uncommitted form in the work tree.
+For the reading every chain was traced in the three final netlists, from each ``SI`` back through buffers and inverters to the previous flop or port, from each clock pin to its clock port and from each ``scan_out`` to its end flop, with the inversions counted, and the top's pass-through of chains 0 to 19 was traced in the same way.
+Places are Manhattan distances from cell origins to pin centres in the final DEFs.
+The stitch's own ``first_stage`` was run with the layout tool on the top's ``3_1_place_gp_skip_io.odb``.
+OpenROAD's timer, on one thread at FF in ``func``, timed the tops of runs 67 and 69 with their sign-off parasitics and the slice's run 68 fast view, and the slice of run 68 alone with the committed constraints and with a copy in which the ``scan_in`` minimum is 0.
+No layout, sign-off, flat timing or scan shift simulation was run.
+The flat timing of runs 65 to 67 (+20.7 ps) and the views of slice run 65 are no longer in the build and were not checked, so the run 67 arrivals below use the run 68 view.
+While the reading went on, the work tree began to restore the minimum of 0 and to move the top's scan pins, and a new slice layout replaced run 68 in the build, so the slice figures come from reads made before that and from the copy of run 68 in ``slice_slack3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - finding
+     - severity
+     - proposed change
+     - evidence
+   * - RS-01
+     - Chain structure. ``scan_chains.tsv`` matches the final netlist of each level in membership, order and count. The slice has four chains of 1,158 flops (4,632 scan flops), the front-end 1,027, 1,028, 1,028 and 1,028 (4,111), and the top's own chains 904, 904, 905 and 86 (2,799). No flop is in two chains, and the scan flops outside every chain are exactly the spare flip-flops (80, 44 and 60), which the chapter Integration keeps off the chains. Every chain has one clock, ``core_clk`` in the partitions and in chains 20 to 22, ``ahb_hclk`` in chain 23. Every chain inverts an even number of times from ``scan_in`` to ``scan_out``, hold buffers and inverters included (the front-end's chain 0 of 1,027 ends in one inverting cell, the top's chain 22 of 905 in one inverter among its three port cells). Chains 0 to 19 reach the partitions' pins through 1 to 8 buffers and return through 1 to 10, none inverting. A start cannot also be an end, because ``take_nearest`` removes each flop it returns from the pool. A middle can only be empty on a level with fewer than three flops a chain, where the chain would be its start and end, and the stitch stops with an error when no eligible flop is left for a pick.
+     - none
+     - None needed.
+     - the reading's trace of the three final netlists
+   * - RS-02
+     - Synchronizer first stages. The comment says that a first stage neither starts nor ends a chain, and the flow's README says that none ends one, but ``first_stage`` detects none of the four synchronizers in the chains. The name test ``*sync*stage\[0\]*`` matches ``stage[0]``, while the database names carry the escapes (``u_regs.u_request_sync.stage\[0\]$_DFF_P_``), so it never matches. The data test finds the driver of ``D``, which is the inverter that every ASAP7 flop needs to make ``Q`` from ``QN`` (``INVx1`` ``_11078_`` from ``u_ahb.request$_SDFF_PP0_`` on ``ahb_hclk``, and ``_11080_`` and ``_11082_`` for ``u_core_ready_sync`` and ``u_acknowledge_sync``), and that cell has no clock pin. ``u_reset.u_release_sync.stage[0]`` takes ``core_rst_n`` directly and relies on the name alone. Run on the top's ``3_1_place_gp_skip_io.odb``, ``first_stage`` returned 0 for all eight synchronizer flops and flagged none of the 2,799 scan flops. In run 69 chain 21 therefore starts on ``u_regs.u_request_sync.stage[0]$_DFF_P_``, whose ``QN`` now drives ``load_slew998`` (``BUFx4``) into a 404 um scan wire to ``u_gather.south_data[147]`` beside the second stage's inverter, where the other first stages drive the ``SI`` of the next flop in the serpentine. The statement of the release 1.3 reading that no chain ends on a first stage held only by chance.
+     - medium
+     - Compare the name with the escapes removed (``string map {\\ {}}``), and follow ``D`` back through buffers and inverters to a flop or a port before comparing clocks. Add a small case in which the stitch must refuse a first stage as a start or an end, and see it fail before the fix.
+     - the stitch log of run 69, ``6_final.v`` and ``ebp_top.v`` of synthesis, and ``first_stage`` run on the top's stitch database
+   * - RS-03
+     - Starts and ends in the final layout. The distances are still measured on the first global placement, and the placement that follows moves the cells, as the release 1.3 reading found for the ends (RR-05). In the slice the stitch gives 1.7 to 3.4 um for the starts and 3.9 to 4.7 um for the ends, and the record quotes 1.7 to 4.7 um. In ``3_place`` and the final layout the starts stand 4.4, 3.7, 3.8 and 16.2 um from ``scan_in[0]`` to ``scan_in[3]``, and the ends ``cbw_data_q[9]``, ``cbw_data_q[8]``, ``cbw_data_q[48]`` and ``cbw_data_q[25]`` stand 36.7, 37.0, 16.5 and 58.7 um from ``scan_out[0]`` to ``scan_out[3]``. At the top, chain 20 ends on ``u_reset.port_open`` at (226.5, 184.1) um, 239.7 um from ``scan_out[20]`` (76.5 um at the stitch), and chain 22 starts 93.8 um from ``scan_in[22]`` (82.0 um). These ends now bind the top. The top's worst setup in ``top_slack2`` is ``u_slice_3/scan_out[0]`` to ``scan_out[16]`` at +44.85 ps, on chain 0, and in ``u_slice_3`` chain 2, whose end is 16.5 um from its port, has +101.4 ps against +44.9 to +60.7 ps on the other three. In ``u_slice_1`` chain 3 has +50.6 ps against +91.0 to +98.5 ps. The front-end keeps its starts 12.0 to 13.0 um and its ends 16.2 to 18.7 um from their ports.
+     - medium
+     - Choose the starts and ends on the final placement, or keep the chosen flops in place through the later global placement (fixed, or in a region by the scan pins), and bound each start's and end's distance to its port in a check of ``3_place``. Give the record's distances from the final layout.
+     - the final DEFs and ``3_place.odb.def`` of runs 68 and 69, the stitch logs, and the output setup rows of ``top_slack2``
+   * - RS-04
+     - Long hops. The scan ports of a level stand together, and chain ``c`` takes the ``c``-th part of the serpentine wherever its start and end are, so each chain crosses the die twice. From the start to the next flop and from the last-but-one flop to the end, the front-end's chains run 242.8 and 156.2, 133.1 and 221.5, 224.6 and 234.1, and 237.0 and 92.7 um, the top's chains 21 and 22 run 404.4 and 289.2 um and 199.6 and 389.5 um, and the slice's chain 1 runs 142.5 um. No timing fails on them, and the least setup slack on these ``SI`` endpoints at the top is +298.8 ps at SS, but the wire, its buffers and the exposure of every such path come back on each layout.
+     - low
+     - Order each chain's part so that it begins by the chain's start and ends by its end, for instance by folding the serpentine into parts that each leave from and return to the port side, or say in the flow's README that each chain crosses the die twice.
+     - the final DEFs and ``scan_chains.tsv`` of runs 66, 68 and 69, and the setup rows of ``top_slack2``
+   * - RS-05
+     - The minimum fails the slice's sign-off. ``signoff/ebp_slice.toml`` declares the port budgets that the sign-off's ``sdc`` check holds the constraints to, ``scan_*`` at 0 to 0.45 ns in ``func`` and every port at 0 to 2.5 ns in ``shift`` (round 1, and the 2.5 ns of the chapter Interface), and the commit left it unchanged. The sign-off of slice run 68 in ``build/signoff/ebp_slice`` failed ``sdc``, which passed 18 of its 20 items and failed ``input_delay/func`` on ``scan_in[0]`` to ``scan_in[3]`` at [0.04, 0.45] ns (min at most 0, max at least 0.45) and ``input_delay/shift`` at [0.04, 2.5] ns, and was stopped after 1,055 s. So the minimum does weaken a check that the sign-off makes. The chapter Port budgets still says in Round 1 that every partition input has a minimum of 0, so that the partition holds its own hold margin against a zero-delay outside path, and the chapter Specification (Timing targets) says that the budgets were revised once. The new Round 2 text and the SDC comment name only the top and flat timing as the checks.
+     - high
+     - Return the minimum to 0 (the change staged in the work tree does this) and look for the setup on the top's side of the path. A minimum other than 0 needs the sign-off's port budget, the Round 1 rule and the specification's sentence changed together, each with its reason.
+     - the slice's sign-off log of run 68 (``sdc``, 18 of 20), ``signoff/ebp_slice.toml`` at ``435dfe3``
+   * - RS-06
+     - Hold at the slices' scan inputs in context. The top's own sign-off times hold at all sixteen ``u_slice_k/scan_in[i]`` pins through the slices' views, in ``func`` and ``shift``, with the same figures in both. The least is +48.8 ps at FF and +89.1 ps at SS, both on ``u_slice_2/scan_in[0]`` from ``scan_in[12]``, the shortest route (250.4 um). Flat timing gives +85.4, +115.6, +69.7 and +119.3 ps at FF and +156.5, +194.0, +119.4 and +197.8 ps at SS for ``u_slice_0`` to ``u_slice_3``, the same in ``shift``. The slice alone meets hold on its scan inputs by +25.6, +30.3, +30.1 and +33.5 ps at FF with the 40 ps minimum, and misses it by 14.4, 9.7, 9.9 and 6.5 ps with a minimum of 0, timed in ``func``, where ``slice_slack3`` gives ``shift`` the same figures as ``func``. At SS the sign-off's +26.8 ps on ``scan_in[0]`` becomes about -13.2 ps, by subtraction and not by a run. The minimum thus moves a miss of up to 14.4 ps out of the slice's own check, and the top and flat timing cover it in every context, with about 23 ps over the slice-alone check at ``u_slice_2/scan_in[0]`` in the top's terms (48.8 less 25.6) and 44 ps flat.
+     - none
+     - None needed for the timing. If a minimum other than 0 is kept, give the slice-alone miss at 0 and the top's slack at the pins in the chapter Port budgets.
+     - ``top_slack2`` (sixteen hold rows), the sheet's scan rows and the flat ``.tsv`` files, and the reading's timing of the slice with both minima
+   * - RS-07
+     - The 75 ps figure. On the top of run 67 the sixteen inputs are reached 356.6 to 411.1 ps after the edge at FF (the record gives 350 to 411 ps), and the slices' clock pins at 132.8 to 133.1 ps early and 154.7 to 155.2 ps late. On run 69, which the change ships, they are reached 350.6 to 402.9 ps after the edge, with the pins at 136.0 to 136.5 ps early and 163.5 to 164.1 ps late. The slice's mean clock arrival at FF is 144.1 ps (run 65) and 143.4 ps (run 68). The 75 ps is the least arrival less the pins' early arrival less that mean. From the pin's midway arrival, as the slice takes its own mean, it is 68.8 ps on run 67 and 57.2 ps on run 69, and from the late arrival that the hold check captures with it is 57.9 and 43.5 ps. In the slice-alone check the 40 ps counts from the reference register's early arrival (131.4 ps, 12 ps before the mean). The top's own sign-off leaves about 23 ps over the budget on ``u_slice_2/scan_in[0]`` (RS-06), less than the 35 ps that "half of the top's least delay" implies, and the pin move now in the work tree shortens exactly that route.
+     - low
+     - If the minimum returns, derive it on the layout that ships, with the clock arrival that the hold check uses, name the least pin, and state the margin as the top's hold slack there.
+     - the reading's timing of the tops of runs 67 and 69 and of slice run 68, and the sink arrivals of ``slice_slack`` and ``slice_slack3``
+   * - RS-08
+     - Runs behind the words. At the commit, each new layout had only the slack check of a partial sign-off run. ``top_slack`` (run 67) and ``top_slack2`` (run 69) each gave SIGNOFF FAIL, because nothing failed under the pending row of the top's setup, and no run has been made since the row left. The commit message and the record nevertheless say that the top passed setup at its own sign-off (run 67) and that setup at sign-off went to +44.9 ps. Since then the front-end's run 66 has passed a whole sign-off without the release bars (``build/signoff/ebp_frontend``, 28 passed), and the slice's failed (RS-05). No own check has been run on these layouts. ``build/checks/logs`` holds no scan shift, spare or SLVT layout log after the layouts changed, so the new chains have not been shifted in simulation. The record's Targets table still gives the top's setup as -7.4 ps and flat setup as +3.7 ps, its Release runs and the README still describe the layouts of ``36b7a92``, and the README lists the top's setup and the flat margin as open in ``signoff/pending``.
+     - medium
+     - Write "the slack check of a partial sign-off run" where that is what ran, and run the top's slack check again now that the row has left. Run ``make checks`` on the final layouts. Renew the Targets table, the Release runs and the README from the runs that make them, or say plainly that the new layouts are not signed off.
+     - ``report.json`` of the five partial runs (33 checks not run each), ``build/signoff``, ``build/checks/logs``, the run record and the README
+   * - RS-09
+     - Budget sheet source. The regenerated chapter Port budget sheet says that the build holds the layouts of commit ``bff8a7e``, but they are runs 66, 68 and 69, made with the stitch and constraints of ``435dfe3``. The layouts' ``inputs.sha256`` lists ``flow/scan_stitch.tcl`` as ``2a6243c6...`` and ``constraints/ebp_slice.sdc`` as ``16f5cae0...``, which are the files of ``435dfe3``, while those of ``bff8a7e`` are ``03cf4e66...`` and ``7295eecb...``. The Makefile takes the sheet's source from ``git rev-parse --short HEAD`` even on a work tree with changes.
+     - low
+     - Name the layout runs in ``FLAT_RUN``, or refuse a work tree with changes, or mark the commit as modified.
+     - ``doc/budget_sheet.rst`` at ``435dfe3``, the layouts' ``inputs.sha256``, the Makefile
+   * - RS-10
+     - The commit's own record. The commit message and the SDC comment cite layout runs 65 to 69, but ``runs/runs.csv`` at ``435dfe3`` ends at run 64. Its run record still says that run 64's setup miss is open in ``signoff/pending`` and that the flat margin is listed there (``flat-margin``), although the commit removes both rows. The README's Open section says the same. The flow's README (Scan chains) still says that a partition's chains are split by location into equal parts and that no chain ends on a first stage, with nothing on starts. The rows and paragraphs of runs 65 to 69 exist only uncommitted in the work tree.
+     - low
+     - Commit the run record, the rows and the READMEs with the change that they describe, and bring the flow's README up to the stitch as it stands.
+     - ``git show 435dfe3`` of ``runs/runs.csv``, the run record, ``README.md`` and ``flow/README.rst``
+   * - RS-11
+     - Repair margin comment. ``flow/ebp_top/config.mk`` says that 30 ps made ``scan_in[17]`` read -7.4 ps against -3.0 ps with 20 ps because most of that path's delay lay in the slice's hold buffers. Runs 63 and 64 were both placed on slice run 62, where by the record the first flop of chain 1 was reached through one hold buffer and a ``BUFx2`` driving 14 fF (108 ps at SS), mostly wire to a distant flop. The three hold buffers of 120 ps came only with run 65. The comment's reason therefore does not fit the runs it cites, and the 4.4 ps that the larger margin lost is not explained anywhere.
+     - low
+     - Say that a larger margin cannot help because the slice view's arc is fixed, and that the change from -3.0 to -7.4 ps was not traced, or trace it.
+     - the run record (Layout runs) and rows 63 and 64 of ``runs/runs.csv``
+
+The findings were then taken up as follows.
+RS-05 is taken up by its proposal: the slice's ``scan_in`` minimum went back to 0 (layout run 70), and the top's share of the path was shortened instead, with the top's scan ports moved to the north-west end of the west edge's control group (run 71, run record Release 1.3); RS-06 and RS-07 describe the minimum that was not kept and need nothing further.
+RS-02 is fixed in the stitch: the name is compared without the database's escapes, and the data of ``D`` is followed back through buffers and inverters to a flop before the clocks are compared; the top's stitch of run 72 lists the four first stages (``u_acknowledge_sync``, ``u_core_ready_sync``, ``u_request_sync`` and ``u_release_sync``), where that of run 69 found none, and chain 21 starts on ``u_regs.cfg_error_clear``. No test of the stitch alone was added.
+RS-03 and RS-04 stay open: the chosen flops still move in the later placement, and each chain crosses the die from its start to its part of the serpentine and back; the flow's README now says both.
+RS-08 and RS-10 are taken up by committing the record, the rows and the READMEs with the layouts that they describe, and by renewing the Targets table, the release runs and the README from the release runs of the final layouts.
+RS-09 is answered by committing the budget sheet that the clean build generates at its own commit.
+RS-11 is taken up in the comment of the top's repair margin, which now says that the change from -3.0 to -7.4 ps was not traced.

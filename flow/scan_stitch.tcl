@@ -109,21 +109,29 @@ proc scan_flops {} {
   return $flops
 }
 
-# first stage of a synchronizer: its data comes from a flop of another clock, or it is the first
-# stage of a synchronizer of an input port, which only its name tells
+# first stage of a synchronizer: its data comes from a flop of another clock, through the
+# inverter that follows every ASAP7 flop's inverted output, or it is the first stage of a
+# synchronizer of an input port, which only its name tells (the database escapes its brackets)
 proc first_stage {flop} {
-  if {[string match *sync*stage\\\[0\\\]* [$flop getName]]} {
+  if {[string match {*sync*stage\[0\]*} [string map {\\ {}} [$flop getName]]]} {
     return 1
   }
-  set driver [driver_of [[$flop findITerm D] getNet]]
-  if {$driver eq "NULL"} {
-    return 0
+  set net [[$flop findITerm D] getNet]
+  for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[$source findITerm CLK] ne "NULL"} {
+      return [expr {[clock_root [$source findITerm CLK]] ne [clock_root [$flop findITerm CLK]]}]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
   }
-  set source [$driver getInst]
-  if {[$source findITerm CLK] eq "NULL"} {
-    return 0
-  }
-  return [expr {[clock_root [$source findITerm CLK]] ne [clock_root [$flop findITerm CLK]]}]
+  return 0
 }
 
 # serpentine order over columns of the die
@@ -283,6 +291,8 @@ foreach flop $flops {
 foreach {domain members} $domains {
   puts "scan stitch: [llength $members] flops on $domain"
 }
+set firsts [lmap flop $flops {expr {[first_stage $flop] ? [$flop getName] : [continue]}}]
+puts "scan stitch: [llength $firsts] synchronizer first stages: [join $firsts {, }]"
 
 if {[llength $frontends] == 0} {
   if {[dict keys $domains] ne "core_clk"} {

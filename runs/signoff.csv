@@ -5,18 +5,18 @@ ebp_frontend,bench_memory_latency_cycles,71.84
 ebp_frontend,bench_rate_1024,1
 ebp_frontend,bench_window_end_ns,22784.6
 ebp_frontend,bench_window_start_ns,14150.1
-ebp_frontend,cell_area_um2,2882.9
+ebp_frontend,cell_area_um2,2902.6
 ebp_frontend,core_area_um2,17428.3
 ebp_frontend,die_area_um2,18139.9
 ebp_frontend,excepted_endpoints,0
 ebp_frontend,exceptions,4
-ebp_frontend,hold_slack_ns,0.013802
+ebp_frontend,hold_slack_ns,0.016893
 ebp_frontend,period_ns,0.937
-ebp_frontend,power_mw,56.8054
-ebp_frontend,setup_slack_ns,0.011466
+ebp_frontend,power_mw,56.8805
+ebp_frontend,setup_slack_ns,0.027064
 ebp_frontend,synth_cells,13317
 ebp_frontend,timed_endpoints,18548
-ebp_frontend,wire_length_um,219847
+ebp_frontend,wire_length_um,219113
 ebp_slice,bench_hit_percent,89.51
 ebp_slice,bench_indices_per_clock,1
 ebp_slice,bench_memory_latency_cycles,71.84

@@ -8,13 +8,17 @@ proc edge_step {length count pitch} {
 }
 
 # west edge: the core clock and reset by the south-west corner, where the clock reaches the south
-# margin to the cross; index stream at the front-end's index pins; AHB and scan towards the register block
+# margin to the cross; index stream at the front-end's index pins; AHB and scan towards the register block,
+# scan nearest the north-west corner. The front-end closes the west edge to every east-west wire, so the
+# slices' chains reach the cross round its north end, along the north margin and down the cross; from
+# the middle of the AHB pins the repair's buffers went round its south end, some 590 um to the
+# north-east slice, and that scan input bound the top's setup (layout run 69)
 place_pin_row west [expr {$die_lly + 2.0}] 0.768 M4 [list core_clk core_rst_n]
 set index [ports_matching idx_valid idx_ready idx_data*]
 set step [edge_step 100.0 [llength $index] 0.048]
 set middle [expr {($die_lly + $die_ury) / 2}]
 place_pin_row west [expr {$middle - $step * ([llength $index] - 1) / 2.0}] $step M4 $index
-set control [ports_matching ahb_hclk ahb_hresetn ahb_* scan_en test_mode scan_in* scan_out*]
+set control [ports_matching scan_en test_mode scan_in* scan_out* ahb_hclk ahb_hresetn ahb_*]
 set step [edge_step [expr {$die_ury - $middle - 52.0}] [llength $control] 0.048]
 place_pin_row west [expr {$die_ury - $edge}] -$step M4 $control
 
