@@ -23,37 +23,37 @@ ebp_slice,bench_memory_latency_cycles,71.84
 ebp_slice,bench_rate_1024,1
 ebp_slice,bench_window_end_ns,22784.6
 ebp_slice,bench_window_start_ns,14150.1
-ebp_slice,cell_area_um2,4946.7
+ebp_slice,cell_area_um2,4938.96
 ebp_slice,core_area_um2,17617.8
 ebp_slice,die_area_um2,18195.8
 ebp_slice,excepted_endpoints,0
 ebp_slice,exceptions,4
-ebp_slice,hold_slack_ns,0.011155
+ebp_slice,hold_slack_ns,0.008829
 ebp_slice,period_ns,0.937
-ebp_slice,power_mw,72.9822
-ebp_slice,setup_slack_ns,0.035144
+ebp_slice,power_mw,72.9644
+ebp_slice,setup_slack_ns,0.049972
 ebp_slice,synth_cells,30027
 ebp_slice,timed_endpoints,22014
-ebp_slice,wire_length_um,254016
+ebp_slice,wire_length_um,252829
 ebp_top,bench_hit_percent,89.51
 ebp_top,bench_indices_per_clock,1
 ebp_top,bench_memory_latency_cycles,71.84
 ebp_top,bench_rate_1024,1
 ebp_top,bench_window_end_ns,22784.6
 ebp_top,bench_window_start_ns,14150.1
-ebp_top,cell_area_um2,1993.13
+ebp_top,cell_area_um2,1799.2
 ebp_top,core_area_um2,119784
 ebp_top,die_area_um2,121302
 ebp_top,excepted_endpoints,788
 ebp_top,exceptions,16
-ebp_top,hold_slack_ns,0.020755
+ebp_top,hold_slack_ns,0.012232
 ebp_top,max_delays_ns,10.937
 ebp_top,period_ns,0.937
-ebp_top,power_mw,352.563
-ebp_top,setup_slack_ns,-0.007395
+ebp_top,power_mw,352.545
+ebp_top,setup_slack_ns,0.041047
 ebp_top,synth_cells,6492
 ebp_top,timed_endpoints,13459
-ebp_top,wire_length_um,226183
+ebp_top,wire_length_um,224263
 ebp_top_eco,bench_hit_percent,89.51
 ebp_top_eco,bench_indices_per_clock,1
 ebp_top_eco,bench_memory_latency_cycles,71.84
