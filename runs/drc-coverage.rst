@@ -513,3 +513,37 @@ That has the form NAME:CHECK of a sign-off check, and the sign-off command has n
 The command's own ``drc`` check passes at every level, so no failing check is waived by this row: it records that an own check stands in for windows that the command's draw does not reach.
 Release 1.2 therefore keys it ``drc-windows``, with no colon, and keeps its reason, which starts with 'tool:'.
 The release 1.2 runs read signoff/pending as committed (runs/release-1.2.rst).
+
+Release 1.3: the undrawn windows on the release layouts
+-------------------------------------------------------
+
+``make drc-undrawn-LEVEL -o route-LEVEL`` ran on the release 1.3 layouts in the work build (layout runs 70, 66 and 73; GDS sha256 ``4bb53139a334…``, ``d1d825147933…`` and ``4dafb2ca81f7…``), with the same window records of release 1.1, since the dies and their grids of 10 um windows are those of release 1.1 (14 x 14, 7 x 27 and 41 x 30).
+The clean build of the release laid out the same three levels again from the same inputs: its final DEFs equal these, and its GDS files differ only in the date they carry.
+Its output is in runs/drc-undrawn-1.3/ (generated).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - windows
+     - deck runs, -j, deck time
+     - markers in the windows
+     - verdict
+   * - ``ebp_slice``
+     - the 44 never drawn
+     - 11, 3, 619 s summed
+     - 0 of judged rules; stock LIG.LISD.S.7 16, LIG.S.4-5 7, M1.S.2 7, M4.S.5 19, M5.S.5 22, V0.S.1 4, V2.M3.AUX.2 3, V4.M5.AUX.2 1,058, V5.M6.AUX.2 154; ACTIVE.LUP.1 2 (not judged)
+     - PASS
+   * - ``ebp_frontend``
+     - the 29 never drawn
+     - 8, 3, 557 s summed
+     - 0 of judged rules; stock LIG.S.4-5 2, M1.S.2 2, M4.S.5 2, M5.S.5 4, V0.S.1 1, V2.M3.AUX.2 394, V4.M5.AUX.2 2,302, V5.M6.AUX.2 20
+     - PASS
+   * - ``ebp_top``
+     - the 175 wanted never drawn
+     - 44, 4, 8,858 s summed over the runs
+     - 0 of judged rules; stock rules of the kit's cells (LIG.*, M1.S.2, V0.S.1), M4.S.3 to .5, M5.S.5 and the grid's via arrays V2 to V8 (19,046 markers of stock rules in all); ACTIVE.LUP.1 6 (not judged)
+     - PASS
+
+The ACTIVE.LUP.1 markers stand where they stood on the 1.1 layouts (slice window 7,0; top windows 38,1, 38,6 and 36,29), with the nearest tap cell 6.9 um (slice) and 9.3 to 9.7 um (top) from their centres, outside the clip.
+Left open on the 1.3 layouts: the windows that release 1.1's further seeds drew and the release 1.3 sign-off's own draw did not were not run again, and ACTIVE.LUP.1 is not judged in the 248 windows of this check.
