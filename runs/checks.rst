@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-The checks that the sign-off command does not make were run on the clean build of commit ``36b7a92`` (``make checks`` and ``make views`` after ``make signoff`` with the release bars, whose top failed and so stopped the make before them), on the release 1.3 layouts that it built (slice run 62, front-end run 58, top run 64).
+The checks that the sign-off command does not make were run by ``make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6`` on the clean build of commit ``0990716`` (``make checks`` and ``make views`` are part of ``make signoff``), on the release 1.3 layouts that it built (slice run 70, front-end run 66, top run 73): 6 RTL checks and 10 layout checks passed, and none failed.
 ``scripts/run_checks.sh`` runs them, and each was seen to fail on its bad input in ``tests/cases`` (``python3 -m unittest tests/test_checks.py tests/test_flat_check.py``).
 
 .. list-table::
@@ -21,13 +21,13 @@ The checks that the sign-off command does not make were run on the clean build o
      - 90 clocks, 4,288 edges on 4,288 selected cycles, none extra or missed
    * - SLVT share (at most 28%)
      - ``scripts/vt_share.py`` on the final DEFs
-     - slice 2.9%, front-end 5.7%, top 2.5%
+     - slice 3.5%, front-end 7.7%, top 2.8%
    * - scan shift through every chain
      - ``scripts/scan_check.py LEVEL`` on the final netlists
      - slice 4 chains of 1,158 flops, front-end 4 of 1,027 to 1,028, top 24 of 86 to 1,158, none failing
    * - flat timing across the levels, slice read once for each instance
      - ``scripts/flat_check.py --level ebp_top``
-     - func SS setup +0.004 ns, hold +0.029 ns (SS) and +0.012 ns (FF); shift SS setup +6.816 ns
+     - func SS setup +0.025 ns, hold +0.031 ns (SS) and +0.010 ns (FF); shift SS setup +6.755 ns
    * - channel widths (at most 12 um)
      - ``scripts/check_floorplan.py`` on the placed top
      - 12.000 um front-end to slices, 11.976 um in both arms of the cross
@@ -36,11 +36,11 @@ The checks that the sign-off command does not make were run on the clean build o
      - 30 items pass, the corner order of every level's Liberty views among them
    * - spare clusters: content, tie scheme, at least 1% of the standard cells, every register within 25 um
      - ``scripts/spare_check.py`` on the final DEFs
-     - slice 40 clusters, 400 gates (1.13%), 13.4 um; front-end 22, 220 (1.18%), 16.2 um; top 28, 280 (2.15%), 20.9 um
+     - slice 40 clusters, 400 gates (1.13%), 13.0 um; front-end 22, 220 (1.17%), 21.1 um; top 25, 250 (2.33%), 19.5 um
    * - per-port budget sheet generated from the flat timing, every port timed or accounted for
      - ``scripts/budget_sheet.py`` (``make flat-timing``)
      - 57 ports
 
-The own DRC check of release 1.1, the kit's DRC deck on the windows that no sign-off draw reached (``scripts/drc_undrawn.py``, ``make drc-undrawn``), ran on the release 1.1 layouts built again at commit ``58be621``; its result and its limits are in runs/drc-coverage.rst, section Release 1.1: the windows that no seed draws. It was not run on the release 1.3 layouts.
+The own DRC check of the windows that no sign-off draw reached (``scripts/drc_undrawn.py``, ``make drc-undrawn``) ran on the release 1.3 layouts in the work build, whose DEFs equal those of the clean build, and passed at every level; its result and its limits are in the run record DRC window coverage (Release 1.3) and signoff/pending (``drc-windows``).
 
 The flat timing reads each level's SPEF of the corner from the views step; the kit's extraction rules hold one model, so the corners' SPEF hold the same values (chapter Integration), and they are not the parasitics that the sign-off command extracts itself.

@@ -7,25 +7,25 @@ The top level `ebp_top` holds a front-end partition `ebp_frontend` and one slice
 
 ![routed top level](runs/ebp_top_routed.png)
 
-Release 1.3 gates the clock of every SRAM macro with the macro's own select, which takes the engine's power at the sustained workload from 513.4 to 352.6 mW (goal 462 mW), and lays out all three levels again.
-`make signoff` from a clean checkout with the release bars gives SIGNOFF PASS at the slice and the front-end, and SIGNOFF FAIL at the top, whose setup misses by 7.4 ps on one scan input path (see Open) and whose record check met stale rows, since renewed; the top's power, drc, lvs, IR drop, levels and goals pass, and the own checks, flat timing and hand-off views pass.
+Release 1.3 gates the clock of every SRAM macro with the macro's own select, which takes the engine's power at the sustained workload from 513.4 to 352.5 mW (goal 462 mW), and lays out all three levels again.
+`make signoff` from a clean checkout with the release bars gives SIGNOFF PASS at the slice, the front-end and the top, and the own checks, flat timing and hand-off views pass.
 
 ## Targets and results
 
-Figures come from `make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` run from a clean checkout with an empty build/ at commit `36b7a92` (layout runs 58, 62 and 64 of runs/runs.csv), with the views and own checks run after it on the same build; runs/release-1.3.rst names the run behind each row.
+Figures come from `make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` run from a clean checkout with an empty build/ at commit `0990716` (layout runs 70, 66 and 73 of runs/runs.csv); runs/release-1.3.rst names the run behind each row.
 
 | target | specification | result |
 |---|---|---|
-| power at the workload's sustained window (TT) | top at most 462 mW | 352.6 mW (513.4 in release 1.2); slice 72.98, front-end 56.81 mW |
-| setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.937 ns | slice +35.1 ps, front-end +11.5 ps, **top -7.4 ps** (`scan_in[17]` into the north-east slice) |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | slice +11.2 ps, front-end +13.8 ps, top +20.8 ps |
-| flat timing, four slice contexts, func and shift | >= 0, and +21 ps aimed for | setup +3.7 ps (SS), hold +28.5 ps (SS) and +11.7 ps (FF) |
+| power at the workload's sustained window (TT) | top at most 462 mW | 352.5 mW (513.4 in release 1.2); slice 72.96, front-end 56.88 mW |
+| setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.937 ns | slice +50.0 ps, front-end +27.1 ps, top +41.0 ps |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | slice +8.8 ps, front-end +16.9 ps, top +12.2 ps |
+| flat timing, four slice contexts, func and shift | >= 0, and at least release 1.0's +21.08 ps of setup | setup +25.1 ps (SS), hold +30.7 ps (SS) and +9.9 ps (FF) |
 | static IR drop | 1% in a partition, 2% at the top | slice 0.34%, front-end 0.40%, top 0.85% |
 | die area | slice 18,300, front-end 18,250, top 121,900 um2 | 18,196, 18,140 and 121,302 um2 |
-| SLVT share of cells | <= 28% at each level | slice 2.9%, front-end 5.7%, top 2.5% |
+| SLVT share of cells | <= 28% at each level | slice 3.5%, front-end 7.7%, top 2.8% |
 | starting utilization | slice 52%, front-end 54% | 52.0%, 53.7% |
 | channels between partitions | <= 12 um | 12.000 um, and 11.976 um in the cross |
-| spare gates, and reach to every register | >= 1% of each level's cells, 25 um | slice 400 (1.13%), 13.4 um; front-end 220 (1.18%), 16.2 um; top 280 (2.15%), 20.9 um |
+| spare gates, and reach to every register | >= 1% of each level's cells, 25 um | slice 400 (1.13%), 13.0 um; front-end 220 (1.17%), 21.1 um; top 250 (2.33%), 19.5 um |
 | cache hit to every slice's count read | <= 7 cycles | 6 cycles |
 | throughput, 2,048 to 4,096-index bags, 90% hits, 64-cycle latency | >= 0.95 index a clock | 1.0000 at 89.51% hits and 71.8 cycles mean latency |
 | back-to-back 1,024-index bags | one index a clock | 1.0000 |
@@ -36,27 +36,25 @@ Figures come from `make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` run
 ## Closed
 
 - Specification, reference model, Murphi models of the miss and bag protocol (`make model`), RTL of all three levels and the self-checking testbench, whose twelve runs pass on the RTL and on the synthesized and final netlists; the testbench is the release 1.2 one, held unchanged.
-- Power of release 1.2 broken down by level, group and unit (runs/power-1.2.rst), and the macro clock gates of release 1.3 judged on routed layouts before the whole runs (runs/power-1.3.rst), after an independent reading of the plan (doc/design_review.rst, Review of the power plan of release 1.3).
-- The slices' `scan_out` clock-to-output, fixed at its cause: each scan chain now ends on a lightly loaded flop next to its port (runs/release-1.3.rst).
+- Power of release 1.2 broken down by level, group and unit (runs/power-1.2.rst), and the macro clock gates of release 1.3 judged on routed layouts before the whole runs (runs/power-1.3.rst), after an independent reading of the plan (doc/design_review.rst).
+- Scan timing at its causes: each chain starts and ends on flops chosen next to its ports, the top's scan ports stand at the north-west end of the west edge so that the slices' chains reach the cross along the north margin, and the top's repair keeps a 35 ps margin for the port paths that the partitions' views read better than flat timing (runs/release-1.3.rst, Layout runs).
 - Port budgets in two rounds with a generated per-port sheet (doc/budgets.rst, doc/budget_sheet.rst), flat timing of the top in every context, hand-off views of every level and their check (doc/integration.rst), and the own checks of what the sign-off command does not cover (runs/checks.rst).
-- Spare cells at every level with their check (chapter Integration, Spare cells).
-- SIGNOFF PASS with the release bars at `ebp_slice` (29 checks) and `ebp_frontend` (29 checks) from the clean run at `36b7a92`, each with scan stitched, GDS, LVS, the kit's DRC deck and static IR drop.
-- The own check `clock_gates`, which counts every gated macro clock's edges against its select.
+- Spare cells at every level with their check (chapter Integration, Spare cells), and the own check `clock_gates`, which counts every gated macro clock's edges against its select.
+- SIGNOFF PASS with the release bars at `ebp_slice` (29 checks), `ebp_frontend` (29) and `ebp_top` (30) from the clean run at `0990716`, each with scan stitched, GDS, LVS, the kit's DRC deck and static IR drop; the same make passed the own checks, flat timing and the views check (30 items). The commits after `0990716` change documents, records, the pending row's text and CI's step order, none of them an input of the layouts or of the sign-off checks.
+- CI of a fresh clone at `2df79ab` with an empty HOME passed its 12 steps in 654 s, beside the clean build's top sign-off.
 
 ## Open
 
-- **Top setup**: the top's sign-off misses setup by 7.4 ps on `scan_in[17]` into `u_slice_3/scan_in[1]` at SS (1 of 6,367 endpoints), so the top is not signed off. The path crosses the die to the north-east slice, whose chain 1 starts on a lane register far from the slice's scan pins; a larger repair margin at the top made it worse (-3.0 to -7.4 ps). The cure is to place chain starts, like chain ends, beside their ports, with a new slice layout (runs/release-1.3.rst). Listed in signoff/pending.
-- **Flat margin**: flat setup is +3.7 ps on the same path, against the +21 ps of release 1.0 that this release aimed to regain (signoff/pending, `flat-margin`).
-- The slice's routing at the pin columns of its third and fourth SRAM columns is marginal: the router leaves faults there at either placement density, and the ECO stage cleared them in the release layout.
+- The slice's routing at the pin columns of its third and fourth SRAM columns is marginal: the router leaves faults there at either placement density, and the ECO stage cleared them.
+- The stitch picks each chain's start and end on the first global placement, and the later placement moves them (slice chain ends 16.5 to 58.7 um from their ports); each chain crosses its level from its start to its part of the die and back.
 - Mutant survivors that change only power: a bin bank's read-clock gate forced open (top draw) and an extra bin bank read select (slice draw); no port can show them, and the own check `clock_gates` covers the first (doc/verification.rst, Mutants). The front-end's all-free flag (107) survives as before.
-- DRC windows: each sign-off run checks a sample of 10 um windows drawn by their signal wiring, so windows over the SRAMs or holding only fill are seldom drawn. The own check of the undrawn windows (`make drc-undrawn`) ran on the release 1.1 layouts only, and the release 1.3 layouts' undrawn windows are unchecked (signoff/pending, `drc-windows`, a 'tool:' row).
-- CI of a fresh clone at `5e07eb9` with an empty HOME passed its 12 steps in 20.5 minutes beside the top's sign-off drc, just over the 20-minute aim; the top's bench with coverage and mutants takes 10.7 minutes of it. An unloaded run was not made.
+- DRC windows: each sign-off run checks a sample of 10 um windows drawn by their signal wiring, so windows over the SRAMs or holding only fill are seldom drawn. The own check of the windows that no draw reached (`make drc-undrawn`) passed on the release layouts; windows that only release 1.1's further draws reached are unchecked on them (signoff/pending, `drc-windows`, a 'tool:' row).
 
 ## Releases
 
 | release | what | commit | rebuilt by |
 |---|---|---|---|
-| 1.3 | macro clock gates, all levels laid out again; the top not signed off ([runs/release-1.3.rst](runs/release-1.3.rst)) | `36b7a92` | `git checkout 36b7a92 && make signoff` |
+| 1.3 | macro clock gates, all levels laid out again ([runs/release-1.3.rst](runs/release-1.3.rst)) | `0990716` | `git checkout 0990716 && make signoff` |
 | 1.2 | narrow AHB reads as a metal-only change of the 1.1 top ([runs/release-1.2.rst](runs/release-1.2.rst)) | `2ad740e` | `git checkout 2ad740e && make signoff` |
 | 1.1 | spare cells at every level ([runs/release-1.1.rst](runs/release-1.1.rst)) | `85bb15a` | `git checkout 85bb15a && make signoff` |
 | 1.0 | first sign-off ([runs/release-1.0.rst](runs/release-1.0.rst)) | `b485ec2` | `git checkout b485ec2 && make signoff` |
