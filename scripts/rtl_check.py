@@ -21,7 +21,8 @@ BENCHES = {
 
 # further figures that a run must print, given in its verdict line
 COUNTS = {
-    "clock_gates": ("gated_clocks", "selected_cycles", "macro_clock_edges", "extra_edges", "missed_edges"),
+    "clock_gates": ("gated_clocks", "selected_cycles", "macro_clock_edges", "extra_edges", "missed_edges",
+                    "unrequested_selects"),
 }
 
 RTL_ORDER = ["ebp_pkg.sv", "lib", "mem", "frontend", "slice", "top"]

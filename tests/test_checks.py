@@ -58,6 +58,18 @@ class ClockGates(unittest.TestCase):
         with open(os.path.join(out, "sim.log")) as log:
             self.assertIn("u_slice_3.g_subspace[1].u_subspace.u_bank1 rclk: edge while not selected", log.read())
 
+    def test_bank_read_on_other_bank_update_fails(self):
+        out = os.path.join(OUT, "bank_read_any_update")
+        status, output = run("rtl_check.py", "clock_gates", "--patch", os.path.join(CASES, "bank_read_any_update.patch"),
+                             "--out", out)
+        self.assertEqual(figure(output, "failing_clock_gates"), 4, output)
+        self.assertGreater(figure(output, "unrequested_selects") or 0, 0, output)
+        self.assertEqual(figure(output, "extra_edges"), 0, output)
+        self.assertEqual(status, 1, output)
+        with open(os.path.join(out, "sim.log")) as log:
+            self.assertIn("u_slice_0.g_subspace[1].u_subspace.u_bank1 rclk: selected with no drain of it and no update to it",
+                          log.read())
+
 
 class SlvtShare(unittest.TestCase):
 

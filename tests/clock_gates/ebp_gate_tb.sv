@@ -120,20 +120,24 @@ module ebp_gate_tb;
   logic [GATES-1:0] gate_clock;
   logic [GATES-1:0] gate_srst_n;
   logic [GATES-1:0] gate_scan_en;
+  logic [GATES-1:0] gate_request;
   string            gate_name [GATES];
 
-  `define EBP_PROBE(gate, wrapper, select_pin, clock_pin) \
+  `define EBP_PROBE(gate, wrapper, select_pin, clock_pin, request) \
     assign gate_select[gate] = wrapper.select_pin; \
+    assign gate_request[gate] = request; \
     assign gate_clock[gate] = wrapper.u_macro.clock_pin; \
     assign gate_srst_n[gate] = wrapper.srst_n; \
     assign gate_scan_en[gate] = wrapper.scan_en;
 
   `define EBP_PROBE_SUBSPACE(slice, subspace) \
-    `EBP_PROBE(SLICE_GATES * slice + 5 * s, subspace.u_bank0, read, rclk) \
-    `EBP_PROBE(SLICE_GATES * slice + 5 * s + 1, subspace.u_bank0, write, wclk) \
-    `EBP_PROBE(SLICE_GATES * slice + 5 * s + 2, subspace.u_bank1, read, rclk) \
-    `EBP_PROBE(SLICE_GATES * slice + 5 * s + 3, subspace.u_bank1, write, wclk) \
-    `EBP_PROBE(SLICE_GATES * slice + 5 * s + 4, subspace.u_codebook, enable, clk)
+    `EBP_PROBE(SLICE_GATES * slice + 5 * s, subspace.u_bank0, read, rclk, \
+               subspace.bank0_drain | (subspace.upd_valid & ~subspace.upd_bank)) \
+    `EBP_PROBE(SLICE_GATES * slice + 5 * s + 1, subspace.u_bank0, write, wclk, subspace.u_bank0.write) \
+    `EBP_PROBE(SLICE_GATES * slice + 5 * s + 2, subspace.u_bank1, read, rclk, \
+               subspace.bank1_drain | (subspace.upd_valid & subspace.upd_bank)) \
+    `EBP_PROBE(SLICE_GATES * slice + 5 * s + 3, subspace.u_bank1, write, wclk, subspace.u_bank1.write) \
+    `EBP_PROBE(SLICE_GATES * slice + 5 * s + 4, subspace.u_codebook, enable, clk, subspace.u_codebook.enable)
 
   for (genvar s = 0; s < 4; s++) begin : g_slice_probe
     `EBP_PROBE_SUBSPACE(0, dut.u_slice_0.g_subspace[s].u_subspace)
@@ -143,12 +147,14 @@ module ebp_gate_tb;
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_frontend_probe
-    `EBP_PROBE(FRONTEND_GATE + bank, dut.u_frontend.u_lookup.g_bank[bank].u_tag, enable, clk)
-    `EBP_PROBE(FRONTEND_GATE + 4 + bank, dut.u_frontend.u_lookup.g_bank[bank].u_data, enable, clk)
+    `EBP_PROBE(FRONTEND_GATE + bank, dut.u_frontend.u_lookup.g_bank[bank].u_tag, enable, clk,
+               dut.u_frontend.u_lookup.g_bank[bank].u_tag.enable)
+    `EBP_PROBE(FRONTEND_GATE + 4 + bank, dut.u_frontend.u_lookup.g_bank[bank].u_data, enable, clk,
+               dut.u_frontend.u_lookup.g_bank[bank].u_data.enable)
   end
 
-  `EBP_PROBE(FRONTEND_GATE + 8, dut.u_frontend.u_table.u_table, read, rclk)
-  `EBP_PROBE(FRONTEND_GATE + 9, dut.u_frontend.u_table.u_table, write, wclk)
+  `EBP_PROBE(FRONTEND_GATE + 8, dut.u_frontend.u_table.u_table, read, rclk, dut.u_frontend.u_table.u_table.read)
+  `EBP_PROBE(FRONTEND_GATE + 9, dut.u_frontend.u_table.u_table, write, wclk, dut.u_frontend.u_table.u_table.write)
 
   `undef EBP_PROBE_SUBSPACE
   `undef EBP_PROBE
@@ -188,9 +194,11 @@ module ebp_gate_tb;
   logic [GATES-1:0] sampled_select;
   logic [GATES-1:0] sampled_srst_n;
   logic [GATES-1:0] sampled_scan_en;
+  logic [GATES-1:0] sampled_request;
 
   always @(posedge core_clk) begin
     sampled_select = gate_select;
+    sampled_request = gate_request;
     sampled_srst_n = gate_srst_n;
     sampled_scan_en = gate_scan_en;
   end
@@ -200,6 +208,7 @@ module ebp_gate_tb;
   int extra_edges [GATES];
   int missed_edges [GATES];
   int unknown_selects [GATES];
+  int unrequested_selects [GATES];
 
   always @(negedge core_clk) begin
     for (int gate = 0; gate < GATES; gate++) begin
@@ -207,6 +216,12 @@ module ebp_gate_tb;
         counted_edges[gate] += edges[gate];
         if (sampled_select[gate] === 1'b1) begin
           selected_cycles[gate]++;
+          if (sampled_request[gate] !== 1'b1) begin
+            if (unrequested_selects[gate] == 0) begin
+              fail($sformatf("%s: selected with no drain of it and no update to it at %0.3f ns", gate_name[gate], $realtime));
+            end
+            unrequested_selects[gate]++;
+          end
           if (edges[gate] == 0) begin
             if (missed_edges[gate] == 0) begin
               fail($sformatf("%s: no edge in a selected cycle at %0.3f ns", gate_name[gate], $realtime));
@@ -238,25 +253,30 @@ module ebp_gate_tb;
     int total_edges;
     int total_extra;
     int total_missed;
+    int total_unrequested;
 
     failing = 0;
+    total_unrequested = 0;
     total_selected = 0;
     total_edges = 0;
     total_extra = 0;
     total_missed = 0;
     for (int gate = 0; gate < GATES; gate++) begin
-      $display("%s: %0d selected cycles, %0d edges, %0d extra, %0d missed, %0d unknown selects", gate_name[gate],
-               selected_cycles[gate], counted_edges[gate], extra_edges[gate], missed_edges[gate], unknown_selects[gate]);
+      $display("%s: %0d selected cycles, %0d edges, %0d extra, %0d missed, %0d unknown selects, %0d unrequested selects",
+               gate_name[gate], selected_cycles[gate], counted_edges[gate], extra_edges[gate], missed_edges[gate],
+               unknown_selects[gate], unrequested_selects[gate]);
       if (selected_cycles[gate] == 0) begin
         fail($sformatf("%s: never selected", gate_name[gate]));
       end
-      if (selected_cycles[gate] == 0 || extra_edges[gate] != 0 || missed_edges[gate] != 0 || unknown_selects[gate] != 0) begin
+      if (selected_cycles[gate] == 0 || extra_edges[gate] != 0 || missed_edges[gate] != 0 || unknown_selects[gate] != 0
+          || unrequested_selects[gate] != 0) begin
         failing++;
       end
       total_selected += selected_cycles[gate];
       total_edges += counted_edges[gate];
       total_extra += extra_edges[gate];
       total_missed += missed_edges[gate];
+      total_unrequested += unrequested_selects[gate];
     end
     if (beats != 2 * 16 || wrong_beats != 0) begin
       fail($sformatf("%0d pooled beats, %0d of them wrong, expected %0d", beats, wrong_beats, 2 * 16));
@@ -267,6 +287,7 @@ module ebp_gate_tb;
     $display("FIGURE macro_clock_edges %0d", total_edges);
     $display("FIGURE extra_edges %0d", total_extra);
     $display("FIGURE missed_edges %0d", total_missed);
+    $display("FIGURE unrequested_selects %0d", total_unrequested);
     $display("FIGURE failing_clock_gates %0d", failing);
     if (failures != 0) begin
       $display("CLOCK_GATES FAIL");
