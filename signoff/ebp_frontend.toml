@@ -102,3 +102,10 @@ reason = "every read is one aligned beat of 16 bytes, so the low address bits, t
 what = "unread_input"
 names = ["axi_rlast", "cfg_table_base[0]", "cfg_table_base[1]", "cfg_table_base[2]", "cfg_table_base[3]", "idx_data[49]", "idx_data[50]", "idx_data[51]", "idx_data[52]", "idx_data[53]", "idx_data[54]", "idx_data[55]", "idx_data[56]", "idx_data[57]", "idx_data[58]", "idx_data[59]", "idx_data[60]", "idx_data[61]", "idx_data[62]", "idx_data[63]", "test_mode"]
 reason = "rlast of a single-beat read carries nothing; the table base is 16-byte aligned; index bits 63 to 49 are reserved and ignored; the front-end has no reset synchronizer for test_mode to hold"
+
+# the update merge's age limit, timed at the top's ports
+[[extra_bench]]
+top = "ebp_merge_age_tb"
+files = ["rtl/mem/ebp_ram_256x64.sv", "rtl/mem/ebp_regfile_128x64.sv", "rtl/slice/*.sv", "rtl/top/*.sv", "tests/common/ebp_check_pkg.sv", "tests/common/ebp_check_memory.sv", "tests/merge_age/ebp_merge_age_tb.sv"]
+inc = ["tests/common"]
+plusargs = ["+ar_delay=0", "+ar_delay=40"]
