@@ -9,6 +9,9 @@ stands in for those windows only. RECORD is the level's window record of scripts
 its line '  LABEL (N): c,r ...' names the windows to check (LABEL 'never drawn' for a partition,
 'wanted, never drawn' at the top), its 'grid C x R' lines give the grid, and its 'rule R (stock,
 not judged)' lines give the rules that the sign-off's own runs of the level reported as stock.
+A draw that happens to miss every cell abutment of one kind leaves that rule out of the record, so
+--stock-record adds the stock rules of further records of the same level and grid (earlier
+releases' seed runs, say); their windows are not read.
 
 Each window is clipped from GDS with a margin of MARGIN um (the hierarchy kept), the clips are
 written in chunks of a few windows, and the deck runs on each chunk. A marker counts for a window
@@ -228,6 +231,8 @@ def main(argv=None):
     parser.add_argument("-j", "--jobs", type=int, default=4, help="deck runs side by side")
     parser.add_argument("--timeout", type=float, default=3600, help="seconds a deck run may take")
     parser.add_argument("--klayout", default="klayout")
+    parser.add_argument("--stock-record", action="append", default=[],
+                        help="a further window record of the level, whose stock rules count as stock too")
     parser.add_argument("--def", dest="def_file",
                         help="the level's DEF: give each ACTIVE.LUP.1 marker's distance to the nearest tap cell")
     args = parser.parse_args(argv)
@@ -236,6 +241,13 @@ def main(argv=None):
             if not os.path.isfile(path):
                 raise Unreadable(f"{path}: no such file")
         windows, grid_size, stock = read_record(args.record, args.label)
+        added = {}
+        for path in args.stock_record:
+            _, other_grid, other_stock = read_record(path, "never drawn")
+            if other_grid != grid_size:
+                raise Unreadable(f"{path}: grid {other_grid[0]} x {other_grid[1]}, not that of {args.record}")
+            added[path] = sorted(other_stock - stock)
+            stock |= other_stock
         os.makedirs(args.out, exist_ok=True)
         with open(args.gds, "rb") as file:
             digest = hashlib.sha256(file.read()).hexdigest()
@@ -243,6 +255,8 @@ def main(argv=None):
         print(f"GDS {args.gds} sha256 {digest[:12]}, grid {grid_size[0]} x {grid_size[1]}, "
               f"{len(windows)} windows ('{args.label}' in {args.record}), margin {args.margin:g} um")
         print(f"stock rules of the sign-off's runs: {' '.join(sorted(stock))}")
+        for path, rules in added.items():
+            print(f"  of these, from {path} alone: {' '.join(rules) or 'none'}")
         print("not judged here: " + "; ".join(f"{rule} ({why})" for rule, why in sorted(NOT_JUDGED.items())))
         if not windows:
             raise Unreadable(f"{args.record}: no window to check")

@@ -38,13 +38,20 @@ def tiny_gds(path, gap_um):
     layout.write(path)
 
 
-def run(folder, gap_um, record=RECORD, label="never drawn"):
+def run(folder, gap_um, record=RECORD, label="never drawn", stock_records=()):
     gds, rec = os.path.join(folder, "tiny.gds"), os.path.join(folder, "record.txt")
     tiny_gds(gds, gap_um)
     with open(rec, "w") as file:
         file.write(record)
+    extra = []
+    for number, text in enumerate(stock_records):
+        path = os.path.join(folder, f"stock{number}.txt")
+        with open(path, "w") as file:
+            file.write(text)
+        extra += ["--stock-record", path]
     done = subprocess.run([sys.executable, SCRIPT, "--gds", gds, "--record", rec, "--set", label, "--deck", DECK,
-                           "--out", os.path.join(folder, "out"), "-j", "2", "--per-chunk", "1", "--timeout", "600"],
+                           "--out", os.path.join(folder, "out"), "-j", "2", "--per-chunk", "1", "--timeout", "600",
+                           *extra],
                           capture_output=True, text=True)
     return done.returncode, done.stdout + done.stderr
 
@@ -79,6 +86,26 @@ class DrcUndrawnTest(unittest.TestCase):
                                   capture_output=True, text=True, cwd=folder)
             self.assertEqual(done.returncode, 1, done.stdout)
             self.assertRegex(done.stdout, r"FAIL M2\.S\.\S+ in window 0,0")
+
+    def test_rule_missing_from_the_draw_fails(self):
+        # the bad input: the record's draw never met M1.S.3, so it is judged
+        with tempfile.TemporaryDirectory() as folder:
+            code, out = run(folder, 0.054, record=RECORD.replace("  rule M1.S.3 (stock, not judged): 1,1:1\n", ""))
+            self.assertEqual(code, 1, out)
+            self.assertIn("FAIL M1.S.3 in window 1,1", out)
+
+    def test_stock_record_adds_its_rules(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, out = run(folder, 0.054, record=RECORD.replace("  rule M1.S.3 (stock, not judged): 1,1:1\n", ""),
+                            stock_records=[RECORD])
+            self.assertEqual(code, 0, out)
+            self.assertRegex(out, r"of these, from \S+stock0\.txt alone: M1\.S\.3\n")
+
+    def test_stock_record_of_another_grid_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, out = run(folder, 0.054, stock_records=[RECORD.replace("grid 2 x 2", "grid 3 x 2")])
+            self.assertEqual(code, 1, out)
+            self.assertIn("grid 3 x 2, not that of", out)
 
     def test_missing_record_line_fails(self):
         with tempfile.TemporaryDirectory() as folder:
