@@ -354,8 +354,21 @@ It fails on an edge without a select, a selected cycle without exactly one edge,
 It runs one seed and leaves scan and the registers' own gates out.
 
 The release runs of the slice and the front-end draw their own mutants over the same RTL.
-The slice's run caught 29 of 30 over all modules and 20 of 20 in control logic, and its survivor (number 11) is ``upd_bank`` of subspace 0 stuck at 1 in the select of subspace 1's bank 1 read clock: that bank is then clocked and read in cycles where nothing uses its word, which again changes only the power. The own check ``clock_gates`` does not catch it, because the select and the clock still agree, so it is listed here as a survivor that no port shows.
-The front-end's run caught 29 of 30 and 19 of 20.
+The slice's run caught 29 of 30 over all modules and 20 of 20 in control logic, and its survivor (number 11) is ``upd_bank`` of subspace 0 stuck at 1 in the select of subspace 1's bank 1 read clock: that bank is then clocked and read on every update, of either bank, and nothing uses its word, which again changes only the power, so no port shows it.
+The own check ``clock_gates`` first missed it, because the select and the clock still agree.
+It now also requires that a bin bank's read is selected only in a cycle with a drain read of that bank or an update to it (figure ``unrequested_selects``, 0 on the release RTL), and a patch that reads bank 1 of subspace 1 on every update (``tests/cases/bank_read_any_update.patch``) makes it fail at 4 gates with 32 such selects.
+The mutant stays a survivor of the sign-off's check, whose benches may not reach inside the design.
+The front-end's run caught 29 of 30 and 19 of 20, and both of its survivors lie in the update merge's age limit (chapter Interface, Where requests meet): number 22 restarts the wait count of a waiting return at 2 instead of 0, and number 104 never closes the input by age, only by a full return queue.
+A close shows at ``idx_ready`` only while the input buffer is full, and the testbench never holds a return or a bag end waiting for 64 cycles under an unbroken hit stream with the buffer full, so neither change reaches a port in its runs.
+
+The extra bench ``tests/merge_age/ebp_merge_age_tb.sv`` (an ``[[extra_bench]]`` of signoff/ebp_frontend.toml, runs ``+ar_delay=0`` and ``+ar_delay=40``) answers them at the top's ports.
+It warms eight rows, makes a long bag wait for a bank behind two short ones so that the buffer fills, and then holds ``idx_valid`` high for about 2,500 cycles with a miss every 150 or 300 cycles: three returns inside a bag, three returns of a bag's last index, and two error returns whose bag end then waits for a slot of its own.
+Each must close the input (``idx_ready`` low for exactly one cycle) within 73 cycles of its R beat, which is 64 cycles of waiting, 5 cycles of pin registers and stages E0 to E3, and 4 of margin.
+The close must also come exactly 70 cycles after the R beat for all six returns, in both runs; 70 is the design's measured figure (about 4 edges from the R beat to the update register, 64 of waiting, 3 from the index register to the update register, and one less because ``idx_ready`` falls a cycle ahead), so a change of the merge pipeline must renew it.
+The pooled results, the ``MISSES`` count and ``STATUS.axi_error`` are checked as well.
+Each check was seen to fail in a copy of the bench with its expected value off by one (70 taken as 69 and as 71, the bound shortened, and each count), and a short watchdog fired.
+With the extra bench, ``signoff run signoff/ebp_frontend.toml --only bench,mutants -j 4`` caught 30 of 30 and 20 of 20: mutant 22 closes the input after 72 cycles, and mutant 104 does not close it within 73.
+A release run does not count an extra bench, so the release figures stay at 29 of 30 and 19 of 20 with the two survivors.
 The run (``make bench-ebp_top`` on the release 1.3 RTL, 670 s on four threads) caught 30 of 30 over all modules and 18 of 20 in control logic, within both bars. Two more were proved equivalent, and five drawn mutants that change only a RAM's idle pins, unused reads or scan mode were set aside and drawn again.
 
 Release 1.2
@@ -423,3 +436,4 @@ Limits of the testbench
 * The phase of ``ahb_hclk`` against ``core_clk`` is stepped only in ``test=reset_phase``, at eight points 117 ps apart. Elsewhere it is whatever the run reaches, and a core reset alone is not placed by phase.
 * The scan ports are held at 0, and the scan chains are not exercised here.
 * Each run uses one seed; ``+seed=N`` gives another.
+* The extra bench's close delay of 70 cycles is a measured figure of the design; the chapter Interface gives only the 64 cycles of waiting, and its split of the other 6 cycles between stages was inferred from pooled-beat timing, not seen inside the design.

@@ -16,9 +16,9 @@ The checks that the sign-off command does not make were run by ``make -j3 signof
    * - no control output unknown after the minimum resets
      - ``scripts/rtl_check.py reset_x``
      - 0 unknown samples of 32 outputs
-   * - every gated macro clock pulses exactly in the cycles its macro is selected
+   * - every gated macro clock pulses exactly in the cycles its macro is selected, and a bin bank is read only for its drain or an update to it
      - ``scripts/rtl_check.py clock_gates``
-     - 90 clocks, 4,288 edges on 4,288 selected cycles, none extra or missed
+     - 90 clocks, 4,288 edges on 4,288 selected cycles, none extra or missed; no unrequested bank read (the second part was added after the release commit and run with ``make checks-rtl`` at ``431a147`` on the same RTL)
    * - SLVT share (at most 28%)
      - ``scripts/vt_share.py`` on the final DEFs
      - slice 3.5%, front-end 7.7%, top 2.8%
@@ -41,6 +41,6 @@ The checks that the sign-off command does not make were run by ``make -j3 signof
      - ``scripts/budget_sheet.py`` (``make flat-timing``)
      - 57 ports
 
-The own DRC check of the windows that no sign-off draw reached (``scripts/drc_undrawn.py``, ``make drc-undrawn``) ran on the release 1.3 layouts in the work build, whose DEFs equal those of the clean build, and passed at every level; its result and its limits are in the run record DRC window coverage (Release 1.3) and signoff/pending (``drc-windows``).
+The own DRC check of the windows that the sign-off's draws did not reach (``scripts/drc_undrawn.py``, ``make drc-undrawn``) ran after the release commit on the clean build's GDS files, on every window that the release's own draws missed (156 slice, 151 front-end and 249 top windows), and passed at every level; its result and its limits are in the run record DRC window coverage (Release 1.3: every window the release draws missed) and signoff/pending (``drc-windows``).
 
 The flat timing reads each level's SPEF of the corner from the views step; the kit's extraction rules hold one model, so the corners' SPEF hold the same values (chapter Integration), and they are not the parasitics that the sign-off command extracts itself.

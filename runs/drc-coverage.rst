@@ -519,7 +519,7 @@ Release 1.3: the undrawn windows on the release layouts
 
 ``make drc-undrawn-LEVEL -o route-LEVEL`` ran on the release 1.3 layouts in the work build (layout runs 70, 66 and 73; GDS sha256 ``4bb53139a334…``, ``d1d825147933…`` and ``4dafb2ca81f7…``), with the same window records of release 1.1, since the dies and their grids of 10 um windows are those of release 1.1 (14 x 14, 7 x 27 and 41 x 30).
 The clean build of the release laid out the same three levels again from the same inputs: its final DEFs equal these, and its GDS files differ only in the date they carry.
-Its output is in runs/drc-undrawn-1.3/ (generated).
+Its output is in runs/drc-undrawn-1.3/ (generated); ``make`` now reads the 1.3 records, and ``DRC_RECORDS=runs/drc-windows-1.1 DRC_STOCK_RECORDS=`` repeats this run.
 
 .. list-table::
    :header-rows: 1
@@ -547,3 +547,49 @@ Its output is in runs/drc-undrawn-1.3/ (generated).
 
 The ACTIVE.LUP.1 markers stand where they stood on the 1.1 layouts (slice window 7,0; top windows 38,1, 38,6 and 36,29), with the nearest tap cell 6.9 um (slice) and 9.3 to 9.7 um (top) from their centres, outside the clip.
 Left open on the 1.3 layouts: the windows that release 1.1's further seeds drew and the release 1.3 sign-off's own draw did not were not run again, and ACTIVE.LUP.1 is not judged in the 248 windows of this check.
+
+Release 1.3: every window the release draws missed
+--------------------------------------------------
+
+The section above left unchecked the windows that only release 1.1's further seeds drew.
+This run replaces the 1.1 window records by records of the release 1.3 sign-off's own drc draws, so that the kit's deck reaches every window of a partition and every wanted window of the top on the signed-off layouts.
+``make drc-record`` wrote runs/drc-windows-1.3/ (generated) from the drc folders of the clean release build of ``0990716``.
+The sign-off (1.6d) drew 40 of the slice's 196 windows, 38 of the front-end's 189 and 246 of the top's 1,230, of which 149 of the 398 wanted ones; it still notes that ``--seed`` draws others, so the 'tool:' row stands.
+
+``scripts/drc_undrawn.py`` then ran on the clean build's own GDS files (sha256 ``e9fa4d5c152e…``, ``68ef22d226fd…`` and ``207988295e65…``), on the windows named ``never drawn`` (partitions) and ``wanted, never drawn`` (top) in those records, as ``make drc-undrawn`` runs it, from a folder whose build/ and runs/ were the clean build and this checkout's runs/.
+Its output is in runs/drc-undrawn-1.3-all/ (generated).
+
+A first run took its stock rules from the 1.3 records alone and failed at the slice: ``FAIL: 156 windows, 33 markers of judged rules``, all GATE.S.1, in windows 6,5 and 4,10.
+The markers stand where kit cells abut, an AO332x1 beside a DECAPx6 and a FILLERxp5 at (62.9, 48.3) and (63.9, 48.3) um, and an INVx3 beside a FILLERxp5 and another INVx3 at (44.7, 97.7) um.
+GATE.S.1 is a rule that the sign-off counts as stock; its seed runs of release 1.1 reported it at this level, and window 6,5 held it on the 1.0 layout as well (Results, above), but the single release 1.3 draw of the slice met no such abutment.
+The script therefore takes ``--stock-record``, the stock rules of further records of the same level and grid, and ``make drc-undrawn`` gives it the 1.1 records; GATE.S.1 is the only rule added at the slice and at the front-end, and none at the top.
+Its test was seen to fail on a record whose draw never met a stock rule that the clip holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - windows
+     - deck runs, -j, deck time
+     - markers in the windows
+     - verdict
+   * - ``ebp_slice``
+     - the 156 that the release draw missed
+     - 39, 4, 9,303 s summed
+     - 0 of judged rules; stock GATE.S.1 33 (windows 6,5 and 4,10), LIG.LISD.S.7 132, LIG.S.4-5 2,237, M1.S.2 2,155, M4.S.3 to .5 1,379, M5.S.5 362, V0.S.1 45 and the grid's via arrays V2, V4 and V5 (18,896); ACTIVE.LUP.1 6 (not judged)
+     - PASS
+   * - ``ebp_frontend``
+     - the 151 that the release draw missed
+     - 38, 3, 5,777 s summed
+     - 0 of judged rules; stock LIG.LISD.S.7 152, LIG.S.4-5 940, M1.S.2 948, M4.S.3 to .5 759, M5.S.5 264, V0.S.1 46 and the via arrays V2, V4 and V5 (9,444)
+     - PASS
+   * - ``ebp_top``
+     - the 249 wanted that the release draw missed
+     - 63, 7, 12,538 s summed
+     - 0 of judged rules; stock LIG.LISD.S.7 96, LIG.S.4-5 84, M1.S.2 81, M4.S.3 to .5 183, M5.S.5 36, V0.S.1 28 and the via arrays V2 to V8 (27,535); ACTIVE.LUP.1 10 (not judged)
+     - PASS
+
+With the release draws, every window of the slice (40 and 156) and of the front-end (38 and 151), and every wanted window of the top (149 and 249), has been through the kit's deck on the signed-off GDS with no marker of a judged rule.
+The ACTIVE.LUP.1 markers lie where a clip cuts off the taps of its rows: the nearest tap cell to each marker's centre in the level's DEF is 10.9 to 11.7 um away at the slice (windows 7,6, 8,6 and 10,8) and 9.4 to 9.6 um at the top (window 38,19); the two top markers that span windows 26,0 to 34,0 of one clip have their centres between the clipped windows, 2.1 to 2.3 um from a tap.
+The sign-off's drc check, which includes that a row cell is placed between taps, passed at every level.
+Left open: ACTIVE.LUP.1 is not judged in these 556 windows, and the top's 832 windows over its partitions' interiors, of which its draw reached 97, hold the partitions' own layouts, which their own levels cover.
