@@ -38,9 +38,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
 # bench groups of the sign-off, on the RTL; the partitions run where they stand in the top,
-# so coverage and mutants, which draw over the whole RTL, run once at the top
+# so coverage and mutants, which draw over the whole RTL, run once at the top; the front-end
+# also runs its own draw of mutants, since only that check runs its extra bench
 BENCH_GROUPS ?= lock,design,bench
 bench-ebp_top: BENCH_GROUPS = lock,design,bench,coverage,mutants
+bench-ebp_frontend: BENCH_GROUPS = lock,design,bench,mutants
 
 bench: $(addprefix bench-,$(LEVELS))
 

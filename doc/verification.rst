@@ -369,6 +369,7 @@ The pooled results, the ``MISSES`` count and ``STATUS.axi_error`` are checked as
 Each check was seen to fail in a copy of the bench with its expected value off by one (70 taken as 69 and as 71, the bound shortened, and each count), and a short watchdog fired.
 With the extra bench, ``signoff run signoff/ebp_frontend.toml --only bench,mutants -j 4`` caught 30 of 30 and 20 of 20: mutant 22 closes the input after 72 cycles, and mutant 104 does not close it within 73.
 A release run does not count an extra bench, so the release figures stay at 29 of 30 and 19 of 20 with the two survivors.
+The sign-off's bench check runs only the testbench of the design, and the mutant check runs the extra bench with no mutant first, so ``make bench-ebp_frontend``, which CI runs, includes the front-end's mutant check.
 The run (``make bench-ebp_top`` on the release 1.3 RTL, 670 s on four threads) caught 30 of 30 over all modules and 18 of 20 in control logic, within both bars. Two more were proved equivalent, and five drawn mutants that change only a RAM's idle pins, unused reads or scan mode were set aside and drawn again.
 
 Release 1.2

@@ -67,7 +67,7 @@ The synthesis, layout, simulation and equivalence tools, their versions and the 
 
 | command | result |
 |---|---|
-| `make test` | what CI runs (`bash .ci/run` installs and then calls it): the sign-off bench groups of every level, with coverage and mutants at the top, the slice through placement with its floorplan check, equivalence of its placed netlist, the early sign-off of every level, the own RTL checks, the checks' own tests and the model's tests |
+| `make test` | what CI runs (`bash .ci/run` installs and then calls it): the sign-off bench groups of every level, with coverage and mutants at the top and mutants at the front-end (the only check that runs its extra bench), the slice through placement with its floorplan check, equivalence of its placed netlist, the early sign-off of every level, the own RTL checks, the checks' own tests and the model's tests |
 | `make synth` | synthesis of the three levels into build/ |
 | `make route-ebp_slice`, `route-ebp_frontend`, `route-ebp_top` | each layout to GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, the views and the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
