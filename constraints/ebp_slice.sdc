@@ -1,5 +1,5 @@
 # clock
-create_clock -name core_clk -period 937 [get_ports core_clk]
+create_clock -name core_clk -period 833 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name core_clk -period 937 [get_ports core_clk]
+create_clock -name core_clk -period 833 [get_ports core_clk]
 create_clock -name ahb_hclk -period 2500 [get_ports ahb_hclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -78,19 +78,19 @@ set_output_delay {*}$ahb -min 0 [get_ports {scan_out[23]}]
 # AHB to core: the request goes through a two-flop synchronizer and its word, write flag
 # and data are held from before it rises until the acknowledge falls; one core period
 # lets the payload settle before the synchronized request can use it.
-set_max_delay 937 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 # hold has no meaning between the unrelated clocks of the register crossing
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 # core to AHB: the acknowledge and core_ready go through two-flop synchronizers and the
 # response is held until the request falls; the same bound of one core period applies.
-set_max_delay 937 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 # hold has no meaning between the unrelated clocks of the register crossing
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 
 # core reset
 # core_rst_n is asynchronous and reaches only its two synchronizers; one core period
 # bounds the skew between them.
-set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports core_rst_n]
 # an asynchronous input has no hold relation to core_clk
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -103,7 +103,7 @@ if {[info exists ::env(FLOW_MERGED_MODES)]} {
   set_multicycle_path -setup 10 -from $scan_controls
   set_multicycle_path -hold 9 -from $scan_controls
   # the crossing bound would otherwise hold their paths into the ahb_hclk registers
-  set_max_delay 9370 -from $scan_controls -to [get_clocks ahb_hclk]
+  set_max_delay 8330 -from $scan_controls -to [get_clocks ahb_hclk]
   # The flow's search for unconstrained endpoints needs a start for the bound on core_rst_n.
   # A delay against the mean arrival would add the tree's latency to an asynchronous input.
   set_input_delay 0 -clock core_clk [get_ports core_rst_n]

@@ -12,8 +12,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.937,
-      "target_ns": 0.937
+      "period_ns": 0.833,
+      "target_ns": 0.833
     }
   ],
   "reset": {

@@ -18,10 +18,11 @@ fakeram_256x128 = 6.0
 fakeram7_256x32 = 2.5
 fakeregfile_64x64 = 3.0
 
+# 1.2 GHz, the LPDDR5X-9600 controller clock at 1:8
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.937
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -30,7 +31,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# outline at RTL freeze, from the synthesized front-end at 54% starting utilization
+# outline of the 1.2 GHz grade: set by 54% starting utilization of its own netlist,
+# and at most 4% above the 18,250 um2 of the 1.067 GHz grade
 [[goal]]
 figure = "die_area_um2"
-max = 18250
+max = 18980

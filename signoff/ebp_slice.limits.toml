@@ -17,10 +17,11 @@ top_supply_layer = "M6"
 fakeregfile_128x64 = 3.0
 fakeram_256x64 = 4.0
 
+# 1.2 GHz, the LPDDR5X-9600 controller clock at 1:8
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.937
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -29,7 +30,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# outline at RTL freeze, from the synthesized slice at 52% starting utilization
+# outline of the 1.2 GHz grade: set by 52% starting utilization of its own netlist,
+# and at most 4% above the 18,300 um2 of the 1.067 GHz grade
 [[goal]]
 figure = "die_area_um2"
-max = 18300
+max = 19030

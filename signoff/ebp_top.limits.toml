@@ -12,11 +12,11 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# clocks by mode
+# clocks by mode, core_clk at 1.2 GHz, the LPDDR5X-9600 controller clock at 1:8
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.937
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -76,8 +76,9 @@ max = 90.0
 figure = "bench_memory_latency_cycles"
 min = 64
 
-# outline at RTL freeze: partitions at their starting utilization, 12 um channels,
-# the 36 um east strip with the monitor keep-out and 8 um port-buffer margins
+# outline of the 1.2 GHz grade: partitions at their starting utilization, 12 um channels,
+# the 36 um east strip with the monitor keep-out and 8 um port-buffer margins,
+# at most 4% above the 121,900 um2 of the 1.067 GHz grade
 [[goal]]
 figure = "die_area_um2"
-max = 121900
+max = 126780
