@@ -46,6 +46,7 @@ module ebp_frontend_lookup (
 
   logic         stage_valid;
   logic [31:0]  stage_row;
+  logic [1:0]   stage_select;
   logic [15:0]  stage_weight;
   logic         stage_last;
   logic         stage_bag;
@@ -100,15 +101,18 @@ module ebp_frontend_lookup (
     end
   end
 
+  // The bank select has a register of its own, because its 160 selects would otherwise
+  // load the low row bits that start the read address add.
   always_ff @(posedge clk) begin
     stage_row <= row;
+    stage_select <= row[1:0];
     stage_weight <= weight;
     stage_last <= last;
     stage_bag <= bag;
   end
 
   // E2: tag compare
-  assign tag_word = tag_rdata[stage_row[1:0]];
+  assign tag_word = tag_rdata[stage_select];
   assign tag_hit = tag_word[22] & (tag_word[21:0] == stage_row[31:10]);
 
   always_ff @(posedge clk) begin
@@ -137,7 +141,7 @@ module ebp_frontend_lookup (
 
   always_ff @(posedge clk) begin
     if (stage_valid) begin
-      result_codes <= data_rdata[stage_row[1:0]];
+      result_codes <= data_rdata[stage_select];
     end
   end
 

@@ -23,16 +23,13 @@ module ebp_frontend_read #(
   logic [35:0]         slot_address [SLOTS];
   logic [5:0]          slot_entry [SLOTS];
   logic [INDEX_BITS:0] write_pointer;
-  logic [INDEX_BITS:0] read_pointer;
+  logic [SLOTS-1:0]    read_select;
+  logic                read_lap;
   logic                pending;
-  logic [INDEX_BITS:0] load_pointer;
-  logic [35:0]         load_address;
-  logic [5:0]          load_entry;
-  logic                stay_valid;
-  logic [INDEX_BITS:0] stay_pointer;
-  logic [35:0]         stay_address;
-  logic [5:0]          stay_entry;
-  logic                stay_freed;
+  logic                pins_open;
+  logic                load;
+  logic [35:0]         head_address;
+  logic [5:0]          head_entry;
 
   // waiting reads
   always_ff @(posedge clk) begin
@@ -50,33 +47,44 @@ module ebp_frontend_read #(
     end
   end
 
-  assign pending = (write_pointer != read_pointer);
+  // the read pointer is a one-hot ring with a lap bit, so that moving it is a shift
+  assign pending = ~(read_select[write_pointer[INDEX_BITS-1:0]] & (read_lap == write_pointer[INDEX_BITS]));
 
-  // axi_arready must act at the edge of the handshake, so it only selects between the loaded and the held contents
-  assign load_pointer = read_pointer + (INDEX_BITS+1)'(pending);
-  assign load_address = slot_address[read_pointer[INDEX_BITS-1:0]];
-  assign load_entry = slot_entry[read_pointer[INDEX_BITS-1:0]];
-  assign stay_valid = axi_arvalid | pending;
-  assign stay_pointer = axi_arvalid ? read_pointer : load_pointer;
-  assign stay_address = axi_arvalid ? axi_araddr[39:4] : load_address;
-  assign stay_entry = axi_arvalid ? axi_arid : load_entry;
-  assign stay_freed = ~axi_arvalid & pending;
+  always_comb begin
+    head_address = '0;
+    head_entry = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      head_address = head_address | ({36{read_select[slot]}} & slot_address[slot]);
+      head_entry = head_entry | ({6{read_select[slot]}} & slot_entry[slot]);
+    end
+  end
+
+  // The head moves to the pins when they are empty or their read is taken. axi_arready
+  // arrives late in the cycle, so it meets only these two terms and the pointer's shift.
+  assign pins_open = axi_arready | ~axi_arvalid;
+  assign load = pending & pins_open;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       axi_arvalid <= 1'b0;
-      read_pointer <= '0;
+      read_select <= SLOTS'(1);
+      read_lap <= 1'b0;
       slot_freed <= 1'b0;
     end else begin
-      axi_arvalid <= axi_arready ? pending : stay_valid;
-      read_pointer <= axi_arready ? load_pointer : stay_pointer;
-      slot_freed <= axi_arready ? pending : stay_freed;
+      axi_arvalid <= pending | (axi_arvalid & ~axi_arready);
+      slot_freed <= load;
+      if (load) begin
+        read_select <= {read_select[SLOTS-2:0], read_select[SLOTS-1]};
+        read_lap <= read_lap ^ read_select[SLOTS-1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    axi_araddr[39:4] <= axi_arready ? load_address : stay_address;
-    axi_arid <= axi_arready ? load_entry : stay_entry;
+    if (pins_open) begin
+      axi_araddr[39:4] <= head_address;
+      axi_arid <= head_entry;
+    end
   end
 
   assign axi_araddr[3:0] = 4'd0;
