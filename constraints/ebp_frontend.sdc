@@ -77,3 +77,13 @@ set_input_delay {*}$core -max 570 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 510 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# merged modes in the layout flow
+# The layout flow times func and shift in one session with scan_en and test_mode free.
+# Both are held constant in func and shift runs at 10 ns, so their setup paths get ten
+# core periods there, and hold stays at the same edge so that shift paths are repaired.
+# The sign-off modes never set this variable and time each mode on its own.
+if {[info exists ::env(FLOW_MERGED_MODES)]} {
+  set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+}

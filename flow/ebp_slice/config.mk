@@ -5,6 +5,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export MACRO_NAMES = fakeregfile_128x64 fakeram_256x64
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/ebp_slice.sdc
 export LEVEL_SDC = $(SDC_FILE)
+# scan controls get the shift period in the merged constraints of the flow
+export FLOW_MERGED_MODES = 1
 
 # floorplan
 export TARGET_UTILIZATION = 0.52
