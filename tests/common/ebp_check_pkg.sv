@@ -1,6 +1,6 @@
 package ebp_check_pkg;
 
-  localparam real CORE_PERIOD_NS = 0.937;
+  localparam real CORE_PERIOD_NS = 0.833;
   localparam real AHB_PERIOD_NS = 2.5;
   localparam real DRIVE_NS = 0.1;
 
