@@ -8,4 +8,4 @@ export CHECK_SIM CHECK_GATE_SIM CHECK_STA
 TEST ?= workload
 .PHONY: sim
 sim:
-	poppy sim --threads 4 -f tb/files.f --top ebp_tb +test=$(TEST) +period_ns=0.937
+	poppy sim --threads 4 -f tb/files.f --top ebp_tb +test=$(TEST) +period_ns=0.833
