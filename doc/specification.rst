@@ -3,7 +3,8 @@ Specification
 
 Sharjah-EBP is the embedding-bag pooling engine of a recommendation inference accelerator.
 Table rows are product-quantized into sixteen 8-bit codes, and the engine returns, for every bag of weighted row indices, the weighted sum of the bag's reconstructed rows as 128 INT32 values.
-It is built in ASAP7 at 1.067 GHz as one top level with two hardened partitions, a front-end and a slice, and the slice layout is placed four times.
+It is built in ASAP7 at 1.2 GHz as one top level with two hardened partitions, a front-end and a slice, and the slice layout is placed four times.
+Releases up to 1.3 ran at 1.067 GHz, and release 1.4 is the 1.2 GHz speed grade of the same design.
 The chip carries two engines.
 
 What is seen at the ports and registers, and the outcome wherever requests meet, is given in the chapter Interface.
@@ -221,7 +222,7 @@ Clocking
      - period
      - domain
    * - ``core_clk``
-     - 0.937 ns, the LPDDR5X-8533 controller clock at 1:8
+     - 0.833 ns (1.2 GHz), the LPDDR5X-9600 controller clock at 1:8, from release 1.4; 0.937 ns (1.067 GHz, LPDDR5X-8533) up to release 1.3
      - everything except the AHB slave
    * - ``ahb_hclk``
      - 2.5 ns, asynchronous to ``core_clk``
@@ -240,6 +241,43 @@ The state of the core reset reaches the AHB side through a two-flop synchronizer
 
 Clock gates are the kit's integrated clock gate with its test enable on ``scan_en``, behind a wrapper whose enable is forced on while its domain is in reset, so that gated registers take their reset.
 The ``core_clk`` tree of the top is tapped at the centre of the cross between the slices, equally far from every slice, and the slice's clock pin is at its inner corner.
+
+The 1.2 GHz grade
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 runs ``core_clk`` at 0.833 ns, 104 ps less than release 1.3, with the same function, ports, ``ahb_hclk``, scan shift, corners, derates and uncertainty.
+The top's port delays keep their absolute values, so every core port path of the top loses the whole 104 ps inside the design, and a partition crossing now has 803 ps after the setup uncertainty.
+The register crossing and the core reset are bounded by one core period, now 833 ps.
+
+No pipeline stage is added and no boundary moves, so every latency at the ports and the six edges from a hit to the count read stay as they were.
+Release 1.3's layouts, timed at 0.833 ns, miss in four places (run record Timing of release 1.3 at 0.833 ns), and each is fixed at its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cause
+     - fix
+     - cost
+   * - ``axi_arready`` into the front-end's read port (``u_read``)
+     - the late ready met an increment of the read pointer and a select of the held or loaded contents, up to nine gate levels after the port buffer
+     - the read pointer is a one-hot ring with a lap bit, so that moving it is a shift, and the ready meets only the load of the pins (``axi_arready`` or ARVALID low) and the pointer's shift
+     - no cycle, 4 more registers, no measurable power
+   * - lookup, ``stage_row`` to ``result_address``
+     - the row's low bits start the 36-bit read-address add and also select one of four tag and data words (160 selects)
+     - the bank select is a register of its own (``stage_select``), loaded with the row at E1
+     - no cycle, 2 registers
+   * - count loop and reconstruction lanes in the slice
+     - cell choice: the SRAM read, select and add of the count loop, and the Booth lanes' reduction and split add, fit 0.833 ns with faster cells
+     - the repair after the clock tree takes LVT and SLVT cells where a path needs them, within the 28% ceiling
+     - no cycle, leakage of the faster cells
+   * - scan and functional paths from ``scan_en`` in the layout flow
+     - the partitions' layout flow timed ``scan_en`` and ``test_mode`` at the functional period, which neither meets nor needs
+     - the partitions' constraints give them the shift period in the flow's merged-mode session, as the top's already did, and the views and sign-off read them without it
+     - none
+
+The forward of the count pipeline keeps its one-cycle loop beside the bank, so a code repeated at gaps of 0 to 3 cycles, also across alternating banks, is served exactly as before.
+The macro clock gates keep their enables, which are formed in the same cycle from the registers that drive each macro's select, and the clock-gating check times them at 0.833 ns.
 
 Clock-gate domains
 ~~~~~~~~~~~~~~~~~~
