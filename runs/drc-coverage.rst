@@ -142,6 +142,7 @@ Layouts read: release 1.1, layout runs 45 (slice), 46 (front-end) and 51 (top), 
 Every seed run was ``signoff run signoff/LEVEL.toml --only drc --seed N -j J --out FOLDER`` in that build.
 Slice and front-end seeds were chosen by probe as for 1.0 (seeds 1 to 96 of the slice and 1 to 96 of the front-end probed at ``-j 1`` and stopped once their windows were written), each time the seed adding most undrawn windows; the top's seeds 1 and 2 were not probed, since a top run takes 16 minutes before it writes its windows.
 The windows each run drew, the union, the windows never drawn and the markers by rule are in runs/drc-windows-1.1/ (the script's output, generated).
+Its run folders were later rewritten relative to the checkout, with ``DRC/`` standing for the folder outside the checkout that held the seed runs.
 No run found a judged marker: drc passed with ``drc_violations`` 0 in every run; all markers lie in the stock rules listed above.
 
 .. list-table:: ebp_slice (196 windows), in the order the runs finished

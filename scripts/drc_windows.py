@@ -38,6 +38,20 @@ class Unreadable(Exception):
     pass
 
 
+def shown(path):
+    """A path as a record gives it: relative to the checkout (the working folder) where it lies inside,
+    its build link included, since the records are committed and read on other machines."""
+    here = os.getcwd()
+    build = os.path.realpath(os.path.join(here, "build"))
+    real = os.path.realpath(path)
+    if os.path.commonpath([real, build]) == build:
+        return os.path.normpath(os.path.join("build", os.path.relpath(real, build)))
+    absolute = os.path.abspath(path)
+    if os.path.commonpath([absolute, here]) == here:
+        return os.path.relpath(absolute, here)
+    return path
+
+
 def bbox(cell, layers, small=False):
     box = db.DBox()
     for index in layers:
@@ -224,7 +238,7 @@ def main(argv=None):
         parser.error("--def and --lef go together")
     runs, failed = {}, []
     for folder in args.folders:
-        print(f"== {folder}")
+        print(f"== {shown(folder)}")
         try:
             run = runs[folder] = read_folder(folder)
         except Unreadable as error:

@@ -87,6 +87,28 @@ class DrcUndrawnTest(unittest.TestCase):
             self.assertEqual(done.returncode, 1, done.stdout)
             self.assertRegex(done.stdout, r"FAIL M2\.S\.\S+ in window 0,0")
 
+    def test_record_paths_relative_to_the_checkout(self):
+        # absolute inputs inside the working folder, the GDS through its build link
+        with tempfile.TemporaryDirectory() as folder:
+            checkout, elsewhere = os.path.join(folder, "checkout"), os.path.join(folder, "elsewhere")
+            os.makedirs(checkout)
+            os.makedirs(elsewhere)
+            os.symlink(elsewhere, os.path.join(checkout, "build"))
+            gds, rec = os.path.join(elsewhere, "tiny.gds"), os.path.join(checkout, "record.txt")
+            tiny_gds(gds, 0.054)
+            for path in (rec, os.path.join(checkout, "stock.txt")):
+                with open(path, "w") as file:
+                    file.write(RECORD)
+            done = subprocess.run([sys.executable, SCRIPT, "--gds", gds, "--record", rec, "--set", "never drawn",
+                                   "--deck", DECK, "--out", os.path.join(elsewhere, "out"), "--per-chunk", "2",
+                                   "--stock-record", os.path.join(checkout, "stock.txt")],
+                                  capture_output=True, text=True, cwd=checkout)
+            self.assertEqual(done.returncode, 0, done.stdout + done.stderr)
+            self.assertIn("GDS build/tiny.gds sha256 ", done.stdout)
+            self.assertIn("('never drawn' in record.txt)", done.stdout)
+            self.assertIn("of these, from stock.txt alone", done.stdout)
+            self.assertNotIn(folder, done.stdout)
+
     def test_rule_missing_from_the_draw_fails(self):
         # the bad input: the record's draw never met M1.S.3, so it is judged
         with tempfile.TemporaryDirectory() as folder:

@@ -37,8 +37,8 @@ def run_folder(folder, cuts=((10.5, 0.5), (19.4, 9.2)), report=True, size=20):
     return folder
 
 
-def run_script(*folders):
-    return subprocess.run([sys.executable, SCRIPT, *folders], capture_output=True, text=True)
+def run_script(*folders, cwd=None):
+    return subprocess.run([sys.executable, SCRIPT, *folders], capture_output=True, text=True, cwd=cwd)
 
 
 def top_files(folder, die=40000):
@@ -68,6 +68,20 @@ class DrcWindows(unittest.TestCase):
         self.assertIn("w0=1,0", result.stdout)
         self.assertIn("drawn 1 of 4 windows", result.stdout)
         self.assertIn("never drawn (3): 0,0 0,1 1,1", result.stdout)
+
+    def test_paths_relative_to_the_checkout(self):
+        # a run folder named by its absolute path, in the checkout and through its build link
+        checkout, elsewhere = (os.path.join(self.temp.name, name) for name in ("checkout", "elsewhere"))
+        os.makedirs(checkout)
+        os.makedirs(os.path.join(elsewhere, "signoff"))
+        os.symlink(elsewhere, os.path.join(checkout, "build"))
+        inside = run_folder(os.path.join(checkout, "runs", "good"))
+        linked = run_folder(os.path.join(elsewhere, "signoff", "tiny"))
+        result = run_script(inside, linked, cwd=checkout)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("== runs/good\n", result.stdout)
+        self.assertIn("== build/signoff/tiny\n", result.stdout)
+        self.assertNotIn(self.temp.name, result.stdout)
 
     def test_unmappable_window(self):
         # cuts in two windows' interiors: no single window's margin holds them
