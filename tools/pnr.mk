@@ -7,6 +7,8 @@ PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_HOME ?= /opt/orfs/flow
 # partitions hand the top the views of their routed layouts; place gives early ones
 ABSTRACT_STAGE ?= final
+# a picture of 6_final shows the routed level; the top draws its partitions' macros from the
+# layouts that its views came from
 PICTURE_STAGE ?= 3_place
 
 pnr_work = $(CURDIR)/build/$(1)/flow
@@ -15,6 +17,7 @@ pnr_logs = $(call pnr_work,$(1))/logs/asap7/$(1)/base
 pnr_netlist = build/$(1)/synth/$(1).v
 pnr_view = $(call pnr_results,$(1))/$(1)$(if $(filter final,$(ABSTRACT_STAGE)),,_$(ABSTRACT_STAGE))
 pnr_abstract_lefs = $(if $(filter ebp_top,$(1)),$(foreach part,ebp_frontend ebp_slice,$(call pnr_view,$(part)).lef))
+pnr_partition_def = $(call pnr_results,$(1))/$(if $(filter place,$(ABSTRACT_STAGE)),3_place,6_final).odb.def
 pnr_sdc = $(firstword $(wildcard constraints/$(1).sdc) build/$(1)/synth_tmp/$(1).sdc)
 
 # scripts that only report or write views change no layout
@@ -98,7 +101,8 @@ pnr-$(1)-route: pnr-$(1)-place
 
 pnr-$(1)-picture:
 	python3 scripts/layout_picture.py --def $(call pnr_results,$(1))/$(PICTURE_STAGE).odb.def --png $(call pnr_work,$(1))/$(1)_$(PICTURE_STAGE).png \
-	  $(foreach lef,$(call pnr_abstract_lefs,$(1)),--lef $(lef))
+	  $(foreach lef,$(call pnr_abstract_lefs,$(1)),--lef $(lef)) \
+	  $(if $(filter ebp_top,$(1)),$(foreach part,ebp_frontend ebp_slice,--partition $(part)=$(call pnr_partition_def,$(part))))
 
 pnr-$(1)-clean:
 	rm -rf $(call pnr_work,$(1))
