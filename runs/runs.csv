@@ -49,8 +49,8 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 48,ebp_top,released,routed,-0.007,-0.01,0.016,,0,,,release-1.1.rst
 49,ebp_top,released,routed,0.009,0,0.016,,0,,,release-1.1.rst
 50,ebp_top,released,routed,0.003,0,0.016,,0,,,release-1.1.rst
-51,ebp_top,released,routed,-0.005,-0.005,0.009,,0,,,release-1.1.rst
-52,ebp_top,release 1.2 change on run 51,routed,0.0016,0,0.0114,,0,,,release-1.2.rst
+51,ebp_top,released,routed,-0.005,-0.005,0.009,,0,1815,,release-1.1.rst
+52,ebp_top,release 1.2 change on run 51,routed,0.0016,0,0.0114,,0,1815,,release-1.2.rst
 53,ebp_frontend,release 1.3 macro clock gates,routed,0.0129,0,0.0165,,0,,,power-1.3.rst
 54,ebp_slice,release 1.3 macro clock gates,routed,0.0301,0,0.0110,,0,,,power-1.3.rst
 55,ebp_frontend,release 1.3 first chain-end rule,routed,0.0192,0,0.0147,,0,,,release-1.3.rst
@@ -64,11 +64,11 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 63,ebp_top,release 1.3 on runs 58 and 62,routed,-0.0030,-0.0030,0.0117,,0,,,release-1.3.rst
 64,ebp_top,release 1.3 on runs 58 and 62 with a 30 ps repair margin,routed,-0.0074,-0.0074,,,0,,,release-1.3.rst
 65,ebp_slice,release 1.3 chains start and end beside their ports,routed,0.0500,0,0.0088,,0,,,release-1.3.rst
-66,ebp_frontend,release 1.3 chains start and end beside their ports,routed,0.0271,0,0.0169,,0,,,release-1.3.rst
+66,ebp_frontend,release 1.3 chains start and end beside their ports,routed,0.0271,0,0.0169,0,0,2720,53.7,release-1.3.rst
 67,ebp_top,release 1.3 on runs 65 and 66 with a 20 ps repair margin,routed,0.0205,0,0.0136,,0,,,release-1.3.rst
 68,ebp_slice,release 1.3 scan_in minimum delay 40 ps (not kept),routed,0.0511,0,0.0137,,0,,,release-1.3.rst
 69,ebp_top,release 1.3 on runs 66 and 68,routed,0.0449,0,0.0146,,0,,,release-1.3.rst
-70,ebp_slice,release 1.3 scan_in minimum delay 0 again (the inputs of run 65),routed,0.0500,0,0.0088,,0,,,release-1.3.rst
+70,ebp_slice,release 1.3 scan_in minimum delay 0 again (the inputs of run 65),routed,0.0500,0,0.0088,0,0,4713,52.0,release-1.3.rst
 71,ebp_top,release 1.3 on runs 66 and 70 with the scan ports at the north-west corner,routed,0.0272,0,0.0160,,0,,,release-1.3.rst
 72,ebp_top,release 1.3 with synchronizer first stages found by the stitch (slice and front-end laid out again as runs 70 and 66),routed,0.0272,0,0.0160,,0,,,release-1.3.rst
-73,ebp_top,release 1.3 on runs 66 and 70 with a 35 ps repair margin,routed,0.0410,0,0.0122,,0,,,release-1.3.rst
+73,ebp_top,release 1.3 on runs 66 and 70 with a 35 ps repair margin,routed,0.0410,0,0.0122,0,0,1799,77.6,release-1.3.rst
