@@ -5,7 +5,7 @@ Table rows are product-quantized into sixteen 8-bit codes, and for every bag of 
 It counts each subspace's weights into 32-bit bins at one index a clock, fetches cache misses over AXI4 and retires them out of order, and drains the touched bins through radix-4 Booth multiply-accumulate lanes.
 The top level `ebp_top` holds a front-end partition `ebp_frontend` and one slice layout `ebp_slice` placed four times, with 57 SRAM macros.
 
-![routed top level](runs/ebp_top_routed.png)
+![routed top level of release 1.3](runs/ebp_top_routed-1.3.png)
 
 Release 1.3 gates the clock of every SRAM macro with the macro's own select, which takes the engine's power at the sustained workload from 513.4 to 352.5 mW (goal 462 mW), and lays out all three levels again.
 `make signoff` from a clean checkout with the release bars gives SIGNOFF PASS at the slice, the front-end and the top, and the own checks, flat timing and hand-off views pass.
