@@ -28,7 +28,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_64x64}]
 
 # Budgets, round 2 (the chapter Port budgets), set from flat timing of the routed levels. Every port is registered next to its pin.
-# A budget is the share of the 907 ps left after uncertainty that the top takes, counted
+# A budget is the share of the 803 ps left after uncertainty that the top takes, counted
 # from the mean clock arrival. At the slow corner a register's clock to output is about
 # 100 ps, a port buffer 40 ps, setup with the scan mux 30 ps, and a repeated wire 1.1 ps/um.
 source /opt/signoff/sdc.tcl
@@ -61,12 +61,12 @@ set_input_delay {*}$core -min 0 $idx_inputs
 set_output_delay {*}$core -max 530 [get_ports idx_ready]
 set_output_delay {*}$core -min 0 [get_ports idx_ready]
 
-# AXI4 read master: the top's 470 and 420 ps and 75 ps for its port buffer at the south edge;
-# round 2 moved the inputs by half the difference of the two levels' flat margins, rounded
-# down to 10 ps
+# AXI4 read master: the top's 470 and 420 ps and 75 ps for its port buffer and the reset
+# gate at the south edge; at 0.833 ns the inputs go back to that sum, because the front-end
+# needs about 250 ps from axi_arready to its address registers
 set axi_inputs [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast}]
 set axi_outputs [get_ports {axi_arvalid axi_araddr[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready}]
-set_input_delay {*}$core -max 580 $axi_inputs
+set_input_delay {*}$core -max 545 $axi_inputs
 set_input_delay {*}$core -min 0 $axi_inputs
 set_output_delay {*}$core -max 500 $axi_outputs
 set_output_delay {*}$core -min 0 $axi_outputs

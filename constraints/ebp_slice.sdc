@@ -24,7 +24,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
 # Budgets, round 1, which round 2 keeps (the chapter Port budgets). Every port is registered next to its pin,
-# and one set serves all four copies. A budget is the share of the 907 ps left after
+# and one set serves all four copies. A budget is the share of the 803 ps left after
 # uncertainty that the top takes, counted from the mean clock arrival. At the slow corner
 # a register's clock to output is about 100 ps, a port buffer 40 ps, setup with the scan
 # mux 30 ps, and a repeated wire 1.1 ps/um. The north-east copy sets the figures: the

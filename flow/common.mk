@@ -32,6 +32,9 @@ export MIN_ROUTING_LAYER = M2
 # the 60 ps limit at the register pins is read at; the first slice tree reached 119 ps there.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew 70
 export SKIP_CTS_REPAIR_TIMING = 1
+# Setup is repaired to 15 ps, since flat timing of the top must keep at least 10 ps and a
+# partition's paths read a few ps worse there than alone.
+export SETUP_SLACK_MARGIN = 15
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Hold is repaired to 20 ps: the routed slice kept 2 ps at FF by sign-off's timing after a 10 ps
 # margin, and a partition's hold reads 4 to 6 ps worse in flat timing of the top.
