@@ -311,7 +311,7 @@ The hand-off views of release 1.2 are those of release 1.1 for the partitions an
 Clocks and resets
 -----------------
 
-``core_clk`` (0.937 ns) is the LPDDR5X-8533 controller clock at 1:8, and ``ahb_hclk`` (2.5 ns) is the fabric clock, asynchronous to it.
+``core_clk`` (0.833 ns from release 1.4, 0.937 ns up to release 1.3) is the LPDDR5X-9600 controller clock at 1:8 (LPDDR5X-8533 up to release 1.3), and ``ahb_hclk`` (2.5 ns) is the fabric clock, asynchronous to it.
 In the mode ``shift`` both run at 10 ns, with ``scan_en`` and ``test_mode`` high.
 Both must be held low in functional operation, because the layout flow gives paths from them the shift period.
 

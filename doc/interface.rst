@@ -35,7 +35,7 @@ Clocks
      - period
      - domain
    * - ``core_clk``
-     - 0.937 ns (1.067 GHz)
+     - 0.833 ns (1.2 GHz) from release 1.4, 0.937 ns (1.067 GHz) up to release 1.3
      - everything except the AHB-Lite slave
    * - ``ahb_hclk``
      - 2.5 ns (400 MHz), asynchronous to ``core_clk``
