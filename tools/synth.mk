@@ -4,6 +4,8 @@ SYNTH_EXE ?= gatesyn
 EQUIV_EXE ?= eqcheck
 SYNTH_THREADS ?= 4
 SYNTH_FLAVOURS ?= RVT LVT
+# another folder keeps a trial synthesis apart from the one that the layout reads
+SYNTH_BUILD ?= build
 SYNTH_LEVELS = ebp_slice ebp_frontend ebp_top
 export FLOW_HOME ?= /opt/orfs/flow
 nldm = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -42,21 +44,22 @@ equiv_cell_libs = $(foreach flavour,RVT LVT SLVT,\
 define synth_level
 # The stamp holds the sums of everything that the netlist depends on, and is rewritten
 # only when one of them changes, so that a fresh checkout does not synthesize again.
-build/$(1)/synth/inputs.sha256: FORCE $(synth_needs_$(1))
+$(SYNTH_BUILD)/$(1)/synth/inputs.sha256: FORCE $(synth_needs_$(1))
 	@mkdir -p $$(@D)
 	@{ $(SYNTH_EXE) --version; echo "$(FLOW_HOME) $(SYNTH_FLAVOURS) $(synth_macros_$(1))"; \
 	   sha256sum tools/synth.tcl tools/synth.mk constraints/$(call synth_top,$(1)).sdc $(synth_sources_$(1)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-build/$(1)/synth/$(call synth_top,$(1)).v: build/$(1)/synth/inputs.sha256
-	rm -rf build/$(1)/synth/stages $$@
-	$(SYNTH_EXE) tools/synth.tcl $(call synth_top,$(1)) build/$(1)/synth $(SYNTH_THREADS) "$(SYNTH_FLAVOURS)" "$(synth_macros_$(1))" \
-	  $(synth_sources_$(1)) > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
-	grep -E 'FLOW-040|FLOW-042' build/$(1)/synth/synth.log
-	awk -f tools/cell_counts.awk build/$(1)/synth/cells.txt > build/$(1)/synth/counts.txt
-	cat build/$(1)/synth/counts.txt
+$(SYNTH_BUILD)/$(1)/synth/$(call synth_top,$(1)).v: $(SYNTH_BUILD)/$(1)/synth/inputs.sha256
+	rm -rf $(SYNTH_BUILD)/$(1)/synth/stages $$@
+	$(SYNTH_EXE) tools/synth.tcl $(call synth_top,$(1)) $(SYNTH_BUILD)/$(1)/synth $(SYNTH_THREADS) "$(SYNTH_FLAVOURS)" "$(synth_macros_$(1))" \
+	  $(synth_sources_$(1)) > $(SYNTH_BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(SYNTH_BUILD)/$(1)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042' $(SYNTH_BUILD)/$(1)/synth/synth.log
+	awk -f tools/cell_counts.awk $(SYNTH_BUILD)/$(1)/synth/cells.txt > $(SYNTH_BUILD)/$(1)/synth/counts.txt
+	awk -f tools/synth_estimate.awk $(SYNTH_BUILD)/$(1)/synth/synth.log $(SYNTH_BUILD)/$(1)/synth/results.txt > $(SYNTH_BUILD)/$(1)/synth/estimate.txt
+	cat $(SYNTH_BUILD)/$(1)/synth/counts.txt
 
-synth-$(1): build/$(1)/synth/$(call synth_top,$(1)).v
+synth-$(1): $(SYNTH_BUILD)/$(1)/synth/$(call synth_top,$(1)).v
 
 # Proves EQUIV_NETLIST (the synthesized one unless given) against the RTL. The checker
 # refuses links and inputs in its own folder, so it runs in the real synth folder with
