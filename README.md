@@ -73,6 +73,7 @@ The synthesis, layout, simulation and equivalence tools, their versions and the 
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, the views and the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make views` | the hand-off views of every level into build/views, and their check |
 | `make flat-timing` | flat timing of the top in every context, and the port budget sheet |
+| `make speed-1.3 SPEED_BUILD=DIR` | timing of a build's synthesized netlists and routed layouts at this branch's constraints, by class of path, with trial syntheses and a threshold swap (runs/speed-1.3.rst) |
 | `make power-report-LEVEL POWER_RUN=DIR` | the layout tool's power report of a routed level at the activity of a sign-off run |
 | `make model` | the Murphi models (needs Rumur from Debian) |
 
