@@ -250,29 +250,34 @@ The top's port delays keep their absolute values, so every core port path of the
 The register crossing and the core reset are bounded by one core period, now 833 ps.
 
 No pipeline stage is added and no boundary moves, so every latency at the ports and the six edges from a hit to the count read stay as they were.
-Release 1.3's layouts, timed at 0.833 ns, miss in four places (run record Timing of release 1.3 at 0.833 ns), and each is fixed at its cause:
+Release 1.3's layouts, timed at 0.833 ns, miss at every level (run record Release 1.3 at 0.833 ns): by 54.7 ps in the slice, 77.2 ps in the front-end, 61.5 ps at the top and 72.2 ps flat.
+Inside the partitions the failing paths are logic, with little wire, so most classes close by cell choice, and the rest are fixed at their structure or their budget:
 
 .. list-table::
    :header-rows: 1
 
-   * - path
+   * - class (release 1.3 at 0.833 ns)
      - cause
      - fix
      - cost
-   * - ``axi_arready`` into the front-end's read port (``u_read``)
-     - the late ready met an increment of the read pointer and a select of the held or loaded contents, up to nine gate levels after the port buffer
-     - the read pointer is a one-hot ring with a lap bit, so that moving it is a shift, and the ready meets only the load of the pins (``axi_arready`` or ARVALID low) and the pointer's shift
-     - no cycle, 4 more registers, no measurable power
-   * - lookup, ``stage_row`` to ``result_address``
+   * - ``axi_arready`` into the front-end's read port (``u_read``), -77.2 ps
+     - the late ready met an increment of the read pointer and a select of the held or loaded contents, up to nine gate levels after the port buffer, and its 580 ps budget left the front-end 223 ps
+     - the read pointer is a one-hot ring with a lap bit, so that moving it is a shift, and the ready meets only the load of the pins (``axi_arready`` or ARVALID low) and the pointer's shift; the AXI4 inputs' budget goes back to 545 ps, the top's 470 ps and 75 ps for its port buffer and reset gate (chapter Port budgets)
+     - no cycle, 4 more registers
+   * - lookup, ``stage_row`` to ``result_address``, -72.2 ps
      - the row's low bits start the 36-bit read-address add and also select one of four tag and data words (160 selects)
-     - the bank select is a register of its own (``stage_select``), loaded with the row at E1
+     - the bank select is a register of its own (``stage_select``), loaded with the row at E1, and the add is left to cell choice
      - no cycle, 2 registers
-   * - count loop and reconstruction lanes in the slice
-     - cell choice: the SRAM read, select and add of the count loop, and the Booth lanes' reduction and split add, fit 0.833 ns with faster cells
-     - the repair after the clock tree takes LVT and SLVT cells where a path needs them, within the 28% ceiling
+   * - count loop and SRAM reads, Booth lanes, drain, result buffer, miss table, bag control and the macro clock gates' enables, -54.7 to -0.1 ps
+     - cell choice: the paths are logic of 740 to 822 ps of cell delay, which fit 0.833 ns with faster cells
+     - the repair after the clock tree takes LVT and SLVT cells where a path needs them, within the 28% ceiling, and keeps a 15 ps margin in the partitions for flat timing
      - no cycle, leakage of the faster cells
-   * - scan and functional paths from ``scan_en`` in the layout flow
-     - the partitions' layout flow timed ``scan_en`` and ``test_mode`` at the functional period, which neither meets nor needs
+   * - scan ports in ``func`` at the top, -55.4 ps
+     - the chains' first and last flops lay up to 59 um from their slice ports, behind the long top route from the west edge to the far slices
+     - the chains are ordered again on the final placement, so that each starts and ends within 20 um of its ports (run record Scan order)
+     - none
+   * - ``scan_en`` and ``test_mode`` in the partitions' layout flow
+     - the layout flow timed both at the functional period, which neither meets nor needs
      - the partitions' constraints give them the shift period in the flow's merged-mode session, as the top's already did, and the views and sign-off read them without it
      - none
 
