@@ -20,7 +20,7 @@ pnr_sdc = $(firstword $(wildcard constraints/$(1).sdc) build/$(1)/synth_tmp/$(1)
 # scripts that only report or write views change no layout
 pnr_report_scripts = flow/abstract.tcl flow/spef.tcl flow/check_placed.tcl flow/check_routed.tcl flow/power_report.tcl
 pnr_inputs = $(call pnr_netlist,$(1)) $(call pnr_sdc,$(1)) \
-  $(filter-out $(pnr_report_scripts),$(sort $(wildcard flow/*.tcl flow/*.mk flow/$(1)/*))) \
+  $(filter-out $(pnr_report_scripts),$(sort $(wildcard flow/*.tcl flow/*.py flow/*.mk flow/$(1)/*))) \
   $(foreach lef,$(call pnr_abstract_lefs,$(1)),$(lef) $(lef:.lef=_slow.lib) $(lef:.lef=_typical.lib) $(lef:.lef=_fast.lib))
 
 # the ECO after routing runs again only when what it reads changes in content
