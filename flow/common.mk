@@ -22,7 +22,10 @@ export CORE_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # placement
+# The stitch gives the chains a first order for global placement; they are ordered again on the
+# detailed placement, which the clock tree and the repairs then see.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scan_order.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = M2
