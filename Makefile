@@ -88,7 +88,7 @@ checks-rtl: synth
 
 checks-test:
 	python3 -m unittest tests/test_checks.py tests/test_budget_sheet.py tests/test_check_views.py tests/test_spare_check.py tests/test_drc_windows.py \
-	  tests/test_drc_undrawn.py tests/test_power_breakdown.py
+	  tests/test_drc_undrawn.py tests/test_power_breakdown.py tests/test_scan_order_check.py tests/test_scan_order.py
 
 checks-layout: $(addprefix route-,$(LEVELS))
 	bash scripts/run_checks.sh layout

@@ -64,6 +64,9 @@ if [ "$group" != rtl ]; then
     check "spares_$level" python3 scripts/spare_check.py --level "$level" --def "$(final_def "$level")" $partition_lefs \
       ${!used:+--used "${!used}"}
   done
+  for level in $levels; do
+    check "scan_order_$level" python3 scripts/scan_order_check.py --level "$level" --def "$(final_def "$level")" $partition_lefs
+  done
   check flat_ebp_top python3 scripts/flat_check.py --level ebp_top --out "$(dirname "$logs")/flat/ebp_top"
 fi
 
