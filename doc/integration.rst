@@ -355,4 +355,7 @@ Scan
 
 The top has 24 chains, which never mix clocks: 0 to 3 through the front-end, 4 to 19 through the four slices, 20 to 22 through the top's own ``core_clk`` registers and 23 through its ``ahb_hclk`` registers.
 ASAP7's scan flip-flop has only an inverted output, and each chain ends with an inverter where its count of flip-flops is odd, so every chain passes its data without inversion.
+Each chain of a level's own flip-flops is ordered on that level's final placement.
+Its first flip-flop stands within 20 um of its ``scan_in`` pin and its last within 20 um of its ``scan_out`` pin, so a scan port's arc in a partition's timing views holds only a short wire.
+A partition's chain at the top is wired from the top's port to the partition's pin and back with only the buffers of that wiring, and the 20 um apply at the partition's own pins.
 The two flip-flops of the asynchronous-assert reset synchronizer are not scan flip-flops, and ``test_mode`` holds its output inactive.

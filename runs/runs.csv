@@ -72,3 +72,9 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 71,ebp_top,release 1.3 on runs 66 and 70 with the scan ports at the north-west corner,routed,0.0272,0,0.0160,,0,,,release-1.3.rst
 72,ebp_top,release 1.3 with synchronizer first stages found by the stitch (slice and front-end laid out again as runs 70 and 66),routed,0.0272,0,0.0160,,0,,,release-1.3.rst
 73,ebp_top,release 1.3 on runs 66 and 70 with a 35 ps repair margin,routed,0.0410,0,0.0122,,0,,,release-1.3.rst
+74,ebp_slice,release 1.4 grade before the scan order (aeb2fe9),routed,0.0215,0,0.0104,,0,,,scan-order.rst
+75,ebp_frontend,release 1.4 grade before the scan order (aeb2fe9),routed,-0.0964,-277.9778,0.0169,,0,,,scan-order.rst
+76,ebp_top,release 1.4 grade before the scan order on runs 74 and 75,routed,-0.1113,-0.9919,0.0149,,0,,,scan-order.rst
+77,ebp_slice,chains ordered on the detailed placement,routed,0.0196,0,0.0106,,0,,,scan-order.rst
+78,ebp_frontend,chains ordered on the detailed placement,routed,-0.0790,-251.9754,0.0171,,0,,,scan-order.rst
+79,ebp_top,chains ordered on the detailed placement on runs 77 and 78,routed,-0.1167,-3.2134,0.0148,,0,,,scan-order.rst
