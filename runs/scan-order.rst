@@ -129,4 +129,5 @@ The slice's placed netlist with scan proved equivalent to its RTL (``make equiv-
 The own check ``scan_order`` passes at every level after, and fails on the slice before (four chain ends over 20 um).
 Its test sees it fail on a chain end 28 um from its port and on logic in a shift path.
 
-Not run: the sign-off command on any of these layouts, except its ``slack`` group on the two slices (below); setup at FF in shift; the power and the DRC of the changed layouts.
+Not run: the sign-off command on any of these layouts (its ``slack`` group on the slice of both builds was started with one thread each and had not finished after 25 minutes, so it was stopped); setup at FF in shift; the scan shift check and the placed equivalence on the before build; the power and the DRC of the changed layouts.
+The partitions' setup and hold figures above are therefore the flow's routed timing and flat timing only.
