@@ -129,5 +129,7 @@ The slice's placed netlist with scan proved equivalent to its RTL (``make equiv-
 The own check ``scan_order`` passes at every level after, and fails on the slice before (four chain ends over 20 um).
 Its test sees it fail on a chain end 28 um from its port and on logic in a shift path.
 
-Not run: the sign-off command on any of these layouts (its ``slack`` group on the slice of both builds was started with one thread each and had not finished after 25 minutes, so it was stopped); setup at FF in shift; the scan shift check and the placed equivalence on the before build; the power and the DRC of the changed layouts.
-The partitions' setup and hold figures above are therefore the flow's routed timing and flat timing only.
+The sign-off command's ``slack`` group on the slice (``signoff run signoff/ebp_slice.toml --only slack -j 1`` with an ``--out`` of its own in each build) passed 36 of 36 items in both builds, with setup +27.9 ps before and +21.4 ps after, and hold +10.3 ps before and +10.8 ps after.
+The slice's sign-off setup is thus 6.5 ps worse after the change, more than the flow's own figure showed (1.9 ps), and hold 0.5 ps better.
+
+Not run: the rest of the sign-off command on these layouts, and its ``slack`` group on the front-end and the top; setup at FF in shift; the scan shift check and the placed equivalence on the before build; the power and the DRC of the changed layouts.
