@@ -42,7 +42,7 @@ Figures come from `make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` run
 - Spare cells at every level with their check (chapter Integration, Spare cells), and the own check `clock_gates`, which counts every gated macro clock's edges against its select.
 - SIGNOFF PASS with the release bars at `ebp_slice` (29 checks), `ebp_frontend` (29) and `ebp_top` (30) from the clean run at `0990716`, each with scan stitched, GDS, LVS, the kit's DRC deck and static IR drop; the same make passed the own checks, flat timing and the views check (30 items). The commits after `0990716` change no RTL, constraint or layout input. They add an extra front-end bench, which a release run does not count (the front-end's sign-off on the release layouts gave SIGNOFF PASS at `4f40912` with and without the release bars), a stricter own check `clock_gates`, DRC window records, documents and CI's step order.
 - Mutant survivors answered by better tests: the own check `clock_gates` fails on a bin bank read that neither a drain nor an update of that bank asks for (the slice draw's 11), and the extra bench `tests/merge_age` times the update merge's age limit at the ports and catches the front-end draw's 22 and 104 (runs/release-1.3.rst, After the release commit).
-- Scan chains ordered on the detailed placement, before the clock tree, at every level: every chain starts and ends within 20 um of its ports, the scan order is about half as long, and shift hold and setup moved by under 1 ps in flat timing; the release 1.3 layouts keep the first placement's order (runs/scan-order.rst).
+- Scan chains ordered on the detailed placement, before the clock tree, at every level: every chain starts and ends within 20 um of its ports, the scan order is about half as long, flat shift hold at FF went from +10.7 to +10.6 ps, and the slice's sign-off setup from +27.9 to +21.4 ps; the release 1.3 layouts keep the first placement's order (runs/scan-order.rst).
 - CI of a fresh clone at `0c617af` with an empty HOME passed its 12 steps in 607 s, the front-end's mutant check with the extra bench among them (30 of 30 and 20 of 20).
 
 ## Open
