@@ -43,10 +43,11 @@ modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
+# the AXI4 inputs take the top's 470 ps and 75 ps exactly at 0.833 ns
 [[timing.port]]
 name = "axi_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.545]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
