@@ -30,6 +30,7 @@ rtl/top/ebp_top_ahb.sv
 rtl/top/ebp_top_bank_join.sv
 rtl/top/ebp_top_gather.sv
 rtl/top/ebp_top_pool_output.sv
+rtl/top/ebp_top_read_slice.sv
 rtl/top/ebp_top_regs.sv
 rtl/top/ebp_top_reset.sv
 rtl/top/ebp_top_station.sv

@@ -70,6 +70,9 @@ module ebp_top
   logic         frontend_idx_ready;
   logic         frontend_arvalid;
   logic         frontend_arready;
+  logic [5:0]   frontend_arid;
+  logic         read_valid;
+  logic         read_ready;
   logic         frontend_rvalid;
   logic         frontend_rready;
 
@@ -141,8 +144,8 @@ module ebp_top
   // ports closed during a core reset
   assign frontend_idx_valid = idx_valid & port_open;
   assign idx_ready = frontend_idx_ready & port_open;
-  assign axi_arvalid = frontend_arvalid & axi_open;
-  assign frontend_arready = axi_arready & axi_open;
+  assign axi_arvalid = read_valid & axi_open;
+  assign frontend_arready = read_ready & axi_open;
   assign frontend_rvalid = axi_rvalid & axi_open;
   assign axi_rready = frontend_rready & axi_open;
   assign gather_ready = pool_ready & port_open_east;
@@ -198,10 +201,23 @@ module ebp_top
     .cbw_data        (cbw_data)
   );
 
+  // read address register slice by the AXI4 pins
+  ebp_top_read_slice u_read_slice (
+    .clk        (core_clk),
+    .srst_n     (datapath_srst_n),
+    .in_valid   (frontend_arvalid),
+    .in_ready   (read_ready),
+    .in_address (frontend_araddr[39:4]),
+    .in_id      (frontend_arid),
+    .out_valid  (read_valid),
+    .out_ready  (axi_arready),
+    .out_address(axi_araddr[39:4]),
+    .out_id     (axi_arid)
+  );
+
   // fixed read attributes
   // driven here rather than through the front-end, whose timing view has no arc
   // to its constant pins, so that these ports stay constants with no path
-  assign axi_araddr[39:4] = frontend_araddr[39:4];
   assign axi_araddr[3:0] = 4'd0;
   assign axi_arlen = 8'd0;
   assign axi_arsize = 3'd4;
@@ -216,7 +232,7 @@ module ebp_top
     .axi_arvalid     (frontend_arvalid),
     .axi_arready     (frontend_arready),
     .axi_araddr      (frontend_araddr),
-    .axi_arid        (axi_arid),
+    .axi_arid        (frontend_arid),
     .axi_arlen       (),
     .axi_arsize      (),
     .axi_arburst     (),
