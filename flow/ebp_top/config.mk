@@ -30,6 +30,7 @@ export TOP_NORTH_ARM_CELLS = u_gather.north_*
 export TOP_STRIP_CELLS = u_gather.u_output.* u_reset.port_open_east*
 export TOP_RESET_CELLS = u_reset.u_axi_reset.* u_reset.u_release_sync.*
 export TOP_RESET_REACH = 8.0
+export TOP_READ_CELLS = u_read_slice.*
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/ebp_top/outline.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/ebp_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ebp_top/macros.tcl

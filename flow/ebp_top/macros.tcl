@@ -143,3 +143,10 @@ set box [list [expr {[$core xMin] / $scale}] [expr {max([$core yMin] / $scale, $
   [expr {[$frontend_box xMin] / $scale - $halo}] [expr {$pin_y + $::env(TOP_RESET_REACH)}]]
 set members [keep_cells_in reset [list $box] $::env(TOP_RESET_CELLS)]
 puts [format "top partitions: %d cells of the reset synchronizers kept by core_rst_n in (%.2f %.2f %.2f %.2f)" $members {*}$box]
+
+# the read address register slice in the south margin under the front-end, where the AXI4 pins
+# are, since axi_arready reaches its registers within the 333 ps that the port budget leaves
+set box [list [expr {[$core xMin] / $scale}] [expr {[$core yMin] / $scale}] \
+  [expr {[$frontend_box xMax] / $scale}] [expr {[$frontend_box yMin] / $scale - $halo}]]
+set members [keep_cells_in read [list $box] $::env(TOP_READ_CELLS)]
+puts [format "top partitions: %d cells of the read address register slice kept by the AXI4 pins in (%.2f %.2f %.2f %.2f)" $members {*}$box]
