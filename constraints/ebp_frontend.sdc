@@ -62,14 +62,18 @@ set_output_delay {*}$core -max 530 [get_ports idx_ready]
 set_output_delay {*}$core -min 0 [get_ports idx_ready]
 
 # AXI4 read master: the top's 470 and 420 ps and 75 ps for its port buffer and the reset
-# gate at the south edge; at 0.833 ns the inputs go back to that sum, because the front-end
-# needs about 250 ps from axi_arready to its address registers
-set axi_inputs [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast}]
+# gate at the south edge; at 0.833 ns the inputs go back to that sum
+set axi_inputs [get_ports {axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast}]
 set axi_outputs [get_ports {axi_arvalid axi_araddr[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready}]
 set_input_delay {*}$core -max 545 $axi_inputs
 set_input_delay {*}$core -min 0 $axi_inputs
 set_output_delay {*}$core -max 500 $axi_outputs
 set_output_delay {*}$core -min 0 $axi_outputs
+
+# read address channel to the top's register slice in the south margin: its register and
+# about 20 um of wire (130 ps) each way, so the ready takes the 500 ps of a crossing
+set_input_delay {*}$core -max 500 [get_ports axi_arready]
+set_input_delay {*}$core -min 0 [get_ports axi_arready]
 
 # scan, straight from the top's ports like the index stream, and moved in round 2 by the same rule
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]

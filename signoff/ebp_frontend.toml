@@ -43,7 +43,13 @@ modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
-# the AXI4 inputs take the top's 470 ps and 75 ps exactly at 0.833 ns
+# the read address ready comes from the top's register slice, as a crossing
+[[timing.port]]
+name = "axi_arready"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+# the other AXI4 inputs take the top's 470 ps and 75 ps exactly at 0.833 ns
 [[timing.port]]
 name = "axi_*"
 modes = ["func"]
