@@ -242,6 +242,7 @@ Each cache miss issues one read of one 16-byte beat.
 At most 64 reads are outstanding, and each has its own ``arid``.
 Returns are taken in any order, and ``axi_rid`` selects the entry.
 Once ``axi_arvalid`` is high it stays high, with the address and ID unchanged, until ``axi_arready``.
+A miss's read is presented on ``axi_arvalid`` at the fifth ``core_clk`` edge after its index is accepted, when no earlier read waits, because the top holds the read address channel in a register slice beside the pins. Up to release 1.3 it was presented one edge earlier.
 A return with an error response fills no cache line, updates no bin, frees its entry, and sets ``STATUS.axi_error``.
 
 Pooled output

@@ -33,7 +33,7 @@ Levels
      - macros
    * - top
      - ``ebp_top``
-     - AHB-Lite slave, register block, register crossing, reset control, broadcast station, bank release join, gather, port buffers
+     - AHB-Lite slave, register block, register crossing, reset control, broadcast station, bank release join, gather, read address register slice (from release 1.4), port buffers
      - 10,000
      - none of its own
    * - front-end
@@ -249,7 +249,7 @@ Release 1.4 runs ``core_clk`` at 0.833 ns, 104 ps less than release 1.3, with th
 The top's port delays keep their absolute values, so every core port path of the top loses the whole 104 ps inside the design, and a partition crossing now has 803 ps after the setup uncertainty.
 The register crossing and the core reset are bounded by one core period, now 833 ps.
 
-No pipeline stage is added and no boundary moves, so every latency at the ports and the six edges from a hit to the count read stay as they were.
+One pipeline stage is added, the register slice of the read address channel at the top, which presents a miss's read one edge later than release 1.3 (chapter Interface, AXI4 read master). No other stage is added and no boundary moves, so the other latencies at the ports and the six edges from a hit to the count read stay as they were.
 Release 1.3's layouts, timed at 0.833 ns, miss at every level (run record Release 1.3 at 0.833 ns): by 54.7 ps in the slice, 77.2 ps in the front-end, 61.5 ps at the top and 72.2 ps flat.
 Inside the partitions the failing paths are logic, with little wire, so most classes close by cell choice, and the rest are fixed at their structure or their budget:
 
@@ -261,9 +261,9 @@ Inside the partitions the failing paths are logic, with little wire, so most cla
      - fix
      - cost
    * - ``axi_arready`` into the front-end's read port (``u_read``), -77.2 ps
-     - the late ready met an increment of the read pointer and a select of the held or loaded contents, up to nine gate levels after the port buffer, and its 580 ps budget left the front-end 223 ps
-     - the read pointer is a one-hot ring with a lap bit, so that moving it is a shift, and the ready meets only the load of the pins (``axi_arready`` or ARVALID low) and the pointer's shift; the AXI4 inputs' budget goes back to 545 ps, the top's 470 ps and 75 ps for its port buffer and reset gate (chapter Port budgets)
-     - no cycle, 4 more registers
+     - the late ready crossed the top's port buffer and reset gate and the partition edge, with the early and late clock arrivals of two trees between the reference register and the front-end's registers (about 78 ps in release 1.3's flat timing), and then met an increment of the read pointer and a select of the held or loaded contents, up to nine gate levels
+     - the top holds the read address channel in a two-entry register slice (``u_read_slice``) in the south margin beside the AXI4 pins, so that the port's ready reaches only the top's own registers there, and the front-end's ready becomes a register of the top, timed as a partition crossing (500 ps); inside the front-end the read pointer is a one-hot ring with a lap bit, so that moving it is a shift
+     - one cycle from a miss to its read on the port, 87 registers at the top, 4 in the front-end
    * - lookup, ``stage_row`` to ``result_address``, -72.2 ps
      - the row's low bits start the 36-bit read-address add and also select one of four tag and data words (160 selects)
      - the bank select is a register of its own (``stage_select``), loaded with the row at E1, and the add is left to cell choice
