@@ -641,3 +641,67 @@ RS-03 and RS-04 stay open: the chosen flops still move in the later placement, a
 RS-08 and RS-10 are taken up by committing the record, the rows and the READMEs with the layouts that they describe, and by renewing the Targets table, the release runs and the README from the release runs of the final layouts.
 RS-09 is answered by committing the budget sheet that the clean build generates at its own commit.
 RS-11 is taken up in the comment of the top's repair margin, which now says that the change from -3.0 to -7.4 ps was not traced.
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan of release 1.4 was read once, independently of the work that wrote it: the subsection The 1.2 GHz grade of the chapter Specification with the rest of that chapter, the chapters Interface, Integration, Port budgets and Port budget sheet, the constraints of the three levels, and the RTL change of commit ``d74a13a`` (``ebp_frontend_read.sv`` and ``ebp_frontend_lookup.sv``) against the unchanged RTL around it.
+Release 1.3 at 0.833 ns was read from the sign-off runs of the clean build of release 1.3 at ``0990716``, in which every setup slack on ``core_clk`` and every bound of one core period falls by exactly 104 ps.
+OpenROAD's timer, on one thread at SS, timed that build's front-end and slice with their sign-off parasitics and the committed constraints of release 1.4 to show the paths, and gave the same worst slacks (-76.9 and -54.0 ps).
+For the reading the front-end and the slice were laid out from commit ``129d90d`` with the committed flow on two threads (``make route-ebp_frontend`` and ``make route-ebp_slice``), and the sign-off command ran its ``slack`` and ``clocks`` checks on each (``build/signoff/fe14_slack`` and ``build/signoff/slice14_slack``).
+``clocks`` passed on both, and ``slack`` failed on the front-end (setup -41.3 ps, hold +8.5 ps) and passed on the slice (setup +39.6 ps, hold +9.6 ps).
+Slacks of paths through the SRAM macros, R4-04 among them, are estimates, because the macros' timing views are typical only.
+These two layouts are not entered in runs/runs.csv.
+In the simulator at 0.833 ns the bench runs ``forward``, ``rate_1024`` and ``registers`` passed on the plan's RTL, and so did the own checks ``latency``, ``reset_x`` and ``clock_gates``.
+A bench written for the reading and not kept in the repository ran the read port of ``d74a13a`` in lock-step with that of release 1.3 for 200,000 cycles from each of three seeds, with random misses within the slot credit, random ``axi_arready`` and core resets in mid-traffic, and checked the order and payload of every read, a payload held while ``axi_arvalid`` waits, ``axi_arvalid`` held until ``axi_arready`` and the credit count.
+It failed, as it should, on two planted faults (pins loaded in every cycle, and a lap bit that never turns).
+The top was not laid out, and no whole sign-off, flat timing, scan shift simulation, equivalence or gate-level run was made, so every top and flat figure below is release 1.3's less 104 ps, corrected where stated by the change of the partition's own slack in the reading's layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - proposed fix
+     - shown by
+   * - R4-01
+     - ``axi_arready`` does not fit in 803 ps, however the budget is split. With the one-hot read pointer, the reading's front-end layout misses setup by 41.3 ps at SS on 53 endpoints, all reached from ``axi_arready`` (``u_read.axi_araddr[30]`` worst, then ``axi_arid``, ``read_lap``, ``read_select``, ``axi_arvalid`` and ``slot_freed``), so the commit's placed -40.9 ps was not recovered by the repair after the tree. The path is the port buffer (36.8 ps) and seven SLVT cells that carry ``pins_open`` and ``load`` to the 53 registers (156.8 ps), captured 40.7 ps before the mean clock arrival from which the budget counts, with 27.8 ps of setup. The front-end thus needs 264 ps where 803 less the 580 ps budget leaves 223 ps. The top took 569 ps of the same budget in release 1.3 (outside margin +10.8 ps), that is its 470 ps port delay, its port buffer and reset gate, and the clock offset of the chapter Port budgets, so the two sides together need about 833 ps. Release 1.3's flat slack on the port (+35.3 ps), less the 68.4 ps that the front-end alone has lost since, gives about -33 ps. Every cell after the port buffer is already SLVT, so the third fix of the plan (faster cells) cannot close it either.
+     - high
+     - Keep ``axi_arready`` off the 42 payload registers. Either drive ``axi_araddr`` and ``axi_arid`` from the waiting slots through the one-hot select, which holds still while a read waits, so that the ready reaches only the nine pointer registers, ``axi_arvalid`` and ``slot_freed``, and give those outputs a budget of their own; or place a register slice on the read address and read data channels beside the top's south-edge ports, which adds cycles to a miss only (the 64 miss table entries cover them) and none to the hit path. Then lay out the front-end at 0.833 ns and read the port in flat timing.
+     - ``fe14_slack`` (setup/func/SS), the flow's ``routed_setup.rpt`` of the reading's front-end (-48.4 ps), the Port budget sheet row ``axi_arready``
+   * - R4-02
+     - The slice's scan ports no longer close at the top. Round 2 kept 450 ps on the slice's ``scan_in`` and ``scan_out`` because the slice alone covered the top's overrun of 163.9 and 144.1 ps (chapter Port budgets, Round 2). At 0.833 ns the slice alone keeps only 150.6 ps on ``scan_in[3]`` and 167.1 ps on ``scan_out[3]`` in the reading's layout. Release 1.3's flat slack of +82.7 ps (``scan_in[3]``, ``u_slice_3``) and +75.2 ps (``scan_out[3]``, ``u_slice_1``), less 104 ps and plus what the slice alone has gained over its release 1.3 figure less 104 ps (8.7 and 15.8 ps), gives about -13 ps on each. The top's own sign-off, which times these ports at the functional period in ``func``, goes from +77.7 ps to about -18 ps on ``scan_in[19]`` into ``u_slice_3``, and release 1.3 also gives -12.3 ps into ``u_slice_1``, -5.3 ps into ``u_slice_0`` and -3.4 ps from ``u_slice_1/scan_out``. The chapter says that every core port path of the top loses 104 ps, but lists no top path among the misses and gives these no fix.
+     - medium
+     - Shorten the top's scan route to the far slices (up to nine buffers and 255 ps from the port to the north-east copy's pins in the chapter Port budgets), or move the slice's scan budgets by the round 2 rule and judge the router at the bin banks' pins again. Accept the slice only after flat timing of all four contexts at 0.833 ns.
+     - the top's sign-off of the clean build (setup/func/SS), the Port budget sheet rows ``scan_in[3:0]`` and ``scan_out[3:0]``, ``slice14_slack``
+   * - R4-03
+     - The record and the list of misses. The chapter cites a run record Timing of release 1.3 at 0.833 ns, which runs/ does not hold, and says that release 1.3 misses in four places. Its sign-off runs at 0.833 ns give 203 front-end, 268 slice and 42 top endpoints below zero. Besides the four named, the front-end misses on the read data, response and id inputs (-55.3, -50.0 and -49.9 ps, each register at its pin, behind the port buffer and hold buffers, 114 ps of them on ``axi_rdata[90]``), ``axi_araddr`` and ``axi_arid`` out (-37.9 and -19.4 ps), ``u_bags.outstanding`` (-31.9 ps), ``u_table.entry`` (-14.7 ps), the hit counter (-12.2 ps, a ripple carry of 22 levels), ``idx_data`` (-6.6 ps), ``u_admit.go`` (-3.9 ps) and a tag bank gate's enable (-1.6 ps). The slice misses on the lanes into the result buffer (-29.9 ps), ``u_drain.slot_group`` into the lanes (-25.3 ps), ``drain_bank`` into the searches (-20.6 ps), the ``take_bank`` registers (-2.1 ps) and a touched map gate's enable (-0.3 ps), and the top on its AXI4 and scan ports (R4-01, R4-02). In the reading's layouts every group of both partitions but ``axi_arready`` closes (``pin_data`` +6.5 ps, ``result_address`` +75.2 ps, the hit counter +132.6 ps, the gate enables +128.8 and +97.9 ps, ``drain_bank`` into the searches +91.3 ps), so the repair after the tree closes most of the change, which the plan does not say.
+     - low
+     - Commit the record with the groups that miss and their slacks, and state which of them the repair is relied on to close.
+     - the sign-off runs of the clean build (setup/func/SS), the reading's timer runs, ``fe14_slack``, ``slice14_slack``
+   * - R4-04
+     - The count pipeline's budget. The subsection Count pipeline gives the limiting path as about 240 ps of SRAM read, 100 ps of select and 250 ps of adder, and the 1.2 GHz grade relies on it. On release 1.3 at 0.833 ns the path from ``u_bank1`` of subspace 1 to ``sum_value[29]`` takes 239.8, 100.8 and 461.8 ps (802.4 ps) and misses by 54.0 ps. In the reading's slice the flow's report of the path from ``u_bank1`` gives 239.8, 62.2 and 391.0 ps, with 9 of its 15 cells SLVT, and +37.5 ps, and the sum registers meet at sign-off with +43.1 ps, so the path is credible, but not by the stated figures. The plan also leaves out what the macro clock gate costs. The bank's read clock reaches ``rclk`` 52 ps after the sum register's clock in both layouts (290.1 against 238.2 ps, and 282.7 against 230.7 ps), because the gate (``ICGx1``, 41.9 ps) and the ``BUFx16f`` after it (46.2 ps) stand below a leaf buffer. The forward itself (``sum_value`` back to ``sum_value``) has +57.6 ps on release 1.3 at 0.833 ns, so the limit is the bank read and not the one-cycle loop.
+     - low
+     - Give the path as bank read, select and add with the measured figures and the gate's 52 ps, and name the bank read as the limit.
+     - the reading's timer run on the clean build's slice, ``slice14_slack`` (setup/func/SS)
+   * - R4-05
+     - Text. The read pointer adds 5 registers, not 4: the 8 of ``read_select`` and ``read_lap`` replace the 4 of ``read_pointer``, and the front-end's synthesized registers go from 4,111 to 4,118 with the 2 of ``stage_select`` (chains of 1,029 and 1,030 flops against 1,027 and 1,028). The chapter Interface still gives ``core_clk`` as 0.937 ns (1.067 GHz) under Clocks and "about 12.2 ns at the specified periods" under Core reset, which is 11.7 ns at 0.833 ns (five core and three AHB cycles), and the chapter Integration gives 0.937 ns. The partitions' constraints still explain every budget as a share of 907 ps, with margins such as 280 and 267 ps.
+     - low
+     - Correct the count and the two chapters, and derive the comments at 803 ps, or point them to a renewed chapter Port budgets.
+     - synthesis of ``0990716`` (clean build) and of ``129d90d``, the chapters Interface and Integration, ``constraints/ebp_frontend.sdc`` and ``constraints/ebp_slice.sdc``
+
+Recomputed at 803 ps, round 1 still fits on its own estimates, with each outside margin as before and each inside margin 104 ps smaller (the least are 158 ps on the front-end's AXI4 inputs and 163 ps on its outputs, ``upd_*`` and ``sts_*`` and on the slice's results).
+The groups that fail, R4-01 and R4-02, fail on what round 1 left out and round 2 measured: the clock offset of about 78 ps at the top's ports and the top's scan route.
+Counted in the same way as in R4-01, the other AXI4 and index ports come out at about +36 ps (``axi_rdata``), +32 ps (``axi_rvalid``), +50 ps (``axi_araddr``) and +91 ps (``idx_valid``) in flat timing, so the read data and the handshakes need no further register, and ``axi_rvalid``, ``idx_valid``, ``idx_ready`` and ``axi_rready`` are already registered at their pins.
+
+These cases held.
+A hit still reaches every slice's count read in 6 cycles (own check ``latency`` on the plan's RTL), because ``stage_select`` is loaded at E1 beside ``stage_row`` and no stage is added.
+The forward is unchanged: a repeat at a gap of 0 takes the sum register, at 1 the written register, at 2 the bank word read after its write at E8 and at 3 the bank, every compare includes the bank, and ``test=forward`` passes.
+The first drain after a bank swap reads the old bank at D1 as in PR-02, and back-to-back 1,024-index bags run at 1.0000 index a clock (``test=rate_1024``).
+The read port of ``d74a13a`` equals that of release 1.3 in every cycle of the reading's bench, so no read is lost or repeated, the payload is held while a read waits, ``axi_arvalid`` waits for ``axi_arready``, reset empties the slots and sets the pointer to slot 0, ``slot_freed`` pulses once per read, and returns are still matched by ``rid`` in any order.
+``stage_select`` is written in the same block as ``stage_row`` with neither reset nor enable, so the two are equal after every edge outside shift, from the first edge after reset on. In shift they are separate chain cells, they agree again from the first capture edge, and the reset ``stage_valid`` qualifies every use.
+Hold at FF is +8.5 ps in the front-end and +9.6 ps in the slice, with SLVT at 4.4% and 4.3% of cells. Each partition keeps its four chains (the front-end's now of 1,029 and 1,030 flops, the slice's of 1,158), and the shift at 10 ns was not simulated.
+The register crossing and the reset keep their bounds of 833 ps with +166 ps (AHB to core), +394 ps (core to AHB) and +756 ps (reset), and one core period stays safe, because the payload is taken at least two core edges after the request reaches the first stage, and the response a core edge and two AHB edges after it is loaded.
+The hit, miss and bag counters are ungated registers read through that crossing (``test=registers``).
