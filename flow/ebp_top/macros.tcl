@@ -144,9 +144,18 @@ set box [list [expr {[$core xMin] / $scale}] [expr {max([$core yMin] / $scale, $
 set members [keep_cells_in reset [list $box] $::env(TOP_RESET_CELLS)]
 puts [format "top partitions: %d cells of the reset synchronizers kept by core_rst_n in (%.2f %.2f %.2f %.2f)" $members {*}$box]
 
-# the read address register slice in the south margin under the front-end, where the AXI4 pins
-# are, since axi_arready reaches its registers within the 333 ps that the port budget leaves
-set box [list [expr {[$core xMin] / $scale}] [expr {[$core yMin] / $scale}] \
-  [expr {[$frontend_box xMax] / $scale}] [expr {[$frontend_box yMin] / $scale - $halo}]]
+# the read address register slice in the south margin over the read address pins, since
+# axi_arready reaches its registers within the 333 ps that the port budget leaves; the rest of
+# the margin stays free for the port buffers of the read data, which a region over the whole
+# margin sent 60 um up the west margin (layout run 88)
+set low Inf
+set high -Inf
+foreach port [ports_matching axi_ar*] {
+  set pin [[$block findBTerm $port] getBBox]
+  set low [expr {min($low, [$pin xMin] / $scale)}]
+  set high [expr {max($high, [$pin xMax] / $scale)}]
+}
+set box [list [expr {max([$core xMin] / $scale, $low - 2.0)}] [expr {[$core yMin] / $scale}] \
+  [expr {$high + 2.0}] [expr {[$frontend_box yMin] / $scale - $halo}]]
 set members [keep_cells_in read [list $box] $::env(TOP_READ_CELLS)]
 puts [format "top partitions: %d cells of the read address register slice kept by the AXI4 pins in (%.2f %.2f %.2f %.2f)" $members {*}$box]
