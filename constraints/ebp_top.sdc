@@ -102,6 +102,11 @@ set_false_path -hold -from [get_ports core_rst_n]
 if {[info exists ::env(FLOW_MERGED_MODES)]} {
   set_multicycle_path -setup 10 -from $scan_controls
   set_multicycle_path -hold 9 -from $scan_controls
+  # scan data is timed at the shift period too, as the functional mode cuts its setup
+  set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+  set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
   # the crossing bound would otherwise hold their paths into the ahb_hclk registers
   set_max_delay 8330 -from $scan_controls -to [get_clocks ahb_hclk]
   # The flow's search for unconstrained endpoints needs a start for the bound on core_rst_n.
