@@ -705,3 +705,10 @@ The read port of ``d74a13a`` equals that of release 1.3 in every cycle of the re
 Hold at FF is +8.5 ps in the front-end and +9.6 ps in the slice, with SLVT at 4.4% and 4.3% of cells. Each partition keeps its four chains (the front-end's now of 1,029 and 1,030 flops, the slice's of 1,158), and the shift at 10 ns was not simulated.
 The register crossing and the reset keep their bounds of 833 ps with +166 ps (AHB to core), +394 ps (core to AHB) and +756 ps (reset), and one core period stays safe, because the payload is taken at least two core edges after the request reaches the first stage, and the response a core edge and two AHB edges after it is loaded.
 The hit, miss and bag counters are ungated registers read through that crossing (``test=registers``).
+
+The findings were then taken up as follows.
+R4-01 is taken up by the second of its proposals for the read address channel: the top holds it in a two-entry register slice beside the AXI4 pins (``u_read_slice``), so that ``axi_arready`` reaches only the top's own registers there and the front-end's ready is a register of the top with the 500 ps budget of a crossing. It adds one edge from a miss to its read on the port and none to the hit path, and it is an architecture change with a reading of its own (Review of the read address register slice). The read data channel keeps its registers at the front-end's pins.
+R4-02 is taken up in the functional mode's constraints of the top: with ``scan_en`` held low every scan flop takes its functional input and ``scan_out`` is not read, so the setup of scan data is cut in ``func`` (the bench asserts ``scan_en`` low at every edge of a functional run), the mode ``shift`` times these paths at 10 ns, and their hold stays checked. The chains' ends were also ordered again on the final placement (run record Scan order).
+R4-03 is taken up by the run record Release 1.3 at 0.833 ns and by the plan's table, which now lists every class of that record with its fix, among them the repair's cell choice for the classes that close by it.
+R4-04 and R4-05 are corrected in the subsection Count pipeline, the plan's table, the chapters Interface and Integration and the partitions' constraints.
+

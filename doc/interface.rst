@@ -83,7 +83,7 @@ After ``core_rst_n`` rises the partitions leave reset at one edge, and the ports
 
 After a core reset the cache tags are cleared, which takes 256 cycles, and ``idx_ready`` stays low until this has finished and the register ``CTRL.run`` is set.
 
-On the AHB side, ``SYS.core_ready`` reads 0 from at most five ``core_clk`` cycles and three ``ahb_hclk`` cycles after ``core_rst_n`` falls (about 12.2 ns at the specified periods) until after the core domain has left reset.
+On the AHB side, ``SYS.core_ready`` reads 0 from at most five ``core_clk`` cycles and three ``ahb_hclk`` cycles after ``core_rst_n`` falls (about 11.7 ns at the specified periods) until after the core domain has left reset.
 Until then a transfer to a core-domain register may still be served.
 While it reads 0, every transfer to a core-domain register is answered with an ERROR response.
 A transfer in flight across the crossing when the core enters reset is answered with ERROR, unless the core domain had completed it before.

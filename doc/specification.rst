@@ -147,7 +147,8 @@ At E8 the half is written back under the write mask.
 A read and a write of one word at one edge return the old word.
 An update one cycle behind another to the same bin therefore reads a word that lacks the sum still in the sum register, and one two cycles behind reads the word while the sum is being written.
 Both take the newer value: an update whose bank and code equal those of the sum register, or those of the word being written, uses that value in place of the bank's data.
-The code compare, the 32-bit add and the select form a one-cycle loop, which is the slice's limiting path (about 240 ps of SRAM read, 100 ps of select and 250 ps of adder at the slow corner), and it is placed beside its bank.
+The code compare, the 32-bit add and the select form a one-cycle loop, and it is placed beside its bank.
+The slice's limiting path is the bank read into that loop: on release 1.3 at 0.833 ns about 240 ps of SRAM read with its derate, 100 ps of select and 460 ps of add at the slow corner, with the bank's read clock 52 ps behind the sum register's because of the macro clock gate and the buffer after it, while the loop from the sum register back to itself keeps about 58 ps (run record Release 1.3 at 0.833 ns).
 
 The end bit of a bag travels down the count pipeline behind the bag's last update.
 The drain of that bank starts when the end bit leaves the write stage, so the drain never reads a bin before its last write.
@@ -263,7 +264,7 @@ Inside the partitions the failing paths are logic, with little wire, so most cla
    * - ``axi_arready`` into the front-end's read port (``u_read``), -77.2 ps
      - the late ready crossed the top's port buffer and reset gate and the partition edge, with the early and late clock arrivals of two trees between the reference register and the front-end's registers (about 78 ps in release 1.3's flat timing), and then met an increment of the read pointer and a select of the held or loaded contents, up to nine gate levels
      - the top holds the read address channel in a two-entry register slice (``u_read_slice``) in the south margin beside the AXI4 pins, so that the port's ready reaches only the top's own registers there, and the front-end's ready becomes a register of the top, timed as a partition crossing (500 ps); inside the front-end the read pointer is a one-hot ring with a lap bit, so that moving it is a shift
-     - one cycle from a miss to its read on the port, 87 registers at the top, 4 in the front-end
+     - one cycle from a miss to its read on the port, 87 registers at the top, 5 in the front-end
    * - lookup, ``stage_row`` to ``result_address``, -72.2 ps
      - the row's low bits start the 36-bit read-address add and also select one of four tag and data words (160 selects)
      - the bank select is a register of its own (``stage_select``), loaded with the row at E1, and the add is left to cell choice
