@@ -15,6 +15,9 @@ LEVELS = ["ebp_top", "ebp_slice", "ebp_frontend"]
 SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
 CHECKS = {"slow": ["setup", "hold"], "fast": ["hold"]}
 STATUSES = {"clock", "constant", "unloaded"}
+# The top's functional constraints cut the setup of scan data, so in the top's func sessions
+# these partition ports have no setup path and show as cut; anywhere else an untimed port fails.
+CUT_SETUP = {"func": {"scan_in", "scan_out"}}
 
 
 class SheetError(Exception):
@@ -249,6 +252,9 @@ def main():
                             if entry["direction"] != direction or entry["bits"] != bits:
                                 raise SheetError(f"{owner} {name} in {level_} {mode} {corner}: {entry['direction']} "
                                                  f"of {entry['bits']} bits, the RTL has {direction} of {bits}")
+                            if entry["status"] == "untimed" and level_ == "ebp_top" and check == "setup" \
+                                    and name in CUT_SETUP.get(mode, set()):
+                                entry = dict(entry, status="cut")
                             if entry["status"] == "untimed":
                                 raise SheetError(f"{owner} {name} in {level_} {mode} {corner}: no {check} path, "
                                                  "though it has loads and is not constant")
@@ -318,8 +324,8 @@ def write_sheet(sheet, sources, sessions, args):
         " the port with every level's netlist and parasitics, over the four slice contexts where it names one.",
         "The outside margin is flat less alone, which is what the top leaves of the budget on that port with the clock"
         " skew between the levels counted in it.",
-        "A port without a timed path shows why: its clock, a constant by case analysis, or no load on the side that"
-        " it drives.",
+        "A port without a timed path shows why: its clock, a constant by case analysis, no load on the side that"
+        " it drives, or cut, where the top's functional constraints cut the setup of scan data.",
         "",
     ]
     for mode, title in [("func", "Mode func"), ("shift", "Mode shift")]:

@@ -139,6 +139,23 @@ class BudgetSheet(unittest.TestCase):
         self.assertEqual(status, 1, output)
         self.assertIn("u_frontend idx_valid", output)
 
+    def test_scan_data_cut_in_func_at_the_top(self):
+        change = ("ebp_top.func_slow.tsv",
+                  lambda lines: [re.sub(r"^(port\tsetup\tu_slice_\d\tscan_(in|out)\t(input|output)\t4\t)120.00\t\S+\t\S+\t\S+$",
+                                        "\\1untimed\t-\t-\t-", line) for line in lines])
+        status, output, out = self.sheet(change)
+        self.assertEqual(status, 0, output)
+        with open(out) as handle:
+            self.assertIn("\n     - cut\n", handle.read())
+
+    def test_untimed_scan_data_alone_fails(self):
+        change = ("ebp_slice.func_slow.tsv",
+                  lambda lines: [re.sub(r"^(port\tsetup\tebp_slice\tscan_in\tinput\t4\t)120.00\t\S+\t\S+\t\S+$",
+                                        "\\1untimed\t-\t-\t-", line) for line in lines])
+        status, output, _ = self.sheet(change)
+        self.assertEqual(status, 1, output)
+        self.assertIn("ebp_slice scan_in", output)
+
     def test_path_outside_every_context_fails(self):
         change = ("ebp_top.func_slow.tsv",
                   lambda lines: [line.replace("context\tsetup\tall\t20.00", "context\tsetup\tall\t5.00")
