@@ -12,14 +12,15 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/ebp_slice/outline.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/ebp_slice/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ebp_slice/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/pdn_pin_edge.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/ebp_slice/pin_access.tcl
 export MAX_ROUTING_LAYER = M6
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ebp_slice/spares.tcl
-# At 0.60 one placement left 34 router faults at the pins of the third and fourth SRAM columns
-# that the ECO stage could not clear; at 0.58 the router left 36 at the same pins and the ECO
-# stage cleared them, so the margin is thin either way.
+# The router's faults at the pins of the third and fourth SRAM columns, which it left at 0.58
+# and 0.60 alike, came from vias on the M5 track inside the pin edge, not from the density. With
+# that track blocked and the straps in front of the pins cut (pin_access.tcl) the router leaves
+# none at 0.58 before the ECO stage; 0.60 was not laid out again.
 export PLACE_DENSITY = 0.58
 
 # clock tree and repair
