@@ -551,6 +551,7 @@ The findings were then taken up as follows.
 RR-02, RR-03, RR-08, RR-09 (the record of the miss) and RR-10 are corrected in the power goal's comment and in the run records Power recovery of release 1.3 and Release 1.3.
 RR-05 and RR-06 are written into the run record Release 1.3 and the pending row ``flat-margin``: the chain-end rule measures its distance before the final placement and places no chain start, and on the release layouts, laid out again after the slice's outline was fixed, the flat margin fell to +0.7 ps on a chain start, so it stays open.
 RR-07 is answered in the slice's configuration and the release record, which now say that the router leaves the faults at the pin columns at either density and that the ECO stage cleared them at 0.58; the cause at those pins was not removed.
+In release 1.4 the cause was found in vias on the M5 track inside the pin edge and removed, and the record Slice routing: SRAM pin access gives the detailed router's count beside the final one for each of its runs.
 RR-11 is renewed from the sign-off run of the release.
 RR-12 is answered by an own check that counts each macro clock's edges against its select (``clock_gates`` in the own RTL checks), which fails on a gate left open; the mutant stays a survivor of the sign-off's check, since no port can show it.
 The partitions' scan controls were not given the top's merged-mode exception (RR-09), because that changes the layouts of both partitions.

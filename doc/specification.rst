@@ -381,6 +381,7 @@ For IR analysis each ``fakeram_256x128`` is taken at 6 mW, ``fakeram_256x64`` at
 
 Inside a partition, M1 and M2 rails are joined by M5 straps of 0.12 um every 2.7 um and M6 straps of 0.288 um every 5.4 um, and the M6 straps are the supply pins.
 M5 straps also reach the SRAMs' M4 supply straps, except within 0.1 um of an SRAM signal pin, where a via on the end of a strap would stand closer than the 40 nm M4 spacing to the wire entering the pin (25 nm on the macros whose straps start 48 nm from the pins).
+In the slice, the M5 straps that stand within 1 um in front of an SRAM's pins stop along that SRAM, where no rows lie, and are kept in the gaps between SRAMs, and the M5 track just inside each SRAM's pin edge is blocked over the pins, so that no via into a pin reaches the SRAM's strap ends.
 
 The top's grid is sized from the current it must take from each partition.
 At the workload's power (TT) of release 1.2, a slice draws 107 mW, which is 153 mA at 0.7 V, and the front-end 79 mW, 113 mA.

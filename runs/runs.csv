@@ -72,3 +72,6 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 71,ebp_top,release 1.3 on runs 66 and 70 with the scan ports at the north-west corner,routed,0.0272,0,0.0160,,0,,,release-1.3.rst
 72,ebp_top,release 1.3 with synchronizer first stages found by the stitch (slice and front-end laid out again as runs 70 and 66),routed,0.0272,0,0.0160,,0,,,release-1.3.rst
 73,ebp_top,release 1.3 on runs 66 and 70 with a 35 ps repair margin,routed,0.0410,0,0.0122,,0,,,release-1.3.rst
+74,ebp_slice,release 1.4 at 0.833 ns with the layout inputs of release 1.3 (detailed router 24 on 8 nets),routed,0.0215,0,0.0104,4,0,,,slice-pin-access.rst
+75,ebp_slice,release 1.4 with the inner M5 track blocked at the SRAM pins and the straps in front of them cut (not kept: a blockage over a strap),routed,0.0168,0,0.0074,3,0,,,slice-pin-access.rst
+76,ebp_slice,release 1.4 with the inner M5 track blocked at the SRAM pins and the straps in front of them cut (detailed router 0),routed,0.0168,0,0.0074,3,0,,,slice-pin-access.rst

@@ -68,3 +68,120 @@ The via-in-pin setting stays, as it does no harm and keeps the router's first ch
 Run 09's tree has 267 to 286 ps of latency and 19 ps of skew, and 1,369 hold buffers were added.
 The slowest clock pin slew is 51 ps at SS, at the clock gates of the result buffer, against the limit of 60 ps at the typical corner (checked at SS only).
 The final setup and hold figures are from the flow's own extraction, read once for each corner (``flow/check_routed.tcl``), not from sign-off.
+
+Release 1.4
+-----------
+
+Runs 74 to 76 (``make route-ebp_slice``) lay out the slice at the 1.2 GHz grade (``core_clk`` at 0.833 ns) with a placement density of 0.58.
+Run 74 has the layout inputs of release 1.3, and runs 75 and 76 add the pin access change described below.
+
+Faults before the change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed router of run 74 ended with 24 violations on M4, all on 8 nets at SRAM pins: 5 at the pin edge of the third column (x = 50.78 um) and 3 at the fourth (x = 63.16 um).
+Each net had one end-of-line violation, one spacing violation and one short to VDD or VSS.
+The ECO stage routed the 8 nets again and cleared them.
+
+::
+
+    violation type: Short
+        srcs: net:_04873_ net:VSS
+        bbox = (50.7960, 58.1760) - (50.8320, 58.2000) on Layer M4
+    violation type: Short
+        srcs: net:_05089_ net:VDD
+        bbox = (63.1800, 2.3040) - (63.2160, 2.3280) on Layer M4
+
+Cause
+~~~~~
+
+Every faulty net enters its pin by a via from the M5 track 36 nm inside the SRAM's pin edge, and five of them run 0.6 to 8 um along the column on that track, over the SRAM (``_04873_``, ``rdata_out[48]`` of ``g_subspace[0].u_subspace.u_bank1``, runs 8 um south to the gap below it).
+The pin centres lie midway between two M5 tracks, so a via into a pin stands on the inner or the outer track.
+The kit's M4 to M5 via is 46 nm wide on M4 against a 24 nm pin, and on the inner track its M4 reaches 59 nm inside the edge, and the router's minimum-area patch on it 84 nm.
+The SRAM's own M4 supply straps end 48 nm inside the edge, so at a pin level with a strap the patch overlaps the strap's end, which the router cannot move.
+On the outer track the via's M4 lies outside the SRAM and meets nothing.
+Run 74 had 8 vias on the inner track over the pins, and each of them made one of the 8 faults.
+The first column, whose pin edge lies under an M5 strap, had no via into its pins at all and no fault.
+
+At the fourth column an M5 strap pair stood 0.156 um east of the pins, which left three M5 tracks in front of them, the two via tracks and one more.
+The only overflow of the global route lay beside that column (x = 64.98 to 65.55 um, 22 wires on 21 vertical tracks), and the router ran 37.6 um of M5 on the inner track there, more than at any other column.
+No rows lie within 2 um of an SRAM, so this pair fed no rail along the SRAMs.
+In the layout picture around the fault at (50.80, 58.19) um most M5 tracks of the channel beside the pins were free, so the channel's width was left as it was.
+
+Change
+~~~~~~
+
+The slice's hook after the power grid (``flow/ebp_slice/pin_access.tcl``) removes the vias at the pin edge as before and makes two further changes.
+
+- The M5 track inside each SRAM's pin edge is blocked over the SRAM's pins by a routing blockage one track wide. The blockage stops 72 nm short of an M5 strap that already covers the track, as at the first column.
+- Every M5 strap within 1 um in front of an SRAM's pins is cut along that SRAM, with its vias to M6, and kept in the gaps between SRAMs, where it feeds the rails. This cuts the pair beside the fourth column (x = 63.48 and 63.67 um) and the pair beside the second (39.18 and 39.37 um), 12 stretches in all.
+
+The hook stops with an error if a stretch to be cut carries a via below M5, since the cut would then take a rail's feed.
+On the floorplan of run 74 with the reach set to 3 um it stopped on the strap at x = 66.18 um beside the fourth column, which crosses the rows of the logic.
+
+In run 75 the blockage at the first column's lowest codebook overlapped the strap there, which the router reported as one short among blockages outside its count.
+Run 76 has the blockage stopped short of the strap, and gave the same figures as run 75 with no such marker (the router's own check of the routed database found none).
+The via-in-pin setting on M4 cannot be met by the kit's M4 to M5 via, and the router reports each via into an SRAM pin as standing out of it (849 in run 74, 769 in run 76).
+It stays, since no fault in these runs comes from it.
+
+Results
+~~~~~~~
+
+The flow's setup and hold are from its own extraction after routing (``flow/check_routed.tcl``), and the sign-off figures from partial sign-off runs of the groups grid, routing, power, ir, slack and electrical on each layout, in which all six groups passed on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 74
+     - run 76
+   * - router violations after detailed routing
+     - 24 on 8 nets, M4 only: 8 end-of-line, 8 spacing, 8 shorts; 5 nets at the third column, 3 at the fourth
+     - 0
+   * - router violations after the ECO stage
+     - 0 (8 nets routed again)
+     - 0 (nothing routed again or repaired)
+   * - vias on the inner M5 track over the pins
+     - 8
+     - 0 (10 stand on that track beyond the pins, in the gaps between SRAMs)
+   * - overflow of the global route
+     - 4 gcell edges, tightest area 107%
+     - 3 gcell edges, tightest area 103%, both beside the fourth column
+   * - setup at SS, flow
+     - +21.5 ps
+     - +16.8 ps
+   * - hold, flow
+     - +10.4 ps
+     - +7.4 ps
+   * - setup at SS, sign-off
+     - +27.9 ps
+     - +23.5 ps
+   * - hold at FF, sign-off
+     - +10.3 ps
+     - +6.3 ps
+   * - hold buffers of the repair after the tree, and in the final layout
+     - 1,183 and 2,018
+     - 1,236 and 2,040
+   * - placement density, utilization after placement
+     - 0.58, 55.1%
+     - 0.58, 55.1%
+   * - static IR drop (VSS, the larger)
+     - 0.366%
+     - 0.366%
+   * - power at the workload (TT)
+     - 76.86 mW
+     - 76.93 mW
+
+Setup at sign-off fell by 4.4 ps and hold by 4.0 ps.
+The blockages and cuts changed the placement a little through its routability model (setup after placement +22.4 ps in run 74 and +21.9 ps in run 76, with the same cell area), and the worst paths lie away from the pin columns.
+At sign-off the worst setup path of run 76 is inside the reconstruction lanes (``u_recon.g_lane[11]``, run 74 ``g_lane[3]``), and its worst hold path runs from the port ``upd_weight[8]`` to its register, which the ECO stage leaves alone above its 5 ps margin.
+Run 74's worst hold path at sign-off ends on a touched-map register's scan input.
+The largest drop, 0.366% on VSS at the first column's bin bank, is the same in both runs, since the cut straps fed no rail.
+
+Not checked
+~~~~~~~~~~~
+
+Density 0.60 was not laid out again.
+The partial sign-off run on run 75 was stopped unfinished when run 76 was started.
+Run 76 had no whole sign-off run, so drc, lvs and the rest of the checks were not run on it, and the top was not laid out on it.
+The front-end was not changed, since the hook is the slice's own.
+Each configuration was laid out once, at four threads, so the spread between placements is not known.
