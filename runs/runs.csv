@@ -78,3 +78,6 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 77,ebp_slice,chains ordered on the detailed placement,routed,0.0196,0,0.0106,,0,,,scan-order.rst
 78,ebp_frontend,chains ordered on the detailed placement,routed,-0.0790,-251.9754,0.0171,,0,,,scan-order.rst
 79,ebp_top,chains ordered on the detailed placement on runs 77 and 78,routed,-0.1167,-3.2134,0.0148,,0,,,scan-order.rst
+80,ebp_slice,release 1.4 at 0.833 ns with the layout inputs of release 1.3 (detailed router 24 on 8 nets),routed,0.0215,0,0.0104,4,0,,,slice-pin-access.rst
+81,ebp_slice,release 1.4 with the inner M5 track blocked at the SRAM pins and the straps in front of them cut (not kept: a blockage over a strap),routed,0.0168,0,0.0074,3,0,,,slice-pin-access.rst
+82,ebp_slice,release 1.4 with the inner M5 track blocked at the SRAM pins and the straps in front of them cut (detailed router 0),routed,0.0168,0,0.0074,3,0,,,slice-pin-access.rst
