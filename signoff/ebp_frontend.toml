@@ -36,12 +36,12 @@ sdc = ["constraints/ebp_frontend.func.sdc"]
 name = "shift"
 sdc = ["constraints/ebp_frontend.shift.sdc"]
 
-# port budgets, round 1 (the chapter Port budgets)
+# port budgets, round 1 of release 1.4 (the chapter Port budgets)
 [[timing.port]]
 name = "idx_*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.53]
 
 # the read address ready comes from the top's register slice, as a crossing
 [[timing.port]]
@@ -59,13 +59,13 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_ns = [0.0, 0.57]
+output_ns = [0.0, 0.51]
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.57]
 
 [[timing.port]]
 name = "*"

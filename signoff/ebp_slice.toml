@@ -36,7 +36,7 @@ sdc = ["constraints/ebp_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/ebp_slice.shift.sdc"]
 
-# port budgets, round 1 (the chapter Port budgets)
+# port budgets, round 1 of release 1.4 (the chapter Port budgets)
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
