@@ -81,3 +81,10 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 80,ebp_slice,release 1.4 at 0.833 ns with the layout inputs of release 1.3 (detailed router 24 on 8 nets),routed,0.0215,0,0.0104,4,0,,,slice-pin-access.rst
 81,ebp_slice,release 1.4 with the inner M5 track blocked at the SRAM pins and the straps in front of them cut (not kept: a blockage over a strap),routed,0.0168,0,0.0074,3,0,,,slice-pin-access.rst
 82,ebp_slice,release 1.4 with the inner M5 track blocked at the SRAM pins and the straps in front of them cut (detailed router 0),routed,0.0168,0,0.0074,3,0,,,slice-pin-access.rst
+83,ebp_slice,release 1.4: scan controls at the shift period in the flow and a 15 ps setup repair margin,routed,0.0351,0,0.0117,,0,,,release-1.4.rst
+84,ebp_frontend,release 1.4: one-hot read pointer and bank select register; AXI4 inputs at 545 ps,routed,0.0026,0,0.0151,,0,,,release-1.4.rst
+85,ebp_top,release 1.4 on runs 83 and 84,routed,-0.0163,-0.1018,0.0058,,0,,,release-1.4.rst
+86,ebp_slice,release 1.4 with the scan order on the final placement,routed,0.0393,0,0.0121,,0,,,release-1.4.rst
+87,ebp_frontend,release 1.4 with the scan order; axi_arready from the top's register slice at 500 ps,routed,0.0116,0,0.0047,0,0,2657.0,56.9,release-1.4.rst
+88,ebp_top,release 1.4 read address register slice over the whole south margin on runs 86 and 87,routed,-0.0538,-1.9495,0.0131,,0,,,release-1.4.rst
+89,ebp_top,release 1.4 register slice over the read address pins and scan data setup cut in func on runs 86 and 87,routed,0.0327,0,0.0047,148,0,1672.4,77.3,release-1.4.rst
