@@ -177,11 +177,17 @@ At sign-off the worst setup path of run 76 is inside the reconstruction lanes (`
 Run 74's worst hold path at sign-off ends on a touched-map register's scan input.
 The largest drop, 0.366% on VSS at the first column's bin bank, is the same in both runs, since the cut straps fed no rail.
 
+The slice laid out again from the committed configuration, whose settings differ from run 76 only in comments, gave the same figures (no router violation, setup +16.8 ps and hold +7.4 ps in the flow, 1,236 hold buffers).
+On that layout a partial sign-off run of placement, macros, lvs, antenna and drc passed (antenna not applicable in the kit).
+Its drc group ran the kit's deck on 40 of the die's 196 windows, drawn by the sign-off, so the ends of the cut straps may lie outside the windows it checked.
+
 Not checked
 ~~~~~~~~~~~
 
 Density 0.60 was not laid out again.
 The partial sign-off run on run 75 was stopped unfinished when run 76 was started.
-Run 76 had no whole sign-off run, so drc, lvs and the rest of the checks were not run on it, and the top was not laid out on it.
+No whole sign-off run was made on run 76 or its repeat, so the bench, equivalence, clocks, record and the other groups not named above were not run on it.
+The slice's configuration holds the hold repair at a 10 ps margin, because at 15 and 20 ps the router left faults at the bank pins in earlier runs, and whether those margins route clean now was not tried.
+The top was not laid out on run 76.
 The front-end was not changed, since the hook is the slice's own.
-Each configuration was laid out once, at four threads, so the spread between placements is not known.
+Every layout ran at four threads with the flow's one seed, and the repeat showed that a layout repeats exactly, so the spread over other placement draws is not known.
