@@ -185,14 +185,9 @@ Not checked
 ~~~~~~~~~~~
 
 Density 0.60 was not laid out again.
-<<<<<<< HEAD
-The partial sign-off run on run 81 was stopped unfinished when run 82 was started.
-Run 82 had no whole sign-off run, so drc, lvs and the rest of the checks were not run on it, and the top was not laid out on it.
-=======
 The partial sign-off run on run 81 was stopped unfinished when run 82 was started.
 No whole sign-off run was made on run 82 or its repeat, so the bench, equivalence, clocks, record and the other groups not named above were not run on it.
 The slice's configuration holds the hold repair at a 10 ps margin, because at 15 and 20 ps the router left faults at the bank pins in earlier runs, and whether those margins route clean now was not tried.
 The top was not laid out on run 82.
->>>>>>> wt-pinaccess
 The front-end was not changed, since the hook is the slice's own.
 Every layout ran at four threads with the flow's one seed, and the repeat showed that a layout repeats exactly, so the spread over other placement draws is not known.

@@ -44,11 +44,7 @@ Figures come from `make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` run
 - Mutant survivors answered by better tests: the own check `clock_gates` fails on a bin bank read that neither a drain nor an update of that bank asks for (the slice draw's 11), and the extra bench `tests/merge_age` times the update merge's age limit at the ports and catches the front-end draw's 22 and 104 (runs/release-1.3.rst, After the release commit).
 - Scan chains ordered on the detailed placement, before the clock tree, at every level: every chain starts and ends within 20 um of its ports, the scan order is about half as long, flat shift hold at FF went from +10.7 to +10.6 ps, and the slice's sign-off setup from +27.9 to +21.4 ps; the release 1.3 layouts keep the first placement's order (runs/scan-order.rst).
 - CI of a fresh clone at `0c617af` with an empty HOME passed its 12 steps in 607 s, the front-end's mutant check with the extra bench among them (30 of 30 and 20 of 20).
-<<<<<<< HEAD
-- The router's faults at the slice's third and fourth SRAM columns, at their cause: vias on the M5 track just inside the pin edge met the SRAMs' own M4 strap ends. That track is now blocked over the pins, and the M5 straps in front of the pins are cut along the SRAMs, so the slice's detailed route at 0.833 ns ends with no violation before the ECO stage, where it left 24 (layout runs 80 and 82, record Slice routing: SRAM pin access). That layout has had a partial sign-off run only, and density 0.60 was not tried again.
-=======
-- The router's faults at the slice's third and fourth SRAM columns, at their cause: vias on the M5 track just inside the pin edge met the SRAMs' own M4 strap ends. That track is now blocked over the pins, and the M5 straps in front of the pins are cut along the SRAMs, so the slice's detailed route at 0.833 ns ends with no violation before the ECO stage, where it left 24 (layout runs 74 and 76, record Slice routing: SRAM pin access). That layout has had partial sign-off runs only, in which grid, routing, power, IR drop, slack, electrical, placement, macros, LVS and DRC passed, and density 0.60 was not tried again.
->>>>>>> wt-pinaccess
+- The router's faults at the slice's third and fourth SRAM columns, at their cause: vias on the M5 track just inside the pin edge met the SRAMs' own M4 strap ends. That track is now blocked over the pins, and the M5 straps in front of the pins are cut along the SRAMs, so the slice's detailed route at 0.833 ns ends with no violation before the ECO stage, where it left 24 (layout runs 80 and 82, record Slice routing: SRAM pin access). That layout has had partial sign-off runs only, in which grid, routing, power, IR drop, slack, electrical, placement, macros, LVS and DRC passed, and density 0.60 was not tried again.
 
 ## Open
 
