@@ -77,7 +77,7 @@ For the same reason the bus is driven by one process that serves requests.
 Clocks and sampling
 ~~~~~~~~~~~~~~~~~~~
 
-``core_clk`` takes its period from ``+period_ns``, split into whole picoseconds (468 ps high and 469 ps low at 0.937 ns).
+``core_clk`` takes its period from ``+period_ns``, split into whole picoseconds (416 ps high and 417 ps low at 0.833 ns, 468 and 469 ps at release 1.3's 0.937 ns).
 ``ahb_hclk`` runs at 2.5 ns and starts 0.313 ns late, so that its edges drift against ``core_clk`` and meet it at every phase over a run.
 A run can also place the next rising edge of ``ahb_hclk`` at a set delay after a rising edge of ``core_clk``.
 The low phase before that edge is then stretched by up to two core periods, never shortened, and the clock keeps its 2.5 ns period from that edge on.
@@ -197,9 +197,9 @@ Reset phase
 
 ``test=ahb_reset`` and ``test=both_resets`` leave the phase of ``ahb_hclk`` against ``core_clk`` to the run.
 ``test=reset_phase`` sets it before every transfer that a reset cuts, at the rising edge of ``ahb_hclk`` one cycle before the address phase, and checks the delay at that edge.
-Step ``j`` of eight places that edge ``(2j + 1)/16`` of a core period after a rising edge of ``core_clk``, which is 59, 176, 293, 410, 527, 644, 761 and 878 ps at 0.937 ns.
+Step ``j`` of eight places that edge ``(2j + 1)/16`` of a core period after a rising edge of ``core_clk``, which is 52, 156, 260, 364, 469, 573, 677 and 781 ps at 0.833 ns.
 The half step keeps the two clocks from sharing an edge over the transfer, where the order of the two edges would be left to the simulator.
-From that edge on both clocks keep their periods, so every cycle of the transfer meets ``core_clk`` at the eight phases, 117 ps apart.
+From that edge on both clocks keep their periods, so every cycle of the transfer meets ``core_clk`` at the eight phases, 104 ps apart.
 This moves the rise and fall of the request against the ``core_clk`` edges that sample it, and the rise and fall of the acknowledge against the ``ahb_hclk`` edges that sample it.
 
 Cycle 0 is the address phase.
@@ -304,11 +304,11 @@ The gate-level results under Running were made with eleven runs, before the work
 Running
 -------
 
-The sign-off command builds the testbench with Verilator (``--binary --timing``) from the project's root and runs each entry of the design's plusargs with ``+period_ns=0.937`` appended.
+The sign-off command builds the testbench with Verilator (``--binary --timing``) from the project's root and runs each entry of the design's plusargs with ``+period_ns=0.833`` appended.
 By hand::
 
     verilator --binary --timing -Wno-fatal --top-module ebp_tb -f tb/files.f -Mdir build/tb/vl -o Vebp_tb
-    build/tb/vl/Vebp_tb +test=workload +period_ns=0.937
+    build/tb/vl/Vebp_tb +test=workload +period_ns=0.833
 
 The build takes about 20 s on four threads (``-j 4``).
 In the last sign-off bench check of ``ebp_top`` the twelve runs took 8.0 s together on a shared machine, of which ``test=rate_1024`` took 1.8 s to load 4,096 centroids, ``test=reset_phase`` 1.6 s and ``test=order`` 1.4 s. The times vary with the load, and the same runs took 5.7 s to 9.3 s in earlier checks.

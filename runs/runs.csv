@@ -88,3 +88,5 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 87,ebp_frontend,release 1.4 with the scan order; axi_arready from the top's register slice at 500 ps,routed,0.0116,0,0.0047,0,0,2657.0,56.9,release-1.4.rst
 88,ebp_top,release 1.4 read address register slice over the whole south margin on runs 86 and 87,routed,-0.0538,-1.9495,0.0131,,0,,,release-1.4.rst
 89,ebp_top,release 1.4 register slice over the read address pins and scan data setup cut in func on runs 86 and 87,routed,0.0327,0,0.0047,148,0,1672.4,77.3,release-1.4.rst
+90,ebp_slice,release 1.4 with the pin access hook on the scan-ordered slice,routed,0.0296,0,0.0101,0,0,4785.3,55.1,release-1.4.rst
+91,ebp_top,release 1.4 on runs 87 and 90,routed,0.0199,0,0.0128,109,0,1666.4,77.3,release-1.4.rst
