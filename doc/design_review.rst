@@ -641,3 +641,71 @@ RS-03 and RS-04 stay open: the chosen flops still move in the later placement, a
 RS-08 and RS-10 are taken up by committing the record, the rows and the READMEs with the layouts that they describe, and by renewing the Targets table, the release runs and the README from the release runs of the final layouts.
 RS-09 is answered by committing the budget sheet that the clean build generates at its own commit.
 RS-11 is taken up in the comment of the top's repair margin, which now says that the change from -3.0 to -7.4 ps was not traced.
+
+Review of the read address register slice
+-----------------------------------------
+
+Commits ``af8b300``, ``da870bf``, ``ec68bed`` and ``e051dda`` were read once, independently of the work that made them, together with the front-end's read port as ``d74a13a`` left it, ``ebp_top.sv``, ``ebp_top_reset.sv``, the front-end's admission and input buffer, the top's floorplan, spare and clock tree scripts, both partitions' constraints and sign-off settings, and the chapters Specification (The 1.2 GHz grade, Floorplan), Interface (Resets, AXI4 read master, Latency, Front-end ports), Port budgets and Verification.
+The testbench's thirteen runs were made in the simulator at 0.833 ns with seeds 1, 2 and 3, with a checker of the reading's own bound into ``ebp_top``.
+The checker holds the reads in order from the front-end's handshake to the port's, allows at most two in the slice, requires ``axi_arvalid`` with its address and ID held until ``axi_arready`` outside a core reset, refuses a read on the port that the front-end has not handed over since the slice's reset, and requires one ``slot_freed`` for each load of the front-end's pins.
+It also counts the edges from an index's acceptance to the edge that raises its read, at the front-end's pins and at the port, and was run once more on the RTL of the clean build of release 1.3 at ``0990716``.
+A directed bench of the reading's own connects ``ebp_top_reset``, the front-end's read port and the slice as ``ebp_top`` does.
+It gives misses in every cycle under eleven patterns of ``axi_arready`` (always high, one high cycle in 2, 3, 12 and 60, two in 4, three in 6, random at 50% and 15%, an irregular pattern, and high only while ``axi_arvalid`` is high), and a core reset of 16 cycles at each of 24 offsets in a transfer, with the slice holding one or two reads and ``axi_arready`` low or still high during the reset.
+It passed with seeds 1 to 3, and it failed on two altered slices, one that ignores the spare register and one that keeps its ready high when the spare fills.
+Neither bench is committed.
+The sign-off command ran ``lock``, ``design``, ``bench`` and ``mutants`` at the top (``build/signoff/review-top``), where ``lock`` was not applicable in the reading's work tree.
+The top and the front-end were synthesized, the top's synthesized netlist was checked for equivalence, and OpenSTA timed that netlist at SS with ideal clocks, no wires and release 1.3's partition views, where ``axi_arready`` reached the slice's registers with +7.0 ps.
+Both partitions were then laid out to GDS with the layout tool on two threads, and the top was placed with their final views and taken through its clock tree stage.
+The top's routing, flat timing, the sign-off's timing, clock and electrical checks, gate-level simulation and the scan shift and four-state reset simulations were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - proposed fix
+     - shown by
+   * - R5-01
+     - A ready that waits for ``axi_arvalid``. The bench's AXI4 memory draws ``axi_arready`` in every cycle without looking at ``axi_arvalid``, and holds it low through a core reset. A slice that loads its empty output register only on ``axi_arready`` (``out_free = out_ready``, the term ``~out_valid`` dropped) passes all thirteen bench runs at 0.833 ns. Against a memory that raises ``axi_arready`` only while ``axi_arvalid`` is high, which AXI4 allows, that slice presents no read at all (0 reads in 400 cycles, against 368 for the committed slice). The committed slice is correct, so the gap is in the test, and no bench would catch a regression of this kind.
+     - low
+     - Add an extra bench (``[[extra_bench]]``, since the testbench is locked) with an AXI4 memory whose ``axi_arready`` waits for ``axi_arvalid``, and another that keeps ``axi_arready`` high through a core reset, and see the first fail on the altered slice.
+     - the reading's directed bench (the last ready pattern) and the thirteen bench runs on the altered slice
+   * - R5-02
+     - Register count. The chapter Specification (The 1.2 GHz grade) gives the cost as 4 registers in the front-end. The one-hot pointer has ``read_select`` (8 bits) and ``read_lap`` where release 1.3 had ``read_pointer`` (4 bits), so the front-end gains 5. The synthesized front-end has 57 registers in ``u_read`` against 52 in the clean build of release 1.3 at ``0990716``. The 87 registers at the top are right.
+     - low
+     - Give 5 registers in the front-end.
+     - the register names of both synthesized front-end netlists
+   * - R5-03
+     - The front-end's AXI4 ports. The chapter Interface (Front-end ports) gives the front-end's ``axi_*`` ports as at the top, but at the front-end's pins a miss's read is now raised at the fourth edge after its index is accepted, one edge before the top's port. In ``test=workload`` 1,554 of the 1,735 reads are raised at the fourth edge at the front-end's pins and 1,554 at the fifth at the port, and none earlier. The front-end's ``axi_arready`` is also no longer the port's ready but the slice's ``in_ready`` register, closed by ``axi_open``, so it can be low while the port's ready is high.
+     - low
+     - Say in Front-end ports that the front-end raises a miss's read at the fourth edge and that its ``axi_arready`` comes from the top's register slice.
+     - the reading's latency count at the front-end's pins and at the port in ``test=workload``
+   * - R5-04
+     - Floorplan documents. The slice's region is new in the south margin, from the core's edge to the front-end's east edge and up to the front-end's halo. The placement log gives 269 cells kept in (1.08 1.08 77.14 6.06), which overlaps the reset synchronizers' region (1.08 1.08 6.02 10.75) in the south-west corner. The chapter Specification (Floorplan) still gives the margins as holding only port buffers, and the flow's README lists the top's placement regions without this one. The placement with both regions passed its own check and the floorplan check.
+     - low
+     - Name the read address register slice among the contents of the south margin and among the top's placement regions, and say that its region shares the corner with the reset synchronizers' region.
+     - the top's placement log, the chapter Specification (Floorplan) and the flow's README
+   * - R5-05
+     - The ready's figure in the constraints. ``constraints/ebp_frontend.sdc`` says that the front-end's ``axi_arready`` is the slice's register and about 20 um of wire (130 ps). The register ``in_ready`` also enables the 42 spare registers, so in the synthesized netlist its output drives 39 loads and its inverse 78. After the top's clock tree stage the ready reaches ``u_frontend/axi_arready`` 311.2 ps after the register's clock (111.1 ps to ``QN``, then an inverter, a buffer of fanout 58 and the AND with ``axi_open``). The crossing still meets its budget, with +210.8 ps.
+     - low
+     - Give the figure that the layout gives, or drive the front-end's ready from a copy of ``in_ready`` that has no other load.
+     - the top's timing after its clock tree stage, placement parasitics at SS
+
+The following cases held.
+No read was lost, repeated or reordered in the 39 bench runs or the directed bench, and every front-end handshake reached the port or was cleared by a core reset (1,124 handed over, 1,120 taken and 4 cleared in ``test=core_reset`` with seed 1).
+The spare register held a read for 327 to 404 cycles in ``test=pressure`` with seeds 1 to 3, where ``axi_arready`` stayed low for up to 68 cycles, and in the directed bench the slice passed one read a clock with ``axi_arready`` always high and one every other clock with it toggling.
+The one-hot pointer wrapped through all eight slots, ``slot_freed`` followed every load by one edge, and 64 reads were outstanding in ``test=pressure`` and ``test=core_reset``.
+Returns came back out of order in ``test=order`` and errors in ``test=axi_error``.
+At the fall of ``core_rst_n`` the slice held one read 24 times and two reads 264 times, and the front-end kept running until its own reset. The gate closed the port at once, and the slice is reset one edge before the front-end.
+On the rise, ``axi_open`` reopens two edges before the slice's reset is released, no read reached the port while the slice or the front-end was in reset, and no stale read followed a reset.
+The throughput was 1.0000, 1.0000 and 0.9999 index a clock in ``test=workload`` with seeds 1 to 3 (89.51% hits, 72.0 to 72.3 cycles of mean memory latency) and 1.0000 in ``test=rate_1024``, whose indices all hit.
+With no earlier read waiting, a miss's read is raised at the fifth edge after its index is accepted (all 1,735 reads in ``test=workload`` with seed 1), where the RTL of release 1.3 raises it at the fourth (919 of 1,735 reads, none earlier).
+The sign-off's bench passed 16 of 16 items and its mutants 30 of 30 and 18 of 20, with survivors 107 and 109 as before. The one mutant drawn in the slice (4, an ``out_id`` bit) was caught by ``test=axi_error``.
+Synthesis keeps all 87 registers of the slice, and the top's synthesized netlist is equivalent to its RTL.
+The layout tool placed the slice's 87 flops between x = 2.4 and 30.4 um and y = 1.35 and 5.67 um, beside the read address pins, swapped them to scan flops and stitched them all into chain 22, which with chains 20 and 21 now holds 934, 933 and 933 flops. A spare cluster stands at ``u_read_slice.in_ready``.
+In the front-end, ``axi_arready`` at its 500 ps budget reads -27.5 ps on ``u_read.axi_arvalid`` at placement, before timing repair, +34.1 ps after the clock tree stage and +37.2 ps routed, on the flow's own parasitics.
+At the top, on placement parasitics after the tree stage, ``axi_arready`` meets the slice's registers with +10.3 ps (``out_address[25]``), the slice's outputs meet the port budget with +31.5 ps, the front-end's outputs reach the slice with +413.5 ps of setup and +64.1 ps of hold, and hold into the slice's registers is +10.2 ps.
+At placement, before timing repair, the path from ``axi_arready`` missed on 35 of its 45 endpoints by up to 51.5 ps, behind an ``OR2x6`` that drives 83 loads, and the repair after the tree closed it.
+None of these timing figures comes from routed parasitics at the top or from a sign-off run.
