@@ -446,7 +446,7 @@ Every port of a partition is registered inside the partition, next to its pin.
    * - ``axi_*``
      - as at the top
      -
-     - AXI4 read master
+     - AXI4 read master; from release 1.4 the read address channel meets the top's register slice, so ``axi_arready`` is that slice's registered ready, gated by the core reset, and a miss's read leaves the front-end at the fourth edge after its index is accepted
    * - ``cfg_table_base``
      - in
      - 40

@@ -373,13 +373,13 @@ M7 is vertical and free above the partitions.
      - size
      - place
    * - die
-     - 406.944 x 298.080 um
-     - 8 + 69.12 + 2 x (12 + 134.784) + 36 um wide, 8 + 135 + 12 + 135 + 8 um high, rounded to the site and row grid
+     - 408.672 x 300.240 um (406.944 x 298.080 um up to release 1.3)
+     - 8 + 69.12 + 2 x (12 + 135.648) + 36 um wide, 8 + 136.08 + 12 + 136.08 + 8 um high, rounded to the site and row grid
    * - front-end
      - 69.12 x 262.44 um (53.7% utilization at the floorplan)
      - west, 8 um from the west and south edges
    * - slices
-     - 134.784 x 135.000 um each (51.9%)
+     - 135.648 x 136.080 um each (51.8% at the floorplan; 134.784 x 135.000 um up to release 1.3)
      - 2 by 2 east of the front-end: R0 south-west, MY south-east, MX north-west, R180 north-east
    * - channels
      - 12 um
@@ -390,6 +390,9 @@ M7 is vertical and free above the partitions.
    * - margins
      - 8 um
      - port buffers along the west, south and north edges
+   * - read address register slice
+     - over the read address pins, from the core's edge to the front-end's south edge less its halo
+     - in the south margin under the front-end, beside the ``axi_ar*`` pins (from release 1.4)
 
 Utilization is the area of synthesized cells and macros over the core area at the floorplan.
 The plan's 127 um slice assumed about 3,330 um2 of cells, and the synthesized slice has 4,087 um2, so each partition is sized from its synthesized area at the starting utilization (see the slice and front-end floorplan records under runs/), and the die follows from them.
