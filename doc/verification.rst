@@ -370,6 +370,15 @@ Each check was seen to fail in a copy of the bench with its expected value off b
 With the extra bench, ``signoff run signoff/ebp_frontend.toml --only bench,mutants -j 4`` caught 30 of 30 and 20 of 20: mutant 22 closes the input after 72 cycles, and mutant 104 does not close it within 73.
 A release run does not count an extra bench, so the release figures stay at 29 of 30 and 19 of 20 with the two survivors.
 The sign-off's bench check runs only the testbench of the design, and the mutant check runs the extra bench with no mutant first, so ``make bench-ebp_frontend``, which CI runs, includes the front-end's mutant check.
+The testbench's AXI4 memory raises ``axi_arready`` whether or not ``axi_arvalid`` is high, so a read address register slice whose empty output register loaded only on ``axi_arready`` would pass every run, although a memory that raises ``axi_arready`` only while ``axi_arvalid`` is high (which AXI4 allows) would then receive no read.
+The extra bench ``tests/read_ready/ebp_read_ready_tb.sv`` (an ``[[extra_bench]]`` of signoff/ebp_top.toml) was written from the chapter Interface alone and drives such a memory.
+Its ready rises a fixed number of cycles after ``axi_arvalid`` (``+ar_delay=0`` and ``+ar_delay=1``) or after a further 0 to 6 cycles drawn for each read (``+ar_delay=0 +ar_spread=6``).
+Every index of the bench uses a row new to the cache, so each one misses: four one-index bags that each meet an empty register slice, bags of 40 and 100 indices back to back (more than the miss table holds), and 16 rows near 2^32 with a table base of ``0xF812345670`` so that the address wraps modulo 2^40, 180 misses in all.
+At the ports it checks that each miss's read is taken exactly once at ``table_base + 16 * row`` with length 0, size 4 and INCR, that no ``arid`` is reused while its read is outstanding and no more than 64 reads are outstanding, that ``axi_arvalid``, ``axi_araddr`` and ``axi_arid`` hold while a read waits, that ``MISSES`` and ``HITS`` read 180 and 0, and that every pooled beat equals the sum that the bench computes.
+The patch ``tests/cases/read_slice_ready_only.patch`` is a deliberate bug that loads the slice's output register only on ``axi_arready``.
+On a patched copy of the tree the bench fails in all three runs, in Verilator at the first one-index bag (``16 pooled beats did not arrive``, since no read is presented) and in the simulator with 0 reads for 180 misses and 191 failures, while the release RTL passes all three in both, with 180 reads for 180 misses.
+The sign-off's bench check runs only the testbench, so the extra bench runs in the sign-off only inside the top's mutant check, which was not run with it.
+
 The run (``make bench-ebp_top`` on the release 1.3 RTL, 670 s on four threads) caught 30 of 30 over all modules and 18 of 20 in control logic, within both bars. Two more were proved equivalent, and five drawn mutants that change only a RAM's idle pins, unused reads or scan mode were set aside and drawn again.
 
 Release 1.2

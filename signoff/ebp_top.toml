@@ -101,3 +101,10 @@ reason = "every read is one aligned beat of 16 bytes, so the low address bits, t
 what = "unread_input"
 names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the slave decodes haddr[11:0] only, as selected by hsel; hburst and hprot are ignored; htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which the slave serves alike"
+
+# the read address register slice against a memory whose axi_arready waits for axi_arvalid
+[[extra_bench]]
+top = "ebp_read_ready_tb"
+files = ["tests/common/ebp_check_pkg.sv", "tests/read_ready/ebp_read_ready_tb.sv"]
+inc = ["tests/common"]
+plusargs = ["+ar_delay=0", "+ar_delay=1", "+ar_delay=0 +ar_spread=6"]
