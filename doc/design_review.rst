@@ -782,7 +782,7 @@ At placement, before timing repair, the path from ``axi_arready`` missed on 35 o
 None of these timing figures comes from routed parasitics at the top or from a sign-off run.
 
 The findings were then taken up as follows.
-R5-01 is answered by an extra bench whose memory raises ``axi_arready`` only while ``axi_arvalid`` is high (chapter Verification), if it is in the release's configuration; otherwise it stays open as a weakness of the locked testbench.
+R5-01 is answered by an extra bench of the top, ``tests/read_ready``, whose memory raises ``axi_arready`` only while ``axi_arvalid`` is high, at once, a cycle later or after 0 to 6 cycles (chapter Verification). It passes on the release RTL and fails on a patch that drops the empty register's load (``tests/cases/read_slice_ready_only.patch``). The sign-off runs it only inside the top's mutant check, and a release does not count it, so at a release the locked testbench's weakness stays.
 R5-02 is corrected in the plan's table (5 registers in the front-end).
 R5-03 is corrected in the chapter Interface, Front-end ports.
 R5-04 is corrected in the chapter Specification (Floorplan) and the flow's README. The overlap with the reset synchronizers' region is left as it stands, since placement and the floorplan check pass with it.
