@@ -1,59 +1,59 @@
 name,figure,value
 ebp_frontend,bench_hit_percent,89.51
 ebp_frontend,bench_indices_per_clock,1
-ebp_frontend,bench_memory_latency_cycles,71.84
+ebp_frontend,bench_memory_latency_cycles,72.3
 ebp_frontend,bench_rate_1024,1
-ebp_frontend,bench_window_end_ns,22784.6
-ebp_frontend,bench_window_start_ns,14150.1
-ebp_frontend,cell_area_um2,2902.6
+ebp_frontend,bench_window_end_ns,21436
+ebp_frontend,bench_window_start_ns,13759.9
+ebp_frontend,cell_area_um2,2829.5
 ebp_frontend,core_area_um2,17428.3
 ebp_frontend,die_area_um2,18139.9
 ebp_frontend,excepted_endpoints,0
 ebp_frontend,exceptions,4
-ebp_frontend,hold_slack_ns,0.016893
-ebp_frontend,period_ns,0.937
-ebp_frontend,power_mw,56.8805
-ebp_frontend,setup_slack_ns,0.027064
-ebp_frontend,synth_cells,13317
+ebp_frontend,hold_slack_ns,0.009006
+ebp_frontend,period_ns,0.833
+ebp_frontend,power_mw,59.2211
+ebp_frontend,setup_slack_ns,0.008626
+ebp_frontend,synth_cells,13239
 ebp_frontend,timed_endpoints,18548
-ebp_frontend,wire_length_um,219113
+ebp_frontend,wire_length_um,217306
 ebp_slice,bench_hit_percent,89.51
 ebp_slice,bench_indices_per_clock,1
-ebp_slice,bench_memory_latency_cycles,71.84
+ebp_slice,bench_memory_latency_cycles,72.3
 ebp_slice,bench_rate_1024,1
-ebp_slice,bench_window_end_ns,22784.6
-ebp_slice,bench_window_start_ns,14150.1
-ebp_slice,cell_area_um2,4938.96
-ebp_slice,core_area_um2,17617.8
-ebp_slice,die_area_um2,18195.8
+ebp_slice,bench_window_end_ns,21436
+ebp_slice,bench_window_start_ns,13759.9
+ebp_slice,cell_area_um2,5026.48
+ebp_slice,core_area_um2,17876.7
+ebp_slice,die_area_um2,18459
 ebp_slice,excepted_endpoints,0
 ebp_slice,exceptions,4
-ebp_slice,hold_slack_ns,0.008829
-ebp_slice,period_ns,0.937
-ebp_slice,power_mw,72.9644
-ebp_slice,setup_slack_ns,0.049972
-ebp_slice,synth_cells,30027
+ebp_slice,hold_slack_ns,0.011097
+ebp_slice,period_ns,0.833
+ebp_slice,power_mw,76.9436
+ebp_slice,setup_slack_ns,0.036396
+ebp_slice,synth_cells,31324
 ebp_slice,timed_endpoints,22014
-ebp_slice,wire_length_um,252829
+ebp_slice,wire_length_um,256764
 ebp_top,bench_hit_percent,89.51
 ebp_top,bench_indices_per_clock,1
-ebp_top,bench_memory_latency_cycles,71.84
+ebp_top,bench_memory_latency_cycles,72.3
 ebp_top,bench_rate_1024,1
-ebp_top,bench_window_end_ns,22784.6
-ebp_top,bench_window_start_ns,14150.1
-ebp_top,cell_area_um2,1799.2
-ebp_top,core_area_um2,119784
-ebp_top,die_area_um2,121302
-ebp_top,excepted_endpoints,788
-ebp_top,exceptions,16
-ebp_top,hold_slack_ns,0.012232
-ebp_top,max_delays_ns,10.937
-ebp_top,period_ns,0.937
-ebp_top,power_mw,352.545
-ebp_top,setup_slack_ns,0.041047
-ebp_top,synth_cells,6492
-ebp_top,timed_endpoints,13459
-ebp_top,wire_length_um,224263
+ebp_top,bench_window_end_ns,21436
+ebp_top,bench_window_start_ns,13759.9
+ebp_top,cell_area_um2,1857.46
+ebp_top,core_area_um2,121173
+ebp_top,die_area_um2,122700
+ebp_top,excepted_endpoints,836
+ebp_top,exceptions,18
+ebp_top,hold_slack_ns,0.012279
+ebp_top,max_delays_ns,10.833
+ebp_top,period_ns,0.833
+ebp_top,power_mw,371.434
+ebp_top,setup_slack_ns,0.019657
+ebp_top,synth_cells,6813
+ebp_top,timed_endpoints,13759
+ebp_top,wire_length_um,224333
 ebp_top_eco,bench_hit_percent,89.51
 ebp_top_eco,bench_indices_per_clock,1
 ebp_top_eco,bench_memory_latency_cycles,71.84
