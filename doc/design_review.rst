@@ -709,7 +709,7 @@ The hit, miss and bag counters are ungated registers read through that crossing 
 
 The findings were then taken up as follows.
 R4-01 is taken up by the second of its proposals for the read address channel: the top holds it in a two-entry register slice beside the AXI4 pins (``u_read_slice``), so that ``axi_arready`` reaches only the top's own registers there and the front-end's ready is a register of the top with the 500 ps budget of a crossing. It adds one edge from a miss to its read on the port and none to the hit path, and it is an architecture change with a reading of its own (Review of the read address register slice). The read data channel keeps its registers at the front-end's pins.
-R4-02 is taken up in the functional mode's constraints of the top: with ``scan_en`` held low every scan flop takes its functional input and ``scan_out`` is not read, so the setup of scan data is cut in ``func`` (the bench asserts ``scan_en`` low at every edge of a functional run), the mode ``shift`` times these paths at 10 ns, and their hold stays checked. The chains' ends were also ordered again on the final placement (run record Scan order).
+R4-02 is taken up in the functional mode's constraints of the top: with ``scan_en`` held low every scan flop takes its functional input and ``scan_out`` is not read, so the setup of scan data is cut in ``func`` (the bench asserts ``scan_en`` low at every edge of a functional run), the mode ``shift`` times these paths at 10 ns, and their hold stays checked. The chains' ends were also ordered again on the final placement (run record Scan order on the final placement).
 R4-03 is taken up by the run record Release 1.3 at 0.833 ns and by the plan's table, which now lists every class of that record with its fix, among them the repair's cell choice for the classes that close by it.
 R4-04 and R4-05 are corrected in the subsection Count pipeline, the plan's table, the chapters Interface and Integration and the partitions' constraints.
 
