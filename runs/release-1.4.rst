@@ -10,7 +10,7 @@ Layout runs
 -----------
 
 Every run below was made with ``make route-LEVEL`` (``PNR_THREADS=4``) in one build folder, and the figures are the flow's own (``routed_figures.txt``) unless a row names the sign-off.
-Runs 74 to 79 are in the run record Scan order and runs 80 to 82 in the run record Slice routing: SRAM pin access, both made in builds of their own on two threads.
+Runs 74 to 79 are in the run record Scan order on the final placement and runs 80 to 82 in the run record Slice routing: SRAM pin access, both made in builds of their own on two threads.
 The commits of the pin access change call its runs 74 to 76, and they were numbered 80 to 82 when the two records were joined.
 
 .. list-table::
