@@ -80,6 +80,14 @@ from = ["core_rst_n"]
 modes = ["shift"]
 reason = "in shift test_mode holds both synchronizer outputs inactive, so the reset reaches no shifting register"
 
+# scan data in func
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_frontend.scan_in", "u_slice_*.scan_in"]
+modes = ["func"]
+reason = "in func scan_en holds every scan flop on its functional input, so scan_in reaches no register's data; the functional constraints cut its setup for that reason, which makes it an untimed input here, and the mode shift times it at 10 ns"
+
 # release 1.3: at least 10% below release 1.2's 513.4 mW at the workload, each partition
 # counted with its own run
 [[goal]]
