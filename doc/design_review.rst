@@ -788,3 +788,45 @@ R5-03 is corrected in the chapter Interface, Front-end ports.
 R5-04 is corrected in the chapter Specification (Floorplan) and the flow's README. The overlap with the reset synchronizers' region is left as it stands, since placement and the floorplan check pass with it.
 R5-05 is corrected in the chapter Port budgets. The comment in the front-end's constraints still gives the estimate of 130 ps, because a change of that file would have laid the front-end and the top out again after their sign-off records were taken.
 
+
+Review of release 1.4
+---------------------
+
+The finished release was read once, by a reader who did not make it: the README, the run records Release 1.4, Power of release 1.4 by group and unit, Own checks, Scan order on the final placement and Slice routing: SRAM pin access (Release 1.4), the sign-off excerpts of the three levels, rows 74 to 91 of runs/runs.csv, the chapters Port budgets, Specification (The 1.2 GHz grade) and Interface (AXI4 read master, Latency), the top's sign-off configuration, signoff/pending and the top's functional constraints, with the run record Release 1.3 at 0.833 ns skimmed.
+The figures were compared with the release build of ``0a3e8fa`` (the top's sign-off at ``b3562a4``): every figure and check status of the three excerpts against the sign-off's ``report.json`` of each level, and about 60 figures of the documents against those reports, the own checks' logs, the flat timing's log, the floorplan logs and the reports of the clean build of release 1.3 at ``0990716``.
+Slacks, hold, power, IR drop, die areas, cell counts, SLVT shares, mutants, spare cells, scan order, latency, reset, clock gates, utilization and the flat figures all agree with their reports to the stated precision.
+Nothing was run beyond reading and small searches.
+No log of the views check (30 items) or of the floorplan check's channel widths was found in the release build, so those two results were not compared, and round 2 of the port budgets (runs 86, 87 and 89) was not read against its own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - proposed fix
+     - shown by
+   * - R6-01
+     - The own DRC check of undrawn windows on the release 1.4 layouts. The run record Release 1.4 (Not checked) says that it ran on the slice and the front-end, with an unfilled placeholder ``@@DRCUNDRAWN@@`` where its result should be. The README (Open) says that it ran on the front-end (151 windows) and on the slice, and cites runs/drc-undrawn-1.4, which the repository does not hold. The run record Own checks says that it was not run on the release 1.4 layouts. In the release build the front-end's run ended with exit status 0 (151 windows, no marker of a judged rule), but the slice's output holds only its header, with no result and no exit status, because the run had not finished when this reading was made. The slice's check is thus described as run when it has no result.
+     - medium
+     - Commit the front-end's result as a generated record with its generator, and list the slice's check as not finished until it ends and its result is committed. Then make the three documents say the same thing, and remove the placeholder.
+     - the build's ``drc-undrawn`` folder (front-end exit status and summary, the slice's result file), runs/ of this branch
+   * - R6-02
+     - The plan's fix for the scan ports. The chapter Specification (The 1.2 GHz grade) gives the fix for the top's scan ports in ``func`` (-55.4 ps) as the scan order on the final placement alone, at no cost, and does not mention the setup cut of scan data in ``func``. The release closes these ports by that cut, which came in run 89 together with the register slice's region, and the chapter Port budgets cites this section for the cut. The cut's reason and the bench's assertion are given only in the top's functional constraints, the chapter Integration and the findings of Review of the 1.2 GHz grade.
+     - low
+     - Add the cut to the plan's table as the fix of this class, with its reason (``scan_en`` held low, so no scan data reaches a register and ``scan_out`` is not read), the bench's assertion, the crossing entry of scheme ``other`` that it needs and the shift mode's 10 ns timing.
+     - the chapter Specification (The 1.2 GHz grade), the chapter Port budgets (round 2, scan groups), ``constraints/ebp_top.func.sdc``
+   * - R6-03
+     - The release layouts in the run record. Runs 90 (slice, the pin access hook on the scan-ordered slice) and 91 (top on runs 87 and 90) are the layouts of the release, and runs/runs.csv points both to the run record Release 1.4. Its table of layout runs stops at run 89, and no record states what run 90 changed or its count of detailed router violations. The Targets row for the slice's detailed route cites "layout runs 80 to 82 and 90" for 0 violations before the ECO stage.
+     - low
+     - Add runs 90 and 91 to the table with their change and flow figures (+29.6 and +10.1 ps, +19.9 and +12.8 ps in runs/runs.csv), and give run 90's count of violations from its detailed route log.
+     - runs/runs.csv rows 90 and 91, the run records Release 1.4 and Slice routing: SRAM pin access
+   * - R6-04
+     - The CI claim. The README says that CI of a fresh clone with an empty HOME passed its 12 steps in 686 s at ``0a3e8fa``, but no run record holds that run, as the run record Release 1.3 did for its own CI runs. The CI log kept beside the release build ends with 12 passed and 685.8 s, but it does not name its commit, and it also holds an earlier attempt in which 11 of 12 steps failed because their log files were missing. That attempt is not reported.
+     - low
+     - Record the CI run in the run record Release 1.4 with its commit and command, and report the failed first attempt with its cause.
+     - the README (Closed), the CI log of that run
+
+Every other figure that was compared held, and every "passed" in the documents that was compared names the release runs at ``0a3e8fa`` or ``b3562a4``. Both new timing exceptions have a written reason and rest on the testbench's assertion that ``scan_en`` and ``test_mode`` are low at every edge of a functional run, which the chapter Verification shows failing when ``scan_en`` is driven high.
+The crossing entry of scheme ``other`` is accepted by the sign-off with a reason but is not verified by it, as the top's excerpt notes. The front-end's +8.6 ps of sign-off setup, the extra benches left out at a release, and the top not covered by the own DRC check are each listed as open.
