@@ -275,7 +275,7 @@ Inside the partitions the failing paths are logic, with little wire, so most cla
      - no cycle, leakage of the faster cells
    * - scan ports in ``func`` at the top, -55.4 ps
      - the chains' first and last flops lay up to 59 um from their slice ports, behind the long top route from the west edge to the far slices
-     - the chains are ordered again on the final placement, so that each starts and ends within 20 um of its ports (run record Scan order on the final placement)
+     - the chains are ordered again on the final placement, so that each starts and ends within 20 um of its ports (run record Scan order on the final placement); the top's route of about 350 um from the west edge still missed by 16.3 ps (layout run 85), so the top's functional constraints cut the setup of scan data, because ``scan_en`` holds every scan flop on its functional input in ``func`` (the bench asserts it low in every functional run); the mode ``shift`` times these paths at 10 ns and their hold stays checked, and the sign-off lists the scan inputs as a crossing of scheme other
      - none
    * - ``scan_en`` and ``test_mode`` in the partitions' layout flow
      - the layout flow timed both at the functional period, which neither meets nor needs

@@ -64,6 +64,18 @@ The commits of the pin access change call its runs 74 to 76, and they were numbe
      - +32.7 ps
      - +4.7 ps
      - the first flat timing of the grade, on runs 86, 87 and 89, closes at +13.3 ps (round 2 of the chapter Port budgets)
+   * - 90
+     - slice
+     - the pin access hook on the scan-ordered slice (run record Slice routing: SRAM pin access)
+     - +29.6 ps
+     - +10.1 ps
+     - the detailed route ends with no violation before the ECO stage, which changes nothing; the release slice
+   * - 91
+     - top
+     - on runs 87 and 90
+     - +19.9 ps
+     - +12.8 ps
+     - the release top; flat timing on runs 87, 90 and 91 gives +14.3 ps
 
 The front-end's first placements at 0.833 ns show the read port's cause.
 With release 1.3's RTL ``axi_arready`` met an increment of the read pointer and a select of the held or loaded contents, nine gate levels after the port buffer (placed -105.6 ps at the 580 ps budget).
