@@ -47,4 +47,4 @@ The checks that the sign-off command does not make were run by ``make -k -j3 sig
 The flat timing's +14.3 ps of setup meets the release's aim of at least +10 ps, and its worst path runs from the top's ``axi_rdata[122]`` port to the front-end's pin register.
 The flat timing reads each level's SPEF of the corner from the views step; the kit's extraction rules hold one model, so the corners' SPEF hold the same values (chapter Integration), and they are not the parasitics that the sign-off command extracts itself.
 
-The own DRC check of the windows that the sign-off's draws did not reach (``scripts/drc_undrawn.py``, ``make drc-undrawn``) was not run on the release 1.4 layouts; its last run, on the release 1.3 layouts, is in the run record DRC window coverage, and signoff/pending (``drc-windows``) says what stays open.
+The own DRC check of the windows that the sign-off's draws did not reach (``scripts/drc_undrawn.py``) ran after the release runs on the clean build's GDS of the slice and the front-end, with the window records of the release's drc runs (runs/drc-windows-1.4): the front-end's 151 windows pass, and the slice's 156 fail on one marker of GATE.ACTIVE.S.4 (runs/drc-undrawn-1.4, signoff/pending ``drc-undrawn-slice``). The top's undrawn windows were not checked.

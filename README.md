@@ -45,13 +45,13 @@ Figures through the SRAM macros rest on their typical-only views and are estimat
 - The slice's router faults at its SRAM pins removed at their cause, vias on the M5 track inside the pin edge: the detailed route ends with no violation before the ECO stage (run record Slice routing: SRAM pin access).
 - Port budgets of the 1.2 GHz grade in two rounds, round 2 from the first flat timing of the new layouts, with the generated per-port sheet (doc/budgets.rst, doc/budget_sheet.rst); flat timing of the top in every context, hand-off views and their check, and the own checks (runs/checks.rst).
 - SIGNOFF PASS with the release bars at `ebp_slice` (29 checks) and `ebp_frontend` (29) from the clean run at `0a3e8fa`, and at `ebp_top` (30) from its second release run at `b3562a4` on the same layouts, each with scan stitched, GDS, LVS, the kit's DRC deck and static IR drop; the same make passed the own checks, flat timing and the views check (30 items). The layouts are exactly those of the main build's runs 90, 87 and 91, whose whole partition runs and partial top run wrote the sign-off record.
-- CI of a fresh clone with an empty HOME passed its 12 steps in 686 s at `0a3e8fa`, run beside the release build.
+- CI of a fresh clone with an empty HOME passed its 12 steps in 686 s at `0a3e8fa`, run beside the release build (runs/release-1.4.rst, CI).
 
 ## Open
 
 - The first release run at `0a3e8fa` failed the top's `crossings` check on the scan inputs that the functional constraints leave untimed; the entry that lists them came at `b3562a4`, and only the top's sign-off was run again there, on the same layouts (runs/release-1.4.rst, Release runs).
 - Mutant survivors of the sign-off's check, whose benches may not reach inside the design: a bin bank's read-clock gate forced open (top draw, 109) changes only the power and is caught by the own check `clock_gates`; the miss table's all-free flag (top draw, 107) never decides an output. At a release the extra benches (`tests/merge_age`, `tests/read_ready`) do not count, so the locked testbench's weakness on a memory whose ready waits for `axi_arvalid` stays there (Review of the read address register slice, R5-01).
-- DRC windows: each sign-off run checks a sample of 10 um windows drawn by their signal wiring, so windows over the SRAMs or holding only fill are seldom drawn (signoff/pending, `drc-windows`, a 'tool:' row). The own check `make drc-undrawn` ran the kit's deck on the windows that the release 1.4 draws missed in the front-end (151 windows) and the slice, and not yet on the top (runs/drc-undrawn-1.4); it does not judge ACTIVE.LUP.1.
+- DRC windows: each sign-off run checks a sample of 10 um windows drawn by their signal wiring, so windows over the SRAMs or holding only fill are seldom drawn (signoff/pending, `drc-windows`, a 'tool:' row). The own stand-in ran the kit's deck on the windows that the release 1.4 draws missed: the front-end's 151 pass, the slice's 156 fail on one marker of GATE.ACTIVE.S.4 at a kit cell abutment, not yet traced (signoff/pending, `drc-undrawn-slice`), and the top's were not checked (runs/drc-undrawn-1.4); it does not judge ACTIVE.LUP.1.
 - The front-end keeps +8.6 ps of setup at its own sign-off, on the read data's pin registers behind their hold buffers, and the slice keeps its hold repair at 10 ps, which was not tried higher now that the SRAM pins route clean.
 
 ## Releases
