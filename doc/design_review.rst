@@ -830,3 +830,10 @@ No log of the views check (30 items) or of the floorplan check's channel widths 
 
 Every other figure that was compared held, and every "passed" in the documents that was compared names the release runs at ``0a3e8fa`` or ``b3562a4``. Both new timing exceptions have a written reason and rest on the testbench's assertion that ``scan_en`` and ``test_mode`` are low at every edge of a functional run, which the chapter Verification shows failing when ``scan_en`` is driven high.
 The crossing entry of scheme ``other`` is accepted by the sign-off with a reason but is not verified by it, as the top's excerpt notes. The front-end's +8.6 ps of sign-off setup, the extra benches left out at a release, and the top not covered by the own DRC check are each listed as open.
+
+The findings were then taken up as follows.
+R6-01 is taken up once the slice's run had ended: the records give one result in every place, the front-end's 151 windows passing and the slice's 156 failing on one marker of GATE.ACTIVE.S.4 at a kit cell abutment, which stays open in signoff/pending (``drc-undrawn-slice``), with the window records and results committed under runs/.
+R6-02 is corrected in the plan's table, which now names the setup cut of scan data in ``func`` and its assertion.
+R6-03 is corrected in the release record's table of layout runs (runs 90 and 91).
+R6-04 is taken up in the release record's section CI, which gives both runs and the stopped attempt.
+
