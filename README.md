@@ -50,7 +50,7 @@ Figures through the SRAM macros rest on their typical-only views and are estimat
 ## Open
 
 - The first release run at `0a3e8fa` failed the top's `crossings` check on the scan inputs that the functional constraints leave untimed; the entry that lists them came at `b3562a4`, and only the top's sign-off was run again there, on the same layouts (runs/release-1.4.rst, Release runs).
-- Mutant survivors of the release runs, whose benches may not reach inside the design: a bin bank's read-clock gate forced open (top draw, 109) and an extra bin bank read select (slice draw, 11) change only the power and are caught by the own check `clock_gates`; the miss table's all-free flag (top draw, 107) never decides an output; the front-end draw's 22 and 105, in the update merge's age limit, are what the extra bench `tests/merge_age` times. At a release the extra benches (`tests/merge_age`, `tests/read_ready`) do not count, so the locked testbench's weakness on a memory whose ready waits for `axi_arvalid` stays there (Review of the read address register slice, R5-01).
+- Mutant survivors of the release runs, whose benches may not reach inside the design: a bin bank's read-clock gate forced open (top draw, 109) and an extra bin bank read select (slice draw, 11) change only the power and are caught by the own check `clock_gates`; the miss table's all-free flag (top draw, 107) never decides an output; the front-end draw's 22 and 105, in the update merge's age limit, are caught by the extra bench `tests/merge_age`, which the front-end's whole run without the release bars counts (30 of 30 and 20 of 20 on the same layouts in the main build). At a release the extra benches (`tests/merge_age`, `tests/read_ready`) do not count, so the locked testbench's weakness on a memory whose ready waits for `axi_arvalid` stays there (Review of the read address register slice, R5-01).
 - DRC windows: each sign-off run checks a sample of 10 um windows drawn by their signal wiring, so windows over the SRAMs or holding only fill are seldom drawn (signoff/pending, `drc-windows`, a 'tool:' row). The own stand-in ran the kit's deck on the windows that the release 1.4 draws missed: the front-end's 151 pass, the slice's 156 fail on one marker of GATE.ACTIVE.S.4 at a kit cell abutment, not yet traced (signoff/pending, `drc-undrawn-slice`), and the top's were not checked (runs/drc-undrawn-1.4); it does not judge ACTIVE.LUP.1.
 - The front-end keeps +8.6 ps of setup at its own sign-off, on the read data's pin registers behind their hold buffers, and the slice keeps its hold repair at 10 ps, which was not tried higher now that the SRAM pins route clean.
 
