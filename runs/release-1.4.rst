@@ -298,6 +298,6 @@ Not checked
 CI
 --
 
-``bash .ci/run`` with ``CI=true`` and no HOME, in a fresh clone of ``0a3e8fa`` with a copy of the shared folder beside it, passed its 12 steps in 686 s while the release build ran beside it, and again at ``56bae04`` (the release record and README, no build input changed) in 765 s.
-A first attempt at ``0a3e8fa`` was stopped by hand after a few seconds, because its clone had no shared folder beside it; its log shows its step logs missing and "1 passed, 11 failed", and it is not a result.
+``bash .ci/run`` with ``CI=true`` and no HOME, in a fresh clone of ``0a3e8fa`` with the locked files that the lock check compares beside it, as CI has them, passed its 12 steps in 686 s while the release build ran beside it, and again at ``56bae04`` (the release record and README, no build input changed) in 765 s.
+A first attempt at ``0a3e8fa`` was stopped after a few seconds, because its clone lacked those locked files; its log shows its step logs missing and "1 passed, 11 failed", and it is not a result.
 
