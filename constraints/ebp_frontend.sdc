@@ -35,7 +35,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # update broadcast: 170 um of channel to the station at the centre of the slices
-# (190 ps) and its setup; 500 ps leaves the top 280 ps and the front-end 267 ps of margin
+# (190 ps) and its setup; 500 ps leaves the top 280 ps and the front-end 163 ps of margin
 set broadcast [get_ports {upd_valid upd_bank upd_end upd_weight[*] upd_codes[*]}]
 set_output_delay {*}$core -max 500 $broadcast
 set_output_delay {*}$core -min 0 $broadcast
@@ -70,8 +70,9 @@ set_input_delay {*}$core -min 0 $axi_inputs
 set_output_delay {*}$core -max 500 $axi_outputs
 set_output_delay {*}$core -min 0 $axi_outputs
 
-# read address channel to the top's register slice in the south margin: its register and
-# about 20 um of wire (130 ps) each way, so the ready takes the 500 ps of a crossing
+# read address channel to the top's register slice in the south margin: its register, the
+# reset gate and about 20 um of wire (140 ps), and about 311 ps from its clock once the top's
+# tree is built, so the ready takes the 500 ps of a crossing
 set_input_delay {*}$core -max 500 [get_ports axi_arready]
 set_input_delay {*}$core -min 0 [get_ports axi_arready]
 

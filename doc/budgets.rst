@@ -56,7 +56,7 @@ A wire, a buffer or a register outside a partition takes the same time at any pe
 Where release 1.3's flat timing measured an outside need beyond its first estimate, round 1 takes the measured need: on the index stream and the front-end's scan ports the top's port buffer and gate took about 100 ps where 75 ps had been allowed, and the paths count from the late clock arrival at the reference register while the front-end captures at its own early arrival, about 78 ps apart with no common clock path to credit.
 Those groups therefore start from release 1.3's round 2 budgets (600, 530, 570 and 510 ps).
 On the AXI4 read data and response the outside need is taken as the top's 470 ps and 75 ps, because 803 ps leave no room for the 78 ps of clock offset on top of the front-end's 95 ps, and the offset is left for flat timing to show.
-``axi_arready`` comes from the top's read address register slice in the south margin (chapter Specification, The 1.2 GHz grade): its register, the reset gate and about 20 um of wire, 140 ps by the estimates above, so it takes the 500 ps of a crossing. The slice's ready also enables its 42 spare registers, and after the top's clock tree it reaches the front-end's pin about 311 ps after its clock (Review of the read address register slice, R5-05), which the 500 ps still cover; the comment in the front-end's constraints keeps the 130 ps estimate.
+``axi_arready`` comes from the top's read address register slice in the south margin (chapter Specification, The 1.2 GHz grade): its register, the reset gate and about 20 um of wire, 140 ps by the estimates above, so it takes the 500 ps of a crossing. The slice's ready also enables its 42 spare registers, and after the top's clock tree it reaches the front-end's pin about 311 ps after its clock (Review of the read address register slice, R5-05), which the 500 ps still cover.
 
 .. list-table::
    :header-rows: 1

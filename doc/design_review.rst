@@ -786,7 +786,7 @@ R5-01 is answered by an extra bench of the top, ``tests/read_ready``, whose memo
 R5-02 is corrected in the plan's table (5 registers in the front-end).
 R5-03 is corrected in the chapter Interface, Front-end ports.
 R5-04 is corrected in the chapter Specification (Floorplan) and the flow's README. The overlap with the reset synchronizers' region is left as it stands, since placement and the floorplan check pass with it.
-R5-05 is corrected in the chapter Port budgets. The comment in the front-end's constraints still gives the estimate of 130 ps, because a change of that file would have laid the front-end and the top out again after their sign-off records were taken.
+R5-05 is corrected in the chapter Port budgets and in the comment of the front-end's constraints.
 
 
 Review of release 1.4

@@ -168,7 +168,6 @@ module ebp_frontend
   ) u_admit (
     .clk              (core_clk),
     .reset_n          (reset_n),
-    .run              (run),
     .invalidating_next(invalidating_next),
     .bag_ok_next      (bag_ok_next),
     .close_next       (close_next),

@@ -6,7 +6,6 @@ module ebp_frontend_admit
   input  logic clk,
   input  logic reset_n,
 
-  input  logic run,
   input  logic invalidating_next,
   input  logic bag_ok_next,
   input  logic close_next,
@@ -46,8 +45,8 @@ module ebp_frontend_admit
     end
   end
 
-  // admission flag
-  assign go_next = run & ~invalidating_next & bag_ok_next & ~close_next & (table_credit_next != '0) & (read_credit_next != '0);
+  // admission flag; clearing run closes only the port, so indices already taken still drain
+  assign go_next = ~invalidating_next & bag_ok_next & ~close_next & (table_credit_next != '0) & (read_credit_next != '0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

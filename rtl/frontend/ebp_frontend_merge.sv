@@ -114,7 +114,10 @@ module ebp_frontend_merge #(
     end
   end
 
-  // a return or end left waiting too long, or a full queue, closes the input for one cycle
+  // A return or end left waiting too long closes the input for one cycle. A full queue does so
+  // only once the oldest bag's last index is in. Otherwise further returns wait in the memory
+  // behind axi_rready for the slots that later misses leave free, because closing for each of
+  // them costs a run of misses as long as the memory latency one index a miss.
   assign waiting = queue_valid | end_ready;
 
   always_ff @(posedge clk) begin
@@ -127,7 +130,7 @@ module ebp_frontend_merge #(
     end
   end
 
-  assign close_next = (holdoff == 2'd0) & ((age == AGE_BITS'(AGE_LIMIT)) | (queue_count == COUNT_BITS'(QUEUE_DEPTH)));
+  assign close_next = (holdoff == 2'd0) & ((age == AGE_BITS'(AGE_LIMIT)) | (end_last_seen & (queue_count == COUNT_BITS'(QUEUE_DEPTH))));
 
   // the closed cycle reaches the update register three cycles later, so no second request is made meanwhile
   always_ff @(posedge clk) begin
