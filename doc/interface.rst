@@ -82,20 +82,25 @@ An index accepted at the first three edges after ``core_rst_n`` falls is discard
 After ``core_rst_n`` rises the partitions leave reset at one edge, and the ports reopen no earlier than that edge.
 
 After a core reset the cache tags are cleared, which takes 256 cycles, and ``idx_ready`` stays low until this has finished and the register ``CTRL.run`` is set.
+With ``CTRL.run`` already set, ``idx_ready`` rises at the 262nd ``core_clk`` edge after ``core_rst_n`` rises, so the first index can be taken at the 263rd.
 
-On the AHB side, ``SYS.core_ready`` reads 0 from at most five ``core_clk`` cycles and three ``ahb_hclk`` cycles after ``core_rst_n`` falls (about 11.7 ns at the specified periods) until after the core domain has left reset.
+On the AHB side, ``SYS.core_ready`` reads 0 from at most five ``core_clk`` cycles and three ``ahb_hclk`` cycles after ``core_rst_n`` falls (about 11.7 ns at the specified periods).
 Until then a transfer to a core-domain register may still be served.
 While it reads 0, every transfer to a core-domain register is answered with an ERROR response.
+It reads 1 again from at most five ``core_clk`` cycles and three ``ahb_hclk`` cycles after ``core_rst_n`` rises.
 A transfer in flight across the crossing when the core enters reset is answered with ERROR, unless the core domain had completed it before.
-A write answered with ERROR may or may not have taken effect, and software repeats it after the reset.
+A write answered with ERROR may or may not have taken effect before the reset and never takes effect after it, so software repeats it after the reset.
 
 AHB reset
 ~~~~~~~~~
 
 ``ahb_hresetn`` resets the AHB-Lite slave and never resets the core domain.
+``SYS`` is not reset by ``ahb_hresetn`` and reads the state of the core domain from the first cycle after it.
 The engine keeps running, and its configuration is kept.
 A transfer in flight across the crossing when ``ahb_hresetn`` is asserted may or may not take effect in the core domain.
-After the reset the slave accepts a transfer in the first cycle, and a transfer to a core-domain register gets at least seven wait states, until the crossing has returned to rest. A transfer to ``ID`` or ``SYS`` has none.
+After the reset the slave accepts a transfer in the first cycle.
+A transfer to a core-domain register starts to cross once the crossing has returned to rest and no earlier than the seventh ``ahb_hclk`` cycle after the reset, so one in the first cycle gets at least seven wait states.
+A transfer to ``ID`` or ``SYS`` has none.
 
 Top-level ports
 ---------------
@@ -206,6 +211,7 @@ Once ``idx_valid`` is high it stays high, with ``idx_data`` unchanged, until the
 
 A bag holds at least one index and ends with the index whose bit 48 is set.
 ``idx_ready`` is high whenever ``CTRL.run`` is set, no clearing of the tags is running and the front-end's input buffer of four indices has room, and low otherwise.
+It follows a write of ``CTRL.run`` two ``core_clk`` edges after the write takes effect.
 The buffer fills when an index waits for a bank (see Bags), for a miss table entry, or for an update slot.
 
 Bags
@@ -242,7 +248,7 @@ Each cache miss issues one read of one 16-byte beat.
 At most 64 reads are outstanding, and each has its own ``arid``.
 Returns are taken in any order, and ``axi_rid`` selects the entry.
 Once ``axi_arvalid`` is high it stays high, with the address and ID unchanged, until ``axi_arready``.
-A miss's read is presented on ``axi_arvalid`` at the fifth ``core_clk`` edge after its index is accepted, when no earlier read waits, because the top holds the read address channel in a register slice beside the pins. Up to release 1.3 it was presented one edge earlier.
+A miss's read is presented on ``axi_arvalid`` at the fifth ``core_clk`` edge after its index is accepted, when the index did not wait in the input buffer and no earlier read waits, because the top holds the read address channel in a register slice beside the pins. Up to release 1.3 it was presented one edge earlier.
 A return with an error response fills no cache line, updates no bin, frees its entry, and sets ``STATUS.axi_error``.
 
 Pooled output
@@ -322,7 +328,7 @@ Every other register is in the core domain, and a transfer to it crosses to ``co
    * - 0x01C
      - ``CB_DATA_LO``
      - WO, reads 0
-     - dimensions 0 to 3 of the centroid, dimension 0 in bits 7 to 0
+     - dimensions 0 to 3 of the centroid, dimension 0 in bits 7 to 0, kept until written again
      - 0
    * - 0x020
      - ``CB_DATA_HI``
@@ -345,22 +351,27 @@ Every other register is in the core domain, and a transfer to it crosses to ``co
      - bags whose end has been sent to the slices, wrapping
      - 0
 
+Bits that the table does not name read 0, and writes to them are ignored.
+
 A transfer of a size or alignment that the release does not serve (above), a transfer to an offset from 0x030 to 0xFFC, a write to ``ID``, ``SYS``, ``HITS``, ``MISSES`` or ``BAGS``, and any transfer to a core-domain register while ``SYS.core_ready`` is 0 get an ERROR response.
 
 The engine is *stopped and idle* when ``CTRL.run`` is clear, no bag is open, no read is outstanding, both banks have been drained by every slice, and no invalidation is running (``STATUS.idle`` = 1).
 A write of ``CTRL`` with both ``run`` and ``invalidate`` set is served while stopped and idle and does both.
 A core-domain write takes effect at the ``core_clk`` edge at which its acknowledge is raised.
-``ahb_hrdata`` reads 0 after an OKAY write and keeps its last value in an ERROR response.
+``ahb_hrdata`` is 0 from the last cycle of an OKAY write, and keeps its value through both cycles of an ERROR response.
 A write to ``BASE_LO``, ``BASE_HI``, ``CB_DATA_LO`` or ``CB_DATA_HI``, or a write of ``CTRL`` with ``invalidate`` set, is served only while the engine is stopped and idle and gets an ERROR response otherwise.
 A write to ``BASE_LO`` or ``BASE_HI`` also clears every cache line, so rows of the old table are never returned.
-While lines are cleared, ``STATUS.invalidating`` reads 1 and ``idx_ready`` is low, which takes 256 cycles of ``core_clk``.
+While lines are cleared, ``STATUS.invalidating`` reads 1 and ``idx_ready`` is low.
+The clear lasts 256 cycles of ``core_clk`` from the second edge after the write that starts it takes effect.
+A write of ``CTRL`` with ``run`` and ``invalidate`` set can raise ``idx_ready`` for one cycle before the clear closes it, and an index taken then waits for the clear to end.
 
 Cache
 -----
 
 The front-end holds a direct-mapped cache of 1,024 rows in four banks.
 A row's bank is ``row[1:0]``, its set is ``row[9:2]``, and its tag is ``row[31:10]``.
-Only the hit rate depends on the cache, never a result.
+Only the hit rate depends on the cache, never a result, as long as the table in memory does not change.
+After changing rows, software writes ``CTRL.invalidate``.
 
 Where requests meet
 -------------------
