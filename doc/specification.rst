@@ -90,7 +90,7 @@ Values between give no faster drain, so only 8 and 16 are used.
 A bag of ``n`` indices with uniform codes touches ``256 (1 - (1 - 1/256)^n)`` bins of a subspace on average, which is 251 for ``n`` = 1,024, or 1,005 for the slice's four subspaces.
 With eight lanes the drain of such a bag takes about 1,005 cycles, and with the pipeline and the last miss's latency (about 70 cycles) it exceeds the 1,024 cycles that the next bag takes, so eight lanes cannot hold one index a clock at 1,024.
 With sixteen lanes the drain takes about 503 cycles.
-``LANES`` is 16, chosen by the measured rate of back-to-back 1,024-index bags (see Verification) and by the cell counts at both values recorded under runs/.
+``LANES`` is 16, chosen by the measured rate of back-to-back bags of 1,024 indices that hit the cache (see Verification) and by the cell counts at both values recorded under runs/.
 The first synthesis of the slice gave 24,737 cells at eight lanes and 31,636 at sixteen, so the planned size is corrected to 31,600 cells a slice and about 144,000 for the engine (3,800 at the top, 13,600 in the front-end).
 The locked limits, which allow twice the first plan's cells at each level, still hold.
 

@@ -29,7 +29,7 @@ Figures come from `make -k -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` 
 | spare gates, and reach to every register | >= 1% of each level's cells, 25 um | slice 400 (1.11%), 13.2 um; front-end 220 (1.24%), 20.4 um; top 260 (2.32%), 23.1 um |
 | cache hit to every slice's count read | <= 7 cycles | 6 cycles |
 | throughput, 2,048 to 4,096-index bags, 90% hits, 64-cycle latency | >= 0.95 index a clock | 1.0000 at 89.51% hits and 72.3 cycles mean latency |
-| back-to-back 1,024-index bags | one index a clock | 1.0000 |
+| back-to-back bags of 1,024 indices that hit the cache | one index a clock | 1.0000 |
 | coverage of lines and branches | >= 90% | 100% and 100% at every level |
 | mutants caught | 85% of all, 70% in control | top 30 of 30 and 18 of 20, front-end 29 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 |
 | scan shift and reset | every chain shifts, no unknown control output after reset | 4, 4 and 24 chains shift, every end within 20 um of its port; 0 unknown samples |
