@@ -247,6 +247,7 @@ Each cache miss issues one read of one 16-byte beat.
 
 At most 64 reads are outstanding, and each has its own ``arid``.
 Returns are taken in any order, and ``axi_rid`` selects the entry.
+``axi_rready`` is low while the front-end's queue of 16 returns is full (see Where requests meet), and since the oldest queued return waits at most 64 cycles of hits, it is low for at most about 70 cycles at a time.
 Once ``axi_arvalid`` is high it stays high, with the address and ID unchanged, until ``axi_arready``.
 A miss's read is presented on ``axi_arvalid`` at the fifth ``core_clk`` edge after its index is accepted, when the index did not wait in the input buffer and no earlier read waits, because the top holds the read address channel in a register slice beside the pins. Up to release 1.3 it was presented one edge earlier.
 A return with an error response fills no cache line, updates no bin, frees its entry, and sets ``STATUS.axi_error``.
@@ -303,7 +304,7 @@ Every other register is in the core domain, and a transfer to it crosses to ``co
    * - 0x008
      - ``CTRL``
      - RW
-     - bit 0 ``run``; bit 1 ``invalidate`` (write 1 to clear every cache line, reads 0)
+     - bit 0 ``run`` (clearing it lowers ``idx_ready``, and the indices already taken are still looked up and pooled and their bags returned); bit 1 ``invalidate`` (write 1 to clear every cache line, reads 0)
      - 0
    * - 0x00C
      - ``STATUS``
@@ -390,7 +391,7 @@ Where requests meet
    * - a second miss to one row
      - a read of its own, with its own ``arid``
    * - returns and hits in one cycle
-     - one update a cycle goes to the slices: a hit first, then a bag end that is due, then the oldest waiting return; a return or end that has waited 64 cycles, or a full queue of 16 returns, closes the input for one cycle to make a slot
+     - one update a cycle goes to the slices: a hit first, then a bag end that is due, then the oldest waiting return; a return waits for a slot that a miss or a gap in the index stream leaves free, and while the queue of 16 returns is full ``axi_rready`` is low and further returns wait in the memory; a return or end that has waited 64 cycles of hits, or a full queue once the last index of the oldest open bag has been looked up, holds the next index in the input buffer for one cycle to make a slot
    * - ``BASE_*``, ``CB_DATA_*`` or ``CTRL.invalidate`` written while running or not idle
      - ERROR response, no effect
    * - any transfer to a core-domain register while the core is in reset

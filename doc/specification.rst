@@ -75,7 +75,7 @@ Sizes
      - held in a 32-bit ``fakeram7_256x32`` word
    * - miss table
      - 64 entries of 64 bits
-     - row, weight and bank of each outstanding miss; 64 entries cover a run of misses at one a clock for the 64-cycle memory latency
+     - row, weight and bank of each outstanding miss; an entry is held from its index's admission until its return enters the return queue, nine cycles more than the memory latency from address to data handshake, so 64 entries keep a run of misses at one a clock up to 55 cycles of latency
    * - touched map
      - 256 bits a bank
      - in registers, so that bins never need clearing
@@ -201,16 +201,20 @@ Misses
 A miss allocates an entry of the miss table, whose number is the AXI4 ``arid``, and issues one read of 16 bytes at ``table_base + 16 x row``.
 A later miss to the same row issues its own read.
 A return is looked up in the miss table by ``rid``, so returns are taken in any order.
-It is sent to the slices in the update slot that its miss left free, and written into the cache unless the lookup pipeline uses that bank in the same cycle.
+It is written into the cache unless the lookup pipeline uses that bank in the same cycle, and it waits in the return queue of 16 for a free update slot.
 A read with an error response fills no line, updates no bin, frees its entry, sets the sticky error bit, and still counts toward the end of its bag.
 
 Throughput
 ~~~~~~~~~~
 
 A hit uses the update slot of its own lookup.
-A miss leaves its slot free and its return takes a free slot later, so every index costs one update slot and misses cost no throughput while the miss table has room.
+A miss leaves its slot free and its return takes a free slot later, so every index costs one update slot.
+When the misses come in runs, the returns of a run arrive while the hits after it fill every slot, so they wait for the slots that the next run of misses leaves free.
+Sixteen of them wait in the return queue, and the rest wait in the memory, because ``axi_rready`` is low while the queue is full, and keep their miss table entries.
+The input is closed for one cycle only when a return or an end has waited 64 cycles of hits, or when the queue is full once the last index of the oldest open bag has been looked up, so a bag's end waits a bounded time.
 At 90% hits and 64 cycles of memory latency about 6.4 reads are outstanding on average, well inside the 64 entries.
-The rate falls below one index a clock only at bag ends, where bag ``N+2`` waits for the drain of bag ``N``.
+On three bags of 3,840 indices with runs of 32, 64 or 128 misses among 90% hits, the rate is 0.991, 0.974 and 0.974 index a clock (testbench run ``miss_runs``), and with the misses spread it is one index a clock.
+The rate otherwise falls below one index a clock only at bag ends, where bag ``N+2`` waits for the drain of bag ``N``.
 With sixteen lanes a bag of 2,048 to 4,096 indices drains in well under its own length, so the requirement of 0.95 index a clock is held by the drain and by the update slots.
 
 Clocking
