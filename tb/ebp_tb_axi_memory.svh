@@ -105,7 +105,7 @@ module ebp_tb_axi_memory
       rresp = 2'(bench::next_random());
       return;
     end
-    pick = eligible[bench::random_below(eligible.size())];
+    pick = return_in_order ? eligible[0] : eligible[bench::random_below(eligible.size())];
     current_id = pending_id[pick];
     current_address = pending_address[pick];
     current_start = pending_start[pick];

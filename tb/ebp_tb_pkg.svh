@@ -96,6 +96,7 @@ package ebp_tb_pkg;
   int latency_min = 64;
   int latency_jitter = 16;
   int arready_percent = 100;
+  bit return_in_order = 0;
   bit rlast_random = 0;
   int only_return_id = -1;
   int error_return_id = -1;
