@@ -2520,6 +2520,99 @@ module ebp_tb;
     end
   endtask
 
+  // stop and restart
+
+  longint core_cycle = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+  end
+
+  // thirty bags that wait for their banks, with CTRL.run cleared 20 cycles after the first index;
+  // the word on idx_data when idx_ready falls was not taken, and stays offered until the restart
+  task automatic stop_with_bags_waiting(input logic [31:0] rows [$], input int length);
+    longint indices_before;
+    longint bags_before;
+    longint returned_before;
+    longint taken;
+    longint bags_taken;
+    longint stop_cycle;
+    logic [31:0] status;
+    bit open;
+    bit idle_seen;
+
+    indices_before = indices_accepted;
+    bags_before = bags_accepted;
+    returned_before = bags_returned;
+    for (int b = 0; b < 30; b++) begin
+      for (int k = 0; k < length; k++) begin
+        bench::bag_add(rows[(b * length + k) % rows.size()], bench::random_weight());
+      end
+      bench::bag_end();
+    end
+    for (int cycles = 0; indices_accepted == indices_before && cycles < 2000; cycles++) begin
+      @(posedge core_clk);
+    end
+    repeat (20) @(posedge core_clk);
+    stop_engine();
+    taken = indices_accepted - indices_before;
+    bags_taken = bags_accepted - bags_before;
+    open = taken % length != 0;
+
+    // every bag whose last index was taken comes back, and with no bag open the engine goes idle
+    stop_cycle = core_cycle;
+    idle_seen = 0;
+    status = 32'h0;
+    while (core_cycle - stop_cycle < 5000) begin
+      bus::read(REG_STATUS, status);
+      if (status[0] === 1'b1) idle_seen = 1;
+      if (bags_returned - returned_before == bags_taken && (idle_seen || open)) break;
+    end
+    $display("bench: stop with %0d-index bags: %0d indices and %0d bags taken, %0d returned, STATUS %08h %0d cycles after the stop",
+             length, taken, bags_taken, bags_returned - returned_before, status, core_cycle - stop_cycle);
+    if (bags_returned - returned_before != bags_taken) begin
+      bench::fail($sformatf("%0d of the %0d bags taken before CTRL.run was cleared were returned",
+                     bags_returned - returned_before, bags_taken));
+    end
+    if (open) begin
+      bus::read(REG_STATUS, status);
+      if (status[0] !== 1'b0) begin
+        bench::fail($sformatf("STATUS reads %08h with a bag open", status));
+      end
+    end else if (!idle_seen) begin
+      bench::fail($sformatf("STATUS reads %08h, not idle, %0d cycles after CTRL.run was cleared",
+                     status, core_cycle - stop_cycle));
+    end
+    if (indices_accepted - indices_before != taken) begin
+      bench::fail($sformatf("%0d indices taken with CTRL.run clear", indices_accepted - indices_before - taken));
+    end
+    bus::check_counters(indices_accepted, reads_issued, bags_accepted);
+
+    // the rest after a restart
+    start_engine();
+    wait_drained(8000);
+    if (bags_returned - returned_before != 30) begin
+      bench::fail($sformatf("%0d of 30 bags returned after the restart", bags_returned - returned_before));
+    end
+  endtask
+
+  task automatic test_stop();
+    logic [31:0] rows [$];
+    watchdog_ns = 100000.0;
+    latency_min = 64;
+    latency_jitter = 16;
+    set_codes_uniform(16);
+    power_on_reset();
+    software_start(DEFAULT_BASE, 1);
+    for (int i = 0; i < 4; i++) begin
+      rows.push_back(bench::line_row(HOT_TAG, i));
+    end
+    warm_rows(rows);
+
+    stop_with_bags_waiting(rows, 1);
+    stop_with_bags_waiting(rows, 3);
+  endtask
+
   // run selection
   string test_name = "workload";
   int seed = 0;
@@ -2546,6 +2639,7 @@ module ebp_tb;
       "registers": test_registers();
       "narrow_reads": test_narrow_reads();
       "model_case": test_model_case();
+      "stop": test_stop();
       default: bench::fail($sformatf("no run named %s", test_name));
     endcase
 
