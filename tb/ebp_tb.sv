@@ -2613,6 +2613,70 @@ module ebp_tb;
     stop_with_bags_waiting(rows, 3);
   endtask
 
+  // runs of misses
+
+  // each 3,840-index bag repeats N misses to new rows on lines 512 to 1,023 and 9N hits on the
+  // 512 warm rows, so the warm rows are never evicted and exactly 90% of the indices hit
+  task automatic test_miss_runs();
+    logic [31:0] warm [$];
+    int run_length;
+    int misses;
+    longint reads_before;
+    longint latency_before;
+    longint returned_before;
+    longint reads;
+    real rate;
+    watchdog_ns = 100000.0;
+    if (!$value$plusargs("miss_run=%d", run_length) || run_length < 1) begin
+      bench::fail("miss_runs needs +miss_run=N with N at least 1");
+      return;
+    end
+    latency_min = 64;
+    latency_jitter = 0;
+    return_in_order = 1;
+    set_codes_uniform(16);
+    power_on_reset();
+    software_start(DEFAULT_BASE, 1);
+    for (int i = 0; i < 512; i++) begin
+      warm.push_back(bench::line_row(HOT_TAG, i));
+    end
+    warm_rows(warm);
+
+    reads_before = reads_issued;
+    latency_before = latency_total;
+    returned_before = reads_returned;
+    window_indices = 0;
+    window_armed = 1;
+    misses = 0;
+    for (int b = 0; b < 3; b++) begin
+      for (int i = 0; i < 3840; i++) begin
+        if (i % (10 * run_length) < run_length) begin
+          bench::bag_add(bench::fresh_row(512 + bench::random_below(512)), bench::random_weight());
+          misses++;
+        end else begin
+          bench::bag_add(bench::line_row(HOT_TAG, bench::random_below(512)), bench::random_weight());
+        end
+      end
+      bench::bag_end();
+    end
+    wait_drained(40000);
+    window_armed = 0;
+
+    reads = reads_issued - reads_before;
+    rate = real'(window_indices) / real'(window_last_cycle - window_first_cycle + 1);
+    $display("FIGURE indices_per_clock %0.4f", rate);
+    $display("FIGURE hit_percent %0.2f", 100.0 * real'(window_indices - reads) / real'(window_indices));
+    $display("FIGURE memory_latency_cycles %0.2f",
+             real'(latency_total - latency_before) / real'(reads_returned - returned_before));
+    if (window_indices != 11520 || reads != misses) begin
+      bench::fail($sformatf("miss runs counted %0d indices and %0d reads, expected 11520 and %0d",
+                     window_indices, reads, misses));
+    end
+    if (rate < 0.95) begin
+      bench::fail($sformatf("runs of %0d misses: %0.4f index a clock, below 0.95", run_length, rate));
+    end
+  endtask
+
   // run selection
   string test_name = "workload";
   int seed = 0;
@@ -2640,6 +2704,7 @@ module ebp_tb;
       "narrow_reads": test_narrow_reads();
       "model_case": test_model_case();
       "stop": test_stop();
+      "miss_runs": test_miss_runs();
       default: bench::fail($sformatf("no run named %s", test_name));
     endcase
 
