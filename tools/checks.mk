@@ -9,3 +9,6 @@ TEST ?= workload
 .PHONY: sim
 sim:
 	poppy sim --threads 4 -f tb/files.f --top ebp_tb +test=$(TEST) +period_ns=0.833
+
+# one run of the testbench on a file list: $(call bench_run,FILES,PLUSARGS)
+bench_run = poppy sim --threads 4 -f $(1) --top ebp_tb $(2) +period_ns=0.833
