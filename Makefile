@@ -46,6 +46,35 @@ bench-ebp_frontend: BENCH_GROUPS = lock,design,bench,mutants
 
 bench: $(addprefix bench-,$(LEVELS))
 
+# the stop and miss-run runs and the workload, with LANES set in a copy of the package:
+# make bench-lanes8 (LANES_RTL names another RTL folder, LANES_BUILD another build folder)
+LANES_RTL ?= rtl
+LANES_BUILD ?= build
+LANES_RUNS = test=stop test=miss_runs,miss_run=32 test=miss_runs,miss_run=64 test=miss_runs,miss_run=128 test=workload
+
+bench-lanes%:
+	rm -rf $(LANES_BUILD)/lanes$*
+	mkdir -p $(LANES_BUILD)/lanes$*
+	sed 's/^\( *localparam int LANES = \)[0-9]*;/\1$*;/' $(LANES_RTL)/ebp_pkg.sv > $(LANES_BUILD)/lanes$*/ebp_pkg.sv
+	grep -q '^ *localparam int LANES = $*;' $(LANES_BUILD)/lanes$*/ebp_pkg.sv
+	sed -e 's|^rtl/ebp_pkg.sv$$|$(LANES_BUILD)/lanes$*/ebp_pkg.sv|' -e 's|^rtl/|$(LANES_RTL)/|' tb/files.f > $(LANES_BUILD)/lanes$*/files.f
+	failed=0; \
+	for run in $(LANES_RUNS); do \
+	  log=$(LANES_BUILD)/lanes$*/$$(echo $$run | tr '=,' '-_').log; \
+	  $(call bench_run,$(LANES_BUILD)/lanes$*/files.f,+$$(echo $$run | sed 's/,/ +/g')) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "pass $$run"; \
+	  else \
+	    echo "FAIL $$run (exit $$status, $$log)"; \
+	    grep 'BENCH FAIL' $$log | head -5; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  grep '^FIGURE \|^bench: stop' $$log; \
+	done; \
+	echo "lanes $*: $$failed of $(words $(LANES_RUNS)) runs failed"; \
+	test $$failed -eq 0
+
 model:
 	bash model/murphi/run.sh
 
