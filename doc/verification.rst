@@ -63,7 +63,7 @@ The design stands once, as ``dut``, with no parameter override.
      - drives ``pool_ready`` with a set duty or held low, and checks every beat taken
    * - AXI4 memory
      - ``ebp_tb_axi_memory.svh``
-     - read slave with the table in memory, latency, reordering, error replies by address or for one read by its ID, returns held except for one chosen ID, ``axi_arready`` back-pressure and the drop of outstanding reads at core reset
+     - read slave with the table in memory, latency, reordering or returns in address order, error replies by address or for one read by its ID, returns held except for one chosen ID, ``axi_arready`` back-pressure and the drop of outstanding reads at core reset
    * - AHB-Lite master
      - ``ebp_tb_ahb_master.svh``
      - word transfers one at a time, and three special sequences (IDLE and BUSY, an address phase held by another slave, a write and read pipelined)
@@ -191,6 +191,12 @@ The table gives what each run does and which case of the design review or rule o
    * - ``test=reset_phase``
      - The AHB reset alone, and both resets together, in every cycle of a register transfer at eight phases of ``ahb_hclk`` against ``core_clk`` (see Reset phase).
      - DR-07, AHB reset and core reset rules, register crossing
+   * - ``test=stop``
+     - Warms four rows on cache lines 0 to 3, then offers 30 one-index bags of them with ``idx_valid`` and ``pool_ready`` high on every clock, so that from the third bag on each index waits in the input buffer for the bank of the bag two before it. ``CTRL.run`` is cleared 20 cycles after the first index is taken. Every bag whose last index was taken must be returned with its result, ``HITS``, ``MISSES`` and ``BAGS`` must count every index and bag taken, and ``STATUS.idle`` must read 1 within 5,000 cycles. ``CTRL.run`` is then set again and the other bags must follow. The same with 30 three-index bags, where the stop falls inside a bag, so ``STATUS.idle`` must read 0 once the bags taken have been returned.
+     - index stream, stopped and idle
+   * - ``test=miss_runs +miss_run=N``
+     - Warms 512 rows on cache lines 0 to 511, then three back-to-back bags of 3,840 indices. Index ``i`` of a bag is a new row on lines 512 to 1,023 when ``i mod 10N < N`` and a warm row otherwise, so the misses come in runs of ``N`` and exactly 90% of the indices hit. The memory raises ``axi_rvalid`` exactly 64 cycles after the address handshake and returns in address order, with ``axi_arready`` and ``pool_ready`` high. Prints the figures of the workload run and fails below 0.95 index a clock.
+     - throughput requirement with the misses in runs
 
 Reset phase
 ~~~~~~~~~~~
@@ -270,6 +276,41 @@ Each is placed in a run as follows.
 The port cannot show when a return enters the update register, so the fill case counts a round only when the row is read again.
 All four rounds did so in ``test=order`` (the run prints ``bench: 4 of 4 fills met a lookup in their bank and were read again``).
 
+Stop and runs of misses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=stop`` and ``test=miss_runs`` at ``N`` = 32, 64 and 128 are not in the sign-off's list of runs.
+The sign-off takes at most twelve, the design already has twelve, and its design check fails with the four added (``fail bench/runs: 16 runs (at most 12)``).
+``make bench-lanes8`` runs them (see Running).
+
+Both runs fail on the release 1.4 RTL.
+The figures below are the same in Verilator and in the simulator, and at ``LANES`` 8 and 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.4 RTL
+   * - ``test=stop``, one-index bags
+     - 7 indices and 7 bags taken before ``idx_ready`` fell, 3 bags returned, ``STATUS`` 0x0 after 5,000 cycles, ``HITS`` 3 and ``BAGS`` 4 against 7 and 8
+   * - ``test=stop``, three-index bags
+     - 13 indices and 4 bags taken, 3 bags returned, ``HITS`` and ``BAGS`` four and one short
+   * - ``test=miss_runs +miss_run=32``
+     - 0.9469 index a clock, memory latency 98.00 cycles
+   * - ``test=miss_runs +miss_run=64``
+     - 0.9171, 199.12 cycles
+   * - ``test=miss_runs +miss_run=128``
+     - 0.9441, 131.56 cycles
+
+The four indices taken but not returned after the one-index stop were not counted in ``HITS`` either, and their bags came out only after the restart, before the three-index stop began.
+Each miss run has 1,152 misses in 11,520 indices (90.00% hits) and every result was right.
+The memory offers each return exactly 64 cycles after its address handshake and holds it while ``axi_rready`` is low, so the latency above the 64 cycles comes from ``axi_rready`` held low.
+A probe in a copy of the testbench found every return of the run at ``N`` = 64 in the order of its address handshake.
+
+A sign-off bench check of ``ebp_top`` (``--only bench``) on a copy of the project with the four runs added to its list passed the twelve listed runs and failed the four new ones with the figures above.
+On RTL with the front-end's stop and return changes the same check passed all sixteen.
+The checks that pass on release 1.4 were seen to fail in a copy of the testbench on that RTL: ``STATUS.idle`` expected with the bag open, one index fewer counted as taken, 31 bags expected after the restart, 11,519 indices expected, and a bar of 0.98 against its 0.9743.
+
 Figures
 -------
 
@@ -313,6 +354,11 @@ By hand::
 The build takes about 20 s on four threads (``-j 4``).
 In the last sign-off bench check of ``ebp_top`` the twelve runs took 8.0 s together on a shared machine, of which ``test=rate_1024`` took 1.8 s to load 4,096 centroids, ``test=reset_phase`` 1.6 s and ``test=order`` 1.4 s. The times vary with the load, and the same runs took 5.7 s to 9.3 s in earlier checks.
 The same file list runs in the project's four-state simulator (see tools/).
+
+``make bench-lanes8`` runs ``test=stop``, ``test=miss_runs`` at ``N`` = 32, 64 and 128, and ``test=workload`` in the simulator on a copy of the package with ``LANES`` 8 and a copy of the file list, both written to ``build/lanes8/``.
+It fails if any run fails, and because the simulator's exit status shows only ``$error`` and failed checks, a run passes only when its last line is ``BENCH PASS`` and no ``BENCH FAIL`` line was printed.
+Any other value works the same way (``make bench-lanes16`` runs the design's value), and ``LANES_RTL`` and ``LANES_BUILD`` name other RTL and build folders.
+On the release 1.4 RTL it fails four of the five runs, and the workload passes at 0.9999 index a clock, 89.51% hits and a memory latency of 72.06 cycles.
 
 A testbench check is seen to fail by corrupting a copy of the testbench: a wrong centroid in the expected results, one flipped bit in a read reply, error rows counted as OKAY, and the close of ``idx_ready`` expected one edge early each gave ``BENCH FAIL`` lines in the run that covers them.
 In the same way, ``scan_en`` driven high for 2 ns and ``test_mode`` for 0.5 ns in ``test=axi_error`` each failed the assertion, a bound of three indices behind bag N in ``test=order`` failed with four taken, and a spacing of two clocks for the one-index bags failed with one.
@@ -429,6 +475,9 @@ Where the chapter Interface leaves room, the testbench takes these readings.
 * An error reply carries zero data. ``axi_rresp`` 1 (EXOKAY) is an error, as any value other than 0 is.
 * The memory latency is counted from the address handshake to the data handshake.
 * ``idx_ready`` is high whenever ``CTRL.run`` is set, no clear runs and the input buffer has room, so three one-index bags offered after a drain are taken on consecutive clocks, and at most four indices are taken behind an index that waits for a bank.
+* A word on ``idx_data`` when ``idx_ready`` falls has not been taken. The index source keeps it offered, and it is the first index taken after ``CTRL.run`` is set again.
+* A bag whose last index was not taken before ``CTRL.run`` was cleared stays open, so ``STATUS.idle`` reads 0 until the restart.
+* The 64-cycle memory latency of the throughput requirement is the time from the address handshake to ``axi_rvalid``, since the memory cannot return sooner than the design takes the data. A return held by ``axi_rready`` low holds the returns behind it, as on one AXI4 R channel, and the printed latency is still counted to the data handshake.
 * A miss takes the lowest-numbered free entry of the miss table as its ``axi_arid``. The chapter Interface leaves the choice free, and the testbench holds the design to this rule so that the grouped search for a free entry is checked at the port.
 
 Limits of the testbench
@@ -446,4 +495,6 @@ Limits of the testbench
 * The phase of ``ahb_hclk`` against ``core_clk`` is stepped only in ``test=reset_phase``, at eight points 117 ps apart. Elsewhere it is whatever the run reaches, and a core reset alone is not placed by phase.
 * The scan ports are held at 0, and the scan chains are not exercised here.
 * Each run uses one seed; ``+seed=N`` gives another.
+* The three-index stop of ``test=stop`` falls inside a bag, so ``STATUS.idle`` rising after a stop is checked with one-index bags only.
+* ``test=stop`` and ``test=miss_runs`` are outside the sign-off's list, so the sign-off's bench, gate-level, coverage and mutant checks do not run them.
 * The extra bench's close delay of 70 cycles is a measured figure of the design; the chapter Interface gives only the 64 cycles of waiting, and its split of the other 6 cycles between stages was inferred from pooled-beat timing, not seen inside the design.
