@@ -199,14 +199,15 @@ module ebp_tb;
     .rlast   (axi_rlast)
   );
 
-  // watchdog
+  // watchdog, counted from the start of each test of a run
   realtime watchdog_ns = 200000.0;
+  realtime test_start_ns = 0;
 
   initial begin
     forever begin
       #1000;
-      if ($realtime > watchdog_ns) begin
-        bench::fail($sformatf("watchdog: the run is still going after %0.0f ns", watchdog_ns));
+      if ($realtime - test_start_ns > watchdog_ns) begin
+        bench::fail($sformatf("watchdog: the test is still going %0.0f ns after its start", watchdog_ns));
         $display("BENCH FAIL: watchdog");
         $finish;
       end
@@ -346,6 +347,22 @@ module ebp_tb;
     ahb_hresetn = 1'b1;
   endtask
 
+  // The end-of-test checks compare the counters with the counts since the release of the
+  // test's own power-on reset, where the design's counters restart. Indices taken in the first
+  // edges after core_rst_n falls are counted by the testbench but cleared in the design.
+  int resets_at_start = -1;
+
+  function automatic void restart_counts();
+    indices_accepted = 0;
+    bags_accepted = 0;
+    reads_issued = 0;
+    reads_returned = 0;
+    latency_total = 0;
+    bags_returned = 0;
+    max_outstanding = 0;
+    resets_at_start = core_reset_count;
+  endfunction
+
   // both resets held long at power-up, the AHB side released first
   task automatic power_on_reset();
     #1;
@@ -359,6 +376,7 @@ module ebp_tb;
     core_rst_n = 1'b1;
     checks_on = 1;
     bench::flush_traffic();
+    restart_counts();
   endtask
 
   // software
@@ -1739,6 +1757,7 @@ module ebp_tb;
     core_rst_n = 1'b1;
     checks_on = 1;
     bench::flush_traffic();
+    restart_counts();
 
     // reset values, with the tags still being cleared
     bus::wait_core_ready();
@@ -2677,19 +2696,68 @@ module ebp_tb;
     end
   endtask
 
-  // run selection
-  string test_name = "workload";
-  int seed = 0;
+  // end of each test
+  task automatic end_of_test_checks();
+    if (expected_beats.size() != 0) begin
+      bench::fail($sformatf("%0d beats never pooled", expected_beats.size()));
+    end
+    if (resets_at_start >= 0 && core_reset_count == resets_at_start) begin
+      bus::check_counters(indices_accepted, reads_issued, bags_accepted);
+    end
+    $display("bench: %0d indices taken, %0d bags pooled, %0d reads, %0d at most outstanding, %0.1f ns",
+             indices_accepted, bags_returned, reads_issued, max_outstanding, $realtime);
+  endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+  // settings, tables and random state as at time 0
+  longint unsigned start_random_state;
+
+  task automatic bench_defaults();
+    test_start_ns = $realtime;
+    random_state = start_random_state;
+    bus_random_state = 64'h9E3779B97F4A7C15;
+    bus_random_own = 0;
+    index_gap_percent = 0;
+    latency_min = 64;
+    latency_jitter = 16;
+    arready_percent = 100;
+    return_in_order = 0;
+    rlast_random = 0;
+    only_return_id = -1;
+    error_return_id = -1;
+    last_arid = 0;
+    arid_log.delete();
+    pool_ready_percent = 100;
+    pool_stall = 0;
+    taken_log_on = 0;
+    taken_log.delete();
+    window_armed = 0;
+    window_indices = 0;
+    traffic_on = 0;
+    register_traffic_on = 0;
+    register_traffic_done = 0;
+    traffic_hot_rows = 128;
+    table_base = 40'h0;
+    dut_base_hi = 0;
+    fresh_tag = 'h100;
+    row_override.delete();
+    row_error.delete();
+    requested.delete();
+    reads_at.delete();
+    for (int s = 0; s < 16; s++) begin
+      code_first[s] = 0;
+      code_count[s] = 0;
+      for (int c = 0; c < 256; c++) begin
+        centroid[s][c] = 64'h0;
+        centroid_loaded[s][c] = 1'b0;
+      end
     end
-    if ($value$plusargs("seed=%d", seed)) begin
-      random_state = bench::mix(longint'(seed) + 1);
+    for (int i = 0; i < 64; i++) begin
+      id_seen[i] = 0;
     end
-    $display("bench: run %s", test_name);
-    case (test_name)
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "rate_1024": test_rate_1024();
       "forward": test_forward();
@@ -2705,17 +2773,42 @@ module ebp_tb;
       "model_case": test_model_case();
       "stop": test_stop();
       "miss_runs": test_miss_runs();
-      default: bench::fail($sformatf("no run named %s", test_name));
+      default: bench::fail($sformatf("no run named %s", name));
     endcase
+  endtask
 
-    if (expected_beats.size() != 0) begin
-      bench::fail($sformatf("%0d beats never pooled", expected_beats.size()));
+  // run selection: +test=A,B runs test A, then test B, each from its own power-on reset
+  string test_name = "workload";
+  string tests [$];
+  int seed = 0;
+
+  initial begin
+    int first;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
     end
-    if (core_reset_count == 1) begin
-      bus::check_counters(indices_accepted, reads_issued, bags_accepted);
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = bench::mix(longint'(seed) + 1);
     end
-    $display("bench: %0d indices taken, %0d bags pooled, %0d reads, %0d at most outstanding, %0.1f ns",
-             indices_accepted, bags_returned, reads_issued, max_outstanding, $realtime);
+    start_random_state = random_state;
+    $display("bench: run %s", test_name);
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+
+    foreach (tests[t]) begin
+      if (tests.size() > 1) begin
+        $display("bench: test %s", tests[t]);
+      end
+      bench_defaults();
+      run_test(tests[t]);
+      end_of_test_checks();
+    end
+
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
