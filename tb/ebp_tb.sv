@@ -2636,9 +2636,8 @@ module ebp_tb;
 
   // each 3,840-index bag repeats N misses to new rows on lines 512 to 1,023 and 9N hits on the
   // 512 warm rows, so the warm rows are never evicted and exactly 90% of the indices hit
-  task automatic test_miss_runs();
+  task automatic miss_run(input int run_length);
     logic [31:0] warm [$];
-    int run_length;
     int misses;
     longint reads_before;
     longint latency_before;
@@ -2646,10 +2645,6 @@ module ebp_tb;
     longint reads;
     real rate;
     watchdog_ns = 100000.0;
-    if (!$value$plusargs("miss_run=%d", run_length) || run_length < 1) begin
-      bench::fail("miss_runs needs +miss_run=N with N at least 1");
-      return;
-    end
     latency_min = 64;
     latency_jitter = 0;
     return_in_order = 1;
@@ -2683,9 +2678,9 @@ module ebp_tb;
 
     reads = reads_issued - reads_before;
     rate = real'(window_indices) / real'(window_last_cycle - window_first_cycle + 1);
-    $display("FIGURE indices_per_clock %0.4f", rate);
-    $display("FIGURE hit_percent %0.2f", 100.0 * real'(window_indices - reads) / real'(window_indices));
-    $display("FIGURE memory_latency_cycles %0.2f",
+    $display("FIGURE miss_runs_%0d_indices_per_clock %0.4f", run_length, rate);
+    $display("FIGURE miss_runs_%0d_hit_percent %0.2f", run_length, 100.0 * real'(window_indices - reads) / real'(window_indices));
+    $display("FIGURE miss_runs_%0d_memory_latency_cycles %0.2f", run_length,
              real'(latency_total - latency_before) / real'(reads_returned - returned_before));
     if (window_indices != 11520 || reads != misses) begin
       bench::fail($sformatf("miss runs counted %0d indices and %0d reads, expected 11520 and %0d",
@@ -2693,6 +2688,29 @@ module ebp_tb;
     end
     if (rate < 0.95) begin
       bench::fail($sformatf("runs of %0d misses: %0.4f index a clock, below 0.95", run_length, rate));
+    end
+  endtask
+
+  // +miss_run=N runs one length; without it the three lengths run in turn, each from the
+  // testbench's initial settings and its own power-on reset, so each draws as it would alone
+  task automatic test_miss_runs();
+    int lengths [$];
+    int run_length;
+    if ($value$plusargs("miss_run=%d", run_length)) begin
+      if (run_length < 1) begin
+        bench::fail("+miss_run=N needs N at least 1");
+        return;
+      end
+      lengths.push_back(run_length);
+    end else begin
+      lengths = '{32, 64, 128};
+    end
+    foreach (lengths[i]) begin
+      if (i != 0) begin
+        end_of_test_checks();
+        bench_defaults();
+      end
+      miss_run(lengths[i]);
     end
   endtask
 
