@@ -39,7 +39,7 @@
     "instance": "dut.u_frontend",
     "plusargs": [
       "+test=workload",
-      "+test=rate_1024",
+      "+test=rate_1024,miss_runs",
       "+test=forward",
       "+test=order",
       "+test=axi_error",
@@ -47,7 +47,7 @@
       "+test=ahb_reset",
       "+test=both_resets",
       "+test=pressure",
-      "+test=registers",
+      "+test=registers,stop",
       "+test=model_case",
       "+test=reset_phase"
     ]

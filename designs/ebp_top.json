@@ -46,7 +46,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=rate_1024",
+      "+test=rate_1024,miss_runs",
       "+test=forward",
       "+test=order",
       "+test=axi_error",
@@ -54,7 +54,7 @@
       "+test=ahb_reset",
       "+test=both_resets",
       "+test=pressure",
-      "+test=registers",
+      "+test=registers,stop",
       "+test=model_case",
       "+test=reset_phase"
     ]
