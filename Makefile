@@ -46,11 +46,11 @@ bench-ebp_frontend: BENCH_GROUPS = lock,design,bench,mutants
 
 bench: $(addprefix bench-,$(LEVELS))
 
-# the stop and miss-run runs and the workload, with LANES set in a copy of the package:
-# make bench-lanes8 (LANES_RTL names another RTL folder, LANES_BUILD another build folder)
+# the stop, the miss runs at their three lengths and the workload, with LANES set in a copy of
+# the package: make bench-lanes8 (LANES_RTL names another RTL folder, LANES_BUILD another build folder)
 LANES_RTL ?= rtl
 LANES_BUILD ?= build
-LANES_RUNS = test=stop test=miss_runs,miss_run=32 test=miss_runs,miss_run=64 test=miss_runs,miss_run=128 test=workload
+LANES_RUNS = test=stop test=miss_runs test=workload
 
 bench-lanes%:
 	rm -rf $(LANES_BUILD)/lanes$*
