@@ -101,7 +101,7 @@ Because a row that only ever gets error replies is never cached, its outcome doe
 Software sequence
 ~~~~~~~~~~~~~~~~~
 
-Every run asserts ``core_rst_n`` 1 ns after the start, then holds ``ahb_hresetn`` low for four cycles of ``ahb_hclk``, and releases ``core_rst_n`` 40 cycles of ``core_clk`` after that.
+Every test asserts ``core_rst_n`` 1 ns after its start, then holds ``ahb_hresetn`` low for four cycles of ``ahb_hclk``, and releases ``core_rst_n`` 40 cycles of ``core_clk`` after that.
 Software then polls ``SYS.core_ready``, waits for ``STATUS.invalidating`` to clear, loads the codebook entries the run uses through ``CB_ADDR``, ``CB_DATA_LO`` and ``CB_DATA_HI`` (one ``CB_ADDR`` write a subspace, then auto-increment), writes the table base and sets ``CTRL.run``.
 A base write clears the cache and makes the engine busy for 256 cycles, and a second base write in that time gets ERROR.
 Software therefore writes ``BASE_HI`` only when it changes, waits for ``STATUS.invalidating`` to clear, then writes ``BASE_LO`` and waits again.
@@ -129,8 +129,8 @@ Checks in every run
      - never unknown once reset has acted (four-state simulation)
    * - ``scan_en``, ``test_mode``
      - 0 at every ``core_clk`` edge and at every change, by an assertion, because the layout times paths from both as multicycle on the ground that they are constant in ``func``
-   * - end of run
-     - no expected beat left over, and where no core reset followed power-up, ``HITS``, ``MISSES`` and ``BAGS`` equal the counts of the testbench
+   * - end of each test
+     - no expected beat left over, and where no core reset followed the test's power-on reset, ``HITS``, ``MISSES`` and ``BAGS`` equal the testbench's counts since the release of that reset
 
 Nothing is judged before the first core reset has acted.
 The index source, the pool monitor and the AXI4 memory start at the fourth ``core_clk`` edge after ``core_rst_n`` first falls, which shows the ports after the third edge, and until then they drive ``idx_valid``, ``pool_ready``, ``axi_arready`` and ``axi_rvalid`` low.
@@ -140,13 +140,15 @@ Every testbench variable that is read before it is written has an initial value 
 
 A failure prints a line beginning ``BENCH FAIL``, and the run stops after 20 of them.
 A run ends with ``BENCH PASS`` only when nothing failed.
-A watchdog of 100 to 200 us of simulated time, set by each run, ends a run that hangs.
+A watchdog of 100 to 200 us of simulated time from the start of each test, set by the test, ends a run that hangs.
 
 Runs
 ----
 
-Each run is selected by ``+test=NAME``.
-The table gives what each run does and which case of the design review or rule of the chapter Interface it covers.
+Each run is selected by ``+test=NAME``, and ``+test=A,B`` runs test A and then test B.
+Each test of such a run starts from the testbench's initial settings, tables and random state and from its own power-on reset, and the end-of-test checks follow each test.
+Because the sign-off takes at most twelve runs, ``stop`` runs behind ``registers`` and ``miss_runs`` behind ``rate_1024``.
+The table gives the twelve runs of the sign-off's list, what each does and which case of the design review or rule of the chapter Interface it covers.
 
 .. list-table::
    :header-rows: 1
@@ -158,9 +160,11 @@ The table gives what each run does and which case of the design review or rule o
    * - ``test=workload``
      - Warms 768 rows, then three back-to-back bags of 2,048, 4,096 and 3,072 indices. Of these, 215, 430 and 322 (10.5%) are placed at random in their bags and are new rows that map only to the other 256 cache lines, so the warm rows are never evicted, and the rest are warm rows. Memory latency is 64 to 80 cycles with returns reordered. Prints the figures below and checks the hit rate and the counters.
      - throughput requirement, DR-04; activity for power
-   * - ``test=rate_1024``
-     - Loads all 256 codes of every subspace and warms all 1,024 cache lines, then five back-to-back bags of 1,024 hits, so each slice drains about 1,000 bins a bag. Prints the rate and checks that no index missed.
-     - DR-04
+   * - ``test=rate_1024,miss_runs``
+     - ``rate_1024`` loads all 256 codes of every subspace and warms all 1,024 cache lines, then five back-to-back bags of 1,024 hits, so each slice drains about 1,000 bins a bag. Prints the rate and checks that no index missed.
+
+       ``miss_runs`` warms 512 rows on cache lines 0 to 511, then three back-to-back bags of 3,840 indices. Index ``i`` of a bag is a new row on lines 512 to 1,023 when ``i mod 10N < N`` and a warm row otherwise, so the misses come in runs of ``N`` and exactly 90% of the indices hit. The memory raises ``axi_rvalid`` exactly 64 cycles after the address handshake and returns in address order, with ``axi_arready`` and ``pool_ready`` high. ``N`` is 32, 64 and 128 in turn, each from its own power-on reset (``+miss_run=N`` runs one). Prints the figures of each length and fails below 0.95 index a clock.
+     - DR-04, throughput requirement with the misses in runs
    * - ``test=forward``
      - Rows of code ``c``, ``d`` and ``c+1`` in four banks, cached. Pairs and triples on one code (``c c``, ``c d c``, ``c c+1 c``, ``d c d``) with 0 to 3 misses between them, in consecutive bags of alternating banks; misses of one bag returning among the hits of the next; 24 one-index bags; bags whose last index has code ``c``, the lowest touched, so it is the first bin drained; a random mixture. Checks that the cached rows were read once only.
      - DR-01, DR-02, two updates to one bin
@@ -182,21 +186,17 @@ The table gives what each run does and which case of the design review or rule o
    * - ``test=pressure``
      - ``pool_ready`` held low for 3,500 cycles with ten bags queued (``idx_ready`` must stay low and no index be taken once both banks are full), then 25% duty; ``pool_ready`` toggled at random points of the beats; 200 misses with 600 to 700 cycles of latency (exactly 64 reads outstanding at most); with the miss table full, each of the 64 entries freed alone, which the next waiting miss must take with that ``axi_arid``; 56 misses into the empty table, which must take IDs 0 to 55 in order, then each of these entries freed alone while entries 56 to 63 are free, which the next miss must take, so that each entry is once the only free one of its group of eight; ``axi_arready`` high 15% of the time.
      - ``pool_ready`` low during a drain, miss table full, lowest free entry
-   * - ``test=registers``
-     - ``ID``, ``SYS`` and ERROR for core registers while only the AHB side is out of reset; reset values with ``STATUS`` 0x2 during the tag clear; ERROR for sizes other than 2, unaligned and unmapped offsets, writes to read-only registers; unused bits; offsets decoded from ``ahb_haddr[11:0]`` only; IDLE and BUSY; an address phase held by another slave taken once; a pipelined write and read; ``CB_ADDR`` auto-increment with carry from index 255 and wrap from subspace 15; ``CB_DATA_LO`` held across a ``CB_ADDR`` write and not changed by refused writes; ERROR and no effect for ``BASE_*``, ``CB_DATA_*`` and ``CTRL.invalidate`` while running, with a bag open and with a read outstanding; ``CTRL.invalidate``; a base change with rows cached under the old base, and a row address that wraps modulo 2^40. Every codebook entry written is then pooled.
-     - R2-2, register map, codebook load
+   * - ``test=registers,stop``
+     - ``registers`` checks ``ID``, ``SYS`` and ERROR for core registers while only the AHB side is out of reset; reset values with ``STATUS`` 0x2 during the tag clear; ERROR for sizes other than 2, unaligned and unmapped offsets, writes to read-only registers; unused bits; offsets decoded from ``ahb_haddr[11:0]`` only; IDLE and BUSY; an address phase held by another slave taken once; a pipelined write and read; ``CB_ADDR`` auto-increment with carry from index 255 and wrap from subspace 15; ``CB_DATA_LO`` held across a ``CB_ADDR`` write and not changed by refused writes; ERROR and no effect for ``BASE_*``, ``CB_DATA_*`` and ``CTRL.invalidate`` while running, with a bag open and with a read outstanding; ``CTRL.invalidate``; a base change with rows cached under the old base, and a row address that wraps modulo 2^40. Every codebook entry written is then pooled.
+
+       ``stop`` warms four rows on cache lines 0 to 3, then offers 30 one-index bags of them with ``idx_valid`` and ``pool_ready`` high on every clock, so that from the third bag on each index waits in the input buffer for the bank of the bag two before it. ``CTRL.run`` is cleared 20 cycles after the first index is taken. Every bag whose last index was taken must be returned with its result, ``HITS``, ``MISSES`` and ``BAGS`` must count every index and bag taken, and ``STATUS.idle`` must read 1 within 5,000 cycles. ``CTRL.run`` is then set again and the other bags must follow. The same with 30 three-index bags, where the stop falls inside a bag, so ``STATUS.idle`` must read 0 once the bags taken have been returned.
+     - R2-2, register map, codebook load, index stream stopped and idle
    * - ``test=model_case``
      - Replays ``tests/cases/model_case.hex`` with gaps in the index stream on 20% of cycles. The testbench's own rule must give the model's results for every bag, and the design must pool them.
      - the model against the testbench and the design
    * - ``test=reset_phase``
      - The AHB reset alone, and both resets together, in every cycle of a register transfer at eight phases of ``ahb_hclk`` against ``core_clk`` (see Reset phase).
      - DR-07, AHB reset and core reset rules, register crossing
-   * - ``test=stop``
-     - Warms four rows on cache lines 0 to 3, then offers 30 one-index bags of them with ``idx_valid`` and ``pool_ready`` high on every clock, so that from the third bag on each index waits in the input buffer for the bank of the bag two before it. ``CTRL.run`` is cleared 20 cycles after the first index is taken. Every bag whose last index was taken must be returned with its result, ``HITS``, ``MISSES`` and ``BAGS`` must count every index and bag taken, and ``STATUS.idle`` must read 1 within 5,000 cycles. ``CTRL.run`` is then set again and the other bags must follow. The same with 30 three-index bags, where the stop falls inside a bag, so ``STATUS.idle`` must read 0 once the bags taken have been returned.
-     - index stream, stopped and idle
-   * - ``test=miss_runs +miss_run=N``
-     - Warms 512 rows on cache lines 0 to 511, then three back-to-back bags of 3,840 indices. Index ``i`` of a bag is a new row on lines 512 to 1,023 when ``i mod 10N < N`` and a warm row otherwise, so the misses come in runs of ``N`` and exactly 90% of the indices hit. The memory raises ``axi_rvalid`` exactly 64 cycles after the address handshake and returns in address order, with ``axi_arready`` and ``pool_ready`` high. Prints the figures of the workload run and fails below 0.95 index a clock.
-     - throughput requirement with the misses in runs
 
 Reset phase
 ~~~~~~~~~~~
@@ -279,37 +279,43 @@ All four rounds did so in ``test=order`` (the run prints ``bench: 4 of 4 fills m
 Stop and runs of misses
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``test=stop`` and ``test=miss_runs`` at ``N`` = 32, 64 and 128 are not in the sign-off's list of runs.
-The sign-off takes at most twelve, the design already has twelve, and its design check fails with the four added (``fail bench/runs: 16 runs (at most 12)``).
-``make bench-lanes8`` runs them (see Running).
-
-Both runs fail on the release 1.4 RTL.
+``stop`` and ``miss_runs`` fail on the release 1.4 RTL and pass on RTL with the front-end's stop and return changes.
 The figures below are the same in Verilator and in the simulator, and at ``LANES`` 8 and 16.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - test
      - release 1.4 RTL
-   * - ``test=stop``, one-index bags
+     - RTL with the front-end's stop and return changes
+   * - ``stop``, one-index bags
      - 7 indices and 7 bags taken before ``idx_ready`` fell, 3 bags returned, ``STATUS`` 0x0 after 5,000 cycles, ``HITS`` 3 and ``BAGS`` 4 against 7 and 8
-   * - ``test=stop``, three-index bags
+     - 7 bags returned, ``STATUS`` 0x1 after 126 cycles
+   * - ``stop``, three-index bags
      - 13 indices and 4 bags taken, 3 bags returned, ``HITS`` and ``BAGS`` four and one short
-   * - ``test=miss_runs +miss_run=32``
+     - 4 bags returned, ``STATUS`` 0x0 with the bag open after 63 cycles
+   * - ``miss_runs``, ``N`` = 32
      - 0.9469 index a clock, memory latency 98.00 cycles
-   * - ``test=miss_runs +miss_run=64``
+     - 0.9907, 172.71 cycles
+   * - ``miss_runs``, ``N`` = 64
      - 0.9171, 199.12 cycles
-   * - ``test=miss_runs +miss_run=128``
+     - 0.9743, 436.42 cycles
+   * - ``miss_runs``, ``N`` = 128
      - 0.9441, 131.56 cycles
+     - 0.9735, 401.41 cycles
 
 The four indices taken but not returned after the one-index stop were not counted in ``HITS`` either, and their bags came out only after the restart, before the three-index stop began.
 Each miss run has 1,152 misses in 11,520 indices (90.00% hits) and every result was right.
 The memory offers each return exactly 64 cycles after its address handshake and holds it while ``axi_rready`` is low, so the latency above the 64 cycles comes from ``axi_rready`` held low.
 A probe in a copy of the testbench found every return of the run at ``N`` = 64 in the order of its address handshake.
 
-A sign-off bench check of ``ebp_top`` (``--only bench``) on a copy of the project with the four runs added to its list passed the twelve listed runs and failed the four new ones with the figures above.
-On RTL with the front-end's stop and return changes the same check passed all sixteen.
+The sign-off's design and bench checks of ``ebp_top`` (``--only design,bench``) were run with the twelve runs of the list.
+On the release 1.4 RTL exactly ``test=rate_1024,miss_runs`` and ``test=registers,stop`` failed, with the figures above.
+On RTL with the front-end's stop and return changes all twelve passed.
+The gate-level, coverage and mutant checks of the sign-off, which repeat these runs, were not run with them.
+
 The checks that pass on release 1.4 were seen to fail in a copy of the testbench on that RTL: ``STATUS.idle`` expected with the bag open, one index fewer counted as taken, 31 bags expected after the restart, 11,519 indices expected, and a bar of 0.98 against its 0.9743.
+With the counts not restarted at a test's power-on reset, a copy of the testbench failed the end-of-test counter check after each miss-run length in ``test=rate_1024,miss_runs`` (``register 028 reads 00000680, expected 00000a80``), so the check does run after the second test of a run.
 
 Figures
 -------
@@ -317,6 +323,7 @@ Figures
 The workload run prints ``FIGURE indices_per_clock``, the indices taken over the ``core_clk`` cycles from the first to the last index taken of the three measured bags; ``FIGURE hit_percent``, from the reads against the indices of those bags; and ``FIGURE memory_latency_cycles``, the mean number of cycles from the read address handshake to the data handshake.
 It also prints ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``, the times of the first and last measured index, as a window for power.
 The rate run prints ``FIGURE rate_1024`` in the same way.
+``miss_runs`` prints ``FIGURE miss_runs_N_indices_per_clock``, ``miss_runs_N_hit_percent`` and ``miss_runs_N_memory_latency_cycles`` for each length ``N``, under names of their own because the sign-off takes each of the workload's figures from the workload run and gathers its minimum and maximum over every run that prints it.
 
 .. list-table::
    :header-rows: 1
@@ -352,13 +359,40 @@ By hand::
     build/tb/vl/Vebp_tb +test=workload +period_ns=0.833
 
 The build takes about 20 s on four threads (``-j 4``).
-In the last sign-off bench check of ``ebp_top`` the twelve runs took 8.0 s together on a shared machine, of which ``test=rate_1024`` took 1.8 s to load 4,096 centroids, ``test=reset_phase`` 1.6 s and ``test=order`` 1.4 s. The times vary with the load, and the same runs took 5.7 s to 9.3 s in earlier checks.
+The sign-off asks for all runs together to stay under 40 s, since its gate-level and mutant checks repeat them many times.
+In the sign-off bench checks of ``ebp_top`` with ``stop`` and ``miss_runs`` in the list, the twelve runs took 16.8 s together on the release 1.4 RTL and 14.8 s on RTL with the front-end's stop and return changes, on a shared machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.4 RTL, s
+     - with the stop and return changes, s
+   * - ``test=rate_1024,miss_runs``
+     - 7.25
+     - 6.29
+   * - ``test=order``
+     - 1.96
+     - 1.98
+   * - ``test=registers,stop``
+     - 1.54
+     - 1.05
+   * - ``test=reset_phase``
+     - 1.44
+     - 1.28
+   * - the other eight
+     - 4.61
+     - 4.24
+
+``rate_1024`` spends most of its time loading 4,096 centroids, and each miss-run length takes about as long as the workload.
+The times vary with the load, and the twelve runs before ``stop`` and ``miss_runs`` were added took 5.7 s to 9.3 s in earlier checks.
 The same file list runs in the project's four-state simulator (see tools/).
 
-``make bench-lanes8`` runs ``test=stop``, ``test=miss_runs`` at ``N`` = 32, 64 and 128, and ``test=workload`` in the simulator on a copy of the package with ``LANES`` 8 and a copy of the file list, both written to ``build/lanes8/``.
+``make bench-lanes8`` runs ``test=stop``, ``test=miss_runs`` (all three lengths) and ``test=workload`` in the simulator on a copy of the package with ``LANES`` 8 and a copy of the file list, both written to ``build/lanes8/``.
 It fails if any run fails, and because the simulator's exit status shows only ``$error`` and failed checks, a run passes only when its last line is ``BENCH PASS`` and no ``BENCH FAIL`` line was printed.
 Any other value works the same way (``make bench-lanes16`` runs the design's value), and ``LANES_RTL`` and ``LANES_BUILD`` name other RTL and build folders.
-On the release 1.4 RTL it fails four of the five runs, and the workload passes at 0.9999 index a clock, 89.51% hits and a memory latency of 72.06 cycles.
+On the release 1.4 RTL it fails ``stop`` and ``miss_runs``, and the workload passes at 0.9999 index a clock, 89.51% hits and a memory latency of 72.06 cycles.
+On RTL with the front-end's stop and return changes all three pass, with the workload's figures unchanged.
 
 A testbench check is seen to fail by corrupting a copy of the testbench: a wrong centroid in the expected results, one flipped bit in a read reply, error rows counted as OKAY, and the close of ``idx_ready`` expected one edge early each gave ``BENCH FAIL`` lines in the run that covers them.
 In the same way, ``scan_en`` driven high for 2 ns and ``test_mode`` for 0.5 ns in ``test=axi_error`` each failed the assertion, a bound of three indices behind bag N in ``test=order`` failed with four taken, and a spacing of two clocks for the one-index bags failed with one.
@@ -496,5 +530,4 @@ Limits of the testbench
 * The scan ports are held at 0, and the scan chains are not exercised here.
 * Each run uses one seed; ``+seed=N`` gives another.
 * The three-index stop of ``test=stop`` falls inside a bag, so ``STATUS.idle`` rising after a stop is checked with one-index bags only.
-* ``test=stop`` and ``test=miss_runs`` are outside the sign-off's list, so the sign-off's bench, gate-level, coverage and mutant checks do not run them.
 * The extra bench's close delay of 70 cycles is a measured figure of the design; the chapter Interface gives only the 64 cycles of waiting, and its split of the other 6 cycles between stages was inferred from pooled-beat timing, not seen inside the design.
