@@ -74,7 +74,7 @@ The synthesis, layout, simulation and equivalence tools, their versions and the 
 | command | result |
 |---|---|
 | `make test` | what CI runs (`bash .ci/run` installs and then calls it): the sign-off bench groups of every level, with coverage and mutants at the top (which run its extra bench `tests/read_ready`) and mutants at the front-end (which run its extra bench `tests/merge_age`), the slice through placement with its floorplan check, equivalence of its placed netlist, the early sign-off of every level, the own RTL checks, the checks' own tests and the model's tests |
-| `make bench-lanes8` | `test=stop`, `test=miss_runs` at N = 32, 64 and 128, and `test=workload` in the simulator with `LANES` 8 in a copy of the package under build/ (`bench-lanesN` for another value); the two runs are outside the sign-off's twelve and fail on the release 1.4 RTL (chapter Verification, section Stop and runs of misses) |
+| `make bench-lanes8` | `test=stop`, `test=miss_runs` (N = 32, 64 and 128 in one run) and `test=workload` in the simulator with `LANES` 8 in a copy of the package under build/ (`bench-lanesN` for another value); the sign-off runs the two tests behind `registers` and `rate_1024` (`+test=registers,stop`, `+test=rate_1024,miss_runs`), and both fail on the release 1.4 RTL (chapter Verification, section Stop and runs of misses) |
 | `make synth` | synthesis of the three levels into build/ |
 | `make route-ebp_slice`, `route-ebp_frontend`, `route-ebp_top` | each layout to GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, the views and the own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
