@@ -199,14 +199,15 @@ module ebp_tb;
     .rlast   (axi_rlast)
   );
 
-  // watchdog
+  // watchdog, counted from the start of each test of a run
   realtime watchdog_ns = 200000.0;
+  realtime test_start_ns = 0;
 
   initial begin
     forever begin
       #1000;
-      if ($realtime > watchdog_ns) begin
-        bench::fail($sformatf("watchdog: the run is still going after %0.0f ns", watchdog_ns));
+      if ($realtime - test_start_ns > watchdog_ns) begin
+        bench::fail($sformatf("watchdog: the test is still going %0.0f ns after its start", watchdog_ns));
         $display("BENCH FAIL: watchdog");
         $finish;
       end
@@ -346,6 +347,22 @@ module ebp_tb;
     ahb_hresetn = 1'b1;
   endtask
 
+  // The end-of-test checks compare the counters with the counts since the release of the
+  // test's own power-on reset, where the design's counters restart. Indices taken in the first
+  // edges after core_rst_n falls are counted by the testbench but cleared in the design.
+  int resets_at_start = -1;
+
+  function automatic void restart_counts();
+    indices_accepted = 0;
+    bags_accepted = 0;
+    reads_issued = 0;
+    reads_returned = 0;
+    latency_total = 0;
+    bags_returned = 0;
+    max_outstanding = 0;
+    resets_at_start = core_reset_count;
+  endfunction
+
   // both resets held long at power-up, the AHB side released first
   task automatic power_on_reset();
     #1;
@@ -359,6 +376,7 @@ module ebp_tb;
     core_rst_n = 1'b1;
     checks_on = 1;
     bench::flush_traffic();
+    restart_counts();
   endtask
 
   // software
@@ -1739,6 +1757,7 @@ module ebp_tb;
     core_rst_n = 1'b1;
     checks_on = 1;
     bench::flush_traffic();
+    restart_counts();
 
     // reset values, with the tags still being cleared
     bus::wait_core_ready();
@@ -2520,19 +2539,243 @@ module ebp_tb;
     end
   endtask
 
-  // run selection
-  string test_name = "workload";
-  int seed = 0;
+  // stop and restart
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+  longint core_cycle = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+  end
+
+  // thirty bags that wait for their banks, with CTRL.run cleared 20 cycles after the first index;
+  // the word on idx_data when idx_ready falls was not taken, and stays offered until the restart
+  task automatic stop_with_bags_waiting(input logic [31:0] rows [$], input int length);
+    longint indices_before;
+    longint bags_before;
+    longint returned_before;
+    longint taken;
+    longint bags_taken;
+    longint stop_cycle;
+    logic [31:0] status;
+    bit open;
+    bit idle_seen;
+
+    indices_before = indices_accepted;
+    bags_before = bags_accepted;
+    returned_before = bags_returned;
+    for (int b = 0; b < 30; b++) begin
+      for (int k = 0; k < length; k++) begin
+        bench::bag_add(rows[(b * length + k) % rows.size()], bench::random_weight());
+      end
+      bench::bag_end();
     end
-    if ($value$plusargs("seed=%d", seed)) begin
-      random_state = bench::mix(longint'(seed) + 1);
+    for (int cycles = 0; indices_accepted == indices_before && cycles < 2000; cycles++) begin
+      @(posedge core_clk);
     end
-    $display("bench: run %s", test_name);
-    case (test_name)
+    repeat (20) @(posedge core_clk);
+    stop_engine();
+    taken = indices_accepted - indices_before;
+    bags_taken = bags_accepted - bags_before;
+    open = taken % length != 0;
+
+    // every bag whose last index was taken comes back, and with no bag open the engine goes idle
+    stop_cycle = core_cycle;
+    idle_seen = 0;
+    status = 32'h0;
+    while (core_cycle - stop_cycle < 5000) begin
+      bus::read(REG_STATUS, status);
+      if (status[0] === 1'b1) idle_seen = 1;
+      if (bags_returned - returned_before == bags_taken && (idle_seen || open)) break;
+    end
+    $display("bench: stop with %0d-index bags: %0d indices and %0d bags taken, %0d returned, STATUS %08h %0d cycles after the stop",
+             length, taken, bags_taken, bags_returned - returned_before, status, core_cycle - stop_cycle);
+    if (bags_returned - returned_before != bags_taken) begin
+      bench::fail($sformatf("%0d of the %0d bags taken before CTRL.run was cleared were returned",
+                     bags_returned - returned_before, bags_taken));
+    end
+    if (open) begin
+      bus::read(REG_STATUS, status);
+      if (status[0] !== 1'b0) begin
+        bench::fail($sformatf("STATUS reads %08h with a bag open", status));
+      end
+    end else if (!idle_seen) begin
+      bench::fail($sformatf("STATUS reads %08h, not idle, %0d cycles after CTRL.run was cleared",
+                     status, core_cycle - stop_cycle));
+    end
+    if (indices_accepted - indices_before != taken) begin
+      bench::fail($sformatf("%0d indices taken with CTRL.run clear", indices_accepted - indices_before - taken));
+    end
+    bus::check_counters(indices_accepted, reads_issued, bags_accepted);
+
+    // the rest after a restart
+    start_engine();
+    wait_drained(8000);
+    if (bags_returned - returned_before != 30) begin
+      bench::fail($sformatf("%0d of 30 bags returned after the restart", bags_returned - returned_before));
+    end
+  endtask
+
+  task automatic test_stop();
+    logic [31:0] rows [$];
+    watchdog_ns = 100000.0;
+    latency_min = 64;
+    latency_jitter = 16;
+    set_codes_uniform(16);
+    power_on_reset();
+    software_start(DEFAULT_BASE, 1);
+    for (int i = 0; i < 4; i++) begin
+      rows.push_back(bench::line_row(HOT_TAG, i));
+    end
+    warm_rows(rows);
+
+    stop_with_bags_waiting(rows, 1);
+    stop_with_bags_waiting(rows, 3);
+  endtask
+
+  // runs of misses
+
+  // each 3,840-index bag repeats N misses to new rows on lines 512 to 1,023 and 9N hits on the
+  // 512 warm rows, so the warm rows are never evicted and exactly 90% of the indices hit
+  task automatic miss_run(input int run_length);
+    logic [31:0] warm [$];
+    int misses;
+    longint reads_before;
+    longint latency_before;
+    longint returned_before;
+    longint reads;
+    real rate;
+    watchdog_ns = 100000.0;
+    latency_min = 64;
+    latency_jitter = 0;
+    return_in_order = 1;
+    set_codes_uniform(16);
+    power_on_reset();
+    software_start(DEFAULT_BASE, 1);
+    for (int i = 0; i < 512; i++) begin
+      warm.push_back(bench::line_row(HOT_TAG, i));
+    end
+    warm_rows(warm);
+
+    reads_before = reads_issued;
+    latency_before = latency_total;
+    returned_before = reads_returned;
+    window_indices = 0;
+    window_armed = 1;
+    misses = 0;
+    for (int b = 0; b < 3; b++) begin
+      for (int i = 0; i < 3840; i++) begin
+        if (i % (10 * run_length) < run_length) begin
+          bench::bag_add(bench::fresh_row(512 + bench::random_below(512)), bench::random_weight());
+          misses++;
+        end else begin
+          bench::bag_add(bench::line_row(HOT_TAG, bench::random_below(512)), bench::random_weight());
+        end
+      end
+      bench::bag_end();
+    end
+    wait_drained(40000);
+    window_armed = 0;
+
+    reads = reads_issued - reads_before;
+    rate = real'(window_indices) / real'(window_last_cycle - window_first_cycle + 1);
+    $display("FIGURE miss_runs_%0d_indices_per_clock %0.4f", run_length, rate);
+    $display("FIGURE miss_runs_%0d_hit_percent %0.2f", run_length, 100.0 * real'(window_indices - reads) / real'(window_indices));
+    $display("FIGURE miss_runs_%0d_memory_latency_cycles %0.2f", run_length,
+             real'(latency_total - latency_before) / real'(reads_returned - returned_before));
+    if (window_indices != 11520 || reads != misses) begin
+      bench::fail($sformatf("miss runs counted %0d indices and %0d reads, expected 11520 and %0d",
+                     window_indices, reads, misses));
+    end
+    if (rate < 0.95) begin
+      bench::fail($sformatf("runs of %0d misses: %0.4f index a clock, below 0.95", run_length, rate));
+    end
+  endtask
+
+  // +miss_run=N runs one length; without it the three lengths run in turn, each from the
+  // testbench's initial settings and its own power-on reset, so each draws as it would alone
+  task automatic test_miss_runs();
+    int lengths [$];
+    int run_length;
+    if ($value$plusargs("miss_run=%d", run_length)) begin
+      if (run_length < 1) begin
+        bench::fail("+miss_run=N needs N at least 1");
+        return;
+      end
+      lengths.push_back(run_length);
+    end else begin
+      lengths = '{32, 64, 128};
+    end
+    foreach (lengths[i]) begin
+      if (i != 0) begin
+        end_of_test_checks();
+        bench_defaults();
+      end
+      miss_run(lengths[i]);
+    end
+  endtask
+
+  // end of each test
+  task automatic end_of_test_checks();
+    if (expected_beats.size() != 0) begin
+      bench::fail($sformatf("%0d beats never pooled", expected_beats.size()));
+    end
+    if (resets_at_start >= 0 && core_reset_count == resets_at_start) begin
+      bus::check_counters(indices_accepted, reads_issued, bags_accepted);
+    end
+    $display("bench: %0d indices taken, %0d bags pooled, %0d reads, %0d at most outstanding, %0.1f ns",
+             indices_accepted, bags_returned, reads_issued, max_outstanding, $realtime);
+  endtask
+
+  // settings, tables and random state as at time 0
+  longint unsigned start_random_state;
+
+  task automatic bench_defaults();
+    test_start_ns = $realtime;
+    random_state = start_random_state;
+    bus_random_state = 64'h9E3779B97F4A7C15;
+    bus_random_own = 0;
+    index_gap_percent = 0;
+    latency_min = 64;
+    latency_jitter = 16;
+    arready_percent = 100;
+    return_in_order = 0;
+    rlast_random = 0;
+    only_return_id = -1;
+    error_return_id = -1;
+    last_arid = 0;
+    arid_log.delete();
+    pool_ready_percent = 100;
+    pool_stall = 0;
+    taken_log_on = 0;
+    taken_log.delete();
+    window_armed = 0;
+    window_indices = 0;
+    traffic_on = 0;
+    register_traffic_on = 0;
+    register_traffic_done = 0;
+    traffic_hot_rows = 128;
+    table_base = 40'h0;
+    dut_base_hi = 0;
+    fresh_tag = 'h100;
+    row_override.delete();
+    row_error.delete();
+    requested.delete();
+    reads_at.delete();
+    for (int s = 0; s < 16; s++) begin
+      code_first[s] = 0;
+      code_count[s] = 0;
+      for (int c = 0; c < 256; c++) begin
+        centroid[s][c] = 64'h0;
+        centroid_loaded[s][c] = 1'b0;
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      id_seen[i] = 0;
+    end
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "rate_1024": test_rate_1024();
       "forward": test_forward();
@@ -2546,17 +2789,44 @@ module ebp_tb;
       "registers": test_registers();
       "narrow_reads": test_narrow_reads();
       "model_case": test_model_case();
-      default: bench::fail($sformatf("no run named %s", test_name));
+      "stop": test_stop();
+      "miss_runs": test_miss_runs();
+      default: bench::fail($sformatf("no run named %s", name));
     endcase
+  endtask
 
-    if (expected_beats.size() != 0) begin
-      bench::fail($sformatf("%0d beats never pooled", expected_beats.size()));
+  // run selection: +test=A,B runs test A, then test B, each from its own power-on reset
+  string test_name = "workload";
+  string tests [$];
+  int seed = 0;
+
+  initial begin
+    int first;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
     end
-    if (core_reset_count == 1) begin
-      bus::check_counters(indices_accepted, reads_issued, bags_accepted);
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = bench::mix(longint'(seed) + 1);
     end
-    $display("bench: %0d indices taken, %0d bags pooled, %0d reads, %0d at most outstanding, %0.1f ns",
-             indices_accepted, bags_returned, reads_issued, max_outstanding, $realtime);
+    start_random_state = random_state;
+    $display("bench: run %s", test_name);
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+
+    foreach (tests[t]) begin
+      if (tests.size() > 1) begin
+        $display("bench: test %s", tests[t]);
+      end
+      bench_defaults();
+      run_test(tests[t]);
+      end_of_test_checks();
+    end
+
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
