@@ -3,7 +3,8 @@
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_THREADS ?= 4
 PNR_LEVELS = ebp_slice ebp_frontend ebp_top
-PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# AO211x2 breaks the kit deck's GATE.ACTIVE.S.4 inside its own layout
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* AO211x2_ASAP7_75t_*
 FLOW_HOME ?= /opt/orfs/flow
 # partitions hand the top the views of their routed layouts; place gives early ones
 ABSTRACT_STAGE ?= final

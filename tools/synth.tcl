@@ -16,8 +16,9 @@ foreach macro $macros {
 
 # cells left to the layout
 # Every flop must be DFFHQN, which the layout swaps for SDFH. DFFHQx4 and the falling-edge
-# and latch cells have no such twin, and scan cells come only from the layout.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF*}
+# and latch cells have no such twin, and scan cells come only from the layout. AO211x2, in
+# every threshold flavour, breaks the kit deck's GATE.ACTIVE.S.4 inside its own layout.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF* AO211x2_ASAP7_75t_*}
 
 # registers as written
 # The registers keep their names, polarity and duplicates until the outline is frozen, so
