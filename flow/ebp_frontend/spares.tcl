@@ -4,12 +4,17 @@ source $::env(FLOW_DIR)/spares.tcl
 set anchors {
   miss_table {u_table.*}
   request {u_read.*}
-  return {u_return.*}
   registers {u_control.*}
   merge {u_merge.*}
   lookup {u_lookup.*}
   input {u_input.* u_admit.* u_bags.*}
 }
 
+# the return registers stand in a lane beside the east tag banks' halo, and with a lane every
+# register is covered, those in the halo's margin too
+set lanes {
+  return {u_return.*}
+}
+
 # 22 clusters give 220 spare gates, 1.25% of the 17,600 cells of the routed front-end with its spares
-place_spares $anchors 22
+place_spares $anchors 22 $lanes
