@@ -45,6 +45,16 @@ set_input_delay {*}$core -min 0 $axi_inputs
 set_output_delay {*}$core -max 420 $axi_outputs
 set_output_delay {*}$core -min 0 $axi_outputs
 
+# hold at the core outputs in the layout flow
+# The flow's session sees only the top's registers, while flat timing takes the mean clock
+# arrival over the partitions' registers too, which the tree clocks later. The flow repairs
+# hold at these outputs against a later edge by FLOW_OUTPUT_HOLD ps, which sign-off never sets.
+if {[info exists ::env(FLOW_OUTPUT_HOLD)]} {
+  set_output_delay {*}$core -min $::env(FLOW_OUTPUT_HOLD) [get_ports idx_ready]
+  set_output_delay {*}$core -min $::env(FLOW_OUTPUT_HOLD) $pool_outputs
+  set_output_delay {*}$core -min $::env(FLOW_OUTPUT_HOLD) $axi_outputs
+}
+
 # AHB-Lite slave and its reset
 set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]

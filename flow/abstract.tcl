@@ -5,9 +5,10 @@ set stem [dict get {place 3_place cts 4_cts route 5_route final 6_final} $stage]
 read_db $::env(RESULTS_DIR)/$stem.odb
 
 # the views come from constraints without port drivers, which would count into every arc,
-# and without the merged-mode exception of the layout flow, as sign-off reads them
+# and without the layout flow's merged-mode exception and output hold margin, as sign-off
+# reads them
 set ::no_port_drivers 1
-unset -nocomplain ::env(FLOW_MERGED_MODES)
+unset -nocomplain ::env(FLOW_MERGED_MODES) ::env(FLOW_OUTPUT_HOLD)
 set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
