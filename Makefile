@@ -191,7 +191,10 @@ $(call level_spef,$(1)) &: $(call pnr_results,$(1))/6_final.odb
 	    CORNERS=$$$$corner SPEF_CORNER=$$$$corner ABSTRACT_STAGE=final || exit 1; \
 	done
 
+# make keeps the dates it read before the route, which can renew the database and remove the
+# views, so the recipe asks for the abstract again, which writes only what is missing or older
 views-$(1): $(call level_abstract,$(1)) $(call level_spef,$(1))
+	$$(MAKE) --no-print-directory pnr-$(1)-abstract ABSTRACT_STAGE=final -o pnr-$(1)-route
 	rm -rf build/views/$(1)
 	mkdir -p build/views/$(1)
 	cp $(call pnr_results,$(1))/6_final.gds build/views/$(1)/$(1).gds

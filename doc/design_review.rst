@@ -832,7 +832,7 @@ Every other figure that was compared held, and every "passed" in the documents t
 The crossing entry of scheme ``other`` is accepted by the sign-off with a reason but is not verified by it, as the top's excerpt notes. The front-end's +8.6 ps of sign-off setup, the extra benches left out at a release, and the top not covered by the own DRC check are each listed as open.
 
 The findings were then taken up as follows.
-R6-01 is taken up once the slice's run had ended: the records give one result in every place, the front-end's 151 windows passing and the slice's 156 failing on one marker of GATE.ACTIVE.S.4 at a kit cell abutment, which stays open in signoff/pending (``drc-undrawn-slice``), with the window records and results committed under runs/.
+R6-01 is taken up once the slice's run had ended: the records give one result in every place, the front-end's 151 windows passing and the slice's 156 failing on one marker of GATE.ACTIVE.S.4 inside the kit's AO211x2 cell (run record Slice DRC: the GATE.ACTIVE.S.4 marker in window 10,3), listed in signoff/pending (``drc-undrawn-slice``) and kept out of synthesis and layout from release 1.5, with the window records and results committed under runs/.
 R6-02 is corrected in the plan's table, which now names the setup cut of scan data in ``func`` and its assertion.
 R6-03 is corrected in the release record's table of layout runs (runs 90 and 91).
 R6-04 is taken up in the release record's section CI, which gives both runs and the stopped attempt.
