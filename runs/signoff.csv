@@ -1,40 +1,58 @@
 name,figure,value
 ebp_frontend,bench_hit_percent,89.51
 ebp_frontend,bench_indices_per_clock,1
-ebp_frontend,bench_memory_latency_cycles,72.3
+ebp_frontend,bench_memory_latency_cycles,72.43
+ebp_frontend,bench_miss_runs_128_hit_percent,90
+ebp_frontend,bench_miss_runs_128_indices_per_clock,0.9735
+ebp_frontend,bench_miss_runs_128_memory_latency_cycles,401.41
+ebp_frontend,bench_miss_runs_32_hit_percent,90
+ebp_frontend,bench_miss_runs_32_indices_per_clock,0.9907
+ebp_frontend,bench_miss_runs_32_memory_latency_cycles,172.71
+ebp_frontend,bench_miss_runs_64_hit_percent,90
+ebp_frontend,bench_miss_runs_64_indices_per_clock,0.9743
+ebp_frontend,bench_miss_runs_64_memory_latency_cycles,436.42
 ebp_frontend,bench_rate_1024,1
 ebp_frontend,bench_window_end_ns,21436
 ebp_frontend,bench_window_start_ns,13759.9
-ebp_frontend,cell_area_um2,2829.5
+ebp_frontend,cell_area_um2,2887.16
 ebp_frontend,core_area_um2,17428.3
 ebp_frontend,die_area_um2,18139.9
 ebp_frontend,excepted_endpoints,0
 ebp_frontend,exceptions,4
-ebp_frontend,hold_slack_ns,0.009006
+ebp_frontend,hold_slack_ns,0.008149
 ebp_frontend,period_ns,0.833
-ebp_frontend,power_mw,59.2211
-ebp_frontend,setup_slack_ns,0.008626
-ebp_frontend,synth_cells,13239
-ebp_frontend,timed_endpoints,18548
-ebp_frontend,wire_length_um,217306
+ebp_frontend,power_mw,59.3552
+ebp_frontend,setup_slack_ns,0.011985
+ebp_frontend,synth_cells,13352
+ebp_frontend,timed_endpoints,18576
+ebp_frontend,wire_length_um,223798
 ebp_slice,bench_hit_percent,89.51
 ebp_slice,bench_indices_per_clock,1
-ebp_slice,bench_memory_latency_cycles,72.3
+ebp_slice,bench_memory_latency_cycles,72.43
+ebp_slice,bench_miss_runs_128_hit_percent,90
+ebp_slice,bench_miss_runs_128_indices_per_clock,0.9735
+ebp_slice,bench_miss_runs_128_memory_latency_cycles,401.41
+ebp_slice,bench_miss_runs_32_hit_percent,90
+ebp_slice,bench_miss_runs_32_indices_per_clock,0.9907
+ebp_slice,bench_miss_runs_32_memory_latency_cycles,172.71
+ebp_slice,bench_miss_runs_64_hit_percent,90
+ebp_slice,bench_miss_runs_64_indices_per_clock,0.9743
+ebp_slice,bench_miss_runs_64_memory_latency_cycles,436.42
 ebp_slice,bench_rate_1024,1
 ebp_slice,bench_window_end_ns,21436
 ebp_slice,bench_window_start_ns,13759.9
-ebp_slice,cell_area_um2,5026.48
-ebp_slice,core_area_um2,17876.7
-ebp_slice,die_area_um2,18459
+ebp_slice,cell_area_um2,4993.55
+ebp_slice,core_area_um2,17732.5
+ebp_slice,die_area_um2,18312.5
 ebp_slice,excepted_endpoints,0
 ebp_slice,exceptions,4
-ebp_slice,hold_slack_ns,0.011097
+ebp_slice,hold_slack_ns,0.007149
 ebp_slice,period_ns,0.833
-ebp_slice,power_mw,76.9436
-ebp_slice,setup_slack_ns,0.036396
-ebp_slice,synth_cells,31324
+ebp_slice,power_mw,77.0391
+ebp_slice,setup_slack_ns,0.05673
+ebp_slice,synth_cells,30604
 ebp_slice,timed_endpoints,22014
-ebp_slice,wire_length_um,256764
+ebp_slice,wire_length_um,251532
 ebp_top,bench_hit_percent,89.51
 ebp_top,bench_indices_per_clock,1
 ebp_top,bench_memory_latency_cycles,72.3

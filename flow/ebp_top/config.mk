@@ -6,8 +6,9 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/ebp_top.sdc
 export LEVEL_SDC = $(SDC_FILE)
 # scan controls get the shift period in the merged constraints of the flow
 export FLOW_MERGED_MODES = 1
-# hold at the core outputs against the flat timing's later mean clock arrival, in ps
-export FLOW_OUTPUT_HOLD = 20
+# hold at the core outputs against the flat timing's mean clock arrival, which stands about
+# 45 ps after the top's own at FF (axi_arid: reference 293.0 against 247.5 ps), in ps
+export FLOW_OUTPUT_HOLD = 60
 
 # partitions from their abstracts
 PARTITION_VIEW ?= $(PROJECT_DIR)/build/$(1)/flow/results/asap7/$(1)/base/$(1)$(if $(filter final,$(ABSTRACT_STAGE)),,_$(ABSTRACT_STAGE))
