@@ -48,11 +48,12 @@ set_output_delay {*}$core -min 0 $axi_outputs
 # hold at the core outputs in the layout flow
 # The flow's session sees only the top's registers, while flat timing takes the mean clock
 # arrival over the partitions' registers too, which the tree clocks later. The flow repairs
-# hold at these outputs against a later edge by FLOW_OUTPUT_HOLD ps, which sign-off never sets.
+# hold at these outputs against an edge FLOW_OUTPUT_HOLD ps later, which sign-off never sets.
 if {[info exists ::env(FLOW_OUTPUT_HOLD)]} {
-  set_output_delay {*}$core -min $::env(FLOW_OUTPUT_HOLD) [get_ports idx_ready]
-  set_output_delay {*}$core -min $::env(FLOW_OUTPUT_HOLD) $pool_outputs
-  set_output_delay {*}$core -min $::env(FLOW_OUTPUT_HOLD) $axi_outputs
+  set later [expr {-$::env(FLOW_OUTPUT_HOLD)}]
+  set_output_delay {*}$core -min $later [get_ports idx_ready]
+  set_output_delay {*}$core -min $later $pool_outputs
+  set_output_delay {*}$core -min $later $axi_outputs
 }
 
 # AHB-Lite slave and its reset

@@ -14,18 +14,18 @@ ebp_frontend,bench_miss_runs_64_memory_latency_cycles,436.42
 ebp_frontend,bench_rate_1024,1
 ebp_frontend,bench_window_end_ns,21436
 ebp_frontend,bench_window_start_ns,13759.9
-ebp_frontend,cell_area_um2,2887.16
+ebp_frontend,cell_area_um2,2828.74
 ebp_frontend,core_area_um2,17428.3
 ebp_frontend,die_area_um2,18139.9
 ebp_frontend,excepted_endpoints,0
 ebp_frontend,exceptions,4
-ebp_frontend,hold_slack_ns,0.008149
+ebp_frontend,hold_slack_ns,0.007766
 ebp_frontend,period_ns,0.833
-ebp_frontend,power_mw,59.3552
-ebp_frontend,setup_slack_ns,0.011985
-ebp_frontend,synth_cells,13352
+ebp_frontend,power_mw,59.1752
+ebp_frontend,setup_slack_ns,0.017607
+ebp_frontend,synth_cells,13441
 ebp_frontend,timed_endpoints,18576
-ebp_frontend,wire_length_um,223798
+ebp_frontend,wire_length_um,218480
 ebp_slice,bench_hit_percent,89.51
 ebp_slice,bench_indices_per_clock,1
 ebp_slice,bench_memory_latency_cycles,72.43

@@ -8,7 +8,7 @@ export LEVEL_SDC = $(SDC_FILE)
 export FLOW_MERGED_MODES = 1
 # hold at the core outputs against the flat timing's mean clock arrival, which stands about
 # 45 ps after the top's own at FF (axi_arid: reference 293.0 against 247.5 ps), in ps
-export FLOW_OUTPUT_HOLD = 60
+export FLOW_OUTPUT_HOLD = 45
 
 # partitions from their abstracts
 PARTITION_VIEW ?= $(PROJECT_DIR)/build/$(1)/flow/results/asap7/$(1)/base/$(1)$(if $(filter final,$(ABSTRACT_STAGE)),,_$(ABSTRACT_STAGE))
