@@ -93,7 +93,9 @@ pnr-$(1)-route: pnr-$(1)-place
 	  $(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  sha256sum $(call pnr_eco_inputs,$(1)) $(call pnr_results,$(1))/5_route.odb > $(call pnr_eco_stamp,$(1)); \
 	fi
-	$(call pnr_make,$(1)) finish
+	# the flow's GDS merge runs on every call, so it runs here only after the routed database
+	# changed, and the GDS that sign-off judged stands
+	test $(call pnr_results,$(1))/6_final.gds -nt $(call pnr_results,$(1))/5_route.odb || $(call pnr_make,$(1)) finish
 	rm -f $(call pnr_results,$(1))/4_cts.odb.def $(call pnr_results,$(1))/5_route.odb.def $(call pnr_results,$(1))/6_final.odb.*
 	$(call pnr_make,$(1)) 4_cts.odb.def 5_route.odb.def 6_final.odb.def 6_final.odb.v
 	$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_routed.tcl RUN_LOG_NAME_STEM=check_routed
