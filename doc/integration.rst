@@ -316,6 +316,7 @@ In the mode ``shift`` both run at 10 ns, with ``scan_en`` and ``test_mode`` high
 Both must be held low in functional operation, because the layout flow gives paths from them the shift period.
 From release 1.4 the functional constraints of the top also cut the setup of scan data (``scan_in`` and ``scan_out``), which the mode ``shift`` times at 10 ns, so a chip-level functional timing run must hold ``scan_en`` low in the same way.
 The ports, their budgets and every latency at them are those of release 1.3, except that a miss's read reaches ``axi_arvalid`` one ``core_clk`` edge later, behind the top's read address register slice (chapter Interface, AXI4 read master).
+From release 1.5 ``axi_rready`` stays low while the front-end's queue of 16 returns is full, for at most about 70 cycles at a time, so the memory side must hold read data for up to the 64 outstanding reads when misses come in runs (chapter Interface, Where requests meet).
 
 ``core_rst_n`` is asynchronous, is also the reset of the memory side of the AXI4 port, and must be held for at least 16 ``core_clk`` cycles and 4 ``ahb_hclk`` cycles.
 ``ahb_hresetn`` is synchronous to ``ahb_hclk`` and must be held for at least 2 cycles.

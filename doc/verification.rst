@@ -279,7 +279,7 @@ All four rounds did so in ``test=order`` (the run prints ``bench: 4 of 4 fills m
 Stop and runs of misses
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``stop`` and ``miss_runs`` fail on the release 1.4 RTL and pass on RTL with the front-end's stop and return changes.
+``stop`` and ``miss_runs`` fail on the release 1.4 RTL and pass on the release 1.5 RTL.
 The figures below are the same in Verilator and in the simulator, and at ``LANES`` 8 and 16.
 
 .. list-table::
@@ -287,7 +287,7 @@ The figures below are the same in Verilator and in the simulator, and at ``LANES
 
    * - test
      - release 1.4 RTL
-     - RTL with the front-end's stop and return changes
+     - the release 1.5 RTL
    * - ``stop``, one-index bags
      - 7 indices and 7 bags taken before ``idx_ready`` fell, 3 bags returned, ``STATUS`` 0x0 after 5,000 cycles, ``HITS`` 3 and ``BAGS`` 4 against 7 and 8
      - 7 bags returned, ``STATUS`` 0x1 after 126 cycles
@@ -311,7 +311,7 @@ A probe in a copy of the testbench found every return of the run at ``N`` = 64 i
 
 The sign-off's design and bench checks of ``ebp_top`` (``--only design,bench``) were run with the twelve runs of the list.
 On the release 1.4 RTL exactly ``test=rate_1024,miss_runs`` and ``test=registers,stop`` failed, with the figures above.
-On RTL with the front-end's stop and return changes all twelve passed.
+On the release 1.5 RTL all twelve passed.
 The gate-level, coverage and mutant checks of the sign-off, which repeat these runs, were not run with them.
 
 The checks that pass on release 1.4 were seen to fail in a copy of the testbench on that RTL: ``STATUS.idle`` expected with the bag open, one index fewer counted as taken, 31 bags expected after the restart, 11,519 indices expected, and a bar of 0.98 against its 0.9743.
@@ -360,7 +360,7 @@ By hand::
 
 The build takes about 20 s on four threads (``-j 4``).
 The sign-off asks for all runs together to stay under 40 s, since its gate-level and mutant checks repeat them many times.
-In the sign-off bench checks of ``ebp_top`` with ``stop`` and ``miss_runs`` in the list, the twelve runs took 16.8 s together on the release 1.4 RTL and 14.8 s on RTL with the front-end's stop and return changes, on a shared machine.
+In the sign-off bench checks of ``ebp_top`` with ``stop`` and ``miss_runs`` in the list, the twelve runs took 16.8 s together on the release 1.4 RTL and 14.8 s on the release 1.5 RTL, on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +392,7 @@ The same file list runs in the project's four-state simulator (see tools/).
 It fails if any run fails, and because the simulator's exit status shows only ``$error`` and failed checks, a run passes only when its last line is ``BENCH PASS`` and no ``BENCH FAIL`` line was printed.
 Any other value works the same way (``make bench-lanes16`` runs the design's value), and ``LANES_RTL`` and ``LANES_BUILD`` name other RTL and build folders.
 On the release 1.4 RTL it fails ``stop`` and ``miss_runs``, and the workload passes at 0.9999 index a clock, 89.51% hits and a memory latency of 72.06 cycles.
-On RTL with the front-end's stop and return changes all three pass, with the workload's figures unchanged.
+On the release 1.5 RTL all three pass, with the workload's figures unchanged.
 
 A testbench check is seen to fail by corrupting a copy of the testbench: a wrong centroid in the expected results, one flipped bit in a read reply, error rows counted as OKAY, and the close of ``idx_ready`` expected one edge early each gave ``BENCH FAIL`` lines in the run that covers them.
 In the same way, ``scan_en`` driven high for 2 ns and ``test_mode`` for 0.5 ns in ``test=axi_error`` each failed the assertion, a bound of three indices behind bag N in ``test=order`` failed with four taken, and a spacing of two clocks for the one-index bags failed with one.

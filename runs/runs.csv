@@ -90,3 +90,12 @@ run,level,netlist,stage,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,ov
 89,ebp_top,release 1.4 register slice over the read address pins and scan data setup cut in func on runs 86 and 87,routed,0.0327,0,0.0047,148,0,1672.4,77.3,release-1.4.rst
 90,ebp_slice,release 1.4 with the pin access hook on the scan-ordered slice,routed,0.0296,0,0.0101,0,0,4785.3,55.1,release-1.4.rst
 91,ebp_top,release 1.4 on runs 87 and 90,routed,0.0199,0,0.0128,109,0,1666.4,77.3,release-1.4.rst
+92,ebp_slice,release 1.5 first build of the unchanged slice (run 90's inputs and layout),routed,0.0296,0,0.0101,0,0,4785.3,55.1,release-1.5.rst
+93,ebp_frontend,release 1.5 stop that drains the input buffer and returns that wait in the memory,routed,0.0089,0,0.0105,0,0,2658.0,56.9,release-1.5.rst
+94,ebp_top,release 1.5 on runs 92 and 93,routed,0.0308,0,0.0077,23,0,1666.4,77.3,release-1.5.rst
+95,ebp_slice,release 1.5 with AO211x2 kept out of synthesis and layout,routed,0.0466,0,0.0074,0,0,4749.1,55.3,release-1.5.rst
+96,ebp_frontend,release 1.5 with the return registers as a spare lane,routed,0.0115,0,0.0107,0,0,2659.7,56.9,release-1.5.rst
+97,ebp_top,release 1.5 on runs 95 and 96,routed,0.0179,0,0.0093,165,0,1670.0,77.4,release-1.5.rst
+98,ebp_top,release 1.5 output hold margin of 20 ps in the flow as a positive minimum delay,routed,0.0168,0,0.0087,,0,,,release-1.5.rst
+99,ebp_top,release 1.5 output hold margin of 60 ps as a positive minimum delay,routed,0.0185,0,0.0081,,0,,,release-1.5.rst
+100,ebp_top,release 1.5 output hold margin of 45 ps as a later edge on runs 95 and 96,routed,0.0281,0,-0.0054,159,0,1666.4,77.4,release-1.5.rst
