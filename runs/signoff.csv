@@ -55,23 +55,32 @@ ebp_slice,timed_endpoints,22014
 ebp_slice,wire_length_um,251532
 ebp_top,bench_hit_percent,89.51
 ebp_top,bench_indices_per_clock,1
-ebp_top,bench_memory_latency_cycles,72.3
+ebp_top,bench_memory_latency_cycles,72.43
+ebp_top,bench_miss_runs_128_hit_percent,90
+ebp_top,bench_miss_runs_128_indices_per_clock,0.9735
+ebp_top,bench_miss_runs_128_memory_latency_cycles,401.41
+ebp_top,bench_miss_runs_32_hit_percent,90
+ebp_top,bench_miss_runs_32_indices_per_clock,0.9907
+ebp_top,bench_miss_runs_32_memory_latency_cycles,172.71
+ebp_top,bench_miss_runs_64_hit_percent,90
+ebp_top,bench_miss_runs_64_indices_per_clock,0.9743
+ebp_top,bench_miss_runs_64_memory_latency_cycles,436.42
 ebp_top,bench_rate_1024,1
 ebp_top,bench_window_end_ns,21436
 ebp_top,bench_window_start_ns,13759.9
-ebp_top,cell_area_um2,1857.46
-ebp_top,core_area_um2,121173
-ebp_top,die_area_um2,122700
+ebp_top,cell_area_um2,2105.4
+ebp_top,core_area_um2,120295
+ebp_top,die_area_um2,121817
 ebp_top,excepted_endpoints,836
 ebp_top,exceptions,18
-ebp_top,hold_slack_ns,0.012279
+ebp_top,hold_slack_ns,0.01565
 ebp_top,max_delays_ns,10.833
 ebp_top,period_ns,0.833
-ebp_top,power_mw,371.434
-ebp_top,setup_slack_ns,0.019657
-ebp_top,synth_cells,6813
+ebp_top,power_mw,371.975
+ebp_top,setup_slack_ns,0.021585
+ebp_top,synth_cells,6820
 ebp_top,timed_endpoints,13759
-ebp_top,wire_length_um,224333
+ebp_top,wire_length_um,230781
 ebp_top_eco,bench_hit_percent,89.51
 ebp_top_eco,bench_indices_per_clock,1
 ebp_top_eco,bench_memory_latency_cycles,71.84
