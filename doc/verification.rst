@@ -312,7 +312,7 @@ A probe in a copy of the testbench found every return of the run at ``N`` = 64 i
 The sign-off's design and bench checks of ``ebp_top`` (``--only design,bench``) were run with the twelve runs of the list.
 On the release 1.4 RTL exactly ``test=rate_1024,miss_runs`` and ``test=registers,stop`` failed, with the figures above.
 On the release 1.5 RTL all twelve passed.
-The gate-level, coverage and mutant checks of the sign-off, which repeat these runs, were not run with them.
+The release runs of release 1.5 ran the gate-level, coverage and mutant checks of every level with them (run record Release 1.5).
 
 The checks that pass on release 1.4 were seen to fail in a copy of the testbench on that RTL: ``STATUS.idle`` expected with the bag open, one index fewer counted as taken, 31 bags expected after the restart, 11,519 indices expected, and a bar of 0.98 against its 0.9743.
 With the counts not restarted at a test's power-on reset, a copy of the testbench failed the end-of-test counter check after each miss-run length in ``test=rate_1024,miss_runs`` (``register 028 reads 00000680, expected 00000a80``), so the check does run after the second test of a run.
@@ -440,6 +440,7 @@ It now also requires that a bin bank's read is selected only in a cycle with a d
 The mutant stays a survivor of the sign-off's check, whose benches may not reach inside the design.
 The front-end's run caught 29 of 30 and 19 of 20, and both of its survivors lie in the update merge's age limit (chapter Interface, Where requests meet): number 22 restarts the wait count of a waiting return at 2 instead of 0, and number 104 never closes the input by age, only by a full return queue.
 A close shows at ``idx_ready`` only while the input buffer is full, and the testbench never holds a return or a bag end waiting for 64 cycles under an unbroken hit stream with the buffer full, so neither change reaches a port in its runs.
+In the release 1.5 runs the front-end's survivors are number 22 again and number 91, ``close_next`` stuck at 0, which never closes the input: returns then wait for free slots alone, so the results stay right and only the time of a bag's end moves. The top's survivors are the all-free flag above (106) and the read-clock gate's reset term (108), and the slice's is number 11, as before.
 
 The extra bench ``tests/merge_age/ebp_merge_age_tb.sv`` (an ``[[extra_bench]]`` of signoff/ebp_frontend.toml, runs ``+ar_delay=0`` and ``+ar_delay=40``) answers them at the top's ports.
 It warms eight rows, makes a long bag wait for a bank behind two short ones so that the buffer fills, and then holds ``idx_valid`` high for about 2,500 cycles with a miss every 150 or 300 cycles: three returns inside a bag, three returns of a bag's last index, and two error returns whose bag end then waits for a slot of its own.
