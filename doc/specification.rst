@@ -4,7 +4,7 @@ Specification
 Sharjah-EBP is the embedding-bag pooling engine of a recommendation inference accelerator.
 Table rows are product-quantized into sixteen 8-bit codes, and the engine returns, for every bag of weighted row indices, the weighted sum of the bag's reconstructed rows as 128 INT32 values.
 It is built in ASAP7 at 1.2 GHz as one top level with two hardened partitions, a front-end and a slice, and the slice layout is placed four times.
-Releases up to 1.3 ran at 1.067 GHz, and release 1.4 is the 1.2 GHz speed grade of the same design.
+Releases up to 1.3 ran at 1.067 GHz, and from release 1.4 the design is the 1.2 GHz speed grade.
 The chip carries two engines.
 
 What is seen at the ports and registers, and the outcome wherever requests meet, is given in the chapter Interface.
